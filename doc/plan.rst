@@ -1,0 +1,599 @@
+trunkfish_rtr plan
+==================
+
+trunkfish_rtr is the bypass torus router of the accelerator die. Each die carries two,
+one per network plane, and the dies form a 2D torus over die-to-die links, with an
+express link in every X ring that skips one die. The router has seven ports (X+, X-,
+Y+, Y-, express X+, express X- and local), each moving one 256-bit flit per cycle under
+credit flow control per VC. At 1.1 GHz that is 281.6 Gb/s per port. It is built on
+ASAP7 restricted to the yield-approved cell list, with about 47,000 standard cells and
+24 SRAM macros.
+
+Two ideas come from the slides "予測機構を持った低遅延オンチップルータアーキテクチャ"
+(a low-latency on-chip router architecture with prediction). The route of each hop is
+computed by the hop before it, as in the section "Look-ahead ルータ" (look-ahead router),
+so a flit can request its output in the cycle it arrives. A flit that continues in its
+dimension takes a fast path while its copy is written to the buffer alongside, as in the
+section "バッファ管理" (buffer management), where both datapaths share one buffer without
+overwriting it. The entry is freed when the fast path wins. Because the look-ahead route
+already names the output, the fast path is never taken on a wrong guess, and the slides'
+kill signal has no counterpart here.
+
+The ports, registers and their exact rules are specified in the interface document. The
+die-level assumptions are in the integration notes.
+
+Clocks, modes and corners
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 54
+
+   * - name
+     - kind
+     - value
+   * - ``clk``
+     - core clock
+     - 909 ps in ``func``, 10 ns in ``shift``
+   * - ``ring_clk``
+     - register ring clock
+     - 10 ns in both modes, asynchronous to ``clk``
+   * - ``rst_n``, ``ring_rst_n``
+     - resets, active low
+     - synchronous to their clocks, each retimed by two flip-flops of its domain
+   * - ``func``
+     - functional mode
+     - ``scan_en`` = 0
+   * - ``shift``
+     - scan shift mode
+     - ``scan_en`` = 1, both clocks at 100 MHz
+   * - SS, TT, FF
+     - corners
+     - setup at SS (0.63 V, 100 C), hold at SS and FF, power and IR drop at TT
+
+Uncertainty is 27 ps for setup and 8 ps for hold on every clock in every mode. OCV is 5%
+early and late on cells and nets, and 10% on the SRAMs, whose Liberty view is typical
+only. The router is one flat level, because any partition boundary would be crossed by
+the 1,800 crossbar wires and by the allocator loop.
+
+The ``clk`` tree starts at the south-centre pin and reaches every core register, the
+SRAM clock pins behind their clock gates included. The ``ring_clk`` tree is small and
+serves the ring node only. The two domains meet only in the ring handshake.
+
+.. list-table:: Clock-domain crossings
+   :header-rows: 1
+   :widths: 36 22 42
+
+   * - signals
+     - scheme
+     - constraint
+   * - request, acknowledge, reset flag and its acknowledge
+     - two-stage synchronizer
+     - maximum delay of one destination period, datapath only
+   * - address, write flag, write data (ring to core)
+     - held stable while the request is up
+     - maximum delay of one ``clk`` period, because the core reads them no earlier
+       than two ``clk`` edges after the request
+   * - read data and status (core to ring)
+     - held stable while the acknowledge is up
+     - maximum delay of one ``ring_clk`` period, because the node reads them no
+       earlier than one ``ring_clk`` period after the acknowledge
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - module
+     - content
+   * - ``rtr_input_port`` (6)
+     - input register, route check, bypass request, VC queues, route store
+       (64 x 3 bits), bypass register, crossbar input register, next-route
+       computation, credit return with a pending count per VC
+   * - ``rtr_vc_buffer``
+     - four ``rtr_sram_2p_64x64``, each holding one 64-bit slice of every flit
+   * - ``rtr_local_input``
+     - input register, first-route computation, flip-flop buffer of 5 flits per VC,
+       crossbar input register, credit return
+   * - ``rtr_switch_alloc``
+     - separable allocator, input stage then output stage, with bypass priority, age
+       guard and credit check
+   * - ``rtr_crossbar``
+     - registered grants and 7 x 7 one-hot multiplexers on the 256 data bits and the
+       side fields
+   * - ``rtr_output_port`` (7)
+     - output register, restart, per-VC credit counts (placed with the allocator)
+   * - ``rtr_ring_node``, ``rtr_config``
+     - ring node on ``ring_clk``, configuration and error counters on ``clk``, and the
+       handshake between them
+   * - ``rtr_clock_gate``, ``rtr_sync2``, ``rtr_sram_2p_64x64``
+     - ICGx1 with test enable, two-stage synchronizer, macro with its read and write
+       clocks gated by their enables
+
+``NUM_VCS`` is the sizing parameter. Each VC of a network input owns *D* =
+floor(64 / NUM_VCS) entries of its 64-entry buffer, 16 at the planned NUM_VCS = 4. The
+link round trip allowed below limits NUM_VCS to 2 or 4.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - cycle
+     - straight flit (bypass)
+     - turning flit (buffered)
+   * - 0
+     - at the west pins
+     - at the west pins
+   * - 1
+     - RX. Bypass request and allocation, buffer write alongside.
+     - RX. Buffer write, queue tail advances.
+   * - 2
+     - BP. Flit in the bypass register, entry freed if the bypass won.
+     - SA. Head request and allocation, SRAM read at the grant edge.
+   * - 3
+     - XI, the crossbar input register.
+     - SRAM read data.
+   * - 4
+     - OUT. Output register drives the east pins.
+     - XI
+   * - 5
+     - 
+     - OUT. Output register drives the east pins.
+
+A straight flit reaches the east pins in 4 cycles against a bound of 5, and every other
+flit, injected and ejected ones included, in 5 against 7. Both kinds reach the crossbar
+two cycles after their grant, so grants of the two kinds never collide at an output. A
+flit may bypass only when its VC holds no other flit, so every older flit of its VC has
+already been granted, and the equal offsets keep the order within a VC. The local
+input reads its buffer into a register at the grant edge, as an SRAM would, to keep the
+same offset.
+
+Routing
+-------
+
+Routing is dimension order on a torus of 1 to 64 dies per dimension, whose size and own
+coordinates come from the register ring. X goes first, the shorter way round (X+ on a
+tie). An odd X distance starts with one hop on the regular link and covers the rest with
+express hops, so a regular X link carries at most one hop of a flit, always its first in
+X. This lets ``xp`` and ``xm`` inputs continue onto the express links, which gives their
+bypass a use and lets the workload load every port. Y follows, then the local port.
+
+Each input computes the route at the next router as the flit enters its crossbar input
+register. The next router's coordinates are fixed by the configuration, so thresholds
+are precomputed per neighbour and the route logic behind the SRAM read is two 6-bit
+comparisons per dimension and a select.
+
+The VC is {traffic class, dateline class}. A hop wraps when the neighbour's coordinate
+is below the router's own in the + direction or above it in the - direction, on every
+link. The rule is stated for all links because the express rings never pass from the
+highest coordinate to 0 (at X size 8 they go 6 to 0 and 7 to 1), and a rule
+written for the regular links alone would never set the dateline there and would let the
+even express ring deadlock. The class is set on a wrapping hop and kept while the flit stays on the
+same ring in the same direction. It is cleared on a change of dimension, on the move
+from the regular to the express ring and at injection. An injected flit starts in class
+0 whatever its ``inj_vc`` holds, because a kept class 1 would let four injecting dies
+fill the class 1 express buffers of an X ring in a cyclic wait. A flit travels at most
+half the ring, so it crosses a ring's wrap point at most once, and each class of each ring is
+free of cycles.
+
+Flow control
+------------
+
+Credits are initialized by the receiver. A sender's available count per VC resets to 0,
+and a receiver's pending count resets to the VC's depth, so a receiver returns its whole
+buffer one credit per cycle once it may, and nothing is ever sent into logic in reset.
+
+Link restart
+~~~~~~~~~~~~
+
+The far end of a network port is another die's router, which a local reset does not
+reach. Every link therefore restarts its credits by a handshake. A router raises
+``tx_<p>_restart`` on every output during a core reset and for ``RESTART_HOLD`` = 16
+cycles after it, and ``crd_out_<p>_restart`` on every input also while the router is not
+configured and for 16 cycles after it is. A sender that sees its receiver's restart
+holds its counts at 0, and a receiver that sees its sender's restart returns credits for
+every entry that is free or will be freed. Flits reaching an input during its own
+restart are discarded without a count, because their sender has already dropped the
+credits they used.
+
+The hold must outlast every flit and credit that was in flight when the restart began.
+A flit granted just before the sender registers the restart reaches the receiver's input
+register *R* + 4 cycles after the restart left the receiver, and a late credit reaches
+the sender's register *R* + 2 cycles after the sender's restart left, with *R* the link
+round trip. A restart lasts at least 16 cycles, which covers *R* up to 11, so the credit
+loop below, not the hold, sets the permitted round trip.
+
+Configured gating
+~~~~~~~~~~~~~~~~~
+
+Coordinates and torus size return to their reset values with the core, and no reset
+value is right for more than one die. CONTROL.configured is cleared by the core reset
+and set by software after it has written coordinates, size and limits. Until 16 cycles
+after it is set, every input, the local one included, holds its restart up, so no
+sender gets credits and no flit is routed with a wrong position. Clearing it in
+mid-traffic restarts every input.
+
+Credit limits
+~~~~~~~~~~~~~
+
+Each output and VC keeps ``avail`` (credits held) and ``in_use`` (flits sent and not yet
+credited back, never below 0). The VC may request only while ``avail`` > 0 and
+``in_use`` < LIMIT. A limit write changes neither count, so a limit lowered to pause a
+VC and raised again gives back every credit. A credit that would take ``avail`` past 63
+is ignored and counted.
+
+Credit loop and link round trip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A credit returns 7 cycles plus the link round trip after it was spent when the flit
+bypasses at the next router, and 8 plus the round trip when the flit is buffered there
+(cycle table in the interface document). One VC keeps one flit per cycle while the loop
+fits its depth, so the link round trip may be at most *D* - 8 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 30 38
+
+   * - NUM_VCS
+     - *D*
+     - link round trip allowed
+     - one VC at a round trip of *D* - 7
+   * - 2
+     - 32
+     - 24
+     - 32 / 33 of 281.6 = 273 Gb/s
+   * - 4
+     - 16
+     - 8 (link delay 4 each way)
+     - 16 / 17 of 281.6 = 265 Gb/s
+   * - 6
+     - 10
+     - 2
+     - 10 / 11 of 281.6 = 256 Gb/s
+
+The die's links are assumed to have a round trip of 8 cycles, which NUM_VCS = 4 meets
+exactly and NUM_VCS = 6 does not.
+
+The local input holds 5 flits per VC in flip-flops. Its credit loop is 4 cycles with an
+endpoint that counts a credit at the next edge and sends in the cycle after, and 5 with
+one that registers the credit first. Five entries cover the second. With four, one VC
+of such an endpoint would carry 4 / 5 of 281.6 = 225 Gb/s.
+
+Allocator
+---------
+
+The allocator closes its loop in one cycle. A grant updates the queue head, the credit
+counts and the pointers at the clock edge, and the next request already sees them.
+
+The input stage picks one candidate per input. Buffered heads are older than the flit in
+the input register, so they come first, in round robin over the VCs, and the bypass
+candidate takes the input only when no head can request. With the bypass first, a
+turning flit behind a straight stream on the same input lost four times and reached
+the east pins in cycle 9 against a bound of 7.
+
+Bypass priority applies at the output stage, limited by an age guard. A buffered request
+that has lost four times in a row at its output wins over any bypass there, so a
+straight stream on one input delays a turning flit of another by at most four cycles.
+Within a class, each output takes the inputs in round robin.
+
+The SRAM read address follows the input stage's choice, not the final grant, and a read
+whose request loses is discarded. The loop's state (VC occupancy and heads, credit
+counts, pointers) is placed with the allocator, and each input's valid, VC and route
+bits are registered beside it, while the 256 data bits stay at the west edge. Incoming
+credits are registered at the east edge and reach the counts in the next cycle. With
+this placement the loop carries about 60 um of wire instead of the 346 um it would have
+with requests starting at the west edge and counts at the east edge.
+
+Register ring
+-------------
+
+The ring carries one 64-bit word at a time around the die's routers, with one access
+outstanding. The node addressed by the hop count holds the word until its access is done
+and then passes it on. Configuration and error counters live in the core domain, and
+the ring node reaches them through a four-phase request and acknowledge handshake with
+two-stage synchronizers. Address and data are held stable, and not reset, while the
+request is up.
+
+The core keeps a reset flag that its reset sets. The node aborts its access and refuses
+new ones while it sees the flag, and acknowledges it, and the core clears the flag on
+the acknowledge. The node never looks at the core reset itself, so a core reset shorter
+than a ``ring_clk`` period is still seen. The core acts only on a request that it has
+seen low after the flag cleared, so a request left up across a core reset is never
+carried out after it. The core's read data register is not reset, so a read in flight
+never returns a reset value as good data. The node raises a request no earlier than the
+ring cycle after its flag acknowledge falls, because a core reset within two ``clk``
+cycles of that fall could otherwise be cleared by the stale acknowledge before the node
+saw it.
+
+Resets
+------
+
+Each clock domain has its own reset and either may be applied alone.
+
+A core reset discards every flit held in the router and returns every core register to
+its reset value. The die applies the same reset to its own link layers and local
+endpoint. The link restart handshake then brings every port back, the neighbour's
+included, and the ring refuses accesses with a status until the flag handshake ends.
+
+A ring reset alone abandons the ring access in progress and loses the word. A write whose
+request was already up may take effect. Flits and configuration are not touched.
+
+Errors
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - event
+     - counter
+     - credit
+   * - flit for a full VC
+     - DROP_FULL of the input
+     - none, it held none
+   * - route 7, U-turn, unused VC code
+     - DROP_BAD of the input
+     - returned
+   * - credit that would exceed 63, or for an unused VC code
+     - CREDIT_OVER of the output
+     - ignored
+
+Counters are 16 bits, saturate, and are set by a ring write. Flits and credits met
+during a restart are part of the handshake and are not counted.
+
+Test and clock gating
+---------------------
+
+Full scan with 16 chains. Chains 0 to 14 hold the core flip-flops and chain 15 the ring
+flip-flops, so no chain crosses a clock domain. Chains are stitched by location from west
+to east after the first global placement. With about 15,200 core flip-flops a core chain
+is about 1,010 long, 10 us per load at 100 MHz. Resets are synchronous, so scan needs no
+reset bypass.
+
+The wide registers (input, bypass, crossbar input, output and the local buffer) are
+gated by their valid or write enable through ``rtr_clock_gate``, with the test enable
+tied to ``scan_en`` so that every gated register shifts. The SRAMs are outside the
+chains. Their clock gates are open during shift, so their contents are undefined after
+a scan load and the queues start from reset.
+
+Restricted library
+------------------
+
+A build-time script writes restricted Liberty for SS, TT and FF from the installed kit.
+It removes every logic cell of drive below x1 (names with ``xp``), every AOI and OAI cell
+of more than four inputs, and every SLVT flip-flop, latch and clock gate. Nothing else
+changes, so the kit's LEF, GDS and decks still apply. Synthesis and layout see only
+these libraries. The audit lists any removed cell in the routed netlist, tree, repair
+and hold buffers included, and the SLVT share of instances, which must stay at or under
+25%.
+
+Floorplan
+---------
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+.. list-table:: Flip-flops at NUM_VCS = 4
+   :header-rows: 1
+   :widths: 70 30
+
+   * - group
+     - count
+   * - network input data (input, bypass and crossbar input registers), 6 x 3 x 256
+     - 4,608
+   * - local input data (input, read and crossbar input registers, 20 buffer entries)
+     - 5,888
+   * - output registers, 7 x 256
+     - 1,792
+   * - route stores, 6 x 64 x 3
+     - 1,152
+   * - queue pointers, pending and credit counts, pointers, grants, side fields
+     - about 1,200
+   * - configuration, limits, counters and ring node
+     - about 650
+   * - total
+     - about 15,300
+
+With 15,300 scan flip-flops at 0.36 um², 31,700 other cells at about 0.10 um² and 24
+macros of 8.36 x 28 um (234 um² each), the cells and macros cover about 14,400 um². At
+46% starting utilization the core is about 31,200 um², so at twice as tall as wide it is
+about 125 um wide and 250 um tall. These are estimates until the first synthesis gives
+the cell count. The outline is fixed at RTL freeze.
+
+Bands
+~~~~~
+
+The ports stand in seven horizontal bands of about 35.7 um (250 / 7). South to north
+they are ``ym``, ``yp``, ``lc``, ``xm``, ``ep``, ``em``, ``xp``, which puts both ports of
+every straight pair in neighbouring bands. Each band holds the west pins and the input
+unit of its port, and at the east edge the output register and pins of the port of the
+same name.
+
+In a network band the data half of the input register sits at the west edge (about
+5 um), and the four SRAMs follow in a row. They are placed as mirrored pairs whose pin
+edges (left edge, M4) face a shared logic channel of about 3 um, which holds the address
+logic and the hold buffers. The bypass and crossbar input registers sit east of them.
+The SRAM column is about 45 um wide. The local band holds its flip-flop buffer (about
+2,300 um² with its multiplexers) where the macros would be, and may spread into its
+neighbours.
+
+The allocator, with the loop state and the control bits of the input registers, sits at
+mid-height just east of the SRAM columns, beside the configuration registers and the
+ring node. The crossbar multiplexers and output registers fill the east part, with the
+output registers at the east edge.
+
+Routing over the macros
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros block M1 to M4, so across a macro only M6 runs horizontally. The wires that
+cross a band's macro row are the bypass path (256 data and about 10 side bits) and, at
+each macro, 256 bits of write data still travelling east or read data already leaving,
+about 520 in all.
+
+.. list-table:: Horizontal tracks across one band at the SRAM column
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - where
+     - pitch
+     - tracks
+   * - M6 over the 28 um macro
+     - 64 nm
+     - 437
+   * - M6 in the 7.7 um strip beside the macro
+     - 64 nm
+     - 120
+   * - M4 in the strip
+     - 48 nm
+     - 160
+   * - M2 in the strip
+     - 7 per 0.27 um row
+     - 200
+   * - total
+     - 
+     - 917
+
+The 520 wires use 57% of these. M6 over the macro alone has fewer tracks than wires, so
+at least 83, and at a comfortable 75% of M6 about 190, must take the strip. The strips
+beside the macro rows therefore carry a 50% partial placement blockage.
+
+Crossbar
+~~~~~~~~
+
+Every output register gathers 256 bits from all seven inputs. With each input's bus
+running north and south from its band, about 1,830 wires cross mid-height (three input
+buses of 262 bits from each half and the middle band's). They stay east of the SRAM
+columns, where about 80 um of width gives 2,200 tracks on M3, 1,650 on M5 and 1,240 on
+M7, some 5,100 in all, so the crossbar takes about 36% of them. Spread over the whole
+width, the same wires would add to the buses over every band's macro row and put 1,020
+to 1,190 wires there.
+
+Pins
+~~~~
+
+About 1,950 pins stand on each of the west and east edges at NUM_VCS = 4 (six network
+ports of 267 pins, 264 for the local port, 65 for the ring and 16 for scan). A band
+holds about 270 pins on 35.7 um, placed on M4 and M6. Within a port the pins follow the
+link layer's lane order (lane 0 carries ``flit[15:0]`` and lane 15 ``flit[255:240]``),
+from south to north, followed by the valid, VC, route and restart pins and then the
+port's credit pins. The ring pins stand at the north end of the ``xp`` band and the scan
+pins at the south end of the ``ym`` band. Clocks, resets and ``scan_en`` stand at the
+centre of the south edge.
+
+Power grid
+~~~~~~~~~~
+
+Signals use M1 to M7, and M8 and M9 carry the power mesh. The cell rails on M1 and M2
+reach the mesh by via stacks under the M8 straps, and each macro gets a small grid of M5
+straps over its M4 supply pins, tied to M8. The supply enters from the die's micro-bump
+pads over the block (40 um pitch, VDD and VSS alternating), each pad feeding the M9
+straps under its footprint. The M8 and M9 mesh is sized by an early static IR run at the
+floorplan.
+
+Timing budgets
+--------------
+
+Delays below are SS figures of the restricted library at typical loads. The SRAM's are
+the typical Liberty's, so every figure that uses them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - path
+     - budget
+   * - allocator loop (state, input stage, output stage, state)
+     - 909 - 27 = 882 ps, less 85 ps clock-to-output, 40 ps setup, 38 ps OCV and about
+       30 ps of wire, leaves 690 ps, about 15 levels at 45 ps (NAND2x1 and AOI22x1 take
+       about 35 ps at 3 fF, XOR2x1 45 ps)
+   * - SRAM read to crossbar input register
+     - 882 ps less about 30 ps for the clock gate, 240 ps clock-to-output (218 ps
+       typical + 10%), 40 ps setup and 20 ps of wire leaves about 550 ps for the 2:1
+       select and the next-route comparisons
+   * - crossbar input register to output register
+     - about 350 um of wire (up to six bands vertically and the east part
+       horizontally, about 200 ps buffered), a 7:1 one-hot multiplexer (about 130 ps),
+       with the registered select fanned out to 256 bits alongside
+   * - link ports
+     - 909 - 27 - 360 = 522 ps inside, pin to register and register to pin
+   * - local inject and eject, ``rst_n``
+     - 909 - 27 - 450 = 432 ps inside
+   * - credit ports
+     - 909 - 27 - 410 = 472 ps inside
+   * - ring ports
+     - 60% of 10 ns less 27 ps = 5,973 ps inside
+   * - SRAM inputs
+     - setup 50 ps, hold 50 ps (55 with OCV) at every corner. With about 40 ps of
+       clock-to-output at FF each of the 1,870 timed SRAM inputs needs about one hold
+       buffer, some 4% of the cell count, placed in the pin channels.
+
+The logic's SS delays are 1.3 to 1.45 times its TT delays. A macro slowed alike would
+read out in about 300 ps at SS and take most of the SRAM path's margin, which is the
+main risk that the typical-only model hides.
+
+Power budget
+------------
+
+The logic is estimated at 100 to 150 mW at TT. The power check on the workload replaces
+this estimate.
+
+The SRAM Liberty charges 1.345 pJ on every edge, rising and falling, of each of the two
+clock pins, so one clocked cycle of one port costs 2.69 pJ, 2.96 mW at 1.1 GHz. With both
+clocks running freely a macro would draw 5.92 mW and the 24 macros 142 mW, as much as
+the logic, whether or not a flit moves. The wrapper therefore gates the read clock by
+the read enable and the write clock by the write enable. Sign-off adds 1.5 mW to each
+macro on top of what its Liberty gives for the workload, and the Liberty adds 0.13 mW of
+leakage.
+
+.. list-table:: SRAM power in the workload's first phase
+   :header-rows: 1
+   :widths: 50 16 17 17
+
+   * - macros
+     - count
+     - gated
+     - free-running
+   * - straight inputs (write only)
+     - 16
+     - 47.4 mW
+     - 94.7 mW
+   * - turning input (write and read)
+     - 4
+     - 23.7 mW
+     - 23.7 mW
+   * - idle inputs
+     - 4
+     - 0
+     - 23.7 mW
+   * - leakage and the sign-off adder
+     - 24
+     - 39.1 mW
+     - 39.1 mW
+   * - total
+     - 
+     - 110 mW
+     - 181 mW
+
+With the SRAMs, the block draws about 210 to 260 mW in its loaded phase, 6.7 to 8.3
+W/mm² over 31,200 um².
+
+IR budget
+~~~~~~~~~
+
+The block's share of the IR budget is the whole 3% per rail, 21 mV at TT (0.7 V), from
+the bump pads to the cell rails. The die puts no grid of its own between the pads and
+the block, so no drop of another level adds to it. Over 125 x 250 um a 40 um pitch gives
+18 pad sites, 9 VDD and 9 VSS, about 40 mA each at 260 mW.
+
+For a given mesh the drop grows with the power density and with the square of the
+source spacing. The kit's drops quoted in review finding R9 (2.7% at 1.6 W/mm² with one
+source per bump 50 um apart, 1.3% with sources along the straps under 16 um pads) scale
+with pad-footprint sources at 40 um to 0.52% per W/mm², so 3.5 to 4.3% at this block's
+density. The mesh behind those figures is therefore not enough, and M8 and M9, which
+carry nothing else, need about one and a half times its metal. The early static IR run sets the strap
+width and pitch, and sign-off's IR check confirms it on the routed block.
