@@ -414,11 +414,12 @@ every straight pair in neighbouring bands. Each band holds the west pins and the
 unit of its port, and at the east edge the output register and pins of the port of the
 same name.
 
-In a network band the data half of the input register sits at the west edge (about
-5 um), and the four SRAMs follow in a row. They are placed as mirrored pairs whose pin
-edges (left edge, M4) face a shared logic channel of about 3 um, which holds the address
-logic and the hold buffers. The bypass and crossbar input registers sit east of them.
-The SRAM column is about 45 um wide. The local band holds its flip-flop buffer (about
+In a network band the data half of the input register sits in a strip of 10.8 um at the
+west edge, and the four SRAMs follow in a row, slice 0 at the west. Slices 0 and 1, and
+2 and 3, are mirrored pairs whose pin edges (left edge, M4) face a shared logic channel
+of 6.48 um, which holds the address logic and the hold buffers, and slices 1 and 2 stand
+back to back. The SRAM column thus ends 57.2 um from the core's west edge
+(10.8 + 4 x 8.36 + 2 x 6.48). The bypass and crossbar input registers sit east of it. The local band holds its flip-flop buffer (about
 2,300 um² with its multiplexers) where the macros would be, and may spread into its
 neighbours.
 
@@ -460,7 +461,9 @@ about 520 in all.
 
 The 520 wires use 57% of these. M6 over the macro alone has fewer tracks than wires, so
 at least 83, and at a comfortable 75% of M6 about 190, must take the strip. The strips
-beside the macro rows therefore carry a 50% partial placement blockage.
+beside the macro rows must therefore stay routable. Global routing at the first
+placement checks them, and a partial placement blockage of 50% in the strips is the
+first remedy.
 
 Crossbar
 ~~~~~~~~
@@ -468,8 +471,8 @@ Crossbar
 Every output register gathers 256 bits from all seven inputs. With each input's bus
 running north and south from its band, about 1,830 wires cross mid-height (three input
 buses of 262 bits from each half and the middle band's). They stay east of the SRAM
-columns, where about 80 um of width gives 2,200 tracks on M3, 1,650 on M5 and 1,240 on
-M7, some 5,100 in all, so the crossbar takes about 36% of them. Spread over the whole
+columns, where about 68 um of width (125 - 57.2) gives 1,880 tracks on M3, 1,410 on M5
+and 1,060 on M7, some 4,350 in all, so the crossbar takes about 42% of them. Spread over the whole
 width, the same wires would add to the buses over every band's macro row and put 1,020
 to 1,190 wires there.
 
@@ -477,20 +480,21 @@ Pins
 ~~~~
 
 About 1,950 pins stand on each of the west and east edges at NUM_VCS = 4 (six network
-ports of 267 pins, 264 for the local port, 65 for the ring and 16 for scan). A band
-holds about 270 pins on 35.7 um, placed on M4 and M6. Within a port the pins follow the
-link layer's lane order (lane 0 carries ``flit[15:0]`` and lane 15 ``flit[255:240]``),
-from south to north, followed by the valid, VC, route and restart pins and then the
-port's credit pins. The ring pins stand at the north end of the ``xp`` band and the scan
-pins at the south end of the ``ym`` band. Clocks, resets and ``scan_en`` stand at the
-centre of the south edge.
+ports of 267 pins, 264 for the local port, 65 for the ring and 16 for scan). A band holds about 270 pins on 35.7 um, spread evenly and alternating between M4 and M6.
+Within a port the pins follow the link layer's lane order from south to north: lanes 0
+to 7 (lane 0 carries ``flit[15:0]``), then the valid, VC, route and restart pins and the
+port's credit pins, then lanes 8 to 15 (lane 15 carries ``flit[255:240]``). The side
+fields thus sit in the middle of the link module, as its own control lanes do. The ring
+pins and the pins of scan chain 15 close the ``lc`` band, and the pins of chains 0 to 14
+close the band nearest their chain's stripe. Clocks, resets and ``scan_en`` stand 2 um
+apart at the centre of the south edge.
 
 Power grid
 ~~~~~~~~~~
 
 Signals use M1 to M7, and M8 and M9 carry the power mesh. The cell rails on M1 and M2
-reach the mesh by via stacks under the M8 straps, and each macro gets a small grid of M5
-straps over its M4 supply pins, tied to M8. The supply enters from the die's micro-bump
+rise to sparse M5 straps that meet the mesh, and each macro gets a grid of M5 straps over
+its M4 supply pins, tied to M8. The supply enters from the die's micro-bump
 pads over the block (40 um pitch, VDD and VSS alternating), each pad feeding the M9
 straps under its footprint. The M8 and M9 mesh is sized by an early static IR run at the
 floorplan.
