@@ -451,7 +451,8 @@ Requests for one output are taken in three classes, highest first:
 3. other buffered requests.
 
 Within the highest class present, the output's pointer picks the first requesting input
-at or after it, in port index order, and then moves to the input after the winner.
+at or after it, in port index order, and then moves to the input after the winner. The
+pointers reset to VC 0 and to input 0.
 
 Every input keeps an age count. In each cycle in which its request comes from a
 buffered head and is not granted, the count rises by one, up to 4. It returns to 0 when
@@ -481,16 +482,19 @@ ending cycle and *k* = 1 when a credit for it is applied:
 * ``avail`` becomes ``avail`` - *g* + *k*,
 * ``in_use`` becomes ``in_use`` + *g*, less 1 when *k* = 1 and ``in_use`` > 0.
 
-When ``avail`` - *g* + *k* would exceed 63, the credit is ignored and CREDIT_OVER of the
-port counts it. A credit whose VC code is NUM_VCS or above is ignored and counted the
-same way.
+A credit applied while ``avail`` is 63 is ignored, whatever the grant does at that edge,
+and CREDIT_OVER of the port counts it. A credit whose VC code is NUM_VCS or above is
+ignored and not counted, because the receiver has already counted the flit it belongs
+to.
 
 The output port is restarting in every cycle in which ``tx_<q>_restart`` is 1 or the
-registered ``crd_in_<q>_restart`` is 1 (the pin was 1 in the previous cycle). It then
-takes no request, and both counts of every VC are 0 after the edge that ends the cycle.
-Flits granted before still leave.
+registered ``crd_in_<q>_restart`` is 1 (the pin was 1 in the previous cycle). Both counts
+of every VC are 0 after the edge that ends such a cycle. The flag that lets a VC request
+is registered, so a request in the first restarting cycle may still be granted, and the
+output takes none in the cycles that follow. Flits already granted still leave.
 
-A write of ``LIMIT`` never changes ``avail`` or ``in_use``. Lowering a limit pauses the
+A write of ``LIMIT`` at edge *w* never changes ``avail`` or ``in_use``, and applies to
+requests from cycle *w* + 1. Lowering a limit pauses the
 VC and raising it again resumes it with every credit still held.
 
 Receiver side (input port *i*)
@@ -503,8 +507,8 @@ which is on the pins in that next cycle. Which VC goes first is free, but no cyc
 left without a credit while one is owed. A credit for a grant in cycle *g* is therefore
 at the pins in cycle *g* + 1 when no other credit is owed.
 
-A cycle is blocked when ``crd_out_<i>_restart`` is 1 in it, or when ``rx_<i>_restart``
-(``inj_restart`` for the local input) was 1 two cycles before. No credit is returned in
+A cycle is blocked when ``crd_out_<i>_restart`` was 1 in the cycle before it, or when
+``rx_<i>_restart`` (``inj_restart`` for the local input) was 1 two cycles before it. No credit is returned in
 a blocked cycle, and *P* of each VC is set to its depth less the flits of that VC that
 the input holds and has not yet granted.
 
@@ -545,25 +549,25 @@ leaves one cycle for an endpoint that registers the credit first.
 Drops
 ~~~~~
 
-A flit at an input's pins in cycle *c* is handled in cycle *c* + 1, by the first rule
-that matches.
+A flit at an input's pins in cycle *c* is taken by the rule of the first row that
+matches. The first row is judged in cycle *c*, the others in cycle *c* + 1.
 
 .. list-table::
    :header-rows: 1
    :widths: 45 20 35
 
-   * - condition in cycle *c* + 1
+   * - condition
      - counted in
      - credit
-   * - ``crd_out_<i>_restart`` is 1
+   * - ``crd_out_<i>_restart`` is 1 in cycle *c*
      - nothing
      - none
-   * - its VC holds *D* flits (local: 5), a flit granted in this cycle included
-     - DROP_FULL
-     - none, it held none
    * - VC code NUM_VCS or above, route 7, or route equal to the input's own index
      - DROP_BAD
      - returned on the flit's VC code
+   * - its VC holds *D* flits (local: 5), a flit granted in this cycle included
+     - DROP_FULL
+     - none, it held none
    * - otherwise
      - 
      - the flit is accepted
@@ -596,7 +600,7 @@ The core is in reset in cycles *a* + 1 to *b* + 1 when ``rst_n`` is sampled low 
 
 While ``tx_<p>_restart`` is 1, ``tx_<p>_valid`` is 0. ``crd_out_<p>_restart`` covers the
 local input too, so after a core reset no flit enters until software sets
-CONTROL.configured, and the input returns its first credit in the cycle in which
+CONTROL.configured, and the input returns its first credit in the cycle after
 ``crd_out_<p>_restart`` falls.
 
 .. list-table:: Core reset of one edge (*a* = *b*), configured written at edge *w*
@@ -617,8 +621,10 @@ CONTROL.configured, and the input returns its first credit in the cycle in which
    * - *w*
      - CONTROL.configured reads 1
    * - *w* + 16
-     - ``crd_out_<p>_restart`` at 0 and the first credit returned. One credit follows in
-       every cycle until each VC has returned its depth.
+     - ``crd_out_<p>_restart`` at 0
+   * - *w* + 17
+     - first credit returned. One credit follows in every cycle until each VC has
+       returned its depth.
 
 Register ring
 -------------
@@ -731,8 +737,9 @@ with status 1.
      - 63
 
 *p* is the port index 0 to 6. The error counters saturate at 0xFFFF, and a write sets
-their value. A register written at edge *w* holds its new value from cycle *w*, and
-every route, dateline and limit decision of cycle *w* and later uses it.
+their value. A register written at edge *w* reads its new value from cycle *w*. Software
+writes COORD and SIZE only while CONTROL.configured is 0. Written at any other time,
+they take effect within 4 cycles, and routes computed meanwhile may use either value.
 
 Resets
 ------
@@ -815,20 +822,24 @@ Requests that meet
      - both raise *P*, one credit leaves per cycle and the VC order is free
    * - a credit is applied at the edge at which a grant spends one on the same VC
      - both apply, so ``avail`` is unchanged and ``in_use`` is unchanged (rises to 1 from
-       0), and the credit is counted as excess only if ``avail`` would exceed 63
+       0). At ``avail`` = 63 the credit is ignored and counted, and the grant still
+       spends one.
    * - a credit and ``crd_in_<p>_restart`` in one cycle
      - the credit is ignored
    * - a flit for a VC whose last entry is freed at the same edge
      - dropped as full
+   * - a flit that is both bad and for a full VC
+     - counted in DROP_BAD, credit returned
    * - a ring write and an error increment on one counter at one edge
      - the written value is stored and the increment is lost
    * - a ring read and an error increment on one counter at one edge
      - the read returns the value before the increment
-   * - a ring write of LIMIT in the cycle of a grant
-     - the grant used the old limit, and the counts do not change
+   * - a ring write of LIMIT at the edge of a grant
+     - the grant used the old limit, requests from the next cycle use the new one, and
+       the counts do not change
    * - a ring write of 0 to CONTROL.configured in mid-traffic
-     - every input restarts as after a reset, flits arriving from the next cycle are
-       discarded, flits already held still leave
+     - every input restarts as after a reset. Flits arriving from the next cycle are
+       discarded, and flits already held still leave.
    * - a ring access while the core is in reset
      - status 2 (see Core reset)
    * - a ring access racing a core reset

@@ -202,8 +202,8 @@ restart are discarded without a count, because their sender has already dropped 
 credits they used.
 
 The hold must outlast every flit and credit that was in flight when the restart began.
-A flit granted just before the sender registers the restart reaches the receiver's input
-register *R* + 4 cycles after the restart left the receiver, and a late credit reaches
+A flit granted in the cycle in which the sender registers the restart reaches the
+receiver's pins *R* + 4 cycles after the restart left them, and a late credit reaches
 the sender's register *R* + 2 cycles after the sender's restart left, with *R* the link
 round trip. A restart lasts at least 16 cycles, which covers *R* up to 11, so the credit
 loop below, not the hold, sets the permitted round trip.
