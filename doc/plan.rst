@@ -416,7 +416,7 @@ same name.
 
 In a network band the data half of the input register sits in a strip of 10.8 um at the
 west edge, and the four SRAMs follow in a row, slice 0 at the west. Slices 0 and 1, and
-2 and 3, are mirrored pairs whose pin edges (left edge, M4) face a shared logic channel
+2 and 3, are mirrored pairs whose pin edges (left edge, M4) face a common logic channel
 of 6.48 um, which holds the address logic and the hold buffers, and slices 1 and 2 stand
 back to back. The SRAM column thus ends 57.2 um from the core's west edge
 (10.8 + 4 x 8.36 + 2 x 6.48). The bypass and crossbar input registers sit east of it. The local band holds its flip-flop buffer (about
