@@ -1,0 +1,12 @@
+# equivalence of a netlist with the RTL
+
+EQUIV_DIR     := $(BUILD)/equiv
+# the layout stages point EQUIV_NETLIST at their placed netlist
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_HINTS   ?= $(SYNTH_DIR)/stages
+EQUIV_WALL_S  ?= 3600
+
+.PHONY: equiv
+
+equiv: $(EQUIV_NETLIST) $(REMOVED_CELLS)
+	$(EQUIV_RUN)
