@@ -1,0 +1,62 @@
+{
+  "top": "trunkfish_rtr",
+  "files": [
+    "rtl/rtr_pkg.sv",
+    "rtl/rtr_sync2.sv",
+    "rtl/rtr_clock_gate.sv",
+    "rtl/rtr_sram_2p_64x64.sv",
+    "rtl/rtr_ring_node.sv",
+    "rtl/rtr_config.sv",
+    "rtl/rtr_vc_buffer.sv",
+    "rtl/rtr_input_port.sv",
+    "rtl/rtr_local_input.sv",
+    "rtl/rtr_switch_alloc.sv",
+    "rtl/rtr_crossbar.sv",
+    "rtl/rtr_output_port.sv",
+    "rtl/trunkfish_rtr.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": [
+    {"port": "rst_n", "active": "low", "sync": true},
+    {"port": "ring_rst_n", "active": "low", "sync": true}
+  ],
+  "bench": {
+    "top": "trunkfish_rtr_tb",
+    "files": [
+      "tb/models/fakeregfile_64x64.sv",
+      "tb/rtr_ref_model.sv",
+      "tb/rtr_link_models.sv",
+      "tb/rtr_scoreboard.sv",
+      "tb/rtr_ring_master.sv",
+      "tb/trunkfish_rtr_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases/route_vectors.txt"],
+    "timescale": "1ns/1ps",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=core_reset",
+      "+test=ring",
+      "+test=ring_reset",
+      "+test=errors",
+      "+test=routing",
+      "+test=credit_loop",
+      "+test=vcs",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/rtr_ref_model.sv",
+  "macros": ["fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "goal": {"figure": "bench_port_gbps_min", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["doc/plan.rst", "doc/interface.rst"]}
+}
