@@ -61,8 +61,8 @@ module rtr_input_port
   logic [2:0]                            in_route;
   logic                                  upstream_restart;
 
-  logic                                  vc_used;
-  logic                                  route_bad;
+  logic                                  rx_vc_used;
+  logic                                  in_bad;
   logic [NUM_VCS-1:0]                    in_vc_onehot;
   logic [NUM_PORTS-1:0]                  in_route_onehot;
   logic                                  accept;
@@ -96,7 +96,7 @@ module rtr_input_port
 
   logic                                  grant_load;
   logic                                  grant_from_bypass;
-  logic [2:0]                            grant_port;
+  logic [NUM_PORTS-1:0]                  grant_target;
   logic [VW-1:0]                         grant_out_vc;
   logic [FLIT_WIDTH-1:0]                 xi_source;
   logic [CENTRE_WIDTH-1:0]               next_x_centre;
@@ -106,6 +106,7 @@ module rtr_input_port
   logic                                  restart_any;
   logic [NUM_VCS-1:0][CW-1:0]            pending;
   logic [NUM_VCS-1:0][CW-1:0]            pending_base;
+  logic [NUM_VCS-1:0][CW-1:0]            pending_free;
   logic [NUM_VCS-1:0]                    pending_nonzero;
   logic [NUM_VCS-1:0]                    pending_pick;
   logic [NUM_VCS-1:0]                    pending_send;
@@ -113,6 +114,16 @@ module rtr_input_port
   logic                                  freed_held;
   logic [NUM_VCS-1:0]                    credit_pointer;
   logic [VW-1:0]                         grant_vc;
+
+  // only the entries that exist, so a pointer past the depth reads nothing
+  function automatic logic [2:0] stored_route(logic [DEPTH-1:0][2:0] routes, logic [PW-1:0] pointer);
+    logic [2:0] route;
+    route = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      route = route | (pointer == PW'(k) ? routes[k] : 3'd0);
+    end
+    return route;
+  endfunction
 
   // input register
   rtr_clock_gate u_in_gate (
@@ -136,33 +147,30 @@ module rtr_input_port
     end
   end
 
+  // route check, decoded ahead of the control register to keep it out of the allocator's loop
+  if (NUM_VCS == 2 ** VW) begin : g_all_vcs_used
+    assign rx_vc_used = 1'b1;
+  end else begin : g_vc_range
+    assign rx_vc_used = rx_vc < VW'(NUM_VCS);
+  end
+
   always_ff @(posedge clk) begin
     in_vc <= rx_vc;
     in_route <= rx_route;
-  end
-
-  // route check
-  if (NUM_VCS == 2 ** VW) begin : g_all_vcs_used
-    assign vc_used = 1'b1;
-  end else begin : g_vc_range
-    assign vc_used = in_vc < VW'(NUM_VCS);
-  end
-
-  always_comb begin
+    in_bad <= rx_route == ROUTE_INVALID || rx_route == 3'(PORT) || !rx_vc_used;
+    in_route_onehot <= route_decode(rx_route);
     for (int v = 0; v < NUM_VCS; v++) begin
-      in_vc_onehot[v] = in_vc == VW'(v);
+      in_vc_onehot[v] <= rx_vc == VW'(v);
     end
   end
 
-  assign in_route_onehot = route_decode(in_route);
-  assign route_bad = in_route == ROUTE_INVALID || in_route == 3'(PORT) || !vc_used;
-  assign drop_bad = in_valid & route_bad;
-  assign drop_full = in_valid & !route_bad & |(in_vc_onehot & full);
-  assign accept = in_valid & !route_bad & !(|(in_vc_onehot & full));
+  assign drop_bad = in_valid & in_bad;
+  assign drop_full = in_valid & !in_bad & |(in_vc_onehot & full);
+  assign accept = in_valid & !in_bad & !(|(in_vc_onehot & full));
   assign arrival = in_vc_onehot & {NUM_VCS{accept}};
 
   // bypass request: straight pair and an empty vc queue
-  assign bypass_request = in_route_onehot & STRAIGHT & {NUM_PORTS{in_valid & vc_used & !(|(in_vc_onehot & occupied))}};
+  assign bypass_request = in_route_onehot & STRAIGHT & {NUM_PORTS{in_valid & !in_bad & !(|(in_vc_onehot & occupied))}};
   assign bypass_vc = in_vc;
 
   // grant of this input
@@ -181,7 +189,7 @@ module rtr_input_port
       count_freed[v] = count_kept[v] - 1'b1;
       head_route_kept[v] = occupied[v] ? head_route[v] : in_route_onehot & {NUM_PORTS{arrival[v]}};
       if (count[v] > CW'(1)) begin
-        head_route_advanced[v] = route_decode(route_store[v][head_after[v]]);
+        head_route_advanced[v] = route_decode(stored_route(route_store[v], head_after[v]));
       end else begin
         head_route_advanced[v] = in_route_onehot & {NUM_PORTS{arrival[v]}};
       end
@@ -288,27 +296,24 @@ module rtr_input_port
 
   always_ff @(posedge clk) begin
     grant_from_bypass <= choice_bypass;
-    grant_port <= onehot_index(8'(choice_target));
     grant_out_vc <= choice_out_vc;
+  end
+
+  for (genvar o = 0; o < NUM_PORTS; o++) begin : g_grant_target
+    if (o == PORT) begin : g_uturn
+      assign grant_target[o] = 1'b0;
+    end else begin : g_register
+      always_ff @(posedge clk) begin
+        grant_target[o] <= choice_target[o];
+      end
+    end
   end
 
   // crossbar input register with the route at the next router
   assign xi_source = grant_from_bypass ? bypass_flit : read_data;
 
-  always_comb begin
-    case (grant_port)
-      3'(PORT_XP): next_x_centre = x_centre[X_PLUS1];
-      3'(PORT_XM): next_x_centre = x_centre[X_MINUS1];
-      3'(PORT_EP): next_x_centre = x_centre[X_PLUS2];
-      3'(PORT_EM): next_x_centre = x_centre[X_MINUS2];
-      default: next_x_centre = x_centre[X_OWN];
-    endcase
-    case (grant_port)
-      3'(PORT_YP): next_y_centre = y_centre[Y_PLUS1];
-      3'(PORT_YM): next_y_centre = y_centre[Y_MINUS1];
-      default: next_y_centre = y_centre[Y_OWN];
-    endcase
-  end
+  assign next_x_centre = next_x_centre_of(grant_target, x_centre);
+  assign next_y_centre = next_y_centre_of(grant_target, y_centre);
 
   rtr_clock_gate u_xi_gate (
     .clk         (clk),
@@ -342,10 +347,11 @@ module rtr_input_port
 
   always_comb begin
     for (int v = 0; v < NUM_VCS; v++) begin
+      pending_free[v] = CW'(DEPTH) - count[v];
       if (restart_any) begin
-        pending_base[v] = CW'(DEPTH) - count_kept[v];
+        pending_base[v] = arrival[v] ? pending_free[v] - 1'b1 : pending_free[v];
       end else begin
-        pending_base[v] = pending[v] - CW'(pending_send[v]);
+        pending_base[v] = pending_send[v] ? pending[v] - 1'b1 : pending[v];
       end
     end
   end
@@ -387,6 +393,8 @@ module rtr_input_port
   end
 
   // the registered head request always matches the queue, so a grant is seen by the next request
+  never_uturn: assert property (@(posedge clk) disable iff (!reset_n) !choice_target[PORT]);
+
   for (genvar v = 0; v < NUM_VCS; v++) begin : g_queue_check
     head_matches_queue: assert property (@(posedge clk) disable iff (!reset_n)
       head_request[v] == (occupied[v] ? route_decode(route_store[v][head[v]]) : '0) && occupied[v] == (count[v] != '0));

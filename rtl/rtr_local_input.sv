@@ -86,7 +86,7 @@ module rtr_local_input
   logic [FLIT_WIDTH-1:0]                 read_flit;
 
   logic                                  grant_load;
-  logic [2:0]                            grant_port;
+  logic [NUM_PORTS-1:0]                  grant_target;
   logic [VW-1:0]                         grant_out_vc;
   logic [CENTRE_WIDTH-1:0]               next_x_centre;
   logic [CENTRE_WIDTH-1:0]               next_y_centre;
@@ -95,6 +95,7 @@ module rtr_local_input
   logic                                  restart_any;
   logic [NUM_VCS-1:0][CW-1:0]            pending;
   logic [NUM_VCS-1:0][CW-1:0]            pending_base;
+  logic [NUM_VCS-1:0][CW-1:0]            pending_free;
   logic [NUM_VCS-1:0]                    pending_nonzero;
   logic [NUM_VCS-1:0]                    pending_pick;
   logic [NUM_VCS-1:0]                    pending_send;
@@ -102,6 +103,16 @@ module rtr_local_input
   logic                                  freed_held;
   logic [NUM_VCS-1:0]                    credit_pointer;
   logic [VW-1:0]                         grant_vc;
+
+  // only the entries that exist, so a pointer past the depth reads nothing
+  function automatic logic [2:0] stored_route(logic [DEPTH-1:0][2:0] routes, logic [PW-1:0] pointer);
+    logic [2:0] route;
+    route = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      route = route | (pointer == PW'(k) ? routes[k] : 3'd0);
+    end
+    return route;
+  endfunction
 
   // input register
   rtr_clock_gate u_in_gate (
@@ -130,6 +141,8 @@ module rtr_local_input
   end
 
   // first route and route check
+  // A flit for the own die is the only one whose first route is local, and the compare of its
+  // address is far shorter than the route, so the drop decision does not wait for the route.
   assign first_route = dimension_route(in_flit[5:0], in_flit[11:6], x_centre[X_OWN], y_centre[Y_OWN], x_size_odd);
 
   if (NUM_VCS == 2 ** VW) begin : g_all_vcs_used
@@ -145,7 +158,7 @@ module rtr_local_input
   end
 
   assign in_route_onehot = route_decode(first_route);
-  assign route_bad = first_route == 3'(PORT_LC) || !vc_used;
+  assign route_bad = (in_flit[5:0] == x_centre[X_OWN][5:0] && in_flit[11:6] == y_centre[Y_OWN][5:0]) || !vc_used;
   assign drop_bad = in_valid & route_bad;
   assign drop_full = in_valid & !route_bad & |(in_vc_onehot & full);
   assign accept = in_valid & !route_bad & !(|(in_vc_onehot & full));
@@ -163,7 +176,7 @@ module rtr_local_input
       count_freed[v] = count_kept[v] - 1'b1;
       head_route_kept[v] = occupied[v] ? head_route[v] : in_route_onehot & {NUM_PORTS{arrival[v]}};
       if (count[v] > CW'(1)) begin
-        head_route_advanced[v] = route_decode(route_store[v][head_after[v]]);
+        head_route_advanced[v] = route_decode(stored_route(route_store[v], head_after[v]));
       end else begin
         head_route_advanced[v] = in_route_onehot & {NUM_PORTS{arrival[v]}};
       end
@@ -246,7 +259,10 @@ module rtr_local_input
   always_comb begin
     read_source = '0;
     for (int v = 0; v < NUM_VCS; v++) begin
-      head_flit[v] = entry[v][head[v]];
+      head_flit[v] = '0;
+      for (int k = 0; k < DEPTH; k++) begin
+        head_flit[v] = head_flit[v] | (entry[v][k] & {FLIT_WIDTH{head[v] == PW'(k)}});
+      end
       read_source = read_source | (head_flit[v] & {FLIT_WIDTH{choice_vc[v]}});
     end
   end
@@ -272,25 +288,22 @@ module rtr_local_input
   end
 
   always_ff @(posedge clk) begin
-    grant_port <= onehot_index(8'(choice_target));
     grant_out_vc <= choice_out_vc;
   end
 
-  // crossbar input register with the route at the next router
-  always_comb begin
-    case (grant_port)
-      3'(PORT_XP): next_x_centre = x_centre[X_PLUS1];
-      3'(PORT_XM): next_x_centre = x_centre[X_MINUS1];
-      3'(PORT_EP): next_x_centre = x_centre[X_PLUS2];
-      3'(PORT_EM): next_x_centre = x_centre[X_MINUS2];
-      default: next_x_centre = x_centre[X_OWN];
-    endcase
-    case (grant_port)
-      3'(PORT_YP): next_y_centre = y_centre[Y_PLUS1];
-      3'(PORT_YM): next_y_centre = y_centre[Y_MINUS1];
-      default: next_y_centre = y_centre[Y_OWN];
-    endcase
+  for (genvar o = 0; o < NUM_PORTS; o++) begin : g_grant_target
+    if (o == PORT_LC) begin : g_uturn
+      assign grant_target[o] = 1'b0;
+    end else begin : g_register
+      always_ff @(posedge clk) begin
+        grant_target[o] <= choice_target[o];
+      end
+    end
   end
+
+  // crossbar input register with the route at the next router
+  assign next_x_centre = next_x_centre_of(grant_target, x_centre);
+  assign next_y_centre = next_y_centre_of(grant_target, y_centre);
 
   rtr_clock_gate u_xi_gate (
     .clk         (clk),
@@ -322,10 +335,11 @@ module rtr_local_input
 
   always_comb begin
     for (int v = 0; v < NUM_VCS; v++) begin
+      pending_free[v] = CW'(DEPTH) - count[v];
       if (restart_any) begin
-        pending_base[v] = CW'(DEPTH) - count_kept[v];
+        pending_base[v] = arrival[v] ? pending_free[v] - 1'b1 : pending_free[v];
       end else begin
-        pending_base[v] = pending[v] - CW'(pending_send[v]);
+        pending_base[v] = pending_send[v] ? pending[v] - 1'b1 : pending[v];
       end
     end
   end
@@ -365,6 +379,8 @@ module rtr_local_input
       end
     end
   end
+
+  never_uturn: assert property (@(posedge clk) disable iff (!reset_n) !choice_target[PORT_LC]);
 
   for (genvar v = 0; v < NUM_VCS; v++) begin : g_queue_check
     head_matches_queue: assert property (@(posedge clk) disable iff (!reset_n)

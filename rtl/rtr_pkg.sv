@@ -157,6 +157,29 @@ package rtr_pkg;
     return 3'(PORT_LC);
   endfunction
 
+  // centres of the next router, selected by a one-hot output
+  function automatic logic [CENTRE_WIDTH-1:0] next_x_centre_of(
+    logic [NUM_PORTS-1:0] out_port,
+    logic [X_CENTRES-1:0][CENTRE_WIDTH-1:0] x_centre
+  );
+    logic in_x;
+    in_x = out_port[PORT_XP] | out_port[PORT_XM] | out_port[PORT_EP] | out_port[PORT_EM];
+    return (x_centre[X_PLUS1] & {CENTRE_WIDTH{out_port[PORT_XP]}})
+         | (x_centre[X_MINUS1] & {CENTRE_WIDTH{out_port[PORT_XM]}})
+         | (x_centre[X_PLUS2] & {CENTRE_WIDTH{out_port[PORT_EP]}})
+         | (x_centre[X_MINUS2] & {CENTRE_WIDTH{out_port[PORT_EM]}})
+         | (x_centre[X_OWN] & {CENTRE_WIDTH{!in_x}});
+  endfunction
+
+  function automatic logic [CENTRE_WIDTH-1:0] next_y_centre_of(
+    logic [NUM_PORTS-1:0] out_port,
+    logic [Y_CENTRES-1:0][CENTRE_WIDTH-1:0] y_centre
+  );
+    return (y_centre[Y_PLUS1] & {CENTRE_WIDTH{out_port[PORT_YP]}})
+         | (y_centre[Y_MINUS1] & {CENTRE_WIDTH{out_port[PORT_YM]}})
+         | (y_centre[Y_OWN] & {CENTRE_WIDTH{!(out_port[PORT_YP] | out_port[PORT_YM])}});
+  endfunction
+
   // round robin: a comes before b when the pointer lies in (b, a], cyclically
   function automatic logic comes_before(logic [7:0] pointer, int count, int a, int b);
     logic ahead;
