@@ -35,7 +35,7 @@ module rtr_input_port
   input  logic                                    choice_buffered,
   input  logic [NUM_VCS-1:0]                      choice_vc,
   input  logic                                    choice_bypass,
-  input  logic [NUM_PORTS-1:0]                    choice_target,
+  input  logic [PORT_EM:0]                        choice_target,
   input  logic [VW-1:0]                           choice_out_vc,
   input  logic                                    granted,
 
@@ -96,7 +96,7 @@ module rtr_input_port
 
   logic                                  grant_load;
   logic                                  grant_from_bypass;
-  logic [NUM_PORTS-1:0]                  grant_target;
+  logic [PORT_EM:0]                      grant_target;
   logic [VW-1:0]                         grant_out_vc;
   logic [FLIT_WIDTH-1:0]                 xi_source;
   logic [CENTRE_WIDTH-1:0]               next_x_centre;
@@ -158,9 +158,18 @@ module rtr_input_port
     in_vc <= rx_vc;
     in_route <= rx_route;
     in_bad <= rx_route == ROUTE_INVALID || rx_route == 3'(PORT) || !rx_vc_used;
-    in_route_onehot <= route_decode(rx_route);
     for (int v = 0; v < NUM_VCS; v++) begin
       in_vc_onehot[v] <= rx_vc == VW'(v);
+    end
+  end
+
+  for (genvar o = 0; o < NUM_PORTS; o++) begin : g_route_decode
+    if (o == PORT) begin : g_uturn
+      assign in_route_onehot[o] = 1'b0;
+    end else begin : g_register
+      always_ff @(posedge clk) begin
+        in_route_onehot[o] <= rx_route == 3'(o);
+      end
     end
   end
 
@@ -299,7 +308,7 @@ module rtr_input_port
     grant_out_vc <= choice_out_vc;
   end
 
-  for (genvar o = 0; o < NUM_PORTS; o++) begin : g_grant_target
+  for (genvar o = 0; o <= PORT_EM; o++) begin : g_grant_target
     if (o == PORT) begin : g_uturn
       assign grant_target[o] = 1'b0;
     end else begin : g_register
@@ -312,8 +321,8 @@ module rtr_input_port
   // crossbar input register with the route at the next router
   assign xi_source = grant_from_bypass ? bypass_flit : read_data;
 
-  assign next_x_centre = next_x_centre_of(grant_target, x_centre);
-  assign next_y_centre = next_y_centre_of(grant_target, y_centre);
+  assign next_x_centre = next_x_centre_of({1'b0, grant_target}, x_centre);
+  assign next_y_centre = next_y_centre_of({1'b0, grant_target}, y_centre);
 
   rtr_clock_gate u_xi_gate (
     .clk         (clk),
