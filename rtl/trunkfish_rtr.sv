@@ -146,7 +146,7 @@ module trunkfish_rtr #(
 
   logic core_reset_n;
   logic ring_reset_n;
-  logic [4:0] restart_count;
+  logic [3:0] restart_count;
   logic restart_hold;
 
   // register ring and configuration
@@ -221,16 +221,18 @@ module trunkfish_rtr #(
     .q   (ring_reset_n)
   );
 
-  // link restart: held for 16 cycles after the core reset ends
+  // link restart
+  // The ports register the hold once more, so their restart pins stay high for the 16 cycles
+  // after the last cycle of the retimed reset.
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       restart_count <= '0;
-    end else if (!restart_count[4]) begin
+    end else if (restart_count != 4'd15) begin
       restart_count <= restart_count + 1'b1;
     end
   end
 
-  assign restart_hold = !restart_count[4];
+  assign restart_hold = restart_count != 4'd15;
 
   // register ring
   rtr_ring_node u_ring_node (
