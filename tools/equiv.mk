@@ -16,6 +16,12 @@ EQUIV_RUN = rm -rf $(EQUIV_REAL)/in $(EQUIV_REAL)/result.json $(EQUIV_REAL)/eqch
 	|| { tail -20 $(EQUIV_REAL)/ref.log; exit 1; }; \
 	perl -0777 -pe '$(EQUIV_DROP_SCAN_OUT)' $(EQUIV_NETLIST) > $(EQUIV_REAL)/in/net.v && \
 	cp -r "$$(realpath $(EQUIV_HINTS))" $(EQUIV_REAL)/in/hints && \
+	golden_x=free && \
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_REAL)/in/ref.findings; then \
+		golden_x=dont_care; \
+		echo "equiv: the reference holds x values, so they are taken as don't-care:"; \
+		grep -E '^(x|undriven|full_case|parallel_case|warning) ' $(EQUIV_REAL)/in/ref.findings; \
+	fi && \
 	{ \
 	echo "input_paths:"; \
 	echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -24,7 +30,7 @@ EQUIV_RUN = rm -rf $(EQUIV_REAL)/in $(EQUIV_REAL)/result.json $(EQUIV_REAL)/eqch
 	echo "verilog_design2_top: '$(TOP)'"; \
 	echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach library,$(wildcard $(LIB_DIR)/*_SS_*.lib) $(MACRO_LIB),'$(realpath $(library))'))]"; \
 	echo "mode: replace"; \
-	echo "golden_x: free"; \
+	echo "golden_x: $$golden_x"; \
 	echo "coarse_cells: true"; \
 	echo "clock: [$(subst $(eval) ,$(comma) ,$(foreach clock,$(EQUIV_CLOCKS),'$(clock)'))]"; \
 	echo "constants: {scan_en: 0}"; \
