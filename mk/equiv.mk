@@ -7,6 +7,8 @@ EQUIV_HINTS   ?= $(SYNTH_DIR)/stages
 EQUIV_WALL_S  ?= 3600
 
 .PHONY: equiv
+.SECONDEXPANSION:
 
-equiv: $(EQUIV_NETLIST) $(REMOVED_CELLS)
+# expanded late, since the synthesis and library includes come after this one
+equiv: $$(EQUIV_NETLIST) $$(REMOVED_CELLS)
 	$(EQUIV_RUN)

@@ -5,6 +5,7 @@ REMOVED_CELLS := $(LIB_DIR)/removed_cells.tsv
 MACRO_LIB     := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 
 .PHONY: lib audit audit-selftest
+ALL_TARGETS += audit-selftest audit
 
 lib: $(REMOVED_CELLS)
 
@@ -15,7 +16,8 @@ $(REMOVED_CELLS): scripts/restrict_liberty.py
 AUDIT_NETLIST ?= $(SYNTH_NETLIST)
 AUDIT_REPORT  ?= $(basename $(AUDIT_NETLIST)).audit.txt
 
-audit: $(REMOVED_CELLS)
+.SECONDEXPANSION:
+audit: $$(AUDIT_NETLIST) $(REMOVED_CELLS)
 	python3 scripts/audit_cells.py $(AUDIT_NETLIST) --top $(TOP) --removed $(REMOVED_CELLS) --report $(AUDIT_REPORT)
 
 # the audit must reject a netlist that uses removed cells and too much slvt, with exit 1
