@@ -91,7 +91,10 @@ module rtr_switch_alloc
       bypass_next_vc[i] = '0;
       for (int o = 0; o < NUM_PORTS; o++) begin
         bypass_out_vc[i][o] = VW'(next_vc(i, o, 3'(bypass_vc[i]), wrap_all[o]));
-        bypass_credit[i][o] = credit_ok[o][bypass_out_vc[i][o]];
+        bypass_credit[i][o] = 1'b0;
+        for (int v = 0; v < NUM_VCS; v++) begin
+          bypass_credit[i][o] = bypass_credit[i][o] | (credit_ok[o][v] & bypass_out_vc[i][o] == VW'(v));
+        end
         bypass_next_vc[i] = bypass_next_vc[i] | (bypass_request[i][o] ? bypass_out_vc[i][o] : '0);
       end
       bypass_ok[i] = |(bypass_request[i] & bypass_credit[i]);
