@@ -148,6 +148,8 @@ module trunkfish_rtr #(
   logic ring_reset_n;
   logic [3:0] restart_count;
   logic restart_hold;
+  logic [3:0] intake_count;
+  logic intake_hold;
 
   // register ring and configuration
   logic access_request;
@@ -233,6 +235,18 @@ module trunkfish_rtr #(
   end
 
   assign restart_hold = restart_count != 4'd15;
+
+  // Inputs hold their restart for the same 16 cycles after configured is set, because a
+  // sender's flits can still be in flight when configured is cleared and set again.
+  always_ff @(posedge clk) begin
+    if (!core_reset_n || !configured) begin
+      intake_count <= '0;
+    end else if (intake_count != 4'd15) begin
+      intake_count <= intake_count + 1'b1;
+    end
+  end
+
+  assign intake_hold = intake_count != 4'd15;
 
   // register ring
   rtr_ring_node u_ring_node (
@@ -320,7 +334,7 @@ module trunkfish_rtr #(
     .clk             (clk),
     .reset_n         (core_reset_n),
     .test_enable     (scan_en),
-    .restart_hold    (restart_hold),
+    .restart_hold    (intake_hold),
     .configured      (configured),
     .rx_valid        (rx_xp_valid),
     .rx_vc           (rx_xp_vc),
@@ -353,7 +367,7 @@ module trunkfish_rtr #(
     .clk             (clk),
     .reset_n         (core_reset_n),
     .test_enable     (scan_en),
-    .restart_hold    (restart_hold),
+    .restart_hold    (intake_hold),
     .configured      (configured),
     .rx_valid        (rx_xm_valid),
     .rx_vc           (rx_xm_vc),
@@ -386,7 +400,7 @@ module trunkfish_rtr #(
     .clk             (clk),
     .reset_n         (core_reset_n),
     .test_enable     (scan_en),
-    .restart_hold    (restart_hold),
+    .restart_hold    (intake_hold),
     .configured      (configured),
     .rx_valid        (rx_yp_valid),
     .rx_vc           (rx_yp_vc),
@@ -419,7 +433,7 @@ module trunkfish_rtr #(
     .clk             (clk),
     .reset_n         (core_reset_n),
     .test_enable     (scan_en),
-    .restart_hold    (restart_hold),
+    .restart_hold    (intake_hold),
     .configured      (configured),
     .rx_valid        (rx_ym_valid),
     .rx_vc           (rx_ym_vc),
@@ -452,7 +466,7 @@ module trunkfish_rtr #(
     .clk             (clk),
     .reset_n         (core_reset_n),
     .test_enable     (scan_en),
-    .restart_hold    (restart_hold),
+    .restart_hold    (intake_hold),
     .configured      (configured),
     .rx_valid        (rx_ep_valid),
     .rx_vc           (rx_ep_vc),
@@ -485,7 +499,7 @@ module trunkfish_rtr #(
     .clk             (clk),
     .reset_n         (core_reset_n),
     .test_enable     (scan_en),
-    .restart_hold    (restart_hold),
+    .restart_hold    (intake_hold),
     .configured      (configured),
     .rx_valid        (rx_em_valid),
     .rx_vc           (rx_em_vc),
@@ -519,7 +533,7 @@ module trunkfish_rtr #(
     .clk             (clk),
     .reset_n         (core_reset_n),
     .test_enable     (scan_en),
-    .restart_hold    (restart_hold),
+    .restart_hold    (intake_hold),
     .configured      (configured),
     .inj_valid       (inj_valid),
     .inj_vc          (inj_vc),
