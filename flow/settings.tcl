@@ -1,0 +1,118 @@
+# inputs
+set design trunkfish_rtr
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set layout_dir $::env(LAYOUT_DIR)
+set netlist_file $::env(LAYOUT_NETLIST)
+set sdc_file $::env(LAYOUT_SDC)
+set liberty_files $::env(LAYOUT_LIBS)
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lef $platform_dir/lef/fakeregfile_64x64.lef
+set macro_master fakeregfile_64x64
+
+proc read_libraries {} {
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs {
+    read_lef $lef
+  }
+  read_lef $::macro_lef
+  foreach liberty $::liberty_files {
+    read_liberty $liberty
+  }
+}
+
+# a constraint that matches nothing stops the stage
+# Each pattern of a get_* query in the SDC is looked up on its own, and the stage
+# stops after reading when one of them found nothing.
+proc read_constraints {sdc} {
+  set ::sdc_misses {}
+  foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename $query _sdc_$query
+    proc $query {args} [string map [list QUERY $query] {
+      set flags {}
+      set patterns {}
+      for {set i 0} {$i < [llength $args]} {incr i} {
+        set word [lindex $args $i]
+        if {$word in {-of_objects -filter -hierarchical_separator}} {
+          return [_sdc_QUERY {*}$args]
+        } elseif {[string match -* $word]} {
+          lappend flags $word
+        } else {
+          lappend patterns {*}$word
+        }
+      }
+      set found {}
+      foreach pattern $patterns {
+        set match [_sdc_QUERY {*}$flags -quiet $pattern]
+        if {[llength $match] == 0 && "-quiet" ni $flags} {
+          lappend ::sdc_misses "QUERY $pattern"
+        }
+        lappend found {*}$match
+      }
+      return $found
+    }]
+  }
+  set status [catch {read_sdc $sdc} message]
+  foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename $query {}
+    rename _sdc_$query $query
+  }
+  if {$status} {
+    error $message
+  }
+  if {[llength $::sdc_misses] > 0} {
+    error "constraints: [llength $::sdc_misses] queries match nothing: [join $::sdc_misses {, }]"
+  }
+}
+
+# cells the layout never adds, the same rules as the restricted library
+set dont_use_cells {
+  *xp*_ASAP7_75t_* AOI221x1_ASAP7_75t_*
+  DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
+}
+
+# floorplan
+set site_name asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set target_utilization 0.46
+set height_over_width 2.0
+set core_margin 2.16
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set band_order {ym yp lc xm ep em xp}
+
+# macros
+set macro_halo_x 1.08
+set macro_halo_y 1.08
+set macro_channel_width 6.48
+set macro_row_west 10.8
+
+# pins
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5}
+set pin_band_margin 0.5
+
+# power
+set strap_m5 {-width 0.216 -spacing 0.552 -pitch 3.24 -offset 1.0}
+set macro_strap_m5 {-width 0.120 -spacing 0.552 -pitch 2.88 -offset 0.72}
+set mesh_m8 {-width 2.000 -spacing 1.000 -pitch 6.0 -offset 1.0}
+set mesh_m9 {-width 2.000 -spacing 1.000 -pitch 6.0 -offset 1.0}
+set via_cut_pitch 0.114
+set supply_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+set supply_voltage_tt 0.70
+set bump_pitch 40.0
+set bump_size 16.0
+set logic_power_target_w 0.150
+set sram_power_w 0.0015
+set ir_drop_limit_pct 3.0
+
+# placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.62
+set scan_chain_count 16
+set scan_column_width 4.32
