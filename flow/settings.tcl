@@ -4,7 +4,10 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set layout_dir $::env(LAYOUT_DIR)
 set netlist_file $::env(LAYOUT_NETLIST)
 set sdc_file $::env(LAYOUT_SDC)
-set liberty_files $::env(LAYOUT_LIBS)
+set liberty_files {}
+foreach pattern $::env(LAYOUT_LIBS) {
+  lappend liberty_files {*}[lsort [glob $pattern]]
+}
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
   $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
