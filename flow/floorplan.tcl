@@ -13,11 +13,11 @@ set units [$block getDbUnitsPerMicron]
 # outline
 # The core holds the synthesized cells, their growth to scan flops and the 24 macros
 # at the starting utilization, twice as tall as wide, in seven bands of equal height:
-#   cells 7,835.5 + scan growth 1,162.9 + macros 24 x 234.08 = 14,616 um2
-#   core area 14,616 / 0.46 = 31,775 um2, height sqrt(2 x 31,775) = 252.1 um
+#   cells 7,841.1 + scan growth 1,163.2 + macros 24 x 234.08 = 14,622 um2
+#   core area 14,622 / 0.46 = 31,787 um2, height sqrt(2 x 31,787) = 252.1 um
 #   band 252.1 / 7 = 36.0 um, rounded up to 36.72 um (17 x 2.16 um, whole rows and M4 tracks)
-#   core 31,775 / 257.04 = 123.62 um wide, 123.66 um on the site grid
-#   die 127.98 x 261.36 um with margins of 2.16 um
+#   core 31,787 / 257.04 = 123.67 um wide, 123.714 um on the site grid
+#   die 128.034 x 261.36 um with margins of 2.16 um
 # The script takes the figures from the netlist that it reads.
 set cell_area 0.0
 set macro_area 0.0
