@@ -16,6 +16,12 @@ global_connect
 # first placement
 global_placement -density $place_density
 
+# tie cells
+# Synthesis leaves one tie cell of each kind for the whole block, with the macros'
+# all-ones write masks among its loads. Splitting it here, one tie beside each load,
+# keeps a net of 1,536 pins out of the timing-driven placement.
+repair_tie_fanout -separation 0.5
+
 # scan chains
 scan_stitch_chains $block $scan_chain_count $scan_column_width $layout_dir/scan_chains.txt
 
