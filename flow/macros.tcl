@@ -2,7 +2,8 @@
 # One band per port, south to north in band_order. A network band holds the four
 # buffer slices of its input port in one row, slice 0 at the west. Slices 0 and 1,
 # and 2 and 3, are mirrored pairs whose pin edges face a shared logic channel, and
-# slices 1 and 2 stand back to back. The local band holds no macros.
+# slices 1 and 2 stand back to back. The local band holds no macros. The halos are
+# kept free of rows when the taps go in.
 set core [$block getCoreArea]
 set core_x [expr {double([$core xMin]) / $units}]
 set core_y [expr {double([$core yMin]) / $units}]
