@@ -139,7 +139,8 @@ package rtr_link_pkg;
 
     function void fail(longint cycle, string text);
       errors++;
-      $display("ERROR cycle %0d sender %s: %s", cycle, port_name(port), text);
+      if (errors <= 10)
+        $display("ERROR cycle %0d sender %s: %s", cycle, port_name(port), text);
     endfunction
 
     // one cycle at the neighbour: send first, then take this cycle's credit into the line
@@ -356,7 +357,8 @@ package rtr_link_pkg;
 
     function void fail(longint cycle, string text);
       errors++;
-      $display("ERROR cycle %0d receiver %s: %s", cycle, port_name(port), text);
+      if (errors <= 10)
+        $display("ERROR cycle %0d receiver %s: %s", cycle, port_name(port), text);
     endfunction
 
     // pin-level credit check of the router's output: a send needs a credit and room under the

@@ -14,7 +14,7 @@ module rtr_ring_master (
   longint ring_cycle = 0;
   int errors = 0;
   bit judge = 0;
-  int timeout = 400;
+  int timeout = 40;
 
   int reset_left = 0;
   longint reset_released = -1;
@@ -63,7 +63,8 @@ module rtr_ring_master (
         done = 1;
       end else begin
         errors++;
-        $display("ERROR ring cycle %0d: unexpected ring word %h", ring_cycle, ring_out_data);
+        if (errors <= 10)
+          $display("ERROR ring cycle %0d: unexpected ring word %h", ring_cycle, ring_out_data);
       end
     end
 
@@ -77,7 +78,8 @@ module rtr_ring_master (
     end
     if (busy && ring_cycle - sent_cycle > timeout) begin
       errors++;
-      $display("ERROR ring cycle %0d: no reply to word %h", ring_cycle, request_word);
+      if (errors <= 10)
+        $display("ERROR ring cycle %0d: no reply to word %h", ring_cycle, request_word);
       busy = 0;
       timed_out = 1;
       done = 1;

@@ -293,8 +293,22 @@ module trunkfish_rtr_tb;
     if (senders[0] != null)
       step_cycle();
 
+  function automatic int error_total();
+    int total;
+    total = errors + board.errors + ring.errors;
+    for (int p = 0; p < NUM_PORTS; p++)
+      total += senders[p].errors + receivers[p].errors;
+    return total;
+  endfunction
+
   function automatic void step_cycle();
     bit maybe_lost;
+
+    // a run with this many errors stops, so that a broken design fails fast
+    if (cycle % 64 == 0 && error_total() > 40) begin
+      $display("stopping after %0d errors", error_total());
+      finish_run();
+    end
 
     // core reset pin
     if (core_reset_left > 0) begin
@@ -429,6 +443,9 @@ module trunkfish_rtr_tb;
         if (!tx_restart[p] || !crd_out_restart[p])
           fail($sformatf("port %s restart low in core reset", port_name(p)));
       end
+      if (rst_n && reset_rise >= 0 && since_release >= RESTART_HOLD + 2 && tx_restart[p])
+        fail($sformatf("tx restart of %s still high %0d cycles after the reset", port_name(p),
+                       since_release));
       if (rst_n && reset_rise >= 0 && since_release <= RESTART_HOLD) begin
         if (!tx_restart[p])
           fail($sformatf("tx restart of %s fell %0d cycles after the reset", port_name(p),
@@ -889,7 +906,18 @@ module trunkfish_rtr_tb;
       reg_write(ADDR_COORD, {18'd0, 6'(here.y), 2'd0, 6'(here.x)});
       reg_write(ADDR_SIZE, {18'd0, 6'(here.size_y - 1), 2'd0, 6'(here.size_x - 1)});
       reg_write(ADDR_CONTROL, 32'd1);
+      check_inputs_open();
       wait_ready();
+    endtask
+
+    // the ring reply comes at least 16 core cycles after the write took effect
+    task check_inputs_open();
+      wait_cycles(4);
+      if (cycle - reset_rise > RESTART_HOLD + 2)
+        for (int p = 0; p < NUM_PORTS; p++)
+          if (crd_out_restart[p])
+            fail($sformatf("crd_out restart of %s still high after CONTROL.configured was set",
+                           port_name(p)));
     endtask
 
     task wait_ready();
@@ -1026,12 +1054,11 @@ module trunkfish_rtr_tb;
 
     task test_latency();
       int lone_flits;
-      lone_flits = 0;
       place_t here;
       longint start;
       int tag;
       int turn;
-      int stream[$];
+      lone_flits = 0;
       here = make_place(3, 3, 8, 8);
       links_fast();
       power_up();
@@ -1281,6 +1308,7 @@ module trunkfish_rtr_tb;
       reg_write(ADDR_COORD, {18'd0, 6'(here.y), 2'd0, 6'(here.x)});
       reg_write(ADDR_SIZE, {18'd0, 6'(here.size_y - 1), 2'd0, 6'(here.size_x - 1)});
       reg_write(ADDR_CONTROL, 32'd1);
+      check_inputs_open();
     endtask
 
     task check_all_registers();
@@ -1464,8 +1492,12 @@ module trunkfish_rtr_tb;
           fail($sformatf("first access after the ring reset returned %h", reply));
       end
 
-      // core reset: every register back to its reset value, access right after it
+      // core reset: every register back to its reset value; an access in the first ring
+      // cycle after it is refused, later ones complete
       core_reset(10);
+      ring_access(0, ADDR_ID, 0, status, data);
+      if (status != STATUS_CORE_RESET)
+        fail($sformatf("access right after a core reset: status %0d, expected 2", status));
       ring_complete(0, ADDR_ID, 0, status, data);
       if (status != STATUS_DONE || data != registers.id_value())
         fail($sformatf("ID after a core reset: status %0d data %h", status, data));
@@ -1532,10 +1564,14 @@ module trunkfish_rtr_tb;
       for (int kind = 0; kind < 2; kind++) begin
         outcome_done = 0;
         outcome_refused = 0;
-        for (int offset = 0; offset < 100; offset += 5)
+        for (int offset = 0; offset < 100; offset += (offset < 40) ? 2 : 8)
           access_across_core_reset(kind == 1, offset, 6, 0);
-        note($sformatf("%s across a core reset: %0d done, %0d refused", kind == 1 ? "write" : "read",
-                       outcome_done, outcome_refused));
+        if (kind == 1)
+          note($sformatf("write across a core reset: %0d done, %0d refused", outcome_done,
+                         outcome_refused));
+        else
+          note($sformatf("read across a core reset: %0d done, %0d refused", outcome_done,
+                         outcome_refused));
         if (outcome_done == 0 || outcome_refused == 0)
           fail("the sweep did not cover both outcomes of the handshake");
       end
@@ -1878,6 +1914,7 @@ module trunkfish_rtr_tb;
 
   // run
   bench_sequences sequences;
+  bit finished = 0;
 
   initial begin
     int watchdog_us;
@@ -1887,7 +1924,11 @@ module trunkfish_rtr_tb;
       seed = 1;
     rng = new(seed);
     void'($value$plusargs("trace=%d", trace_port));
-    watchdog_us = 400;
+    case (test_name)
+      "ring": watchdog_us = 120;
+      "ring_reset": watchdog_us = 80;
+      default: watchdog_us = 40;
+    endcase
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
     fork
       begin
@@ -1904,9 +1945,19 @@ module trunkfish_rtr_tb;
 
   function automatic void finish_run();
     int total;
-    total = errors + board.errors + ring.errors;
-    for (int p = 0; p < NUM_PORTS; p++)
-      total += senders[p].errors + receivers[p].errors;
+    if (finished)
+      return;
+    finished = 1;
+    foreach (exact_latency[tag])
+      if (!departed_latency.exists(tag))
+        fail($sformatf("flit %0d with an expected latency never left", tag));
+    foreach (latency_cap[tag])
+      if (!departed_latency.exists(tag))
+        fail($sformatf("flit %0d with a latency limit never left", tag));
+    foreach (vector_of_tag[tag])
+      if (!vectors[vector_of_tag[tag]].drop && !departed_latency.exists(tag))
+        fail($sformatf("flit of vector line %0d never left", vectors[vector_of_tag[tag]].line));
+    total = error_total();
     $display("cycles %0d, flits delivered %0d, discarded %0d, dropped %0d", cycle,
              board.delivered, board.discarded, board.dropped_bad + board.dropped_full);
     if (total == 0)
