@@ -29,3 +29,28 @@ scan-sim-selftest:
 	  --out $(SCAN_SIM)/selftest/no_netlist > $(SCAN_SIM)/selftest/no_netlist.log
 	grep -q "netlist .* is missing" $(SCAN_SIM)/selftest/no_netlist.log
 	@echo "scan-sim-selftest: PASS, the faulty chain list and the missing netlist were rejected"
+
+XPROP_SIM := $(BUILD)/xprop_sim
+
+XPROP_SIM_ARGS = --cell-models $(GATESIM_CELLS) --sram-model $(GATESIM_SRAM) --simulator "$(GATESIM_RUN)"
+
+.PHONY: xprop-sim xprop-sim-selftest
+
+xprop-sim:
+	python3 scripts/xprop_sim.py $(XPROP_SIM_ARGS) --netlist $(NETLIST) --out $(XPROP_SIM)/run
+
+# a netlist whose ring reset drives nothing, and a missing netlist, must both be rejected
+xprop-sim-selftest:
+	mkdir -p $(XPROP_SIM)/selftest
+	python3 tests/cases/xprop_cut_reset.py --netlist $(NETLIST) --port ring_rst_n \
+	  --output $(XPROP_SIM)/selftest/cut_ring_reset.v
+	! python3 scripts/xprop_sim.py $(XPROP_SIM_ARGS) --netlist $(XPROP_SIM)/selftest/cut_ring_reset.v \
+	  --out $(XPROP_SIM)/selftest/cut_ring_reset > $(XPROP_SIM)/selftest/cut_ring_reset.log
+	grep -q "FAIL ring cycle 3: ring_out_valid is unknown" $(XPROP_SIM)/selftest/cut_ring_reset.log
+	! python3 scripts/xprop_sim.py $(XPROP_SIM_ARGS) --netlist $(XPROP_SIM)/selftest/no_netlist.v \
+	  --out $(XPROP_SIM)/selftest/no_netlist > $(XPROP_SIM)/selftest/no_netlist.log
+	grep -q "netlist .* is missing" $(XPROP_SIM)/selftest/no_netlist.log
+	@echo "xprop-sim-selftest: PASS, the netlist without its ring reset and the missing netlist were rejected"
+
+.PHONY: gatesim
+gatesim: scan-sim-selftest scan-sim xprop-sim-selftest xprop-sim
