@@ -15,7 +15,7 @@ SCAN_SIM_ARGS = --cell-models $(GATESIM_CELLS) --sram-model $(GATESIM_SRAM) --si
 scan-sim:
 	python3 scripts/scan_sim.py $(SCAN_SIM_ARGS) --netlist $(NETLIST) --chains $(CHAINS) --out $(SCAN_SIM)/run
 
-# a chain list with three faults, and a missing netlist, must both be rejected
+# a chain list with three faults, a missing netlist and a missing chain list must be rejected
 scan-sim-selftest:
 	mkdir -p $(SCAN_SIM)/selftest
 	python3 tests/cases/scan_bad_chains.py --chains $(CHAINS) --output $(SCAN_SIM)/selftest/bad_chains.txt \
@@ -28,7 +28,10 @@ scan-sim-selftest:
 	! python3 scripts/scan_sim.py $(SCAN_SIM_ARGS) --netlist $(SCAN_SIM)/selftest/no_netlist.v --chains $(CHAINS) \
 	  --out $(SCAN_SIM)/selftest/no_netlist > $(SCAN_SIM)/selftest/no_netlist.log
 	grep -q "netlist .* is missing" $(SCAN_SIM)/selftest/no_netlist.log
-	@echo "scan-sim-selftest: PASS, the faulty chain list and the missing netlist were rejected"
+	! python3 scripts/scan_sim.py $(SCAN_SIM_ARGS) --netlist $(NETLIST) --chains $(SCAN_SIM)/selftest/no_chains.txt \
+	  --out $(SCAN_SIM)/selftest/no_chains > $(SCAN_SIM)/selftest/no_chains.log
+	grep -q "chain list .* is missing" $(SCAN_SIM)/selftest/no_chains.log
+	@echo "scan-sim-selftest: PASS, the faulty chain list and the missing netlist and chain list were rejected"
 
 XPROP_SIM := $(BUILD)/xprop_sim
 
