@@ -15,6 +15,7 @@ ci-function:
 ci-flow: lib audit-selftest
 	$(MAKE) place
 	$(MAKE) layout-check
+	$(MAKE) gatesim
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/layout/2_place.v
 	$(MAKE) signoff-early
 
