@@ -37,7 +37,6 @@ package rtr_link_pkg;
     int forward_delay;
     int backward_delay;
     int latency;
-    bit paused;
 
     send_item_t queue[$];
     credit_beat_t credit_line[$];
@@ -61,7 +60,6 @@ package rtr_link_pkg;
       forward_delay = 0;
       backward_delay = 0;
       latency = 1;
-      paused = 0;
       errors = 0;
       sent_total = 0;
       router_restart = 1;
@@ -161,7 +159,7 @@ package rtr_link_pkg;
       else if (queue[0].ignore_credit)
         blocked = 0;
       else
-        blocked = router_restart || paused;
+        blocked = router_restart;
       if (!blocked && queue[0].not_before <= cycle + forward_delay) begin
         if (queue[0].ignore_credit || avail[queue[0].vc] > 0) begin
           send_item_t item;

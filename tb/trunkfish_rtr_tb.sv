@@ -243,6 +243,9 @@ module trunkfish_rtr_tb;
   route_vector_t vectors[$];
   int vector_of_tag[int];
 
+  flit_beat_t arrival_waiting[NUM_PORTS];
+  bit arrival_maybe_lost[NUM_PORTS];
+
   // activity counters
   longint tx_count[NUM_PORTS];
   longint rx_count[NUM_PORTS];
@@ -274,6 +277,8 @@ module trunkfish_rtr_tb;
       last_tx_cycle[p] = -1;
       for (int v = 0; v < 8; v++)
         tx_vc_count[p][v] = 0;
+      arrival_waiting[p].valid = 0;
+      arrival_maybe_lost[p] = 0;
       rx_valid[p] = 1'b0;
       rx_vc[p] = '0;
       rx_route[p] = '0;
@@ -309,6 +314,13 @@ module trunkfish_rtr_tb;
       $display("stopping after %0d errors", error_total());
       finish_run();
     end
+
+    // a flit on the pins in cycle c is judged by its input's restart in cycle c + 1
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (arrival_waiting[p].valid)
+        board.arrive(cycle - 1, p, arrival_waiting[p].vc, arrival_waiting[p].route,
+                     arrival_waiting[p].flit, judge && crd_out_restart[p], arrival_maybe_lost[p],
+                     arrival_waiting[p].expect_full, 0);
 
     // core reset pin
     if (core_reset_left > 0) begin
@@ -409,11 +421,10 @@ module trunkfish_rtr_tb;
       rx_route[p] = 3'(to_input.route);
       rx_flit[p] = to_input.valid ? to_input.flit : rx_flit[p];
       rx_restart[p] = to_input.restart;
-      if (to_input.valid) begin
+      arrival_waiting[p] = to_input;
+      arrival_maybe_lost[p] = maybe_lost;
+      if (to_input.valid)
         rx_count[p]++;
-        board.arrive(cycle, p, to_input.vc, to_input.route, to_input.flit,
-                     judge && crd_out_restart[p], maybe_lost, to_input.expect_full, 0);
-      end
     end
   endfunction
 
@@ -1261,16 +1272,6 @@ module trunkfish_rtr_tb;
       traffic_on = 1;
       wait_cycles(300);
 
-      // the neighbours restart on their own, in both directions
-      receivers[PORT_XP].start_reset(10);
-      receivers[PORT_YM].start_reset(3);
-      senders[PORT_EP].start_reset(10);
-      senders[PORT_XM].start_reset(6);
-      wait_cycles(300);
-      receivers[PORT_LC].start_reset(8);
-      senders[PORT_LC].start_reset(8);
-      wait_cycles(200);
-
       // a long reset with ring accesses inside it
       traffic_on = 0;
       fork
@@ -1301,6 +1302,46 @@ module trunkfish_rtr_tb;
       traffic_on = 1;
       wait_cycles(300);
       stop_traffic(1000, "traffic after the resets");
+      check_counters();
+    endtask
+
+    // the neighbours restart alone in mid-traffic, in both directions
+    task test_link_restart();
+      place_t here;
+      here = make_place(4, 2, 8, 8);
+      for (int p = 0; p < PORT_LC; p++) begin
+        if (p % 2 == 0) begin
+          senders[p].set_link(4, 4, 5);
+          receivers[p].set_link(4, 4, 3);
+        end else begin
+          senders[p].set_link(0, 0, 1);
+          receivers[p].set_link(0, 0, 1);
+        end
+      end
+      senders[PORT_LC].set_link(0, 0, 1);
+      receivers[PORT_LC].set_link(0, 0, 1);
+      power_up();
+      configure(here);
+      traffic_load = 95;
+      traffic_on = 1;
+      wait_cycles(300);
+
+      // receivers restart: the router's output counts start again from the neighbour's depth
+      receivers[PORT_XP].start_reset(10);
+      receivers[PORT_YM].start_reset(3);
+      wait_cycles(200);
+      // senders restart: the router returns what its buffers do not hold
+      senders[PORT_EP].start_reset(10);
+      senders[PORT_XM].start_reset(6);
+      wait_cycles(200);
+      // both ends of one link, and the local endpoint alone
+      receivers[PORT_YP].start_reset(5);
+      senders[PORT_YP].start_reset(5);
+      wait_cycles(200);
+      receivers[PORT_LC].start_reset(8);
+      senders[PORT_LC].start_reset(8);
+      wait_cycles(200);
+      stop_traffic(1000, "traffic after the neighbour restarts");
       check_counters();
     endtask
 
@@ -1900,6 +1941,7 @@ module trunkfish_rtr_tb;
         "latency": test_latency();
         "random": test_random();
         "core_reset": test_core_reset();
+        "link_restart": test_link_restart();
         "ring": test_ring();
         "ring_reset": test_ring_reset();
         "errors": test_errors();
