@@ -157,12 +157,15 @@ open, which the grid check rejected. ``scripts/check_floorplan.py`` fails five o
 six checks on ``tests/cases/floorplan_bad.def`` and passes all six on this placement
 (15 chains of 1,053 or 1,054 clk flops and one of 160 ring_clk flops).
 
+The placed netlist was proved equal to the RTL with scan_en held at 0 (``EQUIVALENT``,
+24 s), and the scan shift simulation passed every chain (``PASS, 16 chains, 15956
+flops``), each non-inverting from scan_in to scan_out.
+
 Not run or not checked
 ----------------------
 
 Clock tree, hold repair, routing and extraction were not run, so all slacks rest on
 ideal clocks and estimated wires. The SRAM timing is from its typical-only Liberty view
-and is an estimate. The early sign-off run on the first placement's DEF (tie at the
-end) gave SIGNOFF PARTIAL with its five checks passed (lock, placement taps, sdc,
-constrained and exceptions, 71,654 timed endpoints); it was not repeated on the final
-placement.
+and is an estimate. The early sign-off run gave SIGNOFF PARTIAL with its five checks
+passed (lock, placement taps, sdc, constrained and exceptions, 71,654 timed endpoints),
+on the first placement's DEF and again on the final one.
