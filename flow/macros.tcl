@@ -1,7 +1,7 @@
 # band plan
 # One band per port, south to north in band_order. A network band holds the four
 # buffer slices of its input port in one row, slice 0 at the west. Slices 0 and 1,
-# and 2 and 3, are mirrored pairs whose pin edges face a shared logic channel, and
+# and 2 and 3, are mirrored pairs whose pin edges face a common logic channel, and
 # slices 1 and 2 stand back to back. The local band holds no macros. The halos are
 # kept free of rows when the taps go in.
 set core [$block getCoreArea]
