@@ -174,7 +174,7 @@ Decisions
 Findings
 ~~~~~~~~
 
-**Input stage order (R1 confirmed).** With the bypass candidate taking the input stage first
+**Input stage order (design review R1 confirmed).** With the bypass candidate taking the input stage first
 (``HEADS_FIRST`` = 0), a buffered head waits without bound behind a stream of straight flits on its
 own input. With buffered heads first, as the plan now has it, the wait run passes.
 
@@ -204,11 +204,11 @@ With the wrap rule on every link, the hop from 6 to 0 wraps. Flit 6 to 2 travels
 first hop, and flit 4 to 0 takes class 1 on its second hop, so class 0 never closes a cycle and the
 check passes for every injected bit.
 
-**Old rule: wraps only from the highest coordinate to 0 (counterexample, R2).** No express hop goes
+**Old rule: wraps only from the highest coordinate to 0 (counterexample, design review R2).** No express hop goes
 from 7 to 0, so every flit stays in class 0. Trace: all four flits inject into the class 0 buffers of
 the links 0 to 2, 2 to 4, 4 to 6 and 6 to 0. Each now needs the class 0 buffer that the next flit holds.
 
-**Injected class from ``inj_vc`` (counterexample, D5).** If the dateline bit of ``inj_vc`` were kept
+**Injected class from ``inj_vc`` (counterexample).** If the dateline bit of ``inj_vc`` were kept
 and the first hop's class were that bit or its wrap, flits injected with the bit set would fill class
 1 the same way. Trace: flits 0, 1 and 2 are injected with the bit set and flit 3 without it, and all
 four take the class 1 buffer of their first link (flit 3 because its first hop wraps), which closes
@@ -320,4 +320,4 @@ Tests from the models
        is returned.
    * - express dateline
      - At X size 8, the flits 0 to 4, 2 to 6, 4 to 0 and 6 to 2 injected together, once with the
-       ``inj_vc`` dateline bit clear and once with it set, all delivered (R2, D5).
+       ``inj_vc`` dateline bit clear and once with it set, all delivered (design review R2).
