@@ -459,6 +459,12 @@ buffered head and is not granted, the count rises by one, up to 4. It returns to
 the input is granted or presents no buffered request. A buffered request is aged when
 the count is 4 at the start of the cycle.
 
+The age guard bounds the wait of a buffered head only while that head keeps its credit.
+A head whose credit comes and goes can lose its age count in the cycles without credit,
+while another VC of the same input takes the output, and can then wait without bound
+(the input pipeline model shows this at age limits 2 and 3). A head that holds its
+credit is granted within 13 cycles.
+
 Flow control
 ------------
 

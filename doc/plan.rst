@@ -279,6 +279,9 @@ the east pins in cycle 9 against a bound of 7.
 Bypass priority applies at the output stage, limited by an age guard. A buffered request
 that has lost four times in a row at its output wins over any bypass there, so a
 straight stream on one input delays a turning flit of another by at most four cycles.
+The bound holds for a head that keeps its credit. A head whose credit comes and goes can
+be passed without end by other VCs of its own input and an aged competitor, which the
+protocol model shows and which stays a listed weakness of the allocator.
 Within a class, each output takes the inputs in round robin.
 
 The SRAM read address follows the input stage's choice, not the final grant, and a read
