@@ -24,7 +24,7 @@ package rtr_scoreboard_pkg;
     rtr_reg_model registers;
 
     flight_t flights[int];
-    bit lost[int];
+    string lost[int];
     longint next_order[NUM_PORTS][8];
     longint last_order[NUM_PORTS][8];
 
@@ -90,7 +90,7 @@ package rtr_scoreboard_pkg;
       tag = flit_tag(flit);
       if (restart) begin
         discarded++;
-        lost[tag] = 1;
+        lost[tag] = $sformatf("discarded at %s in cycle %0d, restart up", port_name(in_port), cycle);
         return;
       end
       here = registers.place();
@@ -98,20 +98,22 @@ package rtr_scoreboard_pkg;
       if (expect_full && predicted.fate == FATE_DELIVER)
         predicted.fate = FATE_DROP_FULL;
       if (maybe_lost) begin
-        lost[tag] = 1;
+        lost[tag] = $sformatf("arrived at %s in cycle %0d, in the core reset", port_name(in_port),
+                              cycle);
         return;
       end
       case (predicted.fate)
         FATE_DROP_BAD: begin
           dropped_bad++;
           registers.count_drop_bad(in_port);
-          lost[tag] = 1;
+          lost[tag] = $sformatf("dropped at %s in cycle %0d, bad route or VC", port_name(in_port),
+                                cycle);
           return;
         end
         FATE_DROP_FULL: begin
           dropped_full++;
           registers.count_drop_full(in_port);
-          lost[tag] = 1;
+          lost[tag] = $sformatf("dropped at %s in cycle %0d, full VC", port_name(in_port), cycle);
           return;
         end
         default: ;
@@ -141,8 +143,8 @@ package rtr_scoreboard_pkg;
       tag = flit_tag(flit);
       if (!flights.exists(tag)) begin
         if (lost.exists(tag))
-          fail(cycle, $sformatf("flit %0d left on %s, but it was to be dropped or discarded",
-                                tag, port_name(out_port)));
+          fail(cycle, $sformatf("flit %0d left on %s, but it was %s", tag, port_name(out_port),
+                                lost[tag]));
         else
           fail(cycle, $sformatf("unknown flit %h left on %s", flit[63:0], port_name(out_port)));
         return;
@@ -209,7 +211,7 @@ package rtr_scoreboard_pkg;
         if (flights[tag].maybe_lost)
           tags.push_back(tag);
       foreach (tags[i]) begin
-        lost[tags[i]] = 1;
+        lost[tags[i]] = $sformatf("held at %s at the core reset", port_name(flights[tags[i]].in_port));
         flights.delete(tags[i]);
       end
     endfunction

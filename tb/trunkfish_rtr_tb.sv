@@ -243,9 +243,6 @@ module trunkfish_rtr_tb;
   route_vector_t vectors[$];
   int vector_of_tag[int];
 
-  flit_beat_t arrival_waiting[NUM_PORTS];
-  bit arrival_maybe_lost[NUM_PORTS];
-
   // activity counters
   longint tx_count[NUM_PORTS];
   longint rx_count[NUM_PORTS];
@@ -277,8 +274,6 @@ module trunkfish_rtr_tb;
       last_tx_cycle[p] = -1;
       for (int v = 0; v < 8; v++)
         tx_vc_count[p][v] = 0;
-      arrival_waiting[p].valid = 0;
-      arrival_maybe_lost[p] = 0;
       rx_valid[p] = 1'b0;
       rx_vc[p] = '0;
       rx_route[p] = '0;
@@ -314,13 +309,6 @@ module trunkfish_rtr_tb;
       $display("stopping after %0d errors", error_total());
       finish_run();
     end
-
-    // a flit on the pins in cycle c is judged by its input's restart in cycle c + 1
-    for (int p = 0; p < NUM_PORTS; p++)
-      if (arrival_waiting[p].valid)
-        board.arrive(cycle - 1, p, arrival_waiting[p].vc, arrival_waiting[p].route,
-                     arrival_waiting[p].flit, judge && crd_out_restart[p], arrival_maybe_lost[p],
-                     arrival_waiting[p].expect_full, 0);
 
     // core reset pin
     if (core_reset_left > 0) begin
@@ -421,10 +409,12 @@ module trunkfish_rtr_tb;
       rx_route[p] = 3'(to_input.route);
       rx_flit[p] = to_input.valid ? to_input.flit : rx_flit[p];
       rx_restart[p] = to_input.restart;
-      arrival_waiting[p] = to_input;
-      arrival_maybe_lost[p] = maybe_lost;
-      if (to_input.valid)
+      // a flit is discarded when its input's restart is up in the cycle it is on the pins
+      if (to_input.valid) begin
         rx_count[p]++;
+        board.arrive(cycle, p, to_input.vc, to_input.route, to_input.flit,
+                     judge && crd_out_restart[p], maybe_lost, to_input.expect_full, 0);
+      end
     end
   endfunction
 
@@ -1341,6 +1331,13 @@ module trunkfish_rtr_tb;
       receivers[PORT_LC].start_reset(8);
       senders[PORT_LC].start_reset(8);
       wait_cycles(200);
+
+      // software clears CONTROL.configured: every input restarts, held flits still leave
+      reg_write(ADDR_CONTROL, 32'd0);
+      wait_cycles(100);
+      reg_write(ADDR_CONTROL, 32'd1);
+      check_inputs_open();
+      wait_cycles(300);
       stop_traffic(1000, "traffic after the neighbour restarts");
       check_counters();
     endtask
@@ -1813,7 +1810,8 @@ module trunkfish_rtr_tb;
       // every destination at several torus sizes
       places = '{make_place(0, 0, 8, 1), make_place(7, 3, 8, 4), make_place(6, 0, 8, 8),
                  make_place(1, 1, 8, 2), make_place(8, 0, 9, 1), make_place(4, 4, 9, 5),
-                 make_place(0, 2, 9, 3), make_place(5, 63, 8, 64), make_place(62, 1, 64, 2)};
+                 make_place(0, 2, 9, 3), make_place(5, 63, 8, 64), make_place(62, 1, 64, 2),
+                 make_place(1, 0, 2, 3), make_place(0, 1, 1, 2)};
       foreach (places[i])
         routing_sweep(places[i]);
       check_counters();
