@@ -51,7 +51,6 @@ package rtr_link_pkg;
     int hold_left;
 
     int errors;
-    longint sent_total;
 
     function new(int port, int num_vcs);
       this.port = port;
@@ -61,7 +60,6 @@ package rtr_link_pkg;
       backward_delay = 0;
       latency = 1;
       errors = 0;
-      sent_total = 0;
       router_restart = 1;
       reset_left = 0;
       hold_left = 0;
@@ -169,7 +167,6 @@ package rtr_link_pkg;
           flits_sent[item.vc]++;
           if (item.expect_full)
             full_sent[item.vc]++;
-          sent_total++;
           beat.valid = 1;
           beat.vc = item.vc;
           beat.route = item.route;
@@ -239,8 +236,6 @@ package rtr_link_pkg;
     longint restart_rose;
     bit restarting;
     int credits_over;
-    longint received[8];
-    longint received_total;
 
     int errors;
 
@@ -254,7 +249,6 @@ package rtr_link_pkg;
         shadow_avail[v] = 0;
         shadow_in_use[v] = 0;
         limit_high[v] = CREDIT_MAX;
-        received[v] = 0;
       end
       forward_delay = 0;
       backward_delay = 0;
@@ -268,7 +262,6 @@ package rtr_link_pkg;
       restart_rose = -1;
       restarting = 0;
       credits_over = 0;
-      received_total = 0;
       errors = 0;
       set_link(0, 0, 1);
     endfunction
@@ -349,10 +342,6 @@ package rtr_link_pkg;
       return 1;
     endfunction
 
-    function int outstanding(int vc);
-      return pending[vc] + occupied[vc];
-    endfunction
-
     function void fail(longint cycle, string text);
       errors++;
       if (errors <= 10)
@@ -411,11 +400,6 @@ package rtr_link_pkg;
       flit_beat_t arrived;
       credit_beat_t beat;
       int freed;
-
-      if (from_router.valid && from_router.vc < num_vcs) begin
-        received[from_router.vc]++;
-        received_total++;
-      end
 
       flit_line.push_back(from_router);
       arrived = flit_line.pop_front();

@@ -31,8 +31,6 @@ package rtr_scoreboard_pkg;
     int errors;
     int shown;
     longint delivered;
-    longint delivered_to[NUM_PORTS];
-    longint accepted_from[NUM_PORTS];
     longint discarded;
     longint dropped_bad;
     longint dropped_full;
@@ -57,8 +55,6 @@ package rtr_scoreboard_pkg;
       latency_bound_straight = 5;
       latency_bound_turn = 7;
       for (int p = 0; p < NUM_PORTS; p++) begin
-        delivered_to[p] = 0;
-        accepted_from[p] = 0;
         for (int v = 0; v < 8; v++) begin
           next_order[p][v] = 0;
           last_order[p][v] = -1;
@@ -132,7 +128,6 @@ package rtr_scoreboard_pkg;
       entry.maybe_lost = 0;
       entry.latency_limit = latency_limit;
       flights[tag] = entry;
-      accepted_from[in_port]++;
     endfunction
 
     // a flit at the output pins
@@ -152,7 +147,6 @@ package rtr_scoreboard_pkg;
       entry = flights[tag];
       flights.delete(tag);
       delivered++;
-      delivered_to[out_port]++;
       latency = int'(cycle - entry.arrived);
       last_latency = latency;
       last_tag = tag;

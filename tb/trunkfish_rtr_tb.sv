@@ -216,7 +216,6 @@ module trunkfish_rtr_tb;
   longint reset_rise_ring = -100;
   bit reset_pending_purge = 0;
   bit control_write_busy = 0;
-  bit endpoint_follows_reset = 1;
 
   // per-flit expectations kept by the bench
   int trace_port = -1;
@@ -224,7 +223,6 @@ module trunkfish_rtr_tb;
   int latency_cap[int];
   int departed_latency[int];
   longint departed_cycle[int];
-  int departed_port[int];
 
   typedef struct {
     int line;
@@ -248,7 +246,6 @@ module trunkfish_rtr_tb;
   longint rx_count[NUM_PORTS];
   longint credit_out_count[NUM_PORTS];
   longint tx_vc_count[NUM_PORTS][8];
-  longint last_tx_cycle[NUM_PORTS];
 
   function automatic void fail(string text);
     errors++;
@@ -271,7 +268,6 @@ module trunkfish_rtr_tb;
       tx_count[p] = 0;
       rx_count[p] = 0;
       credit_out_count[p] = 0;
-      last_tx_cycle[p] = -1;
       for (int v = 0; v < 8; v++)
         tx_vc_count[p][v] = 0;
       rx_valid[p] = 1'b0;
@@ -317,10 +313,9 @@ module trunkfish_rtr_tb;
         reset_pending_purge = 1;
         board.core_reset_begin();
         registers.reset();
-        if (endpoint_follows_reset) begin
-          senders[PORT_LC].start_reset(core_reset_left + 2);
-          receivers[PORT_LC].start_reset(core_reset_left + 2);
-        end
+        // the die resets the local endpoint with the core
+        senders[PORT_LC].start_reset(core_reset_left + 2);
+        receivers[PORT_LC].start_reset(core_reset_left + 2);
       end
       rst_n = 1'b0;
       core_reset_left--;
@@ -379,14 +374,12 @@ module trunkfish_rtr_tb;
       if (judge && from_router.valid) begin
         tx_count[p]++;
         tx_vc_count[p][from_router.vc]++;
-        last_tx_cycle[p] = cycle;
         board.depart(cycle, p, from_router.vc, from_router.route, from_router.flit);
         if (board.last_tag == flit_tag(from_router.flit)) begin
           int tag;
           tag = board.last_tag;
           departed_latency[tag] = int'(board.last_latency);
           departed_cycle[tag] = cycle;
-          departed_port[tag] = p;
           if (exact_latency.exists(tag) && exact_latency[tag] != board.last_latency)
             fail($sformatf("flit %0d left %s after %0d cycles, expected exactly %0d", tag,
                            port_name(p), board.last_latency, exact_latency[tag]));
@@ -530,20 +523,9 @@ module trunkfish_rtr_tb;
     return pick_destination(here, in_port, out_port, 0, dest_x, dest_y);
   endfunction
 
-  // register ring
-  bit allow_core_reset_status = 0;
-  longint ring_sent_core_cycle = -1;
-  bit ring_in_valid_seen = 0;
-
-  always @(negedge clk) begin
-    if (ring_in_valid && !ring_in_valid_seen)
-      ring_sent_core_cycle = cycle;
-    ring_in_valid_seen = ring_in_valid;
-  end
-
   // status 2 is allowed in core reset and up to 12 ring cycles after it
   function automatic bit core_reset_recent();
-    return !rst_n || allow_core_reset_status || ring.sent_cycle - reset_rise_ring < 13;
+    return !rst_n || ring.sent_cycle - reset_rise_ring < 13;
   endfunction
 
   // every flit delivered, every credit back where it belongs
@@ -587,7 +569,6 @@ module trunkfish_rtr_tb;
   int traffic_load = 50;
   int traffic_realistic = 70;
   int traffic_hot_port = -1;
-  bit traffic_port_on[NUM_PORTS] = '{default: 1};
   int traffic_queue_limit = 8;
 
   function automatic int random_output(int in_port);
@@ -609,7 +590,7 @@ module trunkfish_rtr_tb;
   always @(posedge clk) begin
     if (traffic_on) begin
       for (int p = 0; p < NUM_PORTS; p++) begin
-        if (!traffic_port_on[p] || senders[p].queue.size() >= traffic_queue_limit)
+        if (senders[p].queue.size() >= traffic_queue_limit)
           continue;
         if (rng.chance(traffic_load)) begin
           int out_port;
@@ -634,12 +615,12 @@ module trunkfish_rtr_tb;
     return real'(rx_count[port] - window_rx[port]) / real'(cycle - window_start);
   endfunction
 
-  // sustained workload in contention-free phases
+  // workload results
   real workload_rate_min = 1.0e9;
   bit input_loaded[NUM_PORTS];
   bit output_loaded[NUM_PORTS];
 
-  // every register, bad addresses, forwarding, limits in mid-traffic
+  // every register address
   function automatic int all_addresses(ref int list[$]);
     list.delete();
     list.push_back(ADDR_ID);
@@ -657,11 +638,11 @@ module trunkfish_rtr_tb;
     return list.size();
   endfunction
 
-  // core reset at every step of a ring access, short core reset, ring reset alone
+  // outcomes of accesses across a core reset
   int outcome_done;
   int outcome_refused;
 
-  // routing against the hand-worked vectors and the reference model
+  // route vectors
   function automatic int port_code(string name);
     for (int p = 0; p < NUM_PORTS; p++)
       if (name == port_name(p))
@@ -744,10 +725,10 @@ module trunkfish_rtr_tb;
     return a.x == b.x && a.y == b.y && a.size_x == b.size_x && a.size_y == b.size_y;
   endfunction
 
-  // counts that live across forks are kept outside the methods, because the simulator
-  // does not carry a method's own variables across a fork inside a loop
-  int below;
-  int above;
+  // sweep results; a loop with a fork in it ends on its condition, because with a break
+  // the simulator lost these counts
+  int sweep_before;
+  int sweep_after;
   logic [31:0] sweep_value;
 
   // test sequences; methods of a class are compiled one by one, which keeps the
@@ -764,7 +745,7 @@ module trunkfish_rtr_tb;
 
     // one word with hop 0; checks the fields that every reply keeps
     task ring_access(bit write, int address, logic [31:0] data, output int status,
-                               output logic [31:0] read_data, input longint not_before = 0);
+                     output logic [31:0] read_data, input longint not_before = 0);
       ring_word_t word;
       ring_word_t reply;
       int latency;
@@ -798,7 +779,7 @@ module trunkfish_rtr_tb;
 
     // an access that must complete; status 2 is retried shortly after a core reset
     task ring_complete(bit write, int address, logic [31:0] data, output int status,
-                                 output logic [31:0] read_data);
+                       output logic [31:0] read_data);
       for (int attempt = 0; attempt < 40; attempt++) begin
         ring_access(write, address, data, status, read_data);
         if (status != STATUS_CORE_RESET)
@@ -982,7 +963,7 @@ module trunkfish_rtr_tb;
     endtask
 
     task workload_phase(int phase, int flows_in[$], int flows_out[$], int warmup,
-                                  int measure);
+                        int measure);
       int count;
       count = warmup + measure + 60;
       for (int f = 0; f < flows_in.size(); f++)
@@ -1438,9 +1419,9 @@ module trunkfish_rtr_tb;
 
     // a ring write to a counter in the cycle of an increment: the written value stays
     task write_against_increment();
-      below = 0;
-      above = 0;
-      for (int offset = 0; offset < 150 && (below == 0 || above < 3); offset++) begin
+      sweep_before = 0;
+      sweep_after = 0;
+      for (int offset = 0; offset < 150 && (sweep_before == 0 || sweep_after < 3); offset++) begin
         reg_write(addr_drop_bad(PORT_XM), 32'h0500);
         fork
           reg_write(addr_drop_bad(PORT_XM), 32'h0100);
@@ -1453,15 +1434,16 @@ module trunkfish_rtr_tb;
         wait_cycles(20);
         reg_read(addr_drop_bad(PORT_XM), sweep_value);
         if (sweep_value == 32'h0100)
-          below++;
+          sweep_before++;
         else if (sweep_value == 32'h0101)
-          above++;
+          sweep_after++;
         else
           fail($sformatf("DROP_BAD reads %h after a write of 100 and a drop %0d cycles after the word",
                          sweep_value, offset));
       end
-      if (below == 0 || above == 0)
-        fail($sformatf("the sweep did not reach the write (%0d before, %0d after)", below, above));
+      if (sweep_before == 0 || sweep_after == 0)
+        fail($sformatf("the sweep did not reach the write (%0d before, %0d after)", sweep_before,
+                       sweep_after));
       registers.drop_bad[PORT_XM] = sweep_value;
       reg_check(addr_drop_bad(PORT_XM));
     endtask
@@ -1894,7 +1876,7 @@ module trunkfish_rtr_tb;
     endtask
 
     task blocked_vc(int in_port, int out_port, int blocked_vc_in, int free_vc_in,
-                              int free_out);
+                    int free_out);
       int tags[$];
       int count;
       // one VC waits for credits that never come, another VC of the same input still flows
