@@ -91,7 +91,8 @@ package rtr_scoreboard_pkg;
       end
       here = registers.place();
       predicted = predict(here, num_vcs, in_port, vc, route, int'(flit[5:0]), int'(flit[11:6]));
-      if (expect_full && predicted.fate == FATE_DELIVER)
+      // a flit for a full VC held no credit, so it gets none back whatever its route
+      if (expect_full)
         predicted.fate = FATE_DROP_FULL;
       if (maybe_lost) begin
         lost[tag] = $sformatf("arrived at %s in cycle %0d, in the core reset", port_name(in_port),

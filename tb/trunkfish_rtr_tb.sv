@@ -1319,6 +1319,11 @@ module trunkfish_rtr_tb;
       reg_write(ADDR_CONTROL, 32'd1);
       check_inputs_open();
       wait_cycles(300);
+      // cleared and set again as fast as the ring allows
+      reg_write(ADDR_CONTROL, 32'd0);
+      reg_write(ADDR_CONTROL, 32'd1);
+      check_inputs_open();
+      wait_cycles(300);
       stop_traffic(1000, "traffic after the neighbour restarts");
       check_counters();
     endtask
@@ -1641,7 +1646,7 @@ module trunkfish_rtr_tb;
     endtask
 
     // error injection: each drop kind counted, credits checked afterwards
-    task fill_and_overflow(int in_port, int vc, int out_port);
+    task fill_and_overflow(int in_port, int vc, int out_port, bit bad_too);
       int count;
       int dest_x;
       int dest_y;
@@ -1660,9 +1665,13 @@ module trunkfish_rtr_tb;
       wait_cycles(30);
       if (senders[in_port].avail[vc] != 0 || !senders[in_port].idle())
         fail($sformatf("input %s VC %0d not full with its output blocked", port_name(in_port), vc));
-      // a sender that ignores credits: every flit for the full VC is dropped
+      // a sender that ignores credits: every flit for the full VC is dropped, a bad one too
       for (int i = 0; i < 3; i++)
         void'(send_flit(in_port, vc, out_port, dest_x, dest_y, 0, 1, 1));
+      if (bad_too) begin
+        void'(send_flit(in_port, vc, ROUTE_INVALID, dest_x, dest_y, 0, 1, 1));
+        void'(send_flit(in_port, vc, in_port, dest_x, dest_y, 0, 1, 1));
+      end
       wait_cycles(30);
       if (senders[in_port].avail[vc] != 0)
         fail($sformatf("input %s returned a credit for a flit dropped as full", port_name(in_port)));
@@ -1700,8 +1709,8 @@ module trunkfish_rtr_tb;
       check_counters();
 
       // full VC on a network input and on the local input
-      fill_and_overflow(PORT_XM, 2, PORT_YP);
-      fill_and_overflow(PORT_LC, 1, PORT_XP);
+      fill_and_overflow(PORT_XM, 2, PORT_YP, 0);
+      fill_and_overflow(PORT_LC, 1, PORT_XP, 0);
       check_counters();
 
       // credit overflow: the neighbour returns 50 credits it does not owe
@@ -1730,7 +1739,11 @@ module trunkfish_rtr_tb;
       for (int i = 0; i < 3; i++)
         void'(send_flit(PORT_YP, i, ROUTE_INVALID, 0, 0));
       settle(200, "saturation");
-      fill_and_overflow(PORT_XM, 0, PORT_EM);
+      fill_and_overflow(PORT_XM, 0, PORT_EM, 0);
+      check_counters();
+
+      // a flit for a full VC that also has a bad route held no credit either
+      fill_and_overflow(PORT_YM, 1, PORT_XP, 1);
       check_counters();
     endtask
 
