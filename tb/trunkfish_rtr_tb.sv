@@ -217,6 +217,11 @@ module trunkfish_rtr_tb;
   bit reset_pending_purge = 0;
   bit control_write_busy = 0;
 
+  // initial credits of each input after a core reset
+  int buffer_owed[NUM_PORTS] = '{default: 0};
+  bit crd_out_restart_before[NUM_PORTS] = '{default: 1};
+  longint restart_fell[NUM_PORTS] = '{default: 0};
+
   // per-flit expectations kept by the bench
   int trace_port = -1;
   int exact_latency[int];
@@ -450,6 +455,22 @@ module trunkfish_rtr_tb;
       end
       if (rst_n && registers.control[0] == 1'b0 && !control_write_busy && !crd_out_restart[p])
         fail($sformatf("crd_out restart of %s low while not configured", port_name(p)));
+
+      // after a core reset an input returns its whole buffer, one credit in every cycle
+      if (!rst_n && crd_out_restart[p])
+        buffer_owed[p] = input_depth(p, NUM_VCS) * NUM_VCS;
+      if (crd_out_restart_before[p] && !crd_out_restart[p])
+        restart_fell[p] = cycle;
+      crd_out_restart_before[p] = crd_out_restart[p];
+      if (!crd_out_restart[p] && buffer_owed[p] > 0) begin
+        if (crd_out_valid[p])
+          buffer_owed[p]--;
+        else if (cycle > restart_fell[p] + 1) begin
+          fail($sformatf("input %s left cycle %0d without a credit, %0d of its buffer still owed",
+                         port_name(p), cycle, buffer_owed[p]));
+          buffer_owed[p] = 0;
+        end
+      end
     end
   endfunction
 
