@@ -568,12 +568,12 @@ matches. The first row is judged in cycle *c*, the others in cycle *c* + 1.
    * - ``crd_out_<i>_restart`` is 1 in cycle *c*
      - nothing
      - none
-   * - VC code NUM_VCS or above, route 7, or route equal to the input's own index
-     - DROP_BAD
-     - returned on the flit's VC code
    * - its VC holds *D* flits (local: 5), a flit granted in this cycle included
      - DROP_FULL
      - none, it held none
+   * - VC code NUM_VCS or above, route 7, or route equal to the input's own index
+     - DROP_BAD
+     - returned on the flit's VC code
    * - otherwise
      - 
      - the flit is accepted
@@ -835,7 +835,7 @@ Requests that meet
    * - a flit for a VC whose last entry is freed at the same edge
      - dropped as full
    * - a flit that is both bad and for a full VC
-     - counted in DROP_BAD, credit returned
+     - counted in DROP_FULL, no credit returned, because it held none
    * - a ring write and an error increment on one counter at one edge
      - the written value is stored and the increment is lost
    * - a ring read and an error increment on one counter at one edge

@@ -78,6 +78,7 @@ module rtr_input_port
   logic [NUM_VCS-1:0][PW-1:0]            head_after;
   logic [NUM_VCS-1:0][PW-1:0]            tail_after;
   logic [NUM_VCS-1:0]                    full;
+  logic                                  vc_full;
   logic [NUM_VCS-1:0][CW-1:0]            count_kept;
   logic [NUM_VCS-1:0][CW-1:0]            count_freed;
   logic [NUM_VCS-1:0][NUM_PORTS-1:0]     head_route_kept;
@@ -173,9 +174,11 @@ module rtr_input_port
     end
   end
 
-  assign drop_bad = in_valid & in_bad;
-  assign drop_full = in_valid & !in_bad & |(in_vc_onehot & full);
-  assign accept = in_valid & !in_bad & !(|(in_vc_onehot & full));
+  // A flit for a full vc held no credit, whatever its route, so the full check comes first.
+  assign vc_full = |(in_vc_onehot & full);
+  assign drop_full = in_valid & vc_full;
+  assign drop_bad = in_valid & in_bad & !vc_full;
+  assign accept = in_valid & !in_bad & !vc_full;
   assign arrival = in_vc_onehot & {NUM_VCS{accept}};
 
   // bypass request: straight pair and an empty vc queue

@@ -73,6 +73,7 @@ module rtr_local_input
   logic [NUM_VCS-1:0][PW-1:0]            head_after;
   logic [NUM_VCS-1:0][PW-1:0]            tail_after;
   logic [NUM_VCS-1:0]                    full;
+  logic                                  vc_full;
   logic [NUM_VCS-1:0][CW-1:0]            count_kept;
   logic [NUM_VCS-1:0][CW-1:0]            count_freed;
   logic [NUM_VCS-1:0][NUM_PORTS-1:0]     head_route_kept;
@@ -159,9 +160,11 @@ module rtr_local_input
 
   assign in_route_onehot = route_decode(first_route);
   assign route_bad = (in_flit[5:0] == x_centre[X_OWN][5:0] && in_flit[11:6] == y_centre[Y_OWN][5:0]) || !vc_used;
-  assign drop_bad = in_valid & route_bad;
-  assign drop_full = in_valid & !route_bad & |(in_vc_onehot & full);
-  assign accept = in_valid & !route_bad & !(|(in_vc_onehot & full));
+  // A flit for a full vc held no credit, whatever its route, so the full check comes first.
+  assign vc_full = |(in_vc_onehot & full);
+  assign drop_full = in_valid & vc_full;
+  assign drop_bad = in_valid & route_bad & !vc_full;
+  assign accept = in_valid & !route_bad & !vc_full;
   assign arrival = in_vc_onehot & {NUM_VCS{accept}};
 
   // vc queues
