@@ -31,6 +31,7 @@ package rtr_scoreboard_pkg;
     int errors;
     int shown;
     longint delivered;
+    longint delivered_from[NUM_PORTS][8];
     longint discarded;
     longint dropped_bad;
     longint dropped_full;
@@ -58,6 +59,7 @@ package rtr_scoreboard_pkg;
         for (int v = 0; v < 8; v++) begin
           next_order[p][v] = 0;
           last_order[p][v] = -1;
+          delivered_from[p][v] = 0;
         end
       end
       clear_latency();
@@ -148,6 +150,7 @@ package rtr_scoreboard_pkg;
       entry = flights[tag];
       flights.delete(tag);
       delivered++;
+      delivered_from[entry.in_port][entry.in_vc]++;
       latency = int'(cycle - entry.arrived);
       last_latency = latency;
       last_tag = tag;

@@ -1929,6 +1929,34 @@ module trunkfish_rtr_tb;
       settle(600, "blocked VC");
     endtask
 
+    // round robin: inputs sharing one output, VCs sharing one input
+    task shares(int ins[$], int vcs[$], int out_port, int cycles, real least, string what);
+      longint start_count[NUM_PORTS][8];
+      longint total;
+      for (int p = 0; p < NUM_PORTS; p++)
+        for (int v = 0; v < NUM_VCS; v++)
+          start_count[p][v] = board.delivered_from[p][v];
+      for (int i = 0; i < cycles; i++)
+        foreach (ins[k])
+          void'(send_to(ins[k], out_port, vcs[k], 1));
+      wait_cycles(60);
+      open_window();
+      wait_cycles(cycles / 2);
+      total = 0;
+      foreach (ins[k])
+        total += board.delivered_from[ins[k]][vcs[k]] - start_count[ins[k]][vcs[k]];
+      foreach (ins[k]) begin
+        real share;
+        share = real'(board.delivered_from[ins[k]][vcs[k]] - start_count[ins[k]][vcs[k]]) / real'(total);
+        $display("%s: %s VC %0d took %0.3f of %s", what, port_name(ins[k]), vcs[k], share,
+                 port_name(out_port));
+        if (share < least)
+          fail($sformatf("%s: %s VC %0d took %0.3f of %s", what, port_name(ins[k]), vcs[k], share,
+                         port_name(out_port)));
+      end
+      settle(cycles * ins.size() + 400, what);
+    endtask
+
     task test_vcs();
       links_fast();
       power_up();
@@ -1942,6 +1970,11 @@ module trunkfish_rtr_tb;
         for (int v = 0; v < NUM_VCS; v++)
           if (tx_vc_count[p][v] == 0)
             fail($sformatf("output %s never carried VC %0d", port_name(p), v));
+
+      shares('{PORT_XP, PORT_XM, PORT_YP, PORT_YM, PORT_EP, PORT_EM}, '{0, 1, 2, 3, 0, 1}, PORT_LC,
+             240, 0.15, "six inputs to one output");
+      shares('{PORT_EM, PORT_EM, PORT_EM, PORT_EM}, '{0, 1, 2, 3}, PORT_YP, 160, 0.22,
+             "four VCs of one input");
 
       back_to_back(PORT_XP, 0, PORT_YP, PORT_YM);
       back_to_back(PORT_EM, 0, PORT_EP, PORT_YP);
