@@ -1538,6 +1538,22 @@ module trunkfish_rtr_tb;
           fail($sformatf("first access after the ring reset returned %h", reply));
       end
 
+      // a word that arrives during a ring reset is lost and never comes back
+      ring.pulse_reset(6);
+      wait (!ring_rst_n);
+      wait_ring_cycles(3);
+      begin
+        ring_word_t reply;
+        int latency;
+        bit lost;
+        ring.transfer(make_word(0, 1, ADDR_COORD, 32'h0707), 0, reply, latency, lost);
+        if (!lost)
+          fail($sformatf("a word sent in a ring reset came back as %h", reply));
+      end
+      wait (ring_rst_n);
+      wait_ring_cycles(20);
+      reg_check(ADDR_COORD);
+
       // core reset: every register back to its reset value; an access in the first ring
       // cycle after it is refused, later ones complete
       core_reset(10);
