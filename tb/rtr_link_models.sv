@@ -76,8 +76,8 @@ package rtr_link_pkg;
       end
     endfunction
 
-    // link delay each way and the cycles from a credit at the neighbour's pins to its next flit
-    // only while the link is idle: the lines are refilled with the present restart state
+    // link delay each way and the cycles from a credit at the neighbour's pins to its next flit;
+    // called only while the link is idle, since the lines are refilled with the restart state
     function void set_link(int forward_delay, int backward_delay, int latency);
       credit_beat_t credit_fill;
       flit_beat_t flit_fill;
@@ -266,8 +266,8 @@ package rtr_link_pkg;
       set_link(0, 0, 1);
     endfunction
 
-    // link delay each way and the cycles from a flit at the neighbour's pins to its credit
-    // only while the link is idle: the lines are refilled with the present restart state
+    // link delay each way and the cycles from a flit at the neighbour's pins to its credit;
+    // called only while the link is idle, since the lines are refilled with the restart state
     function void set_link(int forward_delay, int backward_delay, int release_delay);
       credit_beat_t credit_fill;
       flit_beat_t flit_fill;
@@ -319,6 +319,8 @@ package rtr_link_pkg;
       reset_left = cycles;
       hold_left = RESTART_HOLD;
       release_line.delete();
+      repeat (release_delay)
+        release_line.push_back(-1);
       for (int v = 0; v < 8; v++) begin
         occupied[v] = 0;
         pending[v] = (v < num_vcs) ? depth[v] : 0;
