@@ -32,11 +32,13 @@ if {[llength [dict keys $macros]] != 6} {
 set master [[ord::get_db] findMaster $macro_master]
 set macro_width [expr {double([$master getWidth]) / $units}]
 set macro_height [expr {double([$master getHeight]) / $units}]
+# Slices 1 and 2 keep a small gap between their backs, since their full-size
+# M1 to M3 obstructions may not stand closer than the metal spacing.
 set slice_x [list \
   $macro_row_west \
   [expr {$macro_row_west + $macro_width + $macro_channel_width}] \
-  [expr {$macro_row_west + 2 * $macro_width + $macro_channel_width}] \
-  [expr {$macro_row_west + 3 * $macro_width + 2 * $macro_channel_width}]]
+  [expr {$macro_row_west + 2 * $macro_width + $macro_channel_width + $macro_back_gap}] \
+  [expr {$macro_row_west + 3 * $macro_width + 2 * $macro_channel_width + $macro_back_gap}]]
 set slice_orientation {MY R0 MY R0}
 
 dict for {port slices} $macros {

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/scan.tcl
+source flow/report.tcl
 
 read_libraries
 read_db $layout_dir/1_floorplan.odb
@@ -24,6 +25,11 @@ repair_tie_fanout -separation 0.5
 
 # scan chains
 scan_stitch_chains $block $scan_chain_count $scan_column_width $layout_dir/scan_chains.txt
+
+# port buffers
+# Every switching port meets a buffer and no logic, so the block's ports load
+# and drive alike wherever it is placed.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # timing-driven placement
 global_placement -incremental -timing_driven -routability_driven -density $place_density
@@ -50,49 +56,8 @@ write_db $layout_dir/2_place.odb
 write_def $layout_dir/2_place.def
 write_verilog $layout_dir/2_place.v
 
-# path groups
-# The allocator loop ends in the state that a grant updates: the allocator's
-# pointers, the output ports' credit counters and the input ports' queue state.
-# The SRAM read starts at the macros, the crossbar ends in the output registers,
-# and the port groups hold every path from or to a pin.
-estimate_parasitics -placement
-proc registers_matching {pattern} {
-  set found {}
-  foreach cell [all_registers -cells] {
-    if {[regexp $pattern [get_full_name $cell]]} {
-      lappend found $cell
-    }
-  }
-  return $found
-}
-set loop_state [registers_matching {^u_switch_alloc\.|^u_output_\w+\.(available|in_use|credit_ok)|^u_input_\w+\.(head|head_route|count|occupied|pending|tail|grant_\w+|credit_pointer)\M}]
-set output_registers [registers_matching {^u_output_\w+\.tx_(flit|side|valid|vc|route)}]
-set macros [get_cells -filter "ref_name == $macro_master" *]
-group_path -name ports_in -from [all_inputs]
-group_path -name ports_out -to [all_outputs]
-group_path -name sram_read -from $macros
-group_path -name allocator_loop -from [all_registers -cells] -to $loop_state
-group_path -name crossbar -from [all_registers -cells] -to $output_registers
-
-set report [open $layout_dir/place_timing.rpt w]
-puts $report [format "%-16s %10s %12s %10s %10s" group wns_ps tns_ps failing hold_ps]
-foreach group {allocator_loop sram_read crossbar ports_in ports_out clk ring_clk} {
-  set worst [find_timing_paths -path_group $group -group_path_count 1 -sort_by_slack]
-  if {[llength $worst] == 0} {
-    puts $report [format "%-16s %10s %12s %10s %10s" $group - - - -]
-    continue
-  }
-  set failing [find_timing_paths -path_group $group -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
-  set tns 0.0
-  foreach path $failing {
-    set tns [expr {$tns + [get_property $path slack]}]
-  }
-  set early [find_timing_paths -path_group $group -path_delay min -group_path_count 1 -sort_by_slack]
-  set hold [expr {[llength $early] ? [format %.1f [get_property [lindex $early 0] slack]] : "-"}]
-  puts $report [format "%-16s %10.1f %12.1f %10d %10s" $group [get_property [lindex $worst 0] slack] $tns \
-    [llength $failing] $hold]
-}
-close $report
+define_path_groups
+report_path_groups $layout_dir/place_timing.rpt {{}}
 report_checks -group_path_count 3 -path_delay max -fields {slew cap fanout input_pins} -digits 1 \
   > $layout_dir/place_paths_max.rpt
 report_checks -group_path_count 1 -path_delay min -digits 1 > $layout_dir/place_paths_min.rpt

@@ -27,6 +27,25 @@ proc read_libraries {} {
   }
 }
 
+# Clock tree, routing and the hand-off views time the slow and the fast corner
+# together, with the typical-only SRAM view in both.
+proc read_corner_libraries {} {
+  set ::corner_libraries [dict create ss $::env(LAYOUT_LIBS) ff $::env(LAYOUT_LIBS_FAST)]
+  define_corners {*}[dict keys $::corner_libraries]
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs {
+    read_lef $lef
+  }
+  read_lef $::macro_lef
+  dict for {corner patterns} $::corner_libraries {
+    foreach pattern $patterns {
+      foreach liberty [lsort [glob $pattern]] {
+        read_liberty -corner $corner $liberty
+      }
+    }
+  }
+}
+
 # a constraint that matches nothing stops the stage
 # Each pattern of a get_* query in the SDC is looked up on its own, and the stage
 # stops after reading when one of them found nothing.
@@ -71,6 +90,16 @@ proc read_constraints {sdc} {
   }
 }
 
+# The functional constraints hold scan_en at 0. From the clock tree on it is left
+# free, so that the shift paths from each flop to the next one's scan input get
+# hold repair and scan_en is buffered as a signal. Its setup is left to the shift
+# mode and its 10 ns period, since in functional mode it never switches.
+proc read_flow_constraints {sdc} {
+  read_constraints $sdc
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+}
+
 # cells the layout never adds, the same rules as the restricted library
 set dont_use_cells {
   *xp*_ASAP7_75t_* AOI221x1_ASAP7_75t_*
@@ -93,6 +122,7 @@ set macro_halo_x 1.08
 set macro_halo_y 1.08
 set macro_channel_width 6.48
 set macro_row_west 10.8
+set macro_back_gap 0.108
 
 # pins
 set pin_layers_horizontal {M4 M6}
@@ -119,3 +149,24 @@ set clock_layers M4-M7
 set place_density 0.62
 set scan_chain_count 16
 set scan_column_width 4.32
+set port_buffer BUFx2_ASAP7_75t_R
+
+# clock tree
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 25
+set clock_max_slew 60
+set setup_margin 10
+set hold_margin 10
+
+# routing
+set filler_cells {
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
+
+# eco
+set eco_rounds 2
+set eco_hold_margin 5

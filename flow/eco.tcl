@@ -1,0 +1,129 @@
+source flow/settings.tcl
+source flow/report.tcl
+
+read_corner_libraries
+read_db $layout_dir/4_route.odb
+set ::clock_tree_built 1
+read_flow_constraints $sdc_file
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+define_path_groups
+set block [ord::get_db_block]
+
+# pins of each net with their places, to find the nets that an ECO touches
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set places {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend places "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]"
+    }
+    dict set pins [$net getName] [lsort $places]
+  }
+  return $pins
+}
+
+proc count_limit_violations {} {
+  set count 0
+  foreach kind {slew capacitance fanout} {
+    incr count [sta::max_${kind}_violation_count]
+  }
+  return $count
+}
+
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_path_groups $layout_dir/eco_before_timing.rpt {ss ff}
+set limits_before [count_limit_violations]
+puts "eco: setup [sta::worst_slack -max] ps, hold [sta::worst_slack -min] ps, $limits_before limit violations"
+
+set rounds 0
+while {$rounds < $eco_rounds && ([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 \
+    || [count_limit_violations] > 0)} {
+  incr rounds
+  set before [net_pins $block]
+  set standing {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set standing [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+
+  # repairs on extracted wires
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin 0 -cap_margin 0
+  repair_timing -setup -setup_margin 0 -skip_cell_moves
+  repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+
+  # Cells that kept their place and master are locked while the new and
+  # resized ones are legalized, so no other cell moves.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $standing $name] && [dict get $standing $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # wires of touched nets
+  set after [net_pins $block]
+  set touched 0
+  dict for {name places} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $places} {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr touched
+    }
+  }
+  puts "eco: round $rounds, [expr {[llength [$block getInsts]] - [dict size $standing]}] cells more or less than before, $touched nets rerouted"
+  global_route -end_incremental -congestion_report_file $layout_dir/eco_congestion.rpt
+
+  lassign [split $signal_layers -] bottom_layer top_layer
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $layout_dir/eco_drc.rpt -verbose 1
+  filler_placement $filler_cells
+  global_connect
+
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  report_path_groups $layout_dir/eco_round${rounds}_timing.rpt {ss ff}
+  puts "eco: after round $rounds setup [sta::worst_slack -max] ps, hold [sta::worst_slack -min] ps,\
+    [count_limit_violations] limit violations"
+}
+
+check_placement -verbose -report_file_name $layout_dir/eco_check_placement.rpt
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $layout_dir/eco_grid_$net.rpt
+}
+detailed_route -check_only -output_drc $layout_dir/final_drc.rpt
+
+write_db $layout_dir/final.odb
+write_def $layout_dir/final.def
+write_verilog -remove_cells $filler_cells $layout_dir/final.v
+
+# final reports
+report_path_groups $layout_dir/final_timing.rpt {ss ff}
+report_design_figures $layout_dir/final_figures.rpt
+report_clock_latency -digits 1 > $layout_dir/final_clock.rpt
+foreach corner {ss ff} {
+  report_clock_skew -corner $corner -digits 1 >> $layout_dir/final_clock.rpt
+  report_clock_skew -hold -corner $corner -digits 1 >> $layout_dir/final_clock.rpt
+}
+report_checks -group_path_count 3 -path_delay max -fields {slew cap fanout} -digits 1 \
+  > $layout_dir/final_paths_max.rpt
+report_checks -group_path_count 3 -path_delay min -digits 1 > $layout_dir/final_paths_min.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $layout_dir/final_limits.rpt
