@@ -1036,7 +1036,7 @@ module trunkfish_rtr_tb;
       for (int p = 0; p < NUM_PORTS; p++)
         if (!input_loaded[p] || !output_loaded[p])
           fail($sformatf("port %s not loaded in any phase", port_name(p)));
-      $display("FIGURE port_gbps_min %0.1f", workload_rate_min * 256.0 / period_ns);
+      $display("FIGURE port_gbps_min %0.2f", workload_rate_min * 256.0 / period_ns);
       $display("FIGURE straight_latency_cycles %0d", board.max_straight);
       $display("FIGURE turn_latency_cycles %0d", board.max_turn);
       $display("FIGURE workload_start_ns %0.1f", start_ns);
