@@ -24,14 +24,14 @@ bench: $(BENCH_BIN)
 	@failed=0; \
 	while read -r args; do \
 	  name=$$(echo "$$args" | sed 's/+//g; s/ /,/g'); \
-	  start=$$(date +%s.%N); \
+	  start=$$(date +%s%N); \
 	  $(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$name.log 2>&1; \
-	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  if grep -q '^BENCH PASS$$' $(BENCH_DIR)/$$name.log && \
 	     ! grep -q 'BENCH FAIL\|%Error\|^ERROR' $(BENCH_DIR)/$$name.log; then \
-	    printf '%-28s pass  %6.2f s\n' "$$name" "$$seconds"; \
+	    printf '%-28s pass  %6d ms\n' "$$name" "$$ms"; \
 	  else \
-	    printf '%-28s FAIL  %6.2f s  (%s)\n' "$$name" "$$seconds" "$(BENCH_DIR)/$$name.log"; \
+	    printf '%-28s FAIL  %6d ms  (%s)\n' "$$name" "$$ms" "$(BENCH_DIR)/$$name.log"; \
 	    failed=$$((failed + 1)); \
 	  fi; \
 	  grep '^FIGURE' $(BENCH_DIR)/$$name.log || true; \
