@@ -17,12 +17,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
   "reset": [
-    {"port": "rst_n", "active": "low", "sync": true},
-    {"port": "ring_rst_n", "active": "low", "sync": true}
+    {
+      "port": "rst_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "trunkfish_rtr_tb",
@@ -35,14 +51,17 @@
       "tb/trunkfish_rtr_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases/route_vectors.txt"],
+    "data": [
+      "tests/cases/route_vectors.txt"
+    ],
     "timescale": "1ns/1ps",
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=latency",
       "+test=random +seed=1",
       "+test=core_reset",
+      "+test=link_restart",
       "+test=ring",
       "+test=ring_reset",
       "+test=errors",
@@ -54,9 +73,26 @@
   },
   "spec": "doc/plan.rst",
   "model": "tb/rtr_ref_model.sv",
-  "macros": ["fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": "bench_port_gbps_min", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["doc/plan.rst", "doc/interface.rst"]}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_port_gbps_min",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "doc/plan.rst",
+      "doc/interface.rst"
+    ]
+  }
 }

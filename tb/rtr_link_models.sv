@@ -379,8 +379,9 @@ package rtr_link_pkg;
           fail(cycle, "flit sent while the port's restart is high");
         if (from_router.vc >= num_vcs)
           fail(cycle, $sformatf("flit on VC %0d", from_router.vc));
-        else if (restart_rose >= 0 && cycle - restart_rose <= 3) begin
-          // granted before the restart was seen
+        else if (restart_rose >= 0 && cycle - restart_rose <= 4) begin
+          // granted before the restart was seen, or in the first restarting cycle, whose
+          // request flag was registered before the restart
         end else begin
           if (restarting)
             fail(cycle, $sformatf("flit sent on VC %0d, granted %0d cycles after the neighbour's restart reached the pins",

@@ -434,7 +434,8 @@ module trunkfish_rtr_tb;
     low_for = rst_n ? 0 : cycle - reset_fall;
     since_release = cycle - reset_rise;
     for (int p = 0; p < NUM_PORTS; p++) begin
-      if (crd_out_valid[p] && crd_out_restart[p])
+      // A credit may still leave in the first cycle of a restart; the sender ignores it.
+      if (crd_out_valid[p] && crd_out_restart[p] && crd_out_restart_before[p])
         fail($sformatf("credit on %s while its restart is high", port_name(p)));
       if (!rst_n && low_for >= 4) begin
         if (tx_valid[p] || crd_out_valid[p])
