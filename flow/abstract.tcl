@@ -8,5 +8,5 @@ set handoff_dir $::env(HANDOFF_DIR)
 write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
 
 # parasitics
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $extraction_rules
 write_spef $handoff_dir/$design.spef

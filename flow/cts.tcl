@@ -57,8 +57,7 @@ repair_design -slew_margin 10 -cap_margin 10
 # Each SRAM clock pin hangs alone behind its own clock gate in the wrapper. The
 # tree builder balances those gated branches against the registers, so the
 # macros are clocked with their registers and stay on the tree.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$clock_tree_options
 report_cts -out_file $layout_dir/cts_tree.rpt
 
 # port budgets follow the tree
@@ -70,7 +69,7 @@ estimate_parasitics -placement
 # repair
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 global_connect
 
 # legal placement

@@ -10,7 +10,6 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
 define_path_groups
 set block [ord::get_db_block]
 
@@ -39,7 +38,7 @@ proc count_limit_violations {} {
   return $count
 }
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing $layout_dir/eco_before.spef
 report_path_groups $layout_dir/eco_before_timing.rpt {ss ff}
 set limits_before [count_limit_violations]
 puts "eco: setup [sta::worst_slack -max] ps, hold [sta::worst_slack -min] ps, $limits_before limit violations"
@@ -49,19 +48,19 @@ while {$rounds < $eco_rounds && ([sta::worst_slack -max] < 0 || [sta::worst_slac
     || [count_limit_violations] > 0)} {
   incr rounds
   set before [net_pins $block]
+  # repairs on extracted wires
+  remove_fillers
+  set cells_before [llength [$block getInsts]]
   set standing {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       dict set standing [$inst getName] [[$inst getMaster] getName]
     }
   }
-
-  # repairs on extracted wires
-  remove_fillers
   global_route -start_incremental
   repair_design -slew_margin 0 -cap_margin 0
-  repair_timing -setup -setup_margin 0 -skip_cell_moves
-  repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+  repair_timing -setup -setup_margin 0 {*}$eco_repair_options
+  repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_repair_options {*}$hold_repair_options
 
   # Cells that kept their place and master are locked while the new and
   # resized ones are legalized, so no other cell moves.
@@ -90,7 +89,7 @@ while {$rounds < $eco_rounds && ([sta::worst_slack -max] < 0 || [sta::worst_slac
       incr touched
     }
   }
-  puts "eco: round $rounds, [expr {[llength [$block getInsts]] - [dict size $standing]}] cells more or less than before, $touched nets rerouted"
+  puts "eco: round $rounds, [expr {[llength [$block getInsts]] - $cells_before}] cells added, $touched nets rerouted"
   global_route -end_incremental -congestion_report_file $layout_dir/eco_congestion.rpt
 
   lassign [split $signal_layers -] bottom_layer top_layer
@@ -99,7 +98,7 @@ while {$rounds < $eco_rounds && ([sta::worst_slack -max] < 0 || [sta::worst_slac
   filler_placement $filler_cells
   global_connect
 
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_for_timing $layout_dir/eco_round${rounds}.spef
   report_path_groups $layout_dir/eco_round${rounds}_timing.rpt {ss ff}
   puts "eco: after round $rounds setup [sta::worst_slack -max] ps, hold [sta::worst_slack -min] ps,\
     [count_limit_violations] limit violations"
@@ -109,7 +108,7 @@ check_placement -verbose -report_file_name $layout_dir/eco_check_placement.rpt
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $layout_dir/eco_grid_$net.rpt
 }
-detailed_route -check_only -output_drc $layout_dir/final_drc.rpt
+drt::check_drc -output_file $layout_dir/final_drc.rpt
 
 write_db $layout_dir/final.odb
 write_def $layout_dir/final.def
@@ -127,3 +126,9 @@ report_checks -group_path_count 3 -path_delay max -fields {slew cap fanout} -dig
   > $layout_dir/final_paths_max.rpt
 report_checks -group_path_count 3 -path_delay min -digits 1 > $layout_dir/final_paths_min.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $layout_dir/final_limits.rpt
+
+# static IR of the routed grid
+foreach {layer resistance} $supply_layer_resistance {
+  set_layer_rc -layer $layer -resistance $resistance
+}
+report_static_ir $layout_dir/final_ir

@@ -67,10 +67,14 @@ proc report_design_figures {file} {
   set units [expr {double([$block getDbUnitsPerMicron])}]
   set cells 0
   set area 0.0
+  set design_area 0.0
   set flavours [dict create R 0 L 0 SL 0]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
+    if {![string match FILLER* $name]} {
+      set design_area [expr {$design_area + [$master getWidth] * [$master getHeight] / $units / $units}]
+    }
     if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
       continue
     }
@@ -81,7 +85,7 @@ proc report_design_figures {file} {
     }
   }
   set report [open $file w]
-  puts $report [format "cells %d\ncell_area_um2 %.1f" $cells $area]
+  puts $report [format "cells %d\ncell_area_um2 %.1f\ndesign_area_um2 %.1f" $cells $area $design_area]
   dict for {flavour count} $flavours {
     puts $report [format "share_%s %.2f %%" $flavour [expr {100.0 * $count / $cells}]]
   }
@@ -90,4 +94,80 @@ proc report_design_figures {file} {
   puts $report "total_setup_ps [format %.1f [sta::total_negative_slack -max]]"
   puts $report "total_hold_ps [format %.1f [sta::total_negative_slack -min]]"
   close $report
+}
+
+# static IR
+# Sources are micro-bumps on a 40 um pitch over the block, VDD and VSS alternating,
+# each feeding the M9 straps under its pad. The cells' own estimates are scaled to
+# the logic power target, each SRAM draws the 1.5 mW that the specification
+# assumes, and the supply is the typical one.
+proc report_static_ir {prefix} {
+  global macro_master logic_power_target_w sram_power_w bump_pitch bump_size supply_voltage_tt ir_drop_limit_pct
+  set block [ord::get_db_block]
+  set scene [sta::cmd_scene]
+  set logic_power 0.0
+  foreach inst [get_cells *] {
+    if {[get_property $inst ref_name] ne $macro_master} {
+      set logic_power [expr {$logic_power + [lindex [sta::instance_power $inst $scene] 3]}]
+    }
+  }
+  set scale [expr {$logic_power_target_w / $logic_power}]
+  set total_power 0.0
+  foreach inst [get_cells *] {
+    if {[get_property $inst ref_name] eq $macro_master} {
+      set power $sram_power_w
+    } else {
+      set power [expr {[lindex [sta::instance_power $inst $scene] 3] * $scale}]
+    }
+    set_pdnsim_inst_power -inst [get_full_name $inst] -power $power
+    set total_power [expr {$total_power + $power}]
+  }
+
+  set die [$block getDieArea]
+  set die_x [expr {double([$die xMax]) / [$block getDbUnitsPerMicron]}]
+  set die_y [expr {double([$die yMax]) / [$block getDbUnitsPerMicron]}]
+  set sources [dict create VDD {} VSS {}]
+  for {set column 0} {($column + 0.5) * $bump_pitch < $die_x} {incr column} {
+    for {set row 0} {($row + 0.5) * $bump_pitch < $die_y} {incr row} {
+      set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
+      dict lappend sources $net [list [expr {($column + 0.5) * $bump_pitch}] [expr {($row + 0.5) * $bump_pitch}]]
+    }
+  }
+  set ir_report [open $prefix.rpt w]
+  puts $ir_report [format "power %.1f mW (logic %.1f mW after scaling by %.2f)" \
+    [expr {$total_power * 1e3}] [expr {$logic_power_target_w * 1e3}] $scale]
+  set worst_pct 0.0
+  foreach net {VDD VSS} {
+    set level [expr {$net eq "VDD" ? $supply_voltage_tt : 0.0}]
+    set source_file ${prefix}_$net.src
+    set out [open $source_file w]
+    foreach point [dict get $sources $net] {
+      puts $out "[lindex $point 0], [lindex $point 1], $bump_size, $level"
+    }
+    close $out
+    set_pdnsim_net_voltage -net $net -voltage $level
+    analyze_power_grid -net $net -vsrc $source_file -voltage_file ${prefix}_$net.csv
+    set drop 0.0
+    set csv [open ${prefix}_$net.csv]
+    gets $csv
+    while {[gets $csv line] >= 0} {
+      set voltage [lindex [split $line ,] end]
+      set drop [expr {max($drop, abs($voltage - $level))}]
+    }
+    close $csv
+    set pct [expr {100.0 * $drop / $supply_voltage_tt}]
+    set worst_pct [expr {max($worst_pct, $pct)}]
+    puts $ir_report [format "%s %d bumps, worst drop %.2f mV, %.2f %%" $net [llength [dict get $sources $net]] \
+      [expr {$drop * 1e3}] $pct]
+  }
+  puts $ir_report [format "worst %.2f %% against %.1f %%: %s" $worst_pct $ir_drop_limit_pct \
+    [expr {$worst_pct <= $ir_drop_limit_pct ? "within" : "OVER THE LIMIT"}]]
+  close $ir_report
+}
+
+# routed parasitics for the timer
+proc extract_for_timing {spef} {
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $spef
+  read_spef $spef
 }

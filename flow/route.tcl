@@ -23,7 +23,7 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
   detailed_placement
   global_route -end_incremental -congestion_report_file $layout_dir/route_congestion_repair.rpt
   estimate_parasitics -global_routing
@@ -56,8 +56,7 @@ write_def $layout_dir/4_route.def
 write_verilog -remove_cells $filler_cells $layout_dir/4_route.v
 
 # routed timing
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing $layout_dir/4_route.spef
 report_path_groups $layout_dir/route_timing.rpt {ss ff}
 report_design_figures $layout_dir/route_figures.rpt
 report_clock_latency -digits 1 > $layout_dir/route_clock.rpt

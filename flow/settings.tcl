@@ -158,7 +158,7 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 25
 set clock_max_slew 60
 set setup_margin 10
-set hold_margin 10
+set hold_margin 5
 
 # routing
 set filler_cells {
@@ -167,6 +167,17 @@ set filler_cells {
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 }
 
+# extraction
+set extraction_rules $platform_dir/rcx_patterns.rules
+
 # eco
 set eco_rounds 2
-set eco_hold_margin 5
+set eco_hold_margin 2
+
+# options of the layout tool beyond OpenROAD's, from the tool's own folder
+set clock_tree_options {}
+set hold_repair_options {}
+set eco_repair_options {}
+if {[info exists ::env(LAYOUT_TOOL_OPTIONS)]} {
+  source $::env(LAYOUT_TOOL_OPTIONS)
+}

@@ -8,5 +8,5 @@ read_db $layout_dir/final.odb
 set ::clock_tree_built 1
 read_constraints $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_spef $::env(HANDOFF_DIR)/$design.spef
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(HANDOFF_DIR)/${design}_$corner.lib

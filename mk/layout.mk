@@ -8,12 +8,12 @@ export LAYOUT_DIR := $(LAYOUT)
 export LAYOUT_NETLIST LAYOUT_SDC LAYOUT_LIBS LAYOUT_LIBS_FAST
 
 # synthesis and the libraries are included after this file, so the inputs expand late
-FLOORPLAN_INPUTS = flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
+FLOORPLAN_INPUTS = flow/settings.tcl $(LAYOUT_TOOL_OPTIONS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
   flow/scan.tcl flow/pin_order.txt $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(REMOVED_CELLS)
-PLACE_INPUTS = flow/settings.tcl flow/place.tcl flow/scan.tcl flow/report.tcl $(LAYOUT_SDC)
-CTS_INPUTS = flow/settings.tcl flow/cts.tcl flow/report.tcl $(LAYOUT_SDC)
-ROUTE_INPUTS = flow/settings.tcl flow/route.tcl flow/report.tcl $(LAYOUT_SDC)
-ECO_INPUTS = flow/settings.tcl flow/eco.tcl flow/report.tcl $(LAYOUT_SDC)
+PLACE_INPUTS = flow/settings.tcl $(LAYOUT_TOOL_OPTIONS) flow/place.tcl flow/scan.tcl flow/report.tcl $(LAYOUT_SDC)
+CTS_INPUTS = flow/settings.tcl $(LAYOUT_TOOL_OPTIONS) flow/cts.tcl flow/report.tcl $(LAYOUT_SDC)
+ROUTE_INPUTS = flow/settings.tcl $(LAYOUT_TOOL_OPTIONS) flow/route.tcl flow/report.tcl $(LAYOUT_SDC)
+ECO_INPUTS = flow/settings.tcl $(LAYOUT_TOOL_OPTIONS) flow/eco.tcl flow/report.tcl $(LAYOUT_SDC)
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
@@ -107,7 +107,7 @@ $(HANDOFF)/func_model.sdc: constraints/func.sdc
 	grep -q '^set_driving_cell' $<
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF)/$(TOP)_%.lib: $(LAYOUT)/final.odb $(HANDOFF)/func_model.sdc flow/settings.tcl flow/timing_model.tcl
+$(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP).spef $(HANDOFF)/func_model.sdc flow/settings.tcl flow/timing_model.tcl
 	HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF)/func_model.sdc \
 	  LAYOUT_LIBS='$(LIB_DIR)/*_$*_*.lib $(MACRO_LIB)' $(PNR) $(HANDOFF)/timing_model_$*.log flow/timing_model.tcl
 
