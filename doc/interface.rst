@@ -12,7 +12,9 @@ Conventions
 
 Cycle *n* is the clock period that begins at rising edge *n*. An input "in cycle *n*" is
 sampled at edge *n* + 1, and an output "in cycle *n*" was launched at edge *n*. A
-transfer happens in every cycle in which its valid bit is 1.
+transfer happens in every cycle in which its valid bit is 1. The other inputs of a
+transfer (``ring_in_data``, and the VC, route and flit of a link) are ignored in every
+cycle in which its valid bit is 0, and may hold any value then.
 
 .. list-table:: Parameters
    :header-rows: 1

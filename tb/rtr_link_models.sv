@@ -226,6 +226,8 @@ package rtr_link_pkg;
     int next_vc;
     bit router_restart_seen;
     bit router_restart_reg;
+    bit credit_returned;
+    int late_credits;
     int reset_left;
     int hold_left;
 
@@ -262,6 +264,8 @@ package rtr_link_pkg;
       restart_rose = -1;
       restarting = 0;
       credits_over = 0;
+      credit_returned = 0;
+      late_credits = 0;
       errors = 0;
       set_link(0, 0, 1);
     endfunction
@@ -366,12 +370,14 @@ package rtr_link_pkg;
       end else begin
         restarting = 0;
         if (credit_valid) begin
+          // a credit ignored at 63 leaves in_use as it is
           if (shadow_avail[credit_vc] >= CREDIT_MAX)
             credits_over++;
-          else
+          else begin
             shadow_avail[credit_vc]++;
-          if (shadow_in_use[credit_vc] > 0)
-            shadow_in_use[credit_vc]--;
+            if (shadow_in_use[credit_vc] > 0)
+              shadow_in_use[credit_vc]--;
+          end
         end
       end
       if (from_router.valid) begin
@@ -409,6 +415,9 @@ package rtr_link_pkg;
 
       router_restart_reg = router_restart_seen;
       router_restart_seen = arrived.restart;
+      // a credit left in the cycle before the router's restart arrived
+      if (router_restart_seen && !router_restart_reg && credit_returned)
+        late_credits++;
 
       freed = -1;
       if (arrived.valid && arrived.vc < num_vcs && !own_restart()) begin
@@ -453,6 +462,7 @@ package rtr_link_pkg;
       else if (hold_left > 0)
         hold_left--;
 
+      credit_returned = beat.valid;
       credit_line.push_back(beat);
       return credit_line.pop_front();
     endfunction

@@ -32,6 +32,9 @@ module rtr_ring_master (
   ring_word_t reply_word;
   longint reply_cycle = 0;
 
+  // ring_in_data carries a changing pattern while no word is sent
+  logic [63:0] idle_pattern = 64'h5ca1ab1e0ddba11;
+
   initial begin
     ring_rst_n = 1'b0;
     ring_in_valid = 1'b0;
@@ -87,6 +90,8 @@ module rtr_ring_master (
 
     // send
     ring_in_valid = 1'b0;
+    idle_pattern = {idle_pattern[62:0], idle_pattern[63] ^ idle_pattern[62] ^ idle_pattern[60] ^ idle_pattern[59]};
+    ring_in_data = idle_pattern;
     if (request && !busy && ring_cycle >= request_not_before) begin
       ring_in_valid = 1'b1;
       ring_in_data = request_word;

@@ -221,6 +221,14 @@ module trunkfish_rtr_tb;
   int buffer_owed[NUM_PORTS] = '{default: 0};
   bit crd_out_restart_before[NUM_PORTS] = '{default: 1};
   longint restart_fell[NUM_PORTS] = '{default: 0};
+  longint restart_rose[NUM_PORTS] = '{default: -1};
+
+  // timing records for the ring and age tests
+  bit log_arrivals = 0;
+  longint arrival_cycle[int];
+  longint credit_in_at[NUM_PORTS][8];
+  bit rx_restart_before[NUM_PORTS] = '{default: 1};
+  int early_restart_credits[NUM_PORTS] = '{default: 0};
 
   // per-flit expectations kept by the bench
   int trace_port = -1;
@@ -318,6 +326,9 @@ module trunkfish_rtr_tb;
         reset_pending_purge = 1;
         board.core_reset_begin();
         registers.reset();
+        for (int p = 0; p < NUM_PORTS; p++)
+          for (int v = 0; v < NUM_VCS; v++)
+            receivers[p].limit_settled(v, CREDIT_MAX);
         // the die resets the local endpoint with the core
         senders[PORT_LC].start_reset(core_reset_left + 2);
         receivers[PORT_LC].start_reset(core_reset_left + 2);
@@ -361,6 +372,8 @@ module trunkfish_rtr_tb;
       crd_in_valid[p] = to_router.valid;
       crd_in_vc[p] = VW'(to_router.vc);
       crd_in_restart[p] = to_router.restart;
+      if (to_router.valid && !to_router.restart)
+        credit_in_at[p][to_router.vc] = cycle;
       if (p == trace_port)
         $display("TRACE %0d %s tx %0d/%0d/r%0d crd_in %0d/%0d/r%0d avail %0d %0d %0d %0d crd_out %0d/%0d/r%0d rx %0d/%0d/r%0d",
                  cycle, port_name(p), tx_valid[p], tx_vc[p], tx_restart[p], to_router.valid,
@@ -407,6 +420,12 @@ module trunkfish_rtr_tb;
       rx_route[p] = 3'(to_input.route);
       rx_flit[p] = to_input.valid ? to_input.flit : rx_flit[p];
       rx_restart[p] = to_input.restart;
+      // a credit left the input in the cycle in which its sender's restart reaches the pins
+      if (judge && to_input.restart && !rx_restart_before[p] && crd_out_valid[p])
+        early_restart_credits[p]++;
+      rx_restart_before[p] = to_input.restart;
+      if (to_input.valid && log_arrivals)
+        arrival_cycle[flit_tag(to_input.flit)] = cycle;
       // a flit is discarded when its input's restart is up in the cycle it is on the pins
       if (to_input.valid) begin
         rx_count[p]++;
@@ -462,6 +481,8 @@ module trunkfish_rtr_tb;
         buffer_owed[p] = input_depth(p, NUM_VCS) * NUM_VCS;
       if (crd_out_restart_before[p] && !crd_out_restart[p])
         restart_fell[p] = cycle;
+      if (!crd_out_restart_before[p] && crd_out_restart[p])
+        restart_rose[p] = cycle;
       crd_out_restart_before[p] = crd_out_restart[p];
       if (!crd_out_restart[p] && buffer_owed[p] > 0) begin
         if (crd_out_valid[p])
@@ -1056,6 +1077,59 @@ module trunkfish_rtr_tb;
       latency_cap[tag] = cycles;
     endtask
 
+    // a turning flit against a straight stream at one output: it loses four times and wins
+    // as an aged request at its fifth
+    task age_guard(int out_port, int stream_in, int waiting_in);
+      longint start;
+      int tag;
+      start = cycle + 2;
+      for (int i = 0; i < 14; i++) begin
+        tag = send_to(stream_in, out_port, 2 + i % 2, 1, start + i);
+        cap_latency(tag, 5);
+      end
+      tag = send_to(waiting_in, out_port, waiting_in % 2, 0, start + 2);
+      expect_latency(tag, 9);
+      settle(100, $sformatf("age guard of %s against %s at %s", port_name(waiting_in),
+                            port_name(stream_in), port_name(out_port)));
+    endtask
+
+    // Two turning flits wait against a straight stream and share one credit of their
+    // outgoing VC (limit 1). The first ages and wins, so the second, two cycles younger,
+    // presents no request until that credit comes back and its age count starts again from
+    // 0: it loses four more times and is at the pins 9 cycles after the credit was on crd_in.
+    task age_lost_without_request(int out_port, int stream_in, int first_in, int second_in);
+      int out_vc;
+      int first;
+      int second;
+      longint start;
+      longint credit_cycle;
+      out_vc = hop_wraps(registers.place(), out_port);
+      reg_write(addr_limit(out_port, out_vc), 1);
+      start = cycle + 2;
+      for (int i = 0; i < 36; i++)
+        if (i < 10 || i >= 12)
+          void'(send_to(stream_in, out_port, 2 + i % 2, 1, start + i));
+      first = send_to(first_in, out_port, 0, 0, start + 2);
+      second = send_to(second_in, out_port, 0, 0, start + 4);
+      expect_latency(first, 9);
+      while (!departed_cycle.exists(first) && cycle - start < 120)
+        @(posedge clk);
+      while (departed_cycle.exists(first) &&
+             credit_in_at[out_port][out_vc] <= departed_cycle[first] && cycle - start < 120)
+        @(posedge clk);
+      credit_cycle = credit_in_at[out_port][out_vc];
+      while (!departed_cycle.exists(second) && cycle - start < 120)
+        @(posedge clk);
+      if (!departed_cycle.exists(first) || !departed_cycle.exists(second))
+        fail($sformatf("flits of %s and %s sharing one credit of %s did not both leave",
+                       port_name(first_in), port_name(second_in), port_name(out_port)));
+      else if (departed_cycle[second] != credit_cycle + 9)
+        fail($sformatf("flit of %s left %s %0d cycles after the credit it waited for, expected 9",
+                       port_name(second_in), port_name(out_port), departed_cycle[second] - credit_cycle));
+      settle(200, "age count without a request");
+      reg_write(addr_limit(out_port, out_vc), 63);
+    endtask
+
     task test_latency();
       int lone_flits;
       place_t here;
@@ -1144,6 +1218,21 @@ module trunkfish_rtr_tb;
       tag = send_to(PORT_XP, PORT_YP, 1, 1, start + 8);
       expect_latency(tag, 9);
       settle(300, "age guard from a network input");
+
+      // every turning input against every straight stream at its output
+      for (int out_port = 0; out_port < PORT_LC; out_port++)
+        for (int stream_in = 0; stream_in < PORT_LC; stream_in++)
+          if (straight_pair(stream_in, out_port))
+            for (int waiting_in = 0; waiting_in < NUM_PORTS; waiting_in++)
+              if (waiting_in != out_port && !straight_pair(waiting_in, out_port))
+                age_guard(out_port, stream_in, waiting_in);
+      age_lost_without_request(PORT_EP, PORT_EM, PORT_LC, PORT_XP);
+      age_lost_without_request(PORT_EP, PORT_EM, PORT_LC, PORT_YP);
+      age_lost_without_request(PORT_EP, PORT_EM, PORT_LC, PORT_YM);
+      age_lost_without_request(PORT_EP, PORT_EM, PORT_XP, PORT_LC);
+      age_lost_without_request(PORT_YP, PORT_YM, PORT_LC, PORT_XM);
+      age_lost_without_request(PORT_YP, PORT_YM, PORT_LC, PORT_EP);
+      age_lost_without_request(PORT_YP, PORT_YM, PORT_LC, PORT_EM);
       check_counters();
     endtask
 
@@ -1199,6 +1288,41 @@ module trunkfish_rtr_tb;
       check_counters();
     endtask
 
+    // With its neighbour stalled, an output sends exactly as many flits on a VC as the
+    // neighbour's depth: a credit gained or lost in a restart shows here.
+    task check_full_credit();
+      place_t here;
+      here = registers.place();
+      for (int out_port = 0; out_port < NUM_PORTS; out_port++) begin
+        longint sent_before[8];
+        int out_vcs[$];
+        receivers[out_port].stalled = 1;
+        for (int v = 0; v < NUM_VCS; v++)
+          sent_before[v] = tx_vc_count[out_port][v];
+        if (out_port == PORT_LC) begin
+          for (int i = 0; i < NETWORK_DEPTH + 2; i++)
+            for (int v = 0; v < NUM_VCS; v++)
+              void'(send_to(PORT_XM, PORT_LC, v, 1));
+          out_vcs = '{0, 1, 2, 3};
+        end else begin
+          for (int i = 0; i < NETWORK_DEPTH + 2; i++) begin
+            void'(send_to(PORT_LC, out_port, 0, 1));
+            void'(send_to(PORT_LC, out_port, 2, 1));
+          end
+          out_vcs = '{hop_wraps(here, out_port), 2 + hop_wraps(here, out_port)};
+        end
+        wait_cycles(100);
+        foreach (out_vcs[k])
+          if (tx_vc_count[out_port][out_vcs[k]] - sent_before[out_vcs[k]] !=
+              receivers[out_port].depth[out_vcs[k]])
+            fail($sformatf("output %s sent %0d flits on VC %0d to a stalled neighbour of depth %0d",
+                           port_name(out_port), tx_vc_count[out_port][out_vcs[k]] - sent_before[out_vcs[k]],
+                           out_vcs[k], receivers[out_port].depth[out_vcs[k]]));
+        receivers[out_port].stalled = 0;
+        settle(400, $sformatf("full credit of %s", port_name(out_port)));
+      end
+    endtask
+
     // core reset alone in mid-traffic, restart handshake and the configured bit
     task test_core_reset();
       place_t first_place;
@@ -1232,8 +1356,15 @@ module trunkfish_rtr_tb;
         if (tx_count[p] == 0 || rx_count[p] == 0)
           fail($sformatf("port %s not loaded before the reset", port_name(p)));
 
-      // short reset with every port loaded; the queued flits wait for credits
+      // short reset with every port loaded; the queued flits wait for credits. The neighbours
+      // hold back credits and release them just before the reset, so credits leave them in
+      // the cycles before the router's restart reaches them and arrive during it.
+      for (int p = 0; p < PORT_LC; p++)
+        receivers[p].stalled = 1;
+      wait_cycles(24);
       traffic_on = 0;
+      for (int p = 0; p < PORT_LC; p++)
+        receivers[p].stalled = 0;
       core_reset(12);
       start = cycle;
       for (int p = 0; p < NUM_PORTS; p++) begin
@@ -1295,6 +1426,17 @@ module trunkfish_rtr_tb;
       traffic_on = 1;
       wait_cycles(300);
       stop_traffic(1000, "traffic after the resets");
+      begin
+        int late;
+        late = 0;
+        for (int p = 0; p < PORT_LC; p++)
+          late += receivers[p].late_credits;
+        note($sformatf("%0d credits left a neighbour in the cycle before the router's restart reached it",
+                       late));
+        if (late == 0)
+          fail("no credit left a neighbour in the cycle before the router's restart reached it");
+      end
+      check_full_credit();
       check_counters();
     endtask
 
@@ -1341,12 +1483,39 @@ module trunkfish_rtr_tb;
       reg_write(ADDR_CONTROL, 32'd1);
       check_inputs_open();
       wait_cycles(300);
-      // cleared and set again as fast as the ring allows
-      reg_write(ADDR_CONTROL, 32'd0);
-      reg_write(ADDR_CONTROL, 32'd1);
-      check_inputs_open();
+      // cleared and set again as fast as the ring allows, with flits held behind a stalled
+      // neighbour and flits on the links; only flits that meet the restart are discarded
+      receivers[PORT_YP].stalled = 1;
+      receivers[PORT_EM].stalled = 1;
+      wait_cycles(40);
+      begin
+        longint discarded_before;
+        int held;
+        held = board.outstanding();
+        discarded_before = board.discarded;
+        reg_write(ADDR_CONTROL, 32'd0);
+        reg_write(ADDR_CONTROL, 32'd1);
+        check_inputs_open();
+        receivers[PORT_YP].stalled = 0;
+        receivers[PORT_EM].stalled = 0;
+        note($sformatf("configured bit cleared with %0d flits held, %0d discarded", held,
+                       board.discarded - discarded_before));
+        if (held == 0 || board.discarded == discarded_before)
+          fail("the configured bit was cleared without flits held and in flight");
+      end
       wait_cycles(300);
       stop_traffic(1000, "traffic after the neighbour restarts");
+      begin
+        int early;
+        early = 0;
+        for (int p = 0; p < PORT_LC; p++)
+          early += early_restart_credits[p];
+        note($sformatf("%0d credits left the router in the cycle in which a sender's restart reached it",
+                       early));
+        if (early == 0)
+          fail("no credit left the router in the cycle in which a sender's restart reached it");
+      end
+      check_full_credit();
       check_counters();
     endtask
 
@@ -1399,6 +1568,10 @@ module trunkfish_rtr_tb;
       if (tx_vc_count[out_port][vc] == sent)
         fail($sformatf("%s VC %0d did not resume after the limit was raised", port_name(out_port),
                        vc));
+      // a limit below the flits in use holds the VC back until enough credits return
+      reg_write(addr_limit(out_port, vc), 2);
+      wait_cycles(40);
+      reg_write(addr_limit(out_port, vc), 63);
       settle(1000, "limit lowered to 0 and raised");
     endtask
 
@@ -1444,30 +1617,82 @@ module trunkfish_rtr_tb;
       settle(400, "credits after the limit changes");
     endtask
 
-    // a ring write to a counter in the cycle of an increment: the written value stays
+    // core cycles from a ring word to the edge at which its write takes effect, seen on the
+    // credit restarts that a write of 0 to CONTROL raises in the next cycle
+    int write_edge_min;
+    int write_edge_max;
+
+    task measure_write_edge();
+      longint sent;
+      int edge_offset;
+      write_edge_min = 1 << 20;
+      write_edge_max = -(1 << 20);
+      for (int trial = 0; trial < 4; trial++) begin
+        wait_ring_cycles(trial);
+        restart_rose[PORT_XP] = -1;
+        fork
+          reg_write(ADDR_CONTROL, 32'd0);
+          begin
+            wait (ring_in_valid);
+            sent = cycle;
+          end
+        join
+        if (restart_rose[PORT_XP] < sent) begin
+          fail("a write of 0 to CONTROL raised no credit restart");
+          edge_offset = 0;
+        end else
+          edge_offset = int'(restart_rose[PORT_XP] - 1 - sent);
+        if (edge_offset < write_edge_min)
+          write_edge_min = edge_offset;
+        if (edge_offset > write_edge_max)
+          write_edge_max = edge_offset;
+        reg_write(ADDR_CONTROL, 32'd1);
+        wait_ready();
+      end
+      note($sformatf("ring writes take effect %0d to %0d cycles after the word", write_edge_min,
+                     write_edge_max));
+    endtask
+
+    // A ring write to a counter at the edge of an increment stores the written value. The
+    // write is carried out at one edge only, so a drop counted at any later edge is kept.
     task write_against_increment();
+      longint sent;
+      int tag;
+      int edge_offset;
+      measure_write_edge();
       sweep_before = 0;
       sweep_after = 0;
-      for (int offset = 0; offset < 150 && (sweep_before == 0 || sweep_after < 3); offset++) begin
+      log_arrivals = 1;
+      for (int offset = 0; offset < write_edge_max + 30; offset++) begin
         reg_write(addr_drop_bad(PORT_XM), 32'h0500);
         fork
           reg_write(addr_drop_bad(PORT_XM), 32'h0100);
           begin
             wait (ring_in_valid);
+            sent = cycle;
             wait_cycles(offset);
-            void'(send_flit(PORT_XM, 0, ROUTE_INVALID, 0, 0));
+            tag = send_flit(PORT_XM, 0, ROUTE_INVALID, 0, 0);
           end
         join
         wait_cycles(20);
         reg_read(addr_drop_bad(PORT_XM), sweep_value);
-        if (sweep_value == 32'h0100)
+        // the drop's increment edge, two cycles after the flit was on the pins
+        edge_offset = arrival_cycle.exists(tag) ? int'(arrival_cycle[tag] + 2 - sent) : -1000;
+        if (sweep_value == 32'h0100) begin
           sweep_before++;
-        else if (sweep_value == 32'h0101)
+          if (edge_offset > write_edge_max + 1)
+            fail($sformatf("a drop counted %0d cycles after the word was lost to the write, which takes effect after %0d to %0d",
+                           edge_offset, write_edge_min, write_edge_max));
+        end else if (sweep_value == 32'h0101) begin
           sweep_after++;
-        else
+          if (edge_offset < write_edge_min)
+            fail($sformatf("a drop counted %0d cycles after the word survived the write, which takes effect after %0d to %0d",
+                           edge_offset, write_edge_min, write_edge_max));
+        end else
           fail($sformatf("DROP_BAD reads %h after a write of 100 and a drop %0d cycles after the word",
                          sweep_value, offset));
       end
+      log_arrivals = 0;
       if (sweep_before == 0 || sweep_after == 0)
         fail($sformatf("the sweep did not reach the write (%0d before, %0d after)", sweep_before,
                        sweep_after));
@@ -1572,6 +1797,7 @@ module trunkfish_rtr_tb;
       limit_pause(PORT_YM, 2);
       limit_hold(PORT_YP, 0, 1);
       limit_hold(PORT_EP, 2, 3);
+      check_full_credit();
 
       write_against_increment();
       check_counters();
@@ -1770,6 +1996,20 @@ module trunkfish_rtr_tb;
       receivers[PORT_EP].start_reset(4);
       wait_cycles(60);
       settle(200, "neighbour restart after the overflow");
+
+      // every output and VC: each credit past 63 is ignored and counted, and the count stays 63
+      for (int p = 0; p < NUM_PORTS; p++)
+        for (int v = 0; v < NUM_VCS; v++)
+          receivers[p].give_extra(v, 50);
+      wait_cycles(NUM_VCS * 70);
+      check_counters();
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        for (int v = 0; v < NUM_VCS; v++)
+          receivers[p].set_depth(v, receivers[p].depth[v] - 50);
+        receivers[p].start_reset(4);
+      end
+      wait_cycles(60);
+      settle(300, "neighbour restarts after overflow on every output");
 
       // saturation
       reg_write(addr_drop_bad(PORT_YP), 32'hfffe);
