@@ -7,3 +7,8 @@ layout_place_first,e035a83,placement,49.0,0,-8.3,0,,15544,60554,first placement 
 layout_place_output_region,e035a83,placement,,,,,,,,trial: output registers fenced to the east edge of their bands; detailed placement failed (DPL-0036); dropped
 layout_place_local_region,e035a83,placement,-15.2,-19.0,-6.4,1504,,15655,60850,trial: local buffer fenced to the yp lc and xm bands; 20.5% of the die over the routing limit; dropped
 layout_place,a01d91b,placement,59.8,0,-7.9,0,,15519,60437,tie cells split after the first placement; ideal clocks; worst static IR 2.87%; floorplan check 6 passed; equivalent to the RTL; scan shift passed 16 chains; early sign-off 5 passed (SIGNOFF PARTIAL)
+layout_place_ports,c8ee7f4,placement,68.9,0,18.4,0,,15751,62858,every port buffered (1949 in and 1947 out) and a 0.118 um gap between the back-to-back buffer macros; ideal clocks; early static IR 2.46%
+layout_route_first,e87b140,detailed route,15.6,0,10.1,0,18,17021,74896,first route (stage scripts not yet committed); figures at global route after repair; 18 router violations all between the obstructions of abutting buffer macros (slices 1 and 2 of each band); fill stopped on DPL-0050 (no LVT or SLVT fillers)
+layout_route,c8ee7f4,final,20.7,0,1.2,0,0,17132,77379,first GDS; hold margin 10 ps; 14294 hold buffers; no ECO needed; sign-off slack 36 of 36 (clk group SS +34.1 ps; FF hold +2.0 ps); electrical 13 of 13; placement macros grid routing passed
+layout_route_margin5,c8ee7f4,final,15.9,0,2.1,0,0,16990,75479,trial in a scratch folder with the hold margin at 5 ps (not yet committed): it saved 1900 hold buffers only; routed FF hold -1.4 ps on 3 ends; the ECO round padded 14 ends with 1268 buffers and rerouted 3155 nets
+layout_route_missed_only,34d4944,final,26.0,0,2.4,0,0,16787,73151,hold repair limited to failing ends; 10134 hold buffers; ECO round: 19 buffers and 38 nets rerouted (FF hold -0.5 to +2.4 ps); SLVT 1.70%; static IR estimate 2.35%
