@@ -29,9 +29,9 @@ while {[llength $frontier] > 0} {
       }
       set inst [$iterm getInst]
       set master_name [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV)} $master_name]} {
+      if {[regexp {^(BUF|INV|CKINV)} $master_name]} {
         lappend tree_cells $inst
-        lappend next [list [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match INV* $master_name]}]]
+        lappend next [list [[$inst findITerm Y] getNet] [expr {$inverted ^ [regexp {INV} $master_name]}]]
       } elseif {$inverted} {
         error "cts: [$inst getName] sees scan_en inverted"
       } else {
