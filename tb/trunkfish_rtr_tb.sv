@@ -1130,6 +1130,27 @@ module trunkfish_rtr_tb;
       reg_write(addr_limit(out_port, out_vc), 63);
     endtask
 
+    // At an output that no bypass reaches, the classes still apply. With the pointer on xm,
+    // four inputs win in turn while the local flit loses four times; in the next cycle it
+    // is aged and must win over a young request of em that the pointer would pick.
+    task aged_at_plain_output();
+      int aged_tag;
+      int young_tag;
+      longint start;
+      void'(send_to(PORT_LC, PORT_XP, 0, 0));
+      settle(60, "output pointer of xp after the local input");
+      start = cycle + 2;
+      void'(send_to(PORT_XM, PORT_XP, 0, 0, start));
+      void'(send_to(PORT_YP, PORT_XP, 0, 0, start));
+      void'(send_to(PORT_YM, PORT_XP, 0, 0, start));
+      void'(send_to(PORT_EP, PORT_XP, 0, 0, start));
+      aged_tag = send_to(PORT_LC, PORT_XP, 0, 0, start);
+      young_tag = send_to(PORT_EM, PORT_XP, 0, 0, start + 4);
+      expect_latency(aged_tag, 9);
+      expect_latency(young_tag, 6);
+      settle(100, "aged against young request at xp");
+    endtask
+
     task test_latency();
       int lone_flits;
       place_t here;
@@ -1226,6 +1247,7 @@ module trunkfish_rtr_tb;
             for (int waiting_in = 0; waiting_in < NUM_PORTS; waiting_in++)
               if (waiting_in != out_port && !straight_pair(waiting_in, out_port))
                 age_guard(out_port, stream_in, waiting_in);
+      aged_at_plain_output();
       age_lost_without_request(PORT_EP, PORT_EM, PORT_LC, PORT_XP);
       age_lost_without_request(PORT_EP, PORT_EM, PORT_LC, PORT_YP);
       age_lost_without_request(PORT_EP, PORT_EM, PORT_LC, PORT_YM);
