@@ -446,7 +446,8 @@ candidate.
 Output stage
 ~~~~~~~~~~~~
 
-Requests for one output are taken in three classes, highest first:
+At an output that a bypass can reach (``yp``, ``ym``, ``ep`` and ``em``), requests are
+taken in three classes, highest first:
 
 1. aged buffered requests,
 2. bypass requests,
@@ -455,6 +456,11 @@ Requests for one output are taken in three classes, highest first:
 Within the highest class present, the output's pointer picks the first requesting input
 at or after it, in port index order, and then moves to the input after the winner. The
 pointers reset to VC 0 and to input 0.
+
+At ``xp``, ``xm`` and ``lc`` no bypass competes, so the pointer alone picks among all
+requests and an aged request has no priority. The pointer already bounds the wait there
+to one grant of each other input, and leaving the classes out keeps the allocator loop
+short at these outputs.
 
 Every input keeps an age count. In each cycle in which its request comes from a
 buffered head and is not granted, the count rises by one, up to 4. It returns to 0 when
@@ -818,7 +824,8 @@ Requests that meet
      - outcome
    * - two inputs request one output
      - one grant, by class (aged buffered, bypass, other buffered) and then the
-       output's pointer
+       output's pointer, at ``yp``, ``ym``, ``ep`` and ``em``; by the pointer alone at
+       ``xp``, ``xm`` and ``lc``
    * - bypass candidate and a buffered head at one input
      - the head takes the input, the bypass candidate stays buffered and requests as a
        head from the next cycle

@@ -1130,9 +1130,9 @@ module trunkfish_rtr_tb;
       reg_write(addr_limit(out_port, out_vc), 63);
     endtask
 
-    // At an output that no bypass reaches, the classes still apply. With the pointer on xm,
-    // four inputs win in turn while the local flit loses four times; in the next cycle it
-    // is aged and must win over a young request of em that the pointer would pick.
+    // At an output that no bypass reaches, the pointer alone decides. With the pointer on
+    // xm, four inputs win in turn while the local flit loses four times; its age gives it
+    // no priority there, so the young request of em, next for the pointer, goes first.
     task aged_at_plain_output();
       int aged_tag;
       int young_tag;
@@ -1146,8 +1146,8 @@ module trunkfish_rtr_tb;
       void'(send_to(PORT_EP, PORT_XP, 0, 0, start));
       aged_tag = send_to(PORT_LC, PORT_XP, 0, 0, start);
       young_tag = send_to(PORT_EM, PORT_XP, 0, 0, start + 4);
-      expect_latency(aged_tag, 9);
-      expect_latency(young_tag, 6);
+      expect_latency(aged_tag, 10);
+      expect_latency(young_tag, 5);
       settle(100, "aged against young request at xp");
     endtask
 
