@@ -43,8 +43,10 @@ report_path_groups $layout_dir/eco_before_timing.rpt {ss ff}
 set limits_before [count_limit_violations]
 puts "eco: setup [sta::worst_slack -max] ps, hold [sta::worst_slack -min] ps, $limits_before limit violations"
 
+# Hold is repaired up to the ECO margin, not only to zero: on the fast corner the
+# flow and the sign-off timing of the same layout differed by up to 1.3 ps.
 set rounds 0
-while {$rounds < $eco_rounds && ([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 \
+while {$rounds < $eco_rounds && ([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $eco_hold_margin \
     || [count_limit_violations] > 0)} {
   incr rounds
   set before [net_pins $block]
