@@ -19,6 +19,7 @@ first route                 +15.6 (GR) +10.1    18       74,896   12,503      17
 first GDS (margin 10 ps)    +20.7      +1.2     0        77,379   14,294      17,132     1.4%
 margin 5 ps (trial)         +15.9      +2.1     0        75,479   13,657      16,990     1.4%
 failing ends only           +26.0      +2.4     0        73,151   10,134      16,787     1.7%
+ECO hold margin 4 ps        +26.0      +4.1     0        73,201   10,184      16,791     1.7%
 ==========================  =========  =======  =======  =======  ==========  =========  ======
 
 Slacks are in ps on extracted wires, worst over the path groups. Global routing ended
@@ -102,24 +103,29 @@ Against sign-off
 ----------------
 
 The first GDS was checked by ``signoff run --only slack,electrical,clocks`` and
-``--only placement,macros,grid,routing``:
+``--only placement,macros,grid,routing``, and the run limited to failing ends by
+``--only slack,electrical,clocks`` again (functional mode):
 
-=============================  ============  ==========
-figure                         flow          sign-off
-=============================  ============  ==========
-setup SS, clk group            +20.7 ps      +34.1 ps
-worst setup SS                 +20.7 ps      +34.1 ps
-hold FF                        +1.2 ps       +2.0 ps
-hold TT                        not timed     +14.6 ps
-hold SS                        +26.4 ps      +26.7 ps
-slew and capacitance           0 violations  passed
-router violations              0             0 (routing passed)
-=============================  ============  ==========
+======================  =========  ==========  =========  ==========
+figure                  flow       sign-off    flow       sign-off
+                        first GDS  first GDS   failing    failing
+                                               ends only  ends only
+======================  =========  ==========  =========  ==========
+worst setup SS          +20.7 ps   +34.1 ps    +26.0 ps   +37.4 ps
+hold SS                 +26.4 ps   +26.7 ps    +23.8 ps   +22.8 ps
+hold TT                 not timed  +14.6 ps    not timed  +10.3 ps
+hold FF                 +1.2 ps    +2.0 ps     +2.4 ps    +1.1 ps
+======================  =========  ==========  =========  ==========
 
-The flow's fast-corner hold agrees within 1 ps, which is why the ECO margin is 2 ps.
-Setup reads 13 ps worse in the flow on the same path (``u_input_ep.count[19]`` to
-``u_input_ep.pending[9]``). Slack passed 36 of 36 items, electrical 13 of 13, and
-placement, macros, grid and routing all of theirs.
+Setup reads 11 to 13 ps worse in the flow on the same paths (``u_input_ep.count[19]``
+to ``u_input_ep.pending[9]``). The fast-corner hold agrees within 1.3 ps either way.
+The worst ends at sign-off were scan shift paths between entries of the local buffer
+(``u_input_lc.g_buffer_vc[1].g_buffer_entry[4].stored[69]`` to
+``u_input_xm.crd_out_vc[1]``, +1.1 ps), so the ECO stage now lifts every end under
+4 ps to that margin; in the last run that took 69 cells and 166 rerouted nets. Slack
+passed 36 of 36 items and electrical 13 of 13 both times, and the first GDS passed
+placement, macros, grid and routing. The shift mode met setup by 4.9 ps of its
+10 ns and hold as in functional mode.
 
 Static IR
 ---------
@@ -132,6 +138,10 @@ Not run or not checked
 ----------------------
 
 The whole sign-off (drc, lvs, ir, power, equivalence, the bench on the netlist) was
-not run here. Of the first GDS the clocks check had not finished when this was
-written. The SRAM timing rests on its typical-only view and is an estimate. The ECO
+not run here. The clocks check spends about 1.7 s on each of the 3,901 ports in its
+audit of the routed design (about two hours a mode); on the first GDS it was stopped
+after an hour, and its result for the later runs is not in this record. The routed
+netlist of the run limited to failing ends was proved equal to the RTL
+(``EQUIVALENT``, scan_en held at 0), and the scan shift simulation of the last run
+passed all 16 chains. The floorplan check passes all six items on the routed DEF. The SRAM timing rests on its typical-only view and is an estimate. The ECO
 round has been seen only on hold, not on setup or limit violations.
