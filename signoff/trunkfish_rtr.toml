@@ -2,10 +2,15 @@ include = "signoff/trunkfish_rtr.limits.toml"
 design = "design.json"
 patience = 3
 
+# -D layout=... and -D synth=... judge a layout built in another folder
+[vars]
+synth = "build/synth"
+layout = "build/layout"
+
 [files]
-synth = "build/synth/trunkfish_rtr.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+synth = "$synth/trunkfish_rtr.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # restricted libraries, written by make lib
 [[corner]]
