@@ -102,30 +102,30 @@ that run needed 19 buffers and 38 rerouted nets to take the fast-corner hold fro
 Against sign-off
 ----------------
 
-The first GDS was checked by ``signoff run --only slack,electrical,clocks`` and
-``--only placement,macros,grid,routing``, and the run limited to failing ends by
-``--only slack,electrical,clocks`` again (functional mode):
+Three of the routed layouts were checked by ``signoff run --only slack,electrical``
+(with ``clocks`` on the first two) and ``--only placement,macros,grid,routing``. The
+functional mode binds:
 
-======================  =========  ==========  =========  ==========
-figure                  flow       sign-off    flow       sign-off
-                        first GDS  first GDS   failing    failing
-                                               ends only  ends only
-======================  =========  ==========  =========  ==========
-worst setup SS          +20.7 ps   +34.1 ps    +26.0 ps   +37.4 ps
-hold SS                 +26.4 ps   +26.7 ps    +23.8 ps   +22.8 ps
-hold TT                 not timed  +14.6 ps    not timed  +10.3 ps
-hold FF                 +1.2 ps    +2.0 ps     +2.4 ps    +1.1 ps
-======================  =========  ==========  =========  ==========
+===============  =========  =========  ==========  =========  =========  =========
+figure           first GDS             failing ends only      ECO margin 4 ps
+---------------  --------------------  ---------------------  --------------------
+                 flow       sign-off   flow        sign-off   flow       sign-off
+===============  =========  =========  ==========  =========  =========  =========
+setup SS         +20.7 ps   +34.1 ps   +26.0 ps    +37.4 ps   +26.0 ps   +37.4 ps
+hold SS          +26.4 ps   +26.7 ps   +23.8 ps    +22.8 ps   +23.8 ps   +23.8 ps
+hold TT          not timed  +14.6 ps   not timed   +10.3 ps   not timed  +12.5 ps
+hold FF          +1.2 ps    +2.0 ps    +2.4 ps     +1.1 ps    +4.1 ps    +2.6 ps
+===============  =========  =========  ==========  =========  =========  =========
 
 Setup reads 11 to 13 ps worse in the flow on the same paths (``u_input_ep.count[19]``
-to ``u_input_ep.pending[9]``). The fast-corner hold agrees within 1.3 ps either way.
-The worst ends at sign-off were scan shift paths between entries of the local buffer
+to ``u_input_ep.pending[9]``). The fast-corner hold agrees within 1.5 ps either way.
+The worst ends at sign-off are scan shift paths between entries of the local buffer
 (``u_input_lc.g_buffer_vc[1].g_buffer_entry[4].stored[69]`` to
-``u_input_xm.crd_out_vc[1]``, +1.1 ps), so the ECO stage now lifts every end under
-4 ps to that margin; in the last run that took 69 cells and 166 rerouted nets. Slack
-passed 36 of 36 items and electrical 13 of 13 both times, and the first GDS passed
-placement, macros, grid and routing. The shift mode met setup by 4.9 ps of its
-10 ns and hold as in functional mode.
+``u_input_xm.crd_out_vc[1]``, +1.1 ps before the last change), so the ECO stage now
+lifts every end under 4 ps to that margin; in the last run that took 69 cells and 166
+rerouted nets. Slack passed 36 of 36 items and electrical 13 of 13 each time, and
+placement, macros, grid and routing passed on the first GDS and on the last run. The
+shift mode met setup by 4.9 ps of its 10 ns and hold as in functional mode.
 
 Static IR
 ---------
@@ -138,9 +138,12 @@ Not run or not checked
 ----------------------
 
 The whole sign-off (drc, lvs, ir, power, equivalence, the bench on the netlist) was
-not run here. The clocks check spends about 1.7 s on each of the 3,901 ports in its
-audit of the routed design (about two hours a mode); on the first GDS it was stopped
-after an hour, and its result for the later runs is not in this record. The routed
+not run here. The timing audit behind the clocks check searches from each input port
+on its own, about 1.1 s a search on the routed design (1,952 inputs, before and after
+the exceptions), so it takes over an hour a mode. On the first GDS it was stopped
+after 46 minutes, and on the run limited to failing ends its process was ended from
+outside after 27 minutes (exit -15, not a time-out); no clocks result is in this
+record. The routed
 netlist of the run limited to failing ends was proved equal to the RTL
 (``EQUIVALENT``, scan_en held at 0), and the scan shift simulation of the last run
 passed all 16 chains. The floorplan check passes all six items on the routed DEF. The SRAM timing rests on its typical-only view and is an estimate. The ECO

@@ -12,4 +12,4 @@ layout_route_first,e87b140,detailed route,15.6,0,10.1,0,18,17021,74896,first rou
 layout_route,c8ee7f4,final,20.7,0,1.2,0,0,17132,77379,first GDS; hold margin 10 ps; 14294 hold buffers; no ECO needed; sign-off slack 36 of 36 (clk group SS +34.1 ps; FF hold +2.0 ps); electrical 13 of 13; placement macros grid routing passed
 layout_route_margin5,c8ee7f4,final,15.9,0,2.1,0,0,16990,75479,trial in a scratch folder with the hold margin at 5 ps (not yet committed): it saved 1900 hold buffers only; routed FF hold -1.4 ps on 3 ends; the ECO round padded 14 ends with 1268 buffers and rerouted 3155 nets
 layout_route_missed_only,34d4944,final,26.0,0,2.4,0,0,16787,73151,hold repair limited to failing ends; 10134 hold buffers; ECO round: 19 buffers and 38 nets rerouted (FF hold -0.5 to +2.4 ps); SLVT 1.70%; static IR estimate 2.35%; sign-off slack 36 of 36 (SS setup +37.4 ps; FF hold +1.1 ps on local buffer scan paths); electrical 13 of 13; rebuilt unchanged at a44fa9f
-layout_route_eco4,f19f68e,final,26.0,0,4.1,0,0,16791,73201,ECO hold margin 4 ps: 69 cells and 166 nets rerouted; router violations 0; SLVT 1.70%; static IR estimate 2.35%; floorplan check 6 of 6 on the routed DEF
+layout_route_eco4,f19f68e,final,26.0,0,4.1,0,0,16791,73201,ECO hold margin 4 ps: 69 cells and 166 nets rerouted; router violations 0; SLVT 1.70%; static IR estimate 2.35%; floorplan check 6 of 6 on the routed DEF; sign-off slack 36 of 36 (SS setup +37.4 ps; FF hold +2.6 ps; TT hold +12.5 ps); electrical 13 of 13; placement macros grid routing passed
