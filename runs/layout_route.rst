@@ -12,15 +12,15 @@ left out).
 Runs
 ----
 
-==========================  =========  =======  =======  =======  ==========  =========  ======
-run                         setup SS   hold FF  router   cells    hold bufs   area um²   SLVT
-==========================  =========  =======  =======  =======  ==========  =========  ======
-first route                 +15.6 (GR) +10.1    18       74,896   12,503      17,021     1.2%
-first GDS (margin 10 ps)    +20.7      +1.2     0        77,379   14,294      17,132     1.4%
-margin 5 ps (trial)         +15.9      +2.1     0        75,479   13,657      16,990     1.4%
-failing ends only           +26.0      +2.4     0        73,151   10,134      16,787     1.7%
-ECO hold margin 4 ps        +26.0      +4.1     0        73,201   10,184      16,791     1.7%
-==========================  =========  =======  =======  =======  ==========  =========  ======
+==========================  ==========  =======  =======  =======  ==========  =========  ======
+run                         setup SS    hold FF  router   cells    hold bufs   area um²   SLVT
+==========================  ==========  =======  =======  =======  ==========  =========  ======
+first route                 +15.6 (GR)  +10.1    18       74,896   12,503      17,021     1.2%
+first GDS (margin 10 ps)    +20.7       +1.2     0        77,379   14,294      17,132     1.4%
+margin 5 ps (trial)         +15.9       +2.1     0        75,479   13,657      16,990     1.4%
+failing ends only           +26.0       +2.4     0        73,151   10,134      16,787     1.7%
+ECO hold margin 4 ps        +26.0       +4.1     0        73,201   10,184      16,791     1.7%
+==========================  ==========  =======  =======  =======  ==========  =========  ======
 
 Slacks are in ps on extracted wires, worst over the path groups. Global routing ended
 with no overflow in every run (the tightest gcell 118 to 119% of what detailed routing
