@@ -1,6 +1,6 @@
 include = "signoff/trunkfish_rtr.limits.toml"
 design = "design.json"
-patience = 3
+patience = 6
 
 # -D layout=... and -D synth=... judge a layout built in another folder
 [vars]
