@@ -22,5 +22,11 @@ ci-flow: lib audit-selftest
 signoff-early: $(BUILD)/layout/2_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/layout/2_place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_early
 
-signoff:
+# the whole sign-off from a clean checkout: every stage to GDS, the project's own checks,
+# then the sign-off command
+signoff: lib audit-selftest
+	$(MAKE) gds
+	$(MAKE) layout-check
+	$(MAKE) audit AUDIT_NETLIST=$(BUILD)/layout/final.v
+	$(MAKE) gatesim NETLIST=$(BUILD)/layout/final.v
 	signoff run $(SIGNOFF_CONFIG) -j 8
