@@ -2,12 +2,20 @@ trunkfish_rtr design review
 ===========================
 
 The plan was reviewed twice by working concrete cases through it. Rows R1 to R14 come
-from the first review and S1 to S6 from the second. The plan was changed for every
-row, and each row names the test or run that covers it.
+from the first review and S1 to S6 from the second, and the plan was changed for each of
+them. Rows L1 to L7 are faults that the protocol models, the testbench and the layout runs
+found later, each of which changed the plan or the specification or stays listed as a
+weakness.
+
+The last column names what exists for the row: a testbench run by its plusargs (``make
+bench`` runs all twelve), a target of ``make model``, or a run record by title and
+section. It says yes where that run exists in the repository and passes. All twelve
+testbench runs pass, with 100% of lines and branches covered, and the mutant runs of
+sign-off caught 28 of 30 mutants (20 of 20 in the control logic).
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 27 22 8
+   :widths: 5 27 7 22 18 21
 
    * - id
      - failing case
@@ -24,7 +32,8 @@ row, and each row names the test or run that covers it.
        the output stage.
      - turning flit followed by a straight stream, and an alternating-VC straight
        stream, both against the latency bounds
-     - planned
+     - ``test=latency``, yes. ``make model`` (``input_pipeline_wait``, and
+       ``input_pipeline_bypass_first`` fails as it should), yes.
    * - R2
      - Express hops never wrap from the highest coordinate to 0, so they never set the
        dateline, and four flits on the even express ring of X size 8 deadlock.
@@ -33,7 +42,8 @@ row, and each row names the test or run that covers it.
        (-), on every link.
      - route and VC against the reference model at X sizes 8 and 9, and the dateline
        case in the pipeline model
-     - planned
+     - ``test=routing`` (X sizes 8 and 9), yes. ``make model`` (``dateline``, and
+       ``dateline_highest_to_zero`` fails as it should), yes.
    * - R3
      - With express hops first, ``xp`` and ``xm`` inputs could only turn and no pattern
        loaded every port (211.2 Gb/s at most).
@@ -41,7 +51,7 @@ row, and each row names the test or run that covers it.
      - The regular hop comes first in X, and the workload runs in two contention-free
        phases.
      - workload run, lowest port rate over both phases
-     - planned
+     - ``test=workload``, yes (281.63 Gb/s at the slowest port).
    * - R4
      - Limits were loaded into the counts only at reset and were reset with the core,
        so a written limit of 8 let 16 flits go.
@@ -50,14 +60,15 @@ row, and each row names the test or run that covers it.
        requests.
      - limit lowered and raised in mid-traffic against a receiver model of the new
        depth
-     - planned
+     - ``test=ring`` (limits lowered and raised in mid-traffic), yes. ``make model``
+       (``credit_link``), yes.
    * - R5
      - One VC's rate depends on the link round trip, which the plan never stated.
      - medium
      - The round trip is stated (8 cycles) and NUM_VCS must give a depth that covers
        it.
      - workload with its link model at the stated round trip
-     - planned
+     - ``test=workload`` and ``test=credit_loop``, both at the stated round trip, yes.
    * - R6
      - A core reset alone cleared the queues without returning credits and refilled
        the senders' counts, so the next 16 flits overflowed.
@@ -66,7 +77,7 @@ row, and each row names the test or run that covers it.
        initialized by the receiver.
      - core reset in mid-traffic on every port, then traffic in the first cycle a
        credit allows
-     - planned
+     - ``test=core_reset``, yes.
    * - R7
      - A core reset during the ring handshake dropped the acknowledge under a waiting
        node and hung the ring, and a read could return a reset value as good data.
@@ -75,7 +86,7 @@ row, and each row names the test or run that covers it.
        register is not reset.
      - core reset at each handshake step for a read and a write, and a ring access in
        the first cycle after each reset
-     - planned
+     - ``test=ring_reset`` (core reset at each step, read and write, then an access), yes.
    * - R8
      - A flit dropped for route 7 never returned its credit, and 16 such drops closed
        the VC.
@@ -83,7 +94,7 @@ row, and each row names the test or run that covers it.
      - A pending count per VC collects grants, bypass wins and credited drops and
        returns one credit per cycle.
      - error injection of each drop kind, with the credits counted afterwards
-     - planned
+     - ``test=errors``, yes.
    * - R9
      - The kit's measured IR drops scale to 6.75% and 3.75% at the plan's power
        density, against 3%.
@@ -91,7 +102,10 @@ row, and each row names the test or run that covers it.
      - Each bump pad (40 um pitch) feeds the M9 straps under it, and an early static
        run sizes the M8 and M9 mesh.
      - early static IR run at the floorplan, then the sign-off IR check
-     - planned
+     - Early static IR run, yes: 2.87% at placement (First placement of the synthesized
+       router, section Power grid and static IR drop) and 2.35% on the routed grid
+       by the flow's estimate (Clock tree, routing and the first GDS, section Static
+       IR). Sign-off IR check: result in the README.
    * - R10
      - The SRAM Liberty charges 1.345 pJ per clock edge, about 5.9 mW a macro with
        free-running clocks, not 1.5 mW.
@@ -99,7 +113,8 @@ row, and each row names the test or run that covers it.
      - Read and write clocks are gated by their enables, and the plan states how SRAM
        power is counted.
      - power check's macro figure on the workload, and the IR run
-     - planned
+     - Both SRAM clocks are gated in the RTL. Sign-off power and IR checks: result in the
+       README.
    * - R11
      - Requests from the west edge and credit counts at the east edge put about 346 um
        of wire (236 ps) in the allocator loop.
@@ -107,28 +122,32 @@ row, and each row names the test or run that covers it.
      - Loop state and control bits sit beside the allocator, and credits are
        registered at the east edge first.
      - placed timing of the loop at SS by path group
-     - planned
+     - Placed timing by path group, yes: allocator loop +59.8 ps at SS (First placement of
+       the synthesized router, section Placed timing by path group).
    * - R12
      - Crossbar wiring spread over the full width put 1,020 to 1,190 wires across each
        band's macro row, more than its horizontal tracks.
      - medium
      - The crossbar's vertical wiring stays east of the SRAM columns.
      - global-route congestion map at the first placement
-     - planned
+     - Global route at placement, yes: no overflow (First placement of the synthesized
+       router, section Congestion).
    * - R13
      - Four local flits per VC gave a sender that registers credits a 5-cycle loop
        and 225 Gb/s.
      - medium
      - Five flits per VC, and the local band may spread into its neighbours.
      - workload's local phase with a registering sender
-     - planned
+     - ``test=workload`` (local phase, with an endpoint that registers credits) and
+       ``test=credit_loop``, yes.
    * - R14
      - The kit's simulation model of the macro is single-port, differs from its LEF and
        Liberty pins, and ORs writes into the old word.
      - medium
      - The project writes its own two-port model of the macro.
      - direct test of the model against the Liberty pins, and gate-level simulation
-     - planned
+     - ``make test-sram-model``, yes. The gate-level scan shift and four-state runs (``make
+       gatesim``) use the model, yes.
    * - S1
      - Resetting one die leaves its neighbour's router with no credit to return, or
        with 16 stale credits that overfill the reset die's buffer.
@@ -136,7 +155,8 @@ row, and each row names the test or run that covers it.
      - Each link restarts its credits by a handshake of restart bits, held 16 cycles.
      - core reset of the router alone with the neighbour models left running, and the
        credit-link model with a reset at either end
-     - planned
+     - ``test=core_reset`` and ``test=link_restart``, yes. ``make model`` (``credit_link``,
+       and ``credit_link_short_hold`` fails as it should), yes.
    * - S2
      - After a core reset the router takes traffic before its coordinates are written
        back and ejects flits meant for other dies without a count.
@@ -145,7 +165,7 @@ row, and each row names the test or run that covers it.
        16 cycles after it is set.
      - core reset in mid-traffic, checking that nothing enters before configured is
        written
-     - planned
+     - ``test=core_reset`` (unconfigured phase), yes.
    * - S3
      - A core reset shorter than a ``ring_clk`` period is missed by the node, which
        waits for an acknowledge while the core waits for the request to fall.
@@ -154,7 +174,9 @@ row, and each row names the test or run that covers it.
        raises a request at the edge its flag acknowledge falls.
      - a 5-cycle core reset at each step of a ring access, and a second reset just
        after a flag handshake, each followed by an access
-     - planned
+     - ``test=ring_reset`` (5-cycle core reset between two ring edges, each followed by an
+       access), yes. Not yet: no run puts a second reset just after a flag
+       handshake.
    * - S4
      - Lowering a limit to 0 on an idle VC capped its credits, and raising it again
        could not restore them, so the VC stayed dead.
@@ -162,7 +184,8 @@ row, and each row names the test or run that covers it.
      - Credits held and credits in use are counted apart, and the limit only gates
        requests.
      - limit 0 then 16, and 4 then 16, on an idle VC, which must resume at full rate
-     - planned
+     - ``test=ring`` (limit 0, 2 and 8 and back in mid-traffic, every credit counted
+       afterwards), yes. ``make model`` (``credit_link``), yes.
    * - S5
      - An injected flit could keep dateline class 1 from ``inj_vc``, and four dies of
        an X ring of 8 then deadlock on the class 1 express buffers.
@@ -170,11 +193,80 @@ row, and each row names the test or run that covers it.
      - Every injected flit starts in class 0 before the wrap rule is applied.
      - injected flits with class 1 in ``inj_vc`` at X size 8, first-hop VC against the
        reference model
-     - planned
+     - ``test=routing`` (random ``inj_vc`` at X sizes 8 and 9 against the reference model),
+       yes. ``make model`` (``dateline``, and ``dateline_inject_class`` fails as it
+       should), yes.
    * - S6
      - A buffered flit's credit loop is 8 cycles, not 7, so the stated round trip left
        one VC at 265 Gb/s.
      - medium
      - The plan uses 8 cycles, so the link round trip is at most *D* - 8 = 8.
      - workload with a link delay of 4 each way and a single-VC turning stream
-     - planned
+     - ``test=credit_loop``, yes.
+   * - L1
+     - Clearing CONTROL.configured and setting it again by two ring writes raised the
+       input restart for one cycle. A flit sent before it was accepted after it, and the
+       VC held one credit more than its entries (credit link model).
+     - high
+     - The input restart is held for 16 cycles after CONTROL.configured is set, as after
+       a core reset.
+     - credit link model, and CONTROL.configured cleared and set again in mid-traffic as
+       fast as the ring allows
+     - ``make model`` (``credit_link``, and ``credit_link_no_hold_after_configured``
+       fails as it should), yes. ``test=link_restart``, yes.
+   * - L2
+     - With CONTROL.configured cleared while flits were buffered, their grants raised a
+       pending count already held at the depth, so the input owed more credits than its
+       buffer holds (credit link model).
+     - high
+     - During a restart the pending count of a VC is its depth less the flits that the VC
+       holds and has not granted.
+     - credit link model, and CONTROL.configured cleared with flits held behind a
+       stalled neighbour
+     - ``make model`` (``credit_link``, and ``credit_link_pending_at_depth`` fails as it
+       should), yes. ``test=link_restart``, yes.
+   * - L3
+     - A flit that was both bad and for a full VC was counted in DROP_BAD and returned a
+       credit that it never held (testbench error run).
+     - medium
+     - The full VC is judged first. Such a flit counts in DROP_FULL and returns no credit.
+     - a bad flit for a full VC, with every credit counted afterwards
+     - ``test=errors``, yes.
+   * - L4
+     - At ``xp``, ``xm`` and ``lc`` the allocator took requests by the pointer alone,
+       where the specification gave an aged request priority (testbench latency run).
+     - low
+     - The specification was changed. No bypass competes at these outputs, and the
+       pointer alone already bounds a wait to one grant of each other input.
+     - an aged request and a young one at an output that no bypass reaches
+     - ``test=latency``, yes.
+   * - L5
+     - The age guard bounds a head's wait only while it keeps its credit. A head whose
+       credit comes and goes loses its age count while another VC of its input takes the
+       output, and can wait without bound (input pipeline model).
+     - medium
+     - None. The bound is specified for a head that keeps its credit, and the case stays
+       listed as a weakness of the allocator.
+     - input pipeline model with an intermittent credit
+     - ``make model`` (``input_pipeline_wait`` with a steady credit, and
+       ``input_pipeline_credit_pattern`` fails as it should), yes. ``test=latency`` has a
+       head that restarts its age count while it waits for a credit, yes. Not yet: no
+       testbench run of the model's pattern.
+   * - L6
+     - A restart acts one cycle after its pin. An output can still grant in the first
+       restarting cycle, and an input can return a credit in the first cycle of its own
+       restart.
+     - low
+     - None needed, both are harmless. The sender ignores such a credit and the receiver
+       discards such a flit. The specification states the timing.
+     - core and link restarts in mid-traffic, with credits leaving in the cycle before
+       the restart reaches them
+     - ``test=core_reset`` and ``test=link_restart``, yes.
+   * - L7
+     - The constraint audit of sign-off searches from each of the 3,899 ports on its own
+       and takes over an hour per mode, past the time-out of its tools.
+     - medium
+     - The sign-off configuration gives its tools six times their time-out.
+     - clocks check of the sign-off run on the routed layout
+     - Not yet: no clocks result is recorded (Clock tree, routing and the first GDS,
+       section Not run or not checked).
