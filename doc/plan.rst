@@ -60,6 +60,11 @@ The ``clk`` tree starts at the south-centre pin and reaches every core register,
 SRAM clock pins behind their clock gates included. The ``ring_clk`` tree is small and
 serves the ring node only. The two domains meet only in the ring handshake.
 
+As built, the ``clk`` tree has 664 buffers over 15,844 sinks, with 327 to 352 ps of
+latency at SS and 25 ps of skew, and the ``ring_clk`` tree has 11 buffers (Clock tree,
+routing and the first GDS, section Clock tree). The 48 SRAM clock pins stay on the tree
+behind their clock gates and are balanced with the registers.
+
 .. list-table:: Clock-domain crossings
    :header-rows: 1
    :widths: 36 22 42
@@ -171,15 +176,15 @@ comparisons per dimension and a select.
 The VC is {traffic class, dateline class}. A hop wraps when the neighbour's coordinate
 is below the router's own in the + direction or above it in the - direction, on every
 link. The rule is stated for all links because the express rings never pass from the
-highest coordinate to 0 (at X size 8 they go 6 to 0 and 7 to 1), and a rule
-written for the regular links alone would never set the dateline there and would let the
-even express ring deadlock. The class is set on a wrapping hop and kept while the flit stays on the
-same ring in the same direction. It is cleared on a change of dimension, on the move
-from the regular to the express ring and at injection. An injected flit starts in class
-0 whatever its ``inj_vc`` holds, because a kept class 1 would let four injecting dies
-fill the class 1 express buffers of an X ring in a cyclic wait. A flit travels at most
-half the ring, so it crosses a ring's wrap point at most once, and each class of each ring is
-free of cycles.
+highest coordinate to 0 (at X size 8 they go 6 to 0 and 7 to 1), and a rule written for
+the regular links alone would never set the dateline there and would let the even
+express ring deadlock. The class is set on a wrapping hop and kept while the flit stays
+on the same ring in the same direction. It is cleared on a change of dimension, on the
+move from the regular to the express ring and at injection. An injected flit starts in
+class 0 whatever its ``inj_vc`` holds, because a kept class 1 would let four injecting
+dies fill the class 1 express buffers of an X ring in a cyclic wait. A flit travels at
+most half the ring, so it crosses a ring's wrap point at most once, and each class of
+each ring is free of cycles.
 
 Flow control
 ------------
@@ -284,6 +289,12 @@ be passed without end by other VCs of its own input and an aged competitor, whic
 protocol model shows and which stays a listed weakness of the allocator.
 Within a class, each output takes the inputs in round robin.
 
+The classes apply only at ``yp``, ``ym``, ``ep`` and ``em``, the outputs that a bypass
+reaches. At ``xp``, ``xm`` and ``lc`` no bypass competes, so the output's pointer alone
+picks among all requests and an aged request gets no priority. The pointer already
+bounds a wait there to one grant of each other input, and the loop is shorter without
+the classes.
+
 The SRAM read address follows the input stage's choice, not the final grant, and a read
 whose request loses is discarded. The loop's state (VC occupancy and heads, credit
 counts, pointers) is placed with the allocator, and each input's valid, VC and route
@@ -317,6 +328,10 @@ Resets
 ------
 
 Each clock domain has its own reset and either may be applied alone.
+
+At power-up both resets must be asserted and held for at least three ``ring_clk``
+cycles. The four-state simulation of the netlist showed that from an unknown start a
+shorter reset leaves CONTROL.configured unknown.
 
 A core reset discards every flit held in the router and returns every core register to
 its reset value. The die applies the same reset to its own link layers and local
@@ -353,10 +368,11 @@ Test and clock gating
 ---------------------
 
 Full scan with 16 chains. Chains 0 to 14 hold the core flip-flops and chain 15 the ring
-flip-flops, so no chain crosses a clock domain. Chains are stitched by location from west
-to east after the first global placement. With about 15,200 core flip-flops a core chain
-is about 1,010 long, 10 us per load at 100 MHz. Resets are synchronous, so scan needs no
-reset bypass.
+flip-flops, so no chain crosses a clock domain. Chains are stitched by location after the
+first global placement, the core chains in stripes from south to north. The placed
+netlist has 15 core chains of 1,053 or 1,054 flip-flops and a ring chain of 160 (First
+placement of the synthesized router, section Checks of the stages), so a load takes
+10.5 us at 100 MHz. Resets are synchronous, so scan needs no reset bypass.
 
 The wide registers (input, bypass, crossbar input, output and the local buffer) are
 gated by their valid or write enable through ``rtr_clock_gate``, with the test enable
@@ -373,7 +389,8 @@ of more than four inputs, and every SLVT flip-flop, latch and clock gate. Nothin
 changes, so the kit's LEF, GDS and decks still apply. Synthesis and layout see only
 these libraries. The audit lists any removed cell in the routed netlist, tree, repair
 and hold buffers included, and the SLVT share of instances, which must stay at or under
-25%.
+25%. The routed netlist uses no removed cell, and SLVT is 1.7% of its
+instances (Clock tree, routing and the first GDS, section Runs).
 
 Floorplan
 ---------
@@ -381,37 +398,73 @@ Floorplan
 Size and outline
 ~~~~~~~~~~~~~~~~
 
+The floorplan stage sizes the outline from the netlist that it reads, so that cells,
+their growth to scan flip-flops and macros fill 46% of a core about twice as tall as
+wide. Synthesis of the frozen RTL gives 48,391 cells, 15,956 of them flip-flops.
+
+.. list-table:: Outline as built
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - value
+   * - standard cells
+     - 7,839.0 um²
+   * - growth of the flip-flops to scan flip-flops
+     - 1,163.2 um²
+   * - 24 macros of 8.36 x 28 um
+     - 5,617.9 um²
+   * - core at 46% starting utilization
+     - 14,620 / 0.46 = 31,783 um², 252.1 um tall at twice the width
+   * - bands
+     - seven of 36.72 um (17 x 2.16 um, whole rows and M4 tracks), 257.04 um in all
+   * - core
+     - 123.66 x 257.04 um, 31,786 um²
+   * - die
+     - 127.98 x 261.36 um, 33,449 um², with a margin of 2.16 um
+   * - macro rows
+     - x 13.01 to 59.50 um on the die, channels of 6.48 um, halos of 1.08 um
+
+The outline is fixed with the RTL (see RTL freeze). The first estimate had 13,400
+flip-flops and a core of about 30,000 um². The table below compares the later estimate
+with the placed netlist (First placement of the synthesized router).
+
 .. list-table:: Flip-flops at NUM_VCS = 4
    :header-rows: 1
-   :widths: 70 30
+   :widths: 60 20 20
 
    * - group
-     - count
+     - estimate
+     - placed
    * - network input data (input, bypass and crossbar input registers), 6 x 3 x 256
+     - 4,608
      - 4,608
    * - local input data (input, read and crossbar input registers, 20 buffer entries)
      - 5,888
+     - 5,888
    * - output registers, 7 x 256
+     - 1,792
      - 1,792
    * - route stores, 6 x 64 x 3
      - 1,152
-   * - queue pointers, pending and credit counts, pointers, grants, side fields
+     - 1,152
+   * - queues, pending and credit counts, pointers, grants, side fields
      - about 1,200
-   * - configuration, limits, counters and ring node
+     - 1,624
+   * - configuration, limits, counters, neighbour thresholds and ring node
      - about 650
+     - 892
    * - total
      - about 15,300
+     - 15,956
 
-With 15,300 scan flip-flops at 0.36 um², 31,700 other cells at about 0.10 um² and 24
-macros of 8.36 x 28 um (234 um² each), the cells and macros cover about 14,400 um². At
-46% starting utilization the core is about 31,200 um², so at twice as tall as wide it is
-about 125 um wide and 250 um tall. These are estimates until the first synthesis gives
-the cell count. The outline is fixed at RTL freeze.
+The data registers came out as counted. The control groups hold about 670 more, and the
+precomputed neighbour thresholds (112 flip-flops) were left out of the estimate.
 
 Bands
 ~~~~~
 
-The ports stand in seven horizontal bands of about 35.7 um (250 / 7). South to north
+The ports stand in seven horizontal bands of 36.72 um. South to north
 they are ``ym``, ``yp``, ``lc``, ``xm``, ``ep``, ``em``, ``xp``, which puts both ports of
 every straight pair in neighbouring bands. Each band holds the west pins and the input
 unit of its port, and at the east edge the output register and pins of the port of the
@@ -421,10 +474,16 @@ In a network band the data half of the input register sits in a strip of 10.8 um
 west edge, and the four SRAMs follow in a row, slice 0 at the west. Slices 0 and 1, and
 2 and 3, are mirrored pairs whose pin edges (left edge, M4) face a common logic channel
 of 6.48 um, which holds the address logic and the hold buffers, and slices 1 and 2 stand
-back to back. The SRAM column thus ends 57.2 um from the core's west edge
-(10.8 + 4 x 8.36 + 2 x 6.48). The bypass and crossbar input registers sit east of it. The local band holds its flip-flop buffer (about
-2,300 um² with its multiplexers) where the macros would be, and may spread into its
-neighbours.
+back to back, 0.118 um apart so that their full-size M1 to M3 obstructions keep the
+metal spacing. The SRAM column thus ends 57.34 um from the core's west edge (10.8 + 4 x
+8.36 + 2 x 6.48 + 0.118, on the placement grid), 59.50 um on the die. The first
+placement, without the gap, had it at 59.39 um. The bypass and crossbar input registers
+sit east of it. The local band holds its flip-flop buffer (about 2,300 um² with its
+multiplexers) where the macros would be, and may spread into its neighbours. As placed,
+the buffer's flip-flops follow their bit lanes across the ``yp`` to ``ep`` bands. A
+region holding them to three bands was worse on every count and was dropped (First
+placement of the synthesized router, sections What is long and Regions tried and
+dropped).
 
 The allocator, with the loop state and the control bits of the input registers, sits at
 mid-height just east of the SRAM columns, beside the configuration registers and the
@@ -449,24 +508,30 @@ about 520 in all.
    * - M6 over the 28 um macro
      - 64 nm
      - 437
-   * - M6 in the 7.7 um strip beside the macro
+   * - M6 in the 8.72 um of the band beside the macro
      - 64 nm
-     - 120
-   * - M4 in the strip
+     - 136
+   * - M4 beside the macro
      - 48 nm
-     - 160
-   * - M2 in the strip
+     - 181
+   * - M2 beside the macro
      - 7 per 0.27 um row
-     - 200
+     - 226
    * - total
      - 
-     - 917
+     - 980
 
-The 520 wires use 57% of these. M6 over the macro alone has fewer tracks than wires, so
-at least 83, and at a comfortable 75% of M6 about 190, must take the strip. The strips
-beside the macro rows must therefore stay routable. Global routing at the first
-placement checks them, and a partial placement blockage of 50% in the strips is the
-first remedy.
+The 520 wires use 53% of these. M6 over the macro alone has fewer tracks than wires, so
+at least 83, and at a comfortable 75% of M6 about 190, must pass beside the macro. The
+earlier count took bands of 35.7 um and so a strip of 7.7 um.
+
+The table counts tracks without the supply. The via stacks from the M5 straps to the M8
+mesh pass through M6 wherever an M5 strap meets an M8 strap of its net, 27 of them over
+each macro, so the M6 tracks under the M8 straps (two thirds of the height) are cut
+every 2.88 um and fewer than 437 run straight across. Global routing ended without
+overflow at M6 usage of 24.5% (First placement of the synthesized router, section
+Congestion), and detailed routing closed without violations, so the placement blockage
+kept in reserve for the strips was not needed.
 
 Crossbar
 ~~~~~~~~
@@ -474,19 +539,23 @@ Crossbar
 Every output register gathers 256 bits from all seven inputs. With each input's bus
 running north and south from its band, about 1,830 wires cross mid-height (three input
 buses of 262 bits from each half and the middle band's). They stay east of the SRAM
-columns, where about 68 um of width (125 - 57.2) gives 1,880 tracks on M3, 1,410 on M5
-and 1,060 on M7, some 4,350 in all, so the crossbar takes about 42% of them. Spread over the whole
+columns, where 66.3 um of width (123.66 - 57.34) gives 1,842 tracks on M3, 1,381 on M5
+and 1,036 on M7, some 4,260 in all before the M5 supply straps, so the crossbar takes
+about 43% of them. Global routing at placement used 28.4% of M3, 19.6% of M5 and 24.5%
+of M7 over the whole block (First placement of the synthesized router, section
+Congestion). Spread over the whole
 width, the same wires would add to the buses over every band's macro row and put 1,020
 to 1,190 wires there.
 
 Pins
 ~~~~
 
-About 1,950 pins stand on each of the west and east edges at NUM_VCS = 4 (six network
-ports of 267 pins, 264 for the local port, 65 for the ring and 16 for scan). A band holds about 270 pins on 35.7 um, spread evenly and alternating between M4 and M6.
-Within a port the pins follow the link layer's lane order from south to north: lanes 0
-to 7 (lane 0 carries ``flit[15:0]``), then the valid, VC, route and restart pins and the
-port's credit pins, then lanes 8 to 15 (lane 15 carries ``flit[255:240]``). The side
+The west and east edges hold 1,947 pins each at NUM_VCS = 4 (six network ports of 267
+pins, 264 for the local port, 65 for the ring and 16 for scan), and the south edge five.
+A band holds about 270 pins on 36.72 um, spread evenly and alternating between M4 and
+M6. Within a port the pins follow the link layer's lane order from south to north: lanes
+0 to 7 (lane 0 carries ``flit[15:0]``), then the valid, VC, route and restart pins and
+the port's credit pins, then lanes 8 to 15 (lane 15 carries ``flit[255:240]``). The side
 fields thus sit in the middle of the link module, as its own control lanes do. The ring
 pins and the pins of scan chain 15 close the ``lc`` band, and the pins of chains 0 to 14
 close the band nearest their chain's stripe. Clocks, resets and ``scan_en`` stand 2 um
@@ -501,6 +570,23 @@ its M4 supply pins, tied to M8. The supply enters from the die's micro-bump
 pads over the block (40 um pitch, VDD and VSS alternating), each pad feeding the M9
 straps under its footprint. The M8 and M9 mesh is sized by an early static IR run at the
 floorplan.
+
+.. list-table:: Power grid as built
+   :header-rows: 1
+   :widths: 30 70
+
+   * - layer
+     - straps
+   * - M1, M2
+     - cell rails
+   * - M5
+     - 0.216 um on a 3.24 um pitch, and 0.12 um on a 2.88 um pitch over each macro
+   * - M8, M9
+     - 2.0 um on a 6.0 um pitch
+   * - vias from M5 up
+     - cuts 0.114 um apart
+
+Over the built outline the 40 um pitch puts 21 bumps on the block, 11 VDD and 10 VSS.
 
 Timing budgets
 --------------
@@ -537,7 +623,21 @@ the typical Liberty's, so every figure that uses them is an estimate.
    * - SRAM inputs
      - setup 50 ps, hold 50 ps (55 with OCV) at every corner. With about 40 ps of
        clock-to-output at FF each of the 1,870 timed SRAM inputs needs about one hold
-       buffer, some 4% of the cell count, placed in the pin channels.
+       buffer, placed in the pin channels.
+
+The budgets held in layout. The allocator loop took 18 levels, not 15, and still kept
+59.8 ps at placement with ideal clocks (First placement of the synthesized router,
+section Placed timing by path group). The routed layout met setup at SS by 37.4 ps and
+hold at FF by 2.6 ps at sign-off (Clock tree, routing and the first GDS, section Against
+sign-off). Both figures use the SRAM's typical view and are estimates for the paths
+through it.
+
+The hold estimate was wrong. The port budgets count from the mean clock arrival, so with
+5% derates on about 330 ps of tree every input register started about 40 ps short of
+hold, and the scan shift paths were short by a few ps at FF. Hold repair of the failing
+ends added 10,184 buffers, which with tree and repair brings the layout to 73,201
+instances, 14% of them hold buffers (Clock tree, routing and the first GDS, sections Hold
+and Runs).
 
 The logic's SS delays are 1.3 to 1.45 times its TT delays. A macro slowed alike would
 read out in about 300 ps at SS and take most of the SRAM path's margin, which is the
@@ -546,8 +646,8 @@ main risk that the typical-only model hides.
 Power budget
 ------------
 
-The logic is estimated at 100 to 150 mW at TT. The power check on the workload replaces
-this estimate.
+The logic is estimated at 100 to 150 mW at TT. The sign-off power check on the workload
+replaces this estimate, and its result is in the README.
 
 The SRAM Liberty charges 1.345 pJ on every edge, rising and falling, of each of the two
 clock pins, so one clocked cycle of one port costs 2.69 pJ, 2.96 mW at 1.1 GHz. With both
@@ -586,21 +686,54 @@ leakage.
      - 110 mW
      - 181 mW
 
-With the SRAMs, the block draws about 210 to 260 mW in its loaded phase, 6.7 to 8.3
-W/mm² over 31,200 um².
+With the SRAMs, the block draws about 210 to 260 mW in its loaded phase, 6.6 to 8.2
+W/mm² over the built core of 31,786 um². The SRAM figures rest on the typical-only
+Liberty view and are estimates.
 
 IR budget
 ~~~~~~~~~
 
 The block's share of the IR budget is the whole 3% per rail, 21 mV at TT (0.7 V), from
 the bump pads to the cell rails. The die puts no grid of its own between the pads and
-the block, so no drop of another level adds to it. Over 125 x 250 um a 40 um pitch gives
-18 pad sites, 9 VDD and 9 VSS, about 40 mA each at 260 mW.
+the block, so no drop of another level adds to it. Over the built die of 127.98 x 261.36
+um a 40 um pitch gives 21 bumps, 11 VDD and 10 VSS, about 34 mA each at 260 mW.
 
 For a given mesh the drop grows with the power density and with the square of the
 source spacing. The kit's drops quoted in review finding R9 (2.7% at 1.6 W/mm² with one
 source per bump 50 um apart, 1.3% with sources along the straps under 16 um pads) scale
 with pad-footprint sources at 40 um to 0.52% per W/mm², so 3.5 to 4.3% at this block's
-density. The mesh behind those figures is therefore not enough, and M8 and M9, which
-carry nothing else, need about one and a half times its metal. The early static IR run sets the strap
-width and pitch, and sign-off's IR check confirms it on the routed block.
+density. The mesh behind those figures was therefore judged too thin, and M8 and M9
+were planned at about one and a half times its metal.
+
+The early static IR run showed that the mesh is not where the drop is. Half or more of
+it lies in the rails, the M2 to M5 vias and the M5 straps, at the densest logic, and M8
+and M9 straps cannot be wider than 2.0 um. The M5 straps were therefore widened to
+0.216 um, and the mesh was kept at 2.0 um on 6.0 um (First placement of the synthesized
+router, section Power grid and static IR drop).
+
+.. list-table:: Static IR drop, logic at 150 mW and 1.5 mW a macro
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - layout
+     - worst drop
+     - run record
+   * - placed
+     - 2.87% (VDD)
+     - First placement of the synthesized router
+   * - routed, the flow's own estimate
+     - 2.35% (VDD)
+     - Clock tree, routing and the first GDS
+   * - routed, sign-off IR check from the bumps
+     - result in the README
+     - 
+
+The SRAM power in these runs is the sign-off allowance, not a measured figure.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit cd81129, the last change under ``rtl/`` (a full VC judged
+before a bad route). The outline above is fixed with it. A later RTL change needs a
+reason from a run record, a row of the design review or a failing test, and names it in
+its commit.
