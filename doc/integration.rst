@@ -16,7 +16,10 @@ local endpoint together, so the credit state on every port of the die restarts a
 mid-traffic.
 
 Both resets are active low and synchronous to their clocks, and the router retimes each
-by two flip-flops. Any width of one sampled edge or more is a complete reset. A core
+by two flip-flops. At power-up both must be asserted and held for at least three
+``ring_clk`` cycles, because from an unknown start a shorter reset can leave
+CONTROL.configured unknown. After that, any width of one sampled edge or more is a
+complete reset. A core
 reset shorter than a ``ring_clk`` period is still seen by the ring, through the core's
 reset flag.
 
@@ -29,7 +32,7 @@ Links and the neighbour die
 ---------------------------
 
 A die's reset does not reach its neighbours, so each link restarts its credits by the
-handshake of the interface document. A neighbour built from this router does this
+handshake of the interface specification. A neighbour built from this router does this
 without help. A neighbour of another design must behave as follows.
 
 .. list-table::
@@ -48,6 +51,11 @@ without help. A neighbour of another design must behave as follows.
      - raise its own transmit and credit restarts during the reset and for at least 16
        cycles after it, send nothing and ignore credits meanwhile, and return its whole
        buffer once its credit restart falls
+
+The cycle-by-cycle timing at the pins is in the interface specification, section Restart
+(each restart output after a core reset and after CONTROL.configured is set), and in its
+sections Sender side, Receiver side and Drops (each restart input acts one cycle after
+its pin).
 
 The link layer carries every restart bit in order with the flits and credits of its
 direction, at the same latency. A link layer that is down, in reset or not yet trained
@@ -114,15 +122,15 @@ Scan
 ----
 
 ``scan_en`` at 1 selects shift, with both clocks at 100 MHz. ``scan_in[i]`` feeds chain
-*i* on the west edge and ``scan_out[i]`` ends it on the east edge. Chains 0 to 14 are
-about 1,010 core flip-flops long and shift on ``clk``. Chain 15 holds the ring
+*i* on the west edge and ``scan_out[i]`` ends it on the east edge. Chains 0 to 14 hold
+1,053 or 1,054 core flip-flops each and shift on ``clk``. Chain 15 holds the 160 ring
 flip-flops and shifts on ``ring_clk``. Every port has 40% of the period each way in
 shift. The SRAMs are not scanned, and their contents are undefined after a shift.
 
 Pins
 ----
 
-About 1,950 pins stand on each of the west and east edges at NUM_VCS = 4. Both edges
+The west and east edges hold 1,947 pins each at NUM_VCS = 4, and the south edge five. Both edges
 hold seven bands, south to north ``ym``, ``yp``, ``lc``, ``xm``, ``ep``, ``em``, ``xp``,
 so every link layer meets its router port face to face and the two ports of every
 straight pair stand next to each other. Within a band the pins run south to north in the
@@ -138,9 +146,8 @@ Supply and IR drop
 ------------------
 
 The router takes its supply from the die's micro-bump pads directly over it. The plan
-assumes a bump pitch of 40 um with VDD and VSS alternating, which gives about 18 pads
-over the block (9 VDD, 9 VSS), each carrying about 40 mA in the loaded phase of the
-workload. Each pad must land on, and feed, the M9 power straps under its own 16 um
+assumes a bump pitch of 40 um with VDD and VSS alternating, which gives 21 bumps over
+the block (11 VDD, 10 VSS), each carrying about 34 mA at the planned 260 mW. Each pad must land on, and feed, the M9 power straps under its own 16 um
 footprint. M8 and M9 inside the block carry only power.
 
 The supply is 0.7 V nominal (TT) and 0.63 V at SS. The block's share of the static IR
@@ -154,30 +161,37 @@ of the macro's Liberty power.
 Hand-off
 --------
 
-``make handoff`` builds the views from the routed database into ``build/handoff/``.
+``make handoff`` builds the views from the routed layout into ``build/handoff/``. Each
+file is named after the block (``trunkfish_rtr``) unless the table says otherwise.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 24 76
 
-   * - view
+   * - file
      - content
-   * - GDS
+   * - ``.gds``
      - the routed block merged with the kit's cell layouts. The kit has no layout for
        the fakeregfile_64x64 macro, so its 24 instances are empty cells that the die's
        merge must fill.
-   * - LEF
-     - abstract with the outline, the signal pins on M4 and M6, the south pins, the
-       power pins on M9 and obstructions on M1 to M8
-   * - Liberty
-     - timing view for each corner (SS, TT, FF), written from the routed block
-   * - netlist
-     - routed Verilog netlist with scan chains, tree, repair and hold buffers
-   * - SPEF
-     - extracted parasitics for each corner
-   * - SDC
-     - one constraint set per mode (``func``, ``shift``)
-   * - pin order
+   * - ``.lef``
+     - abstract with the outline (127.98 x 261.36 um), the signal pins on M4 and M6,
+       the five south pins on M5, the supply pins on M9, and obstructions over M1 to M9
+   * - ``.v``
+     - routed netlist with scan chains, tree, repair and hold buffers
+   * - ``.spef``
+     - parasitics extracted from the routed layout with the kit's extraction rules,
+       one file for every corner
+   * - ``_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing view of each corner in ``func``, written from the routed netlist and the
+       SPEF under the functional constraints without their driving cell, which the view
+       would otherwise count into every arc
+   * - ``func.sdc``, ``shift.sdc``
+     - the constraints of each mode, as the block was built with them
+   * - ``pin_order.txt``
      - the pin order file above
-   * - audit
+   * - ``.audit.txt``
      - the cell-list audit of the routed netlist (removed cells, SLVT share)
+
+The views are built from the best routed layout whether or not it has signed off. The
+README states the sign-off status.
