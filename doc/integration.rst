@@ -69,10 +69,11 @@ The router assumes a link round trip of at most 8 ``clk`` cycles, counted from a
 ``crd_out`` to the same credit on our ``crd_in``, that is a link delay of 4 cycles each
 way. At NUM_VCS = 4 each VC holds 16 entries, and a credit loop of 8 cycles inside the
 two routers plus this round trip fills them exactly, so one VC still carries a flit
-every cycle. A longer link lowers that rate to 16 / (8 + round trip) of 281.6 Gb/s, and a
-round trip of more than 11 cycles also outlasts the restart hold (``RESTART_HOLD`` =
-16), so that flits or credits from before a restart can survive it. Both routers of a link run on clocks of the same frequency,
-and the link layers absorb any phase difference.
+every cycle. A longer link lowers that rate to 16 / (8 + round trip) of 281.6 Gb/s, and
+a round trip of more than 11 cycles also outlasts the restart hold (``RESTART_HOLD`` =
+16), so that flits or credits from before a restart can survive it. Both routers of a
+link run on clocks of the same frequency, and the link layers absorb any phase
+difference.
 
 Local endpoint
 ~~~~~~~~~~~~~~
@@ -130,13 +131,13 @@ shift. The SRAMs are not scanned, and their contents are undefined after a shift
 Pins
 ----
 
-The west and east edges hold 1,947 pins each at NUM_VCS = 4, and the south edge five. Both edges
-hold seven bands, south to north ``ym``, ``yp``, ``lc``, ``xm``, ``ep``, ``em``, ``xp``,
-so every link layer meets its router port face to face and the two ports of every
-straight pair stand next to each other. Within a band the pins run south to north in the
-link layer's lane order: lanes 0 to 7 of the flit (lane 0 carries ``flit[15:0]``), the
-side fields and the credit pins of the same link, then lanes 8 to 15. Pins lie on M4 and
-M6, alternating.
+The west and east edges hold 1,947 pins each at NUM_VCS = 4, and the south edge five.
+Both edges hold seven bands, south to north ``ym``, ``yp``, ``lc``, ``xm``, ``ep``,
+``em``, ``xp``, so every link layer meets its router port face to face and the two ports
+of every straight pair stand next to each other. Within a band the pins run south to
+north in the link layer's lane order: lanes 0 to 7 of the flit (lane 0 carries
+``flit[15:0]``), the side fields and the credit pins of the same link, then lanes 8 to
+15. Pins lie on M4 and M6, alternating.
 
 The pin order file is generated from the top's port list by the layout flow
 (``make flow/pin_order.txt``) and is committed as ``flow/pin_order.txt``. It lists every
@@ -147,8 +148,9 @@ Supply and IR drop
 
 The router takes its supply from the die's micro-bump pads directly over it. The plan
 assumes a bump pitch of 40 um with VDD and VSS alternating, which gives 21 bumps over
-the block (11 VDD, 10 VSS), each carrying about 34 mA at the planned 260 mW. Each pad must land on, and feed, the M9 power straps under its own 16 um
-footprint. M8 and M9 inside the block carry only power.
+the block (11 VDD, 10 VSS), each carrying about 34 mA at the planned 260 mW. Each pad
+must land on, and feed, the M9 power straps under its own 16 um footprint. M8 and M9
+inside the block carry only power.
 
 The supply is 0.7 V nominal (TT) and 0.63 V at SS. The block's share of the static IR
 limit is the whole 3% per rail, 21 mV at TT, measured from the bump pads to the cell
