@@ -146,8 +146,8 @@ sign-off caught 28 of 30 mutants (20 of 20 in the control logic).
      - medium
      - The project writes its own two-port model of the macro.
      - direct test of the model against the Liberty pins, and gate-level simulation
-     - ``make test-sram-model``, yes. The gate-level scan shift and four-state runs (``make
-       gatesim``) use the model, yes.
+     - ``make test-sram-model``, yes. The gate-level scan shift and four-state runs
+       (``make gatesim``) use the model, yes.
    * - S1
      - Resetting one die leaves its neighbour's router with no credit to return, or
        with 16 stale credits that overfill the reset die's buffer.
@@ -155,8 +155,8 @@ sign-off caught 28 of 30 mutants (20 of 20 in the control logic).
      - Each link restarts its credits by a handshake of restart bits, held 16 cycles.
      - core reset of the router alone with the neighbour models left running, and the
        credit-link model with a reset at either end
-     - ``test=core_reset`` and ``test=link_restart``, yes. ``make model`` (``credit_link``,
-       and ``credit_link_short_hold`` fails as it should), yes.
+     - ``test=core_reset`` and ``test=link_restart``, yes. ``make model``
+       (``credit_link``, and ``credit_link_short_hold`` fails as it should), yes.
    * - S2
      - After a core reset the router takes traffic before its coordinates are written
        back and ejects flits meant for other dies without a count.
@@ -193,9 +193,9 @@ sign-off caught 28 of 30 mutants (20 of 20 in the control logic).
      - Every injected flit starts in class 0 before the wrap rule is applied.
      - injected flits with class 1 in ``inj_vc`` at X size 8, first-hop VC against the
        reference model
-     - ``test=routing`` (random ``inj_vc`` at X sizes 8 and 9 against the reference model),
-       yes. ``make model`` (``dateline``, and ``dateline_inject_class`` fails as it
-       should), yes.
+     - ``test=routing`` (random ``inj_vc`` at X sizes 8 and 9 against the reference
+       model), yes. ``make model`` (``dateline``, and ``dateline_inject_class`` fails as
+       it should), yes.
    * - S6
      - A buffered flit's credit loop is 8 cycles, not 7, so the stated round trip left
        one VC at 265 Gb/s.
