@@ -17,8 +17,9 @@ add_pdn_stripe -grid core -layer M9 {*}$mesh_m9 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # Cuts from M5 up stand 0.114 um apart, since the default via arrays break the V6
-# and V8 spacing rules.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $via_cut_pitch
+# and V8 spacing rules. The stack from M5 to M8 is held to a few rows of cuts, because
+# its M6 landing takes the array's height and M6 may be at most 0.64 um wide across.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $via_cut_pitch -max_rows $stack_max_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $via_cut_pitch
 
 # macro grid
@@ -28,7 +29,7 @@ define_pdn_grid -name buffers -macro -cells $macro_master -voltage_domains CORE 
   -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
 add_pdn_stripe -grid buffers -layer M5 {*}$macro_strap_m5
 add_pdn_connect -grid buffers -layers {M4 M5}
-add_pdn_connect -grid buffers -layers {M5 M8} -cut_pitch $via_cut_pitch
+add_pdn_connect -grid buffers -layers {M5 M8} -cut_pitch $via_cut_pitch -max_rows $stack_max_rows
 
 pdngen
 

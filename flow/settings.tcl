@@ -135,6 +135,7 @@ set macro_strap_m5 {-width 0.120 -spacing 0.552 -pitch 2.88 -offset 0.72}
 set mesh_m8 {-width 2.000 -spacing 1.000 -pitch 6.0 -offset 1.0}
 set mesh_m9 {-width 2.000 -spacing 1.000 -pitch 6.0 -offset 1.0}
 set via_cut_pitch 0.114
+set stack_max_rows 5
 set supply_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 set supply_voltage_tt 0.70
 set bump_pitch 40.0
