@@ -9,7 +9,7 @@ CI_FUNCTION    ?= lock,design,bench,mutants
 ci:
 	$(MAKE) -j2 ci-function ci-flow
 
-ci-function:
+ci-function: lib
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_ci
 
 ci-flow: lib audit-selftest
