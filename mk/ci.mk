@@ -2,7 +2,7 @@
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS   ?= 6
-CI_FUNCTION    ?= lock,design,bench,mutants
+CI_FUNCTION    ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-flow signoff-early signoff
 
