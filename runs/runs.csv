@@ -13,3 +13,6 @@ layout_route,c8ee7f4,final,20.7,0,1.2,0,0,17132,77379,first GDS; hold margin 10 
 layout_route_margin5,c8ee7f4,final,15.9,0,2.1,0,0,16990,75479,trial in a scratch folder with the hold margin at 5 ps (not yet committed): it saved 1900 hold buffers only; routed FF hold -1.4 ps on 3 ends; the ECO round padded 14 ends with 1268 buffers and rerouted 3155 nets
 layout_route_missed_only,34d4944,final,26.0,0,2.4,0,0,16787,73151,hold repair limited to failing ends; 10134 hold buffers; ECO round: 19 buffers and 38 nets rerouted (FF hold -0.5 to +2.4 ps); SLVT 1.70%; static IR estimate 2.35%; sign-off slack 36 of 36 (SS setup +37.4 ps; FF hold +1.1 ps on local buffer scan paths); electrical 13 of 13; rebuilt unchanged at a44fa9f
 layout_route_eco4,f19f68e,final,26.0,0,4.1,0,0,16791,73201,ECO hold margin 4 ps: 69 cells and 166 nets rerouted; router violations 0; SLVT 1.70%; static IR estimate 2.35%; floorplan check 6 of 6 on the routed DEF; sign-off slack 36 of 36 (SS setup +37.4 ps; FF hold +2.6 ps; TT hold +12.5 ps); electrical 13 of 13; placement macros grid routing passed
+signoff_first,b29bfc8,sign-off,37.4,0,2.6,0,775,16791,73201,whole sign-off of build/layout_v2 (RTL cd81129 and flow f19f68e) without the four audit checks; 23 passed; DRC failed on 775 M6.W.2 markers at the M5 to M8 supply stacks; IR 0.41% (power over the whole run); runs/signoff_first.rst
+layout_final,e341316,final,33.0,0,4.1,0,0,16728,71522,supply stacks held to five rows of cuts; flow's own timing SS setup +33.0 ps and FF hold +4.1 ps; 0 router violations; SLVT 2.54%; audit 0 removed cells
+signoff_final,d7ae224,sign-off,43.3,0,1.4,0,0,16728,71522,whole sign-off of build/layout without the four audit checks; 24 passed and none failed (SIGNOFF PARTIAL); DRC 0 outside the stock rules; IR 2.08%; power 153.6 mW in the workload window; early run on the same DEF passed sdc constrained exceptions; runs/signoff_final.rst
