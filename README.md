@@ -16,15 +16,78 @@ The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers i
 [doc/design_review.rst](doc/design_review.rst), the protocol models in
 [doc/models.rst](doc/models.rst), and the run records in [runs/](runs/).
 
-**Status: not signed off.** SIGNOFF_STATUS_PLACEHOLDER
+**Status: not signed off.** The last sign-off run (runs/signoff_final.rst, layout of
+commit e341316, configuration d7ae224) passed all 24 checks that it ran and failed none,
+but four checks (`clocks`, `sdc`, `constrained`, `exceptions`) read a constraint audit
+that searches from each of the 3,899 ports in turn and has not finished within a session.
+They stand in signoff/pending with `tool:` reasons, so no run has yet given SIGNOFF PASS.
+The RTL is frozen at commit cd81129.
 
 ## Targets and results
 
-FIGURES_PLACEHOLDER
+Figures come from the final sign-off run (`signoff_final`, commit d7ae224 on the layout of
+e341316) unless the run column says otherwise. Timing at SS is 0.63 V and 100 C with 5%
+OCV and 27 ps of setup uncertainty; paths through the SRAMs, power and IR drop are
+estimates, because the SRAM's Liberty view is typical only.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock at SS, with OCV | 909 ps | setup slack +43.3 ps | signoff_final |
+| hold at SS, TT and FF | 8 ps uncertainty | +14.1, +6.4, +1.4 ps | signoff_final |
+| ring clock | 10 ns, asynchronous | crossings bounded and listed; crossings check passes | signoff_final |
+| scan shift mode | 100 MHz | setup slack +4.92 ns at SS, hold as above | signoff_final |
+| port budgets (link 360 ps, local 450 ps, credits 410 ps, ring 40%) | in the constraints | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | early run on the final DEF |
+| port rate | at least 281.6 Gb/s | 281.63 Gb/s | signoff_final, bench test=workload |
+| straight flit, west pins to east pins | at most 5 cycles | 4 cycles | signoff_final, bench |
+| turning flit | at most 7 cycles | 5 cycles | signoff_final, bench |
+| allocator, grant to next request | one cycle | assertions in the allocator and input ports hold in every run | signoff_final, bench |
+| size | about 47,000 cells, 24 SRAMs | 48,367 cells after synthesis (NUM_VCS = 4), 71,522 placed with tree, repair and 10,184 hold buffers; 24 SRAMs | signoff_final |
+| starting utilization | 46% | 46.0% at the floorplan, 52.6% routed | runs/layout_place.rst, signoff_final |
+| outline | about twice as tall as wide | die 127.98 x 261.36 um (33,449 um2), core 123.66 x 257.04 um | signoff_final |
+| SLVT share | at most 25% | 2.54% | `make audit` on build/layout/final.v |
+| removed cells in the routed netlist | none | none | `make audit` on build/layout/final.v |
+| static IR drop per rail | 3%, 1.5 mW per SRAM | 1.96% VDD, 2.08% VSS, fed at the micro-bumps | signoff_final |
+| power on the workload | estimate | 153.6 mW (107.8 mW in the SRAMs) | signoff_final |
+| DRC, LVS, routing | clean | 0 markers outside the kit's stock rules, LVS passes, 0 router violations | signoff_final |
+| coverage | at least 90% | 100% of lines and branches | signoff_final |
+| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | signoff_final |
+| scan chains | 16, no domain crossed | 16 chains, 15,956 flops, shift simulation passes | `make gatesim` on build/layout/final.v |
+| four-state reset | no control output unknown | 49 control outputs known after reset | `make gatesim` on build/layout/final.v |
 
 ## Closed and open
 
-STATUS_PLACEHOLDER
+Closed:
+
+- The router is built at full size (NUM_VCS = 4, chosen by the sizing in
+  runs/synthesis_sizing.rst) and routed to GDS on the restricted libraries.
+- The testbench, written from the specification, passes its twelve runs, including each
+  reset alone in mid-traffic, the link restart, the ring handshake under core resets,
+  every drop and credit error, every VC and both latency bounds.
+- The protocol models (`make model`) pass, and their counterexamples became tests.
+- Every finding of both design reviews is fixed, and doc/design_review.rst names the test
+  or run behind each row.
+- CI (`.ci/run`) passed from a clean clone with an empty HOME in 12 minutes.
+
+Open:
+
+- `clocks`, `sdc`, `constrained` and `exceptions` have no result from a whole run
+  (signoff/pending). The early run on the final DEF passed the last three; the flow's
+  clock report stands in for `clocks` (runs/layout_route.rst: 25 ps tree skew, port
+  registers within 12 ps of the mean, worst clock-pin slew 44.5 ps at TT, measured on the
+  layout before the supply stack change).
+- Hold at FF is +1.4 ps, on scan paths between entries of the local buffer.
+- About 5,400 hold buffers sit at the input registers, because the port budgets count from
+  the mean clock arrival against a late capture with 5% derates.
+- Known weaknesses, listed in doc/design_review.rst: the age guard bounds a buffered head's
+  wait only while its credit stays present (found by the input pipeline model), and no
+  bench run places a second core reset just after a reset-flag handshake.
+- Two mutants survive: an SRAM clock gate's test enable stuck at 1, which changes no pin in
+  functional mode, and the ring node's `holding & done`, which equals `done` in every
+  reachable state.
+- The design is flat, so the flat timing across a hierarchy does not apply.
+- The locked limits give `cells = 94000`, twice the specification's planned size of about
+  47,000 cells; the size check therefore passes more than it should, and the 47,000 figure
+  is held by the sizing record instead.
 
 ## Use
 
