@@ -75,7 +75,7 @@ Open:
   clock report stands in for `clocks` (runs/layout_route.rst: 25 ps tree skew, port
   registers within 12 ps of the mean, worst clock-pin slew 44.5 ps at TT, measured on the
   layout before the supply stack change).
-- Hold at FF is +1.4 ps, on scan paths between entries of the local buffer.
+- Hold at FF is +1.4 ps, at the input port rx_xm_vc[0] and at the local buffer's read register.
 - About 5,400 hold buffers sit at the input registers, because the port budgets count from
   the mean clock arrival against a late capture with 5% derates.
 - Known weaknesses, listed in doc/design_review.rst: the age guard bounds a buffered head's
