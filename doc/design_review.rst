@@ -3,7 +3,7 @@ trunkfish_rtr design review
 
 The plan was reviewed twice by working concrete cases through it. Rows R1 to R14 come
 from the first review and S1 to S6 from the second, and the plan was changed for each of
-them. Rows L1 to L7 are faults that the protocol models, the testbench and the layout runs
+them. Rows L1 to L8 are faults that the protocol models, the testbench and the layout runs
 found later, each of which changed the plan or the specification or stays listed as a
 weakness.
 
@@ -268,5 +268,13 @@ sign-off caught 28 of 30 mutants (20 of 20 in the control logic).
      - medium
      - The sign-off configuration gives its tools six times their time-out.
      - clocks check of the sign-off run on the routed layout
-     - Not yet: no clocks result is recorded (Clock tree, routing and the first GDS,
-       section Not run or not checked).
+     - Not yet: no clocks, sdc, constrained or exceptions result from a whole run. The
+       early run on the final layout passed sdc, constrained and exceptions (Whole
+       sign-off of the final layout, section Not run).
+   * - L8
+     - Each supply stack from M5 to M8 filled its 2 um crossing, and its M6 landing broke
+       the 0.64 um width rule of M6 775 times.
+     - high
+     - The stacks are held to five rows of cuts.
+     - drc check of the sign-off run on the routed layout
+     - Whole sign-off of the final layout, yes (0 markers outside the stock rules).

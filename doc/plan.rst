@@ -584,7 +584,13 @@ floorplan.
    * - M8, M9
      - 2.0 um on a 6.0 um pitch
    * - vias from M5 up
-     - cuts 0.114 um apart
+     - cuts 0.114 um apart, at most five rows in a stack from M5 to M8
+
+A stack from M5 to M8 is held to five rows of cuts, because its M6 landing takes the
+height of the cut array, and M6 may be at most 0.64 um across its direction. A stack that
+filled the whole 2 um crossing broke that rule 775 times in the first sign-off run (the
+run record "First whole sign-off run"). The final run reads 2.08% of static drop with
+the bumps as sources.
 
 Over the built outline the 40 um pitch puts 21 bumps on the block, 11 VDD and 10 VSS.
 
