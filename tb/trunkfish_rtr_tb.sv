@@ -1864,6 +1864,27 @@ module trunkfish_rtr_tb;
                        data, status, offset, write ? "write" : "read"));
     endtask
 
+    // A second core reset that comes while the first one's reset flag is still being
+    // acknowledged must neither hang the ring nor let a stale access run.
+    task double_core_reset(int gap);
+      int status;
+      logic [31:0] data;
+      reg_write(ADDR_COORD, 32'h0a15);
+      @(posedge clk);
+      core_reset_left = 5;
+      wait (!rst_n);
+      wait (rst_n);
+      wait_cycles(gap);
+      @(posedge clk);
+      core_reset_left = 5;
+      wait (!rst_n);
+      wait (rst_n);
+      ring_complete(0, ADDR_COORD, 0, status, data);
+      if (status != STATUS_DONE || data != 32'h0)
+        fail($sformatf("COORD reads %h (status %0d) after two core resets %0d cycles apart",
+                       data, status, gap));
+    endtask
+
     task test_ring_reset();
       int status;
       logic [31:0] data;
@@ -1891,6 +1912,10 @@ module trunkfish_rtr_tb;
       for (int kind = 0; kind < 2; kind++)
         for (int offset = 0; offset < 90; offset += 11)
           access_across_core_reset(kind == 1, offset, 5, 1);
+
+      // a second short core reset around the end of the first one's flag handshake
+      for (int gap = 0; gap < 120; gap += 6)
+        double_core_reset(gap);
 
       // ring reset alone in mid-access, with traffic running
       here = make_place(4, 4, 8, 8);
