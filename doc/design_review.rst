@@ -174,9 +174,9 @@ sign-off caught 28 of 30 mutants (20 of 20 in the control logic).
        raises a request at the edge its flag acknowledge falls.
      - a 5-cycle core reset at each step of a ring access, and a second reset just
        after a flag handshake, each followed by an access
-     - ``test=ring_reset`` (5-cycle core reset between two ring edges, each followed by an
-       access), yes. Not yet: no run puts a second reset just after a flag
-       handshake.
+     - ``test=ring_reset`` (5-cycle core reset between two ring edges, and a second
+       5-cycle reset 0 to 114 core cycles after a first, each followed by an access),
+       yes.
    * - S4
      - Lowering a limit to 0 on an idle VC capped its credits, and raising it again
        could not restore them, so the VC stayed dead.

@@ -79,8 +79,7 @@ Open:
 - About 5,400 hold buffers sit at the input registers, because the port budgets count from
   the mean clock arrival against a late capture with 5% derates.
 - Known weaknesses, listed in doc/design_review.rst: the age guard bounds a buffered head's
-  wait only while its credit stays present (found by the input pipeline model), and no
-  bench run places a second core reset just after a reset-flag handshake.
+  wait only while its credit stays present (found by the input pipeline model).
 - Two mutants survive: an SRAM clock gate's test enable stuck at 1, which changes no pin in
   functional mode, and the ring node's `holding & done`, which equals `done` in every
   reachable state.
