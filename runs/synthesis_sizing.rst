@@ -128,15 +128,15 @@ clocks. This is left to hold repair after the clock tree.
 Equivalence and constraints
 ---------------------------
 
-``make equiv`` proved both NUM_VCS = 4 netlists equal to their RTL (eqcheck exit 0, 19 s,
+``make equiv`` proved both NUM_VCS = 4 netlists equal to their RTL (the equivalence checker's exit 0, 19 s,
 5,675 compare points, the 24 macros compared at their pins). The proof holds ``scan_en``
-at 0, lists both clocks, has ``control_rule`` off and takes the x values of the reference
+at 0, lists both clocks, leaves glitches on clocks and resets unchecked and takes the x values of the reference
 as don't-care. These come from the none-selected arm of a unique case in the ring node.
 
 The first attempt failed. It compared a netlist of the working tree with a reference
 written two minutes later, again from the working tree, whose findings showed reads past
-the end of the five-entry arrays of the local input. Under ``golden_x: free`` eqcheck
-ended INCONCLUSIVE (exit 2) after 1,075 s, with 280 points differing around
+the end of the five-entry arrays of the local input. With the reference's x values free,
+the proof ended INCONCLUSIVE (exit 2) after 1,075 s, with 280 points differing around
 ``u_input_lc.head_route``. The later runs read exports of a commit, and the recipe now
 takes x as don't-care whenever the findings name x.
 
