@@ -41,7 +41,7 @@ estimates, because the SRAM's Liberty view is typical only.
 | straight flit, west pins to east pins | at most 5 cycles | 4 cycles | signoff_final, bench |
 | turning flit | at most 7 cycles | 5 cycles | signoff_final, bench |
 | allocator, grant to next request | one cycle | assertions in the allocator and input ports hold in every run | signoff_final, bench |
-| size | about 47,000 cells, 24 SRAMs | 48,367 cells after synthesis (NUM_VCS = 4), 71,522 placed with tree, repair and 10,184 hold buffers; 24 SRAMs | signoff_final |
+| size | about 47,000 cells, 24 SRAMs | 48,367 cells after synthesis (NUM_VCS = 4), 71,522 placed with tree, repair and 9,135 hold buffers; 24 SRAMs | signoff_final |
 | starting utilization | 46% | 46.0% at the floorplan, 52.6% routed | runs/layout_place.rst, signoff_final |
 | outline | about twice as tall as wide | die 127.98 x 261.36 um (33,449 um2), core 123.66 x 257.04 um | signoff_final |
 | SLVT share | at most 25% | 2.54% | `make audit` on build/layout/final.v |
@@ -76,7 +76,7 @@ Open:
   registers within 12 ps of the mean, worst clock-pin slew 44.5 ps at TT, measured on the
   layout before the supply stack change).
 - Hold at FF is +1.4 ps, at the input port rx_xm_vc[0] and at the local buffer's read register.
-- About 5,400 hold buffers sit at the input registers, because the port budgets count from
+- Many of the 9,135 hold buffers (about 5,400 in the layout before the supply stack change) sit at the input registers, because the port budgets count from
   the mean clock arrival against a late capture with 5% derates.
 - Known weaknesses, listed in doc/design_review.rst: the age guard bounds a buffered head's
   wait only while its credit stays present (found by the input pipeline model).
