@@ -16,3 +16,4 @@ layout_route_eco4,f19f68e,final,26.0,0,4.1,0,0,16791,73201,ECO hold margin 4 ps:
 signoff_first,b29bfc8,sign-off,37.4,0,2.6,0,775,16791,73201,whole sign-off of build/layout_v2 (RTL cd81129 and flow f19f68e) without the four audit checks; 23 passed; DRC failed on 775 M6.W.2 markers at the M5 to M8 supply stacks; IR 0.41% (power over the whole run); runs/signoff_first.rst
 layout_final,e341316,final,33.0,0,4.1,0,0,16728,71522,supply stacks held to five rows of cuts; flow's own timing SS setup +33.0 ps and FF hold +4.1 ps; 0 router violations; SLVT 2.54%; audit 0 removed cells
 signoff_final,d7ae224,sign-off,43.3,0,1.4,0,0,16728,71522,whole sign-off of build/layout without the four audit checks; 24 passed and none failed (SIGNOFF PARTIAL); DRC 0 outside the stock rules; IR 2.08%; power 153.6 mW in the workload window; early run on the same DEF passed sdc constrained exceptions; runs/signoff_final.rst
+signoff_audit,b29bfc8,sign-off,,,,,,,,the four checks that read the constraint audit (clocks sdc constrained exceptions) on build/layout_v2 alone; all passed after 2 h 1 min; clock skew 33 ps; port skew 10.7 ps; clock slew 44.6 ps; runs/signoff_audit.rst
