@@ -18,9 +18,10 @@ The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers i
 
 **Status: not signed off.** The last sign-off run (runs/signoff_final.rst, layout of
 commit e341316, configuration d7ae224) passed all 24 checks that it ran and failed none,
-but four checks (`clocks`, `sdc`, `constrained`, `exceptions`) read a constraint audit
-that searches from each of the 3,899 ports in turn and has not finished within a session.
-They stand in signoff/pending with `tool:` reasons, so no run has yet given SIGNOFF PASS.
+but it left out four checks (`clocks`, `sdc`, `constrained`, `exceptions`) that read a
+constraint audit timing each of the 3,899 ports in turn, which takes two hours. Those four
+passed when run alone on the previous routed layout (runs/signoff_audit.rst), and stand in
+signoff/pending for the final layout, so no run has yet given SIGNOFF PASS.
 The RTL is frozen at commit cd81129.
 
 ## Targets and results
@@ -35,6 +36,7 @@ estimates, because the SRAM's Liberty view is typical only.
 | core clock at SS, with OCV | 909 ps | setup slack +43.3 ps | signoff_final |
 | hold at SS, TT and FF | 8 ps uncertainty | +14.1, +6.4, +1.4 ps | signoff_final |
 | ring clock | 10 ns, asynchronous | crossings bounded and listed; crossings check passes | signoff_final |
+| clock trees | skew at port registers within 5% or 30 ps, pin slew 60 ps | port skew 10.7 ps, clock skew 33 ps, pin slew 44.6 ps | signoff_audit, previous layout |
 | scan shift mode | 100 MHz | setup slack +4.92 ns at SS, hold as above | signoff_final |
 | port budgets (link 360 ps, local 450 ps, credits 410 ps, ring 40%) | in the constraints | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | early run on the final DEF |
 | port rate | at least 281.6 Gb/s | 281.63 Gb/s | signoff_final, bench test=workload |
@@ -70,11 +72,10 @@ Closed:
 
 Open:
 
-- `clocks`, `sdc`, `constrained` and `exceptions` have no result from a whole run
-  (signoff/pending). The early run on the final DEF passed the last three; the flow's
-  clock report stands in for `clocks` (runs/layout_route.rst: 25 ps tree skew, port
-  registers within 12 ps of the mean, worst clock-pin slew 44.5 ps at TT, measured on the
-  layout before the supply stack change).
+- `clocks`, `sdc`, `constrained` and `exceptions` have no result on the final layout
+  (signoff/pending). On the previous routed layout they passed (clock skew 33 ps, port
+  register skew 10.7 ps, clock pin slew 44.6 ps), and the early run on the final DEF passed
+  the last three. No whole run without `--only` has been made.
 - Hold at FF is +1.4 ps, at the input port rx_xm_vc[0] and at the local buffer's read register.
 - Many of the 9,135 hold buffers (about 5,400 in the layout before the supply stack change) sit at the input registers, because the port budgets count from
   the mean clock arrival against a late capture with 5% derates.
