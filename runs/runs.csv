@@ -17,3 +17,6 @@ signoff_first,b29bfc8,sign-off,37.4,0,2.6,0,775,16791,73201,whole sign-off of bu
 layout_final,e341316,final,33.0,0,4.1,0,0,16728,71522,supply stacks held to five rows of cuts; flow's own timing SS setup +33.0 ps and FF hold +4.1 ps; 0 router violations; SLVT 2.54%; audit 0 removed cells
 signoff_final,d7ae224,sign-off,43.3,0,1.4,0,0,16728,71522,whole sign-off of build/layout without the four audit checks; 24 passed and none failed (SIGNOFF PARTIAL); DRC 0 outside the stock rules; IR 2.08%; power 153.6 mW in the workload window; early run on the same DEF passed sdc constrained exceptions; runs/signoff_final.rst
 signoff_audit,b29bfc8,sign-off,,,,,,,,the four checks that read the constraint audit (clocks sdc constrained exceptions) on build/layout_v2 alone; all passed after 2 h 1 min; clock skew 33 ps; port skew 10.7 ps; clock slew 44.6 ps; runs/signoff_audit.rst
+signoff_fn2,d8a7561,function,,,,,,,,bench coverage and mutants again after the double core reset sweep was added to test=ring_reset; all pass; coverage 100% lines and branches; mutants 28 of 30 and 20 of 20 (survivors 8 and 24 as before)
+ci_clean_clone,4fa2f7b,placement,,,,0,,,62865,.ci/run from a clean clone with HOME empty: exit 0 in 10 min 55 s; lock N/A without the locked folder; design bench coverage mutants pass; floorplan check 6 of 6; scan shift and four-state runs pass; placed netlist proved equal to the RTL; early sign-off of the placed DEF passed sdc constrained exceptions
+audit_gatesim_final,0258093,final,,,,,,,71522,make audit on build/layout/final.v: 0 removed cells and SLVT 2.54%; make gatesim on the same netlist: 16 chains of 15956 flops shift correctly and 49 control outputs are known after reset

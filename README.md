@@ -27,7 +27,9 @@ The RTL is frozen at commit cd81129.
 ## Targets and results
 
 Figures come from the final sign-off run (`signoff_final`, commit d7ae224 on the layout of
-e341316) unless the run column says otherwise. Timing at SS is 0.63 V and 100 C with 5%
+e341316) unless the run column says otherwise. After the double core reset sweep was added
+to the bench (commit d8a7561), bench, coverage and mutants were run again (`signoff_fn2`)
+with the same results. Every run is a row of [runs/runs.csv](runs/runs.csv). Timing at SS is 0.63 V and 100 C with 5%
 OCV and 27 ps of setup uncertainty; paths through the SRAMs, power and IR drop are
 estimates, because the SRAM's Liberty view is typical only.
 
@@ -38,7 +40,7 @@ estimates, because the SRAM's Liberty view is typical only.
 | ring clock | 10 ns, asynchronous | crossings bounded and listed; crossings check passes | signoff_final |
 | clock trees | skew at port registers within 5% or 30 ps, pin slew 60 ps | port skew 10.7 ps, clock skew 33 ps, pin slew 44.6 ps | signoff_audit, previous layout |
 | scan shift mode | 100 MHz | setup slack +4.92 ns at SS, hold as above | signoff_final |
-| port budgets (link 360 ps, local 450 ps, credits 410 ps, ring 40%) | in the constraints | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | early run on the final DEF |
+| port budgets (link 360 ps, local 450 ps, credits 410 ps, ring 40%) | in the constraints | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | early run on the final DEF, commit d2cd692 |
 | port rate | at least 281.6 Gb/s | 281.63 Gb/s | signoff_final, bench test=workload |
 | straight flit, west pins to east pins | at most 5 cycles | 4 cycles | signoff_final, bench |
 | turning flit | at most 7 cycles | 5 cycles | signoff_final, bench |
@@ -46,15 +48,15 @@ estimates, because the SRAM's Liberty view is typical only.
 | size | about 47,000 cells, 24 SRAMs | 48,367 cells after synthesis (NUM_VCS = 4), 71,522 placed with tree, repair and 9,135 hold buffers; 24 SRAMs | signoff_final |
 | starting utilization | 46% | 46.0% at the floorplan, 52.6% routed | runs/layout_place.rst, signoff_final |
 | outline | about twice as tall as wide | die 127.98 x 261.36 um (33,449 um2), core 123.66 x 257.04 um | signoff_final |
-| SLVT share | at most 25% | 2.54% | `make audit` on build/layout/final.v |
-| removed cells in the routed netlist | none | none | `make audit` on build/layout/final.v |
+| SLVT share | at most 25% | 2.54% | `make audit` on build/layout/final.v, commit 0258093 |
+| removed cells in the routed netlist | none | none | `make audit` on build/layout/final.v, commit 0258093 |
 | static IR drop per rail | 3%, 1.5 mW per SRAM | 1.96% VDD, 2.08% VSS, fed at the micro-bumps | signoff_final |
 | power on the workload | estimate | 153.6 mW (107.8 mW in the SRAMs) | signoff_final |
 | DRC, LVS, routing | clean | 0 markers outside the kit's stock rules, LVS passes, 0 router violations | signoff_final |
 | coverage | at least 90% | 100% of lines and branches | signoff_final |
 | mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | signoff_final |
-| scan chains | 16, no domain crossed | 16 chains, 15,956 flops, shift simulation passes | `make gatesim` on build/layout/final.v |
-| four-state reset | no control output unknown | 49 control outputs known after reset | `make gatesim` on build/layout/final.v |
+| scan chains | 16, no domain crossed | 16 chains, 15,956 flops, shift simulation passes | `make gatesim` on build/layout/final.v, commit 0258093 |
+| four-state reset | no control output unknown | 49 control outputs known after reset | `make gatesim` on build/layout/final.v, commit 0258093 |
 
 ## Closed and open
 
