@@ -20,3 +20,4 @@ signoff_audit,b29bfc8,sign-off,,,,,,,,the four checks that read the constraint a
 signoff_fn2,d8a7561,function,,,,,,,,bench coverage and mutants again after the double core reset sweep was added to test=ring_reset; all pass; coverage 100% lines and branches; mutants 28 of 30 and 20 of 20 (survivors 8 and 24 as before)
 ci_clean_clone,4fa2f7b,placement,,,,0,,,62865,.ci/run from a clean clone with HOME empty: exit 0 in 10 min 55 s; lock N/A without the locked folder; design bench coverage mutants pass; floorplan check 6 of 6; scan shift and four-state runs pass; placed netlist proved equal to the RTL; early sign-off of the placed DEF passed sdc constrained exceptions
 audit_gatesim_final,0258093,final,,,,,,,71522,make audit on build/layout/final.v: 0 removed cells and SLVT 2.54%; make gatesim on the same netlist: 16 chains of 15956 flops shift correctly and 49 control outputs are known after reset
+ci_clean_clone_2,78690f6,placement,,,,0,,,,.ci/run from a clean clone with HOME empty after python3 joined its installs: exit 0 in 10 min 19 s; every check as in ci_clean_clone

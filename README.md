@@ -70,7 +70,7 @@ Closed:
 - The protocol models (`make model`) pass, and their counterexamples became tests.
 - Every finding of both design reviews is fixed, and doc/design_review.rst names the test
   or run behind each row.
-- CI (`.ci/run`) passed from a clean clone of commit 4fa2f7b with an empty HOME in 11 minutes.
+- CI (`.ci/run`) passed from a clean clone of commit 78690f6 with an empty HOME in 10 minutes.
 
 Open:
 
