@@ -43,8 +43,10 @@ report_path_groups $layout_dir/eco_before_timing.rpt {ss ff}
 set limits_before [count_limit_violations]
 puts "eco: setup [sta::worst_slack -max] ps, hold [sta::worst_slack -min] ps, $limits_before limit violations"
 
-# Hold is repaired up to the ECO margin, not only to zero: on the fast corner the
-# flow and the sign-off timing of the same layout differed by up to 1.3 ps.
+# Hold is repaired up to the ECO margin, not only to zero. On the fast corner the
+# flow read the final layout's hold 2.7 ps better than sign-off did, and a die that
+# times its routers flat can see hold inside a block a few ps worse than the block
+# alone, so about 5 ps must remain at sign-off.
 set rounds 0
 while {$rounds < $eco_rounds && ([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $eco_hold_margin \
     || [count_limit_violations] > 0)} {

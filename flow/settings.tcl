@@ -173,7 +173,7 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 
 # eco
 set eco_rounds 2
-set eco_hold_margin 4
+set eco_hold_margin 9
 
 # options of the layout tool beyond OpenROAD's, from the tool's own folder
 set clock_tree_options {}
