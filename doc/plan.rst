@@ -645,6 +645,12 @@ ends added 10,184 buffers, which with tree and repair brings the layout to 73,20
 instances, 14% of them hold buffers (Clock tree, routing and the first GDS, sections Hold
 and Runs).
 
+The ECO stage repairs hold to 9 ps in the flow's own timing. The flow reads fast-corner
+hold about 3 ps better than sign-off does, and a die that times the router flat can see
+hold inside it a few ps worse than the block alone, so the margin leaves about 5 ps at
+sign-off for that. The signed-off layout meets hold at FF by 5.8 ps with 10,301 hold
+buffers (Whole sign-off after the hold margin ECO).
+
 The logic's SS delays are 1.3 to 1.45 times its TT delays. A macro slowed alike would
 read out in about 300 ps at SS and take most of the SRAM path's margin, which is the
 main risk that the typical-only model hides.

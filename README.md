@@ -16,71 +16,72 @@ The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers i
 [doc/design_review.rst](doc/design_review.rst), the protocol models in
 [doc/models.rst](doc/models.rst), and the run records in [runs/](runs/).
 
-**Status: not signed off.** The last sign-off run (runs/signoff_final.rst, layout of
-commit e341316, configuration d7ae224) passed all 24 checks that it ran and failed none,
-but it left out four checks (`clocks`, `sdc`, `constrained`, `exceptions`) that read a
-constraint audit timing each of the 3,899 ports in turn, which takes two hours. Those four
-passed when run alone on the previous routed layout (runs/signoff_audit.rst), and stand in
-signoff/pending for the final layout, so no run has yet given SIGNOFF PASS.
-The RTL is frozen at commit cd81129.
+**Status: signed off.** The whole sign-off run of the routed layout (`signoff_pass`,
+runs/signoff_pass.rst, configuration and flow of commit ca92ecc, pending rows removed in
+83f3096) gave SIGNOFF PASS with all 28 checks passed at SS, TT and FF in both modes. The
+project's own scan shift, four-state reset, cell audit and floorplan checks pass on the
+same layout. The RTL is frozen at commit cd81129.
 
 ## Targets and results
 
-Figures come from the final sign-off run (`signoff_final`, commit d7ae224 on the layout of
-e341316) unless the run column says otherwise. After the double core reset sweep was added
-to the bench (commit d8a7561), bench, coverage and mutants were run again (`signoff_fn2`)
-with the same results. Every run is a row of [runs/runs.csv](runs/runs.csv). Timing at SS is 0.63 V and 100 C with 5%
-OCV and 27 ps of setup uncertainty; paths through the SRAMs, power and IR drop are
-estimates, because the SRAM's Liberty view is typical only.
+Figures come from the whole sign-off run `signoff_pass` (flow and configuration of commit
+ca92ecc) unless the run column says otherwise. Every run is a row of
+[runs/runs.csv](runs/runs.csv). Timing at SS is 0.63 V and 100 C with 5% OCV and 27 ps
+of setup uncertainty. Paths through the SRAMs, power and IR drop are estimates, because
+the SRAM's Liberty view is typical only.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, with OCV | 909 ps | setup slack +43.3 ps | signoff_final |
-| hold at SS, TT and FF | 8 ps uncertainty | +14.1, +6.4, +1.4 ps | signoff_final |
-| ring clock | 10 ns, asynchronous | crossings bounded and listed; crossings check passes | signoff_final |
-| clock trees | skew at port registers within 5% or 30 ps, pin slew 60 ps | port skew 10.7 ps, clock skew 33 ps, pin slew 44.6 ps | signoff_audit, previous layout |
-| scan shift mode | 100 MHz | setup slack +4.92 ns at SS, hold as above | signoff_final |
-| port budgets (link 360 ps, local 450 ps, credits 410 ps, ring 40%) | in the constraints | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | early run on the final DEF, commit d2cd692 |
-| port rate | at least 281.6 Gb/s | 281.63 Gb/s | signoff_final, bench test=workload |
-| straight flit, west pins to east pins | at most 5 cycles | 4 cycles | signoff_final, bench |
-| turning flit | at most 7 cycles | 5 cycles | signoff_final, bench |
-| allocator, grant to next request | one cycle | assertions in the allocator and input ports hold in every run | signoff_final, bench |
-| size | about 47,000 cells, 24 SRAMs | 48,367 cells after synthesis (NUM_VCS = 4), 71,522 placed with tree, repair and 9,135 hold buffers; 24 SRAMs | signoff_final |
-| starting utilization | 46% | 46.0% at the floorplan, 52.6% routed | runs/layout_place.rst, signoff_final |
-| outline | about twice as tall as wide | die 127.98 x 261.36 um (33,449 um2), core 123.66 x 257.04 um | signoff_final |
-| SLVT share | at most 25% | 2.54% | `make audit` on build/layout/final.v, commit 0258093 |
-| removed cells in the routed netlist | none | none | `make audit` on build/layout/final.v, commit 0258093 |
-| static IR drop per rail | 3%, 1.5 mW per SRAM | 1.96% VDD, 2.08% VSS, fed at the micro-bumps | signoff_final |
-| power on the workload | estimate | 153.6 mW (107.8 mW in the SRAMs) | signoff_final |
-| DRC, LVS, routing | clean | 0 markers outside the kit's stock rules, LVS passes, 0 router violations | signoff_final |
-| coverage | at least 90% | 100% of lines and branches | signoff_final |
-| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | signoff_final |
-| scan chains | 16, no domain crossed | 16 chains, 15,956 flops, shift simulation passes | `make gatesim` on build/layout/final.v, commit 0258093 |
-| four-state reset | no control output unknown | 49 control outputs known after reset | `make gatesim` on build/layout/final.v, commit 0258093 |
+| core clock at SS, with OCV | 909 ps | setup slack +43.3 ps | signoff_pass |
+| hold at SS, TT and FF | 8 ps uncertainty | +26.2, +16.5, +5.8 ps | signoff_pass |
+| ring clock | 10 ns, asynchronous | crossings bounded and listed; crossings check passes | signoff_pass |
+| clock trees | skew at port registers within 5% or 30 ps, pin slew 60 ps | port register skew 12.4 ps, clock pin slew 36.8 ps | signoff_pass |
+| scan shift mode | 100 MHz | setup slack +4.92 ns at SS, hold as above | signoff_pass |
+| port budgets (link 360 ps, local 450 ps, credits 410 ps, ring 40%) | in the constraints | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | signoff_pass |
+| port rate | at least 281.6 Gb/s | 281.63 Gb/s | signoff_pass, bench test=workload |
+| straight flit, west pins to east pins | at most 5 cycles | 4 cycles | signoff_pass, bench |
+| turning flit | at most 7 cycles | 5 cycles | signoff_pass, bench |
+| allocator, grant to next request | one cycle | assertions in the allocator and input ports hold in every run | signoff_pass, bench |
+| size | about 47,000 cells, 24 SRAMs | 48,367 cells after synthesis (NUM_VCS = 4), 72,688 placed with tree, repair and 10,301 hold buffers; 24 SRAMs | signoff_pass |
+| starting utilization | 46% | 46.0% at the floorplan, 52.9% routed | runs/layout_place.rst, signoff_pass |
+| outline | about twice as tall as wide | die 127.98 x 261.36 um (33,449 um2), core 123.66 x 257.04 um | signoff_pass |
+| SLVT share | at most 25% | 2.50% | `make audit` on build/layout/final.v, commit ca92ecc |
+| removed cells in the routed netlist | none | none | `make audit` on build/layout/final.v, commit ca92ecc |
+| static IR drop per rail | 3%, 1.5 mW per SRAM | 1.96% VDD, 2.08% VSS, fed at the micro-bumps | signoff_pass |
+| power on the workload | estimate | 153.7 mW (107.8 mW in the SRAMs) | signoff_pass |
+| DRC, LVS, routing | clean | 0 markers outside the kit's stock rules, LVS passes, 0 router violations | signoff_pass |
+| coverage | at least 90% | 100% of lines and branches | signoff_pass |
+| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | signoff_pass |
+| scan chains | 16, no domain crossed | 16 chains, 15,956 flops, shift simulation passes | `make gatesim` on build/layout/final.v, commit ca92ecc |
+| four-state reset | no control output unknown | 49 control outputs known after reset | `make gatesim` on build/layout/final.v, commit ca92ecc |
 
 ## Closed and open
 
 Closed:
 
 - The router is built at full size (NUM_VCS = 4, chosen by the sizing in
-  runs/synthesis_sizing.rst) and routed to GDS on the restricted libraries.
+  runs/synthesis_sizing.rst), routed to GDS on the restricted libraries and signed off
+  (SIGNOFF PASS, runs/signoff_pass.rst).
 - The testbench, written from the specification, passes its twelve runs, including each
   reset alone in mid-traffic, the link restart, the ring handshake under core resets,
   every drop and credit error, every VC and both latency bounds.
 - The protocol models (`make model`) pass, and their counterexamples became tests.
 - Every finding of both design reviews is fixed, and doc/design_review.rst names the test
   or run behind each row.
-- CI (`.ci/run`) passed from a clean clone of commit 78690f6 with an empty HOME in 10 minutes.
+- The hand-off views (`make handoff`) are built from the signed-off layout, each timing
+  view in a session of its own corner.
+- CI (`.ci/run`) passed from a clean clone of commit 92efee7 with an empty HOME in
+  11 minutes.
 
 Open:
 
-- `clocks`, `sdc`, `constrained` and `exceptions` have no result on the final layout
-  (signoff/pending). On the previous routed layout they passed (clock skew 33 ps, port
-  register skew 10.7 ps, clock pin slew 44.6 ps), and the early run on the final DEF passed
-  the last three. No whole run without `--only` has been made.
-- Hold at FF is +1.4 ps, at the input port rx_xm_vc[0] and at the local buffer's read register.
-- Many of the 9,135 hold buffers (about 5,400 in the layout before the supply stack change) sit at the input registers, because the port budgets count from
-  the mean clock arrival against a late capture with 5% derates.
+- Nothing is listed in signoff/pending or tb/pending.
+- Hold at FF is +5.8 ps at sign-off, about 5 ps of which is left for a die that times
+  the router flat. Many of the 10,301 hold buffers sit at the input registers, because the
+  port budgets count from the mean clock arrival against a late capture with 5% derates.
+- The four checks that read the constraint audit take two hours of the whole run, since
+  it times each of the 3,899 ports in turn. CI and the day-to-day runs leave them out and
+  rely on the early run of the placed DEF for sdc, constrained and exceptions.
 - Known weaknesses, listed in doc/design_review.rst: the age guard bounds a buffered head's
   wait only while its credit stays present (found by the input pipeline model).
 - Two mutants survive: an SRAM clock gate's test enable stuck at 1, which changes no pin in
