@@ -119,11 +119,11 @@ Clocks
 Every input is timed as driven by BUFx2_ASAP7_75t_R and every output as driving 4 fF.
 The clock, reset and ``scan_en`` pins stand at the centre of the south edge.
 
-Hold inside the block is met at FF by 5.8 ps at sign-off. That margin is meant for die
-timing that reads the router flat, which can see hold inside a block a few ps worse than
-the block alone. The port registers' hold against the die's own drivers is the die's to
-check, because the block's constraints assume the input delays of the trunkfish_rtr plan,
-section Timing budgets.
+At FF, sign-off meets hold by 6.5 ps between the block's own registers and by 5.8 ps
+from its inputs. That margin is meant for die timing that reads the router flat, which
+can see hold inside a block a few ps worse than the block alone. The port registers'
+hold against the die's own drivers is the die's to check, because the block's
+constraints assume the input delays of the trunkfish_rtr plan, section Timing budgets.
 
 Scan
 ----

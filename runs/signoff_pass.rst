@@ -79,7 +79,8 @@ clock pin slew         44.6 ps (layout_v2)     36.8 ps
 checks                 24 passed, 4 not run    28 passed
 =====================  ======================  ======================
 
-Hold at FF now binds at a link input register, not at a scan path, and the flow's own
-timing still reads it about 3 ps better than sign-off does (9.1 against 5.8 ps). Paths
-through the SRAMs and the power figure rest on the SRAM's typical-only view and are
-estimates.
+Hold at FF now binds at a link input register, not at a scan path, and the worst path
+between the block's own registers has 6.5 ps (``u_input_lc`` buffer entry to read
+register). The flow's own timing still reads it about 3 ps better than sign-off does
+(9.1 against 5.8 ps). Paths through the SRAMs and the power figure rest on the SRAM's
+typical-only view and are estimates.
