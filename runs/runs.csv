@@ -21,7 +21,7 @@ signoff_fn2,d8a7561,function,,,,,,,,bench coverage and mutants again after the d
 ci_clean_clone,4fa2f7b,placement,,,,0,,,62865,.ci/run from a clean clone with HOME empty: exit 0 in 10 min 55 s; lock N/A without the locked folder; design bench coverage mutants pass; floorplan check 6 of 6; scan shift and four-state runs pass; placed netlist proved equal to the RTL; early sign-off of the placed DEF passed sdc constrained exceptions
 audit_gatesim_final,0258093,final,,,,,,,71522,make audit on build/layout/final.v: 0 removed cells and SLVT 2.54%; make gatesim on the same netlist: 16 chains of 15956 flops shift correctly and 49 control outputs are known after reset
 ci_clean_clone_2,78690f6,placement,,,,0,,,,.ci/run from a clean clone with HOME empty after python3 joined its installs: exit 0 in 10 min 19 s; every check as in ci_clean_clone
-layout_hold9,ca92ecc,final,33.0,0,9.1,0,0,16813,72688,ECO hold margin 9 ps: make gds rebuilt every stage unchanged up to the route; the ECO stage added 1211 cells on 2470 rerouted nets in two rounds; flow FF hold 4.1 to 9.1 ps and SS setup 33.0 ps; 0 router violations; SLVT 2.50%; audit 0 removed; floorplan check 6 of 6; scan shift and four-state runs pass; hand-off views rebuilt
-signoff_pass,ca92ecc,sign-off,43.3,0,5.8,0,0,16813,72688,whole sign-off of build/layout (hold ECO margin 9 ps) with signoff/pending emptied; SIGNOFF PASS: 28 passed; clocks sdc constrained exceptions passed after 2 h 3 min; FF hold +5.8 ps; TT hold +16.5 ps; port skew 12.4 ps; clock slew 36.8 ps; IR 2.08%; power 153.7 mW; DRC 0 outside the stock rules; LVS pass; runs/signoff_pass.rst
+layout_hold9,8398449,final,33.0,0,9.1,0,0,16813,72688,ECO hold margin 9 ps: make gds rebuilt every stage unchanged up to the route; the ECO stage added 1211 cells on 2470 rerouted nets in two rounds; flow FF hold 4.1 to 9.1 ps and SS setup 33.0 ps; 0 router violations; SLVT 2.50%; audit 0 removed; floorplan check 6 of 6; scan shift and four-state runs pass; hand-off views rebuilt
+signoff_pass,8398449,sign-off,43.3,0,5.8,0,0,16813,72688,whole sign-off of build/layout (hold ECO margin 9 ps) with signoff/pending emptied; SIGNOFF PASS: 28 passed; clocks sdc constrained exceptions passed after 2 h 3 min; FF hold +5.8 ps; TT hold +16.5 ps; port skew 12.4 ps; clock slew 36.8 ps; IR 2.08%; power 153.7 mW; DRC 0 outside the stock rules; LVS pass; runs/signoff_pass.rst
 ci_clean_clone_3,92efee7,placement,,,,0,,,,.ci/run from a clean clone with HOME empty on the hold ECO layout flow: exit 0 in 10 min 36 s; every check as in ci_clean_clone
 ci_clean_clone_4,1313413,placement,,,,0,,,,.ci/run from a clean clone with HOME empty after signoff/pending was emptied: exit 0 in 13 min; every check as in ci_clean_clone

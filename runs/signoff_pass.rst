@@ -9,7 +9,7 @@ ad hoc timing run of the final layout on sign-off's fast-corner parasitics count
 hold ends under 6 ps and 940 under 8 ps, almost all at the scan inputs of the local
 buffer's read registers (``u_input_lc.read_flit``).
 
-The ECO stage's hold margin was raised from 4 to 9 ps (commit ca92ecc). ``make gds``
+The ECO stage's hold margin was raised from 4 to 9 ps (commit 8398449). ``make gds``
 rebuilt every stage from the floorplan with identical results up to the route, and the
 ECO stage then padded the short ends in two rounds::
 
@@ -28,7 +28,7 @@ The run
 -------
 
 The sign-off command judged the layout in a whole run, every check included, with the
-configuration of commit ca92ecc and signoff/pending emptied (its four rows are removed
+configuration of commit 8398449 and signoff/pending emptied (its four rows are removed
 in the commit of this record)::
 
     signoff run signoff/trunkfish_rtr.toml -j 8 --record
@@ -63,7 +63,7 @@ Before and after
 ----------------
 
 =====================  ======================  ======================
-figure                 final layout (e341316)  hold ECO (ca92ecc)
+figure                 final layout (e341316)  hold ECO (8398449)
 =====================  ======================  ======================
 hold slack, FF         +1.4 ps                 +5.8 ps
 hold slack, TT / SS    +6.4 / +14.1 ps         +16.5 / +26.2 ps

@@ -17,7 +17,7 @@ The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers i
 [doc/models.rst](doc/models.rst), and the run records in [runs/](runs/).
 
 **Status: signed off.** The whole sign-off run of the routed layout (`signoff_pass`,
-runs/signoff_pass.rst, configuration and flow of commit ca92ecc, pending rows removed in
+runs/signoff_pass.rst, configuration and flow of commit 8398449, pending rows removed in
 83f3096) gave SIGNOFF PASS with all 28 checks passed at SS, TT and FF in both modes. The
 project's own scan shift, four-state reset, cell audit and floorplan checks pass on the
 same layout. The RTL is frozen at commit cd81129.
@@ -25,7 +25,7 @@ same layout. The RTL is frozen at commit cd81129.
 ## Targets and results
 
 Figures come from the whole sign-off run `signoff_pass` (flow and configuration of commit
-ca92ecc) unless the run column says otherwise. Every run is a row of
+8398449) unless the run column says otherwise. Every run is a row of
 [runs/runs.csv](runs/runs.csv). Timing at SS is 0.63 V and 100 C with 5% OCV and 27 ps
 of setup uncertainty. Paths through the SRAMs, power and IR drop are estimates, because
 the SRAM's Liberty view is typical only.
@@ -45,15 +45,15 @@ the SRAM's Liberty view is typical only.
 | size | about 47,000 cells, 24 SRAMs | 48,367 cells after synthesis (NUM_VCS = 4), 72,688 placed with tree, repair and 10,301 hold buffers; 24 SRAMs | signoff_pass |
 | starting utilization | 46% | 46.0% at the floorplan, 52.9% routed | runs/layout_place.rst, signoff_pass |
 | outline | about twice as tall as wide | die 127.98 x 261.36 um (33,449 um2), core 123.66 x 257.04 um | signoff_pass |
-| SLVT share | at most 25% | 2.50% | `make audit` on build/layout/final.v, commit ca92ecc |
-| removed cells in the routed netlist | none | none | `make audit` on build/layout/final.v, commit ca92ecc |
+| SLVT share | at most 25% | 2.50% | `make audit` on build/layout/final.v, commit 8398449 |
+| removed cells in the routed netlist | none | none | `make audit` on build/layout/final.v, commit 8398449 |
 | static IR drop per rail | 3%, 1.5 mW per SRAM | 1.96% VDD, 2.08% VSS, fed at the micro-bumps | signoff_pass |
 | power on the workload | estimate | 153.7 mW (107.8 mW in the SRAMs) | signoff_pass |
 | DRC, LVS, routing | clean | 0 markers outside the kit's stock rules, LVS passes, 0 router violations | signoff_pass |
 | coverage | at least 90% | 100% of lines and branches | signoff_pass |
 | mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | signoff_pass |
-| scan chains | 16, no domain crossed | 16 chains, 15,956 flops, shift simulation passes | `make gatesim` on build/layout/final.v, commit ca92ecc |
-| four-state reset | no control output unknown | 49 control outputs known after reset | `make gatesim` on build/layout/final.v, commit ca92ecc |
+| scan chains | 16, no domain crossed | 16 chains, 15,956 flops, shift simulation passes | `make gatesim` on build/layout/final.v, commit 8398449 |
+| four-state reset | no control output unknown | 49 control outputs known after reset | `make gatesim` on build/layout/final.v, commit 8398449 |
 
 ## Closed and open
 
