@@ -56,6 +56,10 @@ and the timing items read::
     port_skew/func/SS/clk  0.012437 ns (at most 0.04545); 0 of 3802 port registers over
     slew/func/TT   36.834 ps (at most 60); 0 of 15956 pins over
 
+The run's notes say what it left unjudged: the DRC deck ran on 71 of the die's 351
+windows, 68,588 markers lie in 12 rules that stock blocks also break and were not
+judged, and the 24 SRAMs have no layout and were taken as their LEF pins.
+
 A first whole run on the layout of e341316 was started at the beginning of this work and
 stopped after five checks, when the hold margin was raised; it decided nothing.
 

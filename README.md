@@ -76,6 +76,12 @@ Closed:
 Open:
 
 - Nothing is listed in signoff/pending or tb/pending.
+- Six sign-off checks had nothing to judge in `signoff_pass` (N/A): `rebuilt` (no rebuilt
+  view is listed), `frozen` (no ECO configuration freezes anything), `antenna` (ASAP7 has
+  no antenna rules), `levels` (no hardened block), `faults` (no fault run is listed) and
+  `record` (figures written to runs/signoff.csv, not compared). The DRC deck ran on 71 of
+  the die's 351 windows, and 68,588 markers in 12 rules that stock blocks also break were
+  not judged. The SRAMs have no layout and were taken as their LEF pins.
 - Hold at FF is +5.8 ps at sign-off, about 5 ps of which is left for a die that times
   the router flat. Many of the 10,301 hold buffers sit at the input registers, because the
   port budgets count from the mean clock arrival against a late capture with 5% derates.
