@@ -25,3 +25,4 @@ layout_hold9,8398449,final,33.0,0,9.1,0,0,16813,72688,ECO hold margin 9 ps: make
 signoff_pass,8398449,sign-off,43.3,0,5.8,0,0,16813,72688,whole sign-off of build/layout (hold ECO margin 9 ps) with signoff/pending emptied; SIGNOFF PASS: 28 passed; clocks sdc constrained exceptions passed after 2 h 3 min; FF hold +5.8 ps; TT hold +16.5 ps; port skew 12.4 ps; clock slew 36.8 ps; IR 2.08%; power 153.7 mW; DRC 0 outside the stock rules; LVS pass; runs/signoff_pass.rst
 ci_clean_clone_3,92efee7,placement,,,,0,,,,.ci/run from a clean clone with HOME empty on the hold ECO layout flow: exit 0 in 10 min 36 s; every check as in ci_clean_clone
 ci_clean_clone_4,1313413,placement,,,,0,,,,.ci/run from a clean clone with HOME empty after signoff/pending was emptied: exit 0 in 13 min; every check as in ci_clean_clone
+ci_clean_clone_5,967f4c8,placement,,,,0,,,,.ci/run from a clean clone with HOME unset: exit 0 in 9 min 52 s; every check as in ci_clean_clone

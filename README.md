@@ -70,8 +70,8 @@ Closed:
   or run behind each row.
 - The hand-off views (`make handoff`) are built from the signed-off layout, each timing
   view in a session of its own corner.
-- CI (`.ci/run`) passed from a clean clone of commit 1313413 with an empty HOME in
-  13 minutes.
+- CI (`.ci/run`) passed from a clean clone of commit 967f4c8 without HOME in
+  10 minutes. Later commits change only the README and runs/.
 
 Open:
 
