@@ -107,3 +107,8 @@ max = 5
 [[goal]]
 figure = "bench_turn_latency_cycles"
 max = 7
+
+# outline fixed at RTL freeze: die 127.98 x 261.36 um at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 33450
