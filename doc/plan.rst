@@ -398,11 +398,15 @@ Floorplan
 Size and outline
 ~~~~~~~~~~~~~~~~
 
-The floorplan stage sizes the outline from the netlist that it reads, so that cells,
-their growth to scan flip-flops and macros fill 46% of a core about twice as tall as
-wide. Synthesis of the frozen RTL gives 48,391 cells, 15,956 of them flip-flops.
+The outline was sized from the netlist of the frozen RTL, so that its cells, their
+growth to scan flip-flops and the macros fill 46% of a core about twice as tall as
+wide. That netlist has 48,391 cells (48,367 standard cells and the 24 macros), 15,956 of
+them flip-flops. The die and core are set as fixed values in the flow's settings
+(``die_width``, ``die_height``, ``core_width``, ``core_height``), and the floorplan
+stage stops if a netlist would fill more than 47% of that core. The floorplan check
+fails when a layout's die or core differs from those values.
 
-.. list-table:: Outline as built
+.. list-table:: Derivation of the frozen outline
    :header-rows: 1
    :widths: 50 50
 

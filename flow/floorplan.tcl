@@ -11,14 +11,8 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
 # outline
-# The core holds the synthesized cells, their growth to scan flops and the 24 macros
-# at the starting utilization, twice as tall as wide, in seven bands of equal height:
-#   cells 7,841.1 + scan growth 1,163.2 + macros 24 x 234.08 = 14,622 um2
-#   core area 14,622 / 0.46 = 31,787 um2, height sqrt(2 x 31,787) = 252.1 um
-#   band 252.1 / 7 = 36.0 um, rounded up to 36.72 um (17 x 2.16 um, whole rows and M4 tracks)
-#   core 31,787 / 257.04 = 123.67 um wide, 123.714 um on the site grid
-#   die 128.034 x 261.36 um with margins of 2.16 um
-# The script takes the figures from the netlist that it reads.
+# The frozen outline comes from the settings. The utilization that the netlist gives in
+# it is printed, and a netlist that no longer fits at the planned utilization stops here.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -31,16 +25,22 @@ foreach inst [$block getInsts] {
   }
 }
 set scan_growth [scan_area_growth $block]
-set core_area [expr {($cell_area + $scan_growth + $macro_area) / $target_utilization}]
-set band_step [expr {8 * $row_height}]
-set band_height [expr {$band_step * ceil(sqrt($core_area * $height_over_width) / [llength $band_order] / $band_step)}]
-set core_height [expr {$band_height * [llength $band_order]}]
-set core_width [expr {$site_width * ceil($core_area / $core_height / $site_width)}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set utilization [expr {($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.1f um2, scan growth %.1f um2, macros %.1f um2" $cell_area $scan_growth $macro_area]
-puts [format "floorplan: core %.3f x %.3f um (%.0f um2), die %.3f x %.3f um, bands of %.2f um" \
-  $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height $band_height]
+puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, starting utilization %.1f%%" \
+  $core_width $core_height $die_width $die_height [expr {100 * $utilization}]]
+set band_step [expr {8 * $row_height}]
+set band_height [expr {$band_step * round($core_height / [llength $band_order] / $band_step)}]
+if {abs($band_height * [llength $band_order] - $core_height) > 1e-6} {
+  error "floorplan: the core height is not [llength $band_order] bands of whole rows and M4 tracks"
+}
+if {abs($die_width - $core_width - 2 * $core_margin) > 1e-6 || abs($die_height - $core_height - 2 * $core_margin) > 1e-6} {
+  error "floorplan: the die does not hold the core with margins of $core_margin um"
+}
+if {$utilization > $target_utilization + 0.01} {
+  error [format "floorplan: the netlist fills %.1f%% of the frozen core, over %.0f%%" \
+    [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+}
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \

@@ -107,12 +107,17 @@ set dont_use_cells {
 }
 
 # floorplan
+# The outline is frozen with the RTL; its derivation from the frozen netlist is in the plan.
 set site_name asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
 set target_utilization 0.46
 set height_over_width 2.0
 set core_margin 2.16
+set core_width 123.66
+set core_height 257.04
+set die_width 127.98
+set die_height 261.36
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set band_order {ym yp lc xm ep em xp}

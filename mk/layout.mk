@@ -61,10 +61,17 @@ $(LAYOUT)/final.gds: $(LAYOUT)/final.odb scripts/merge_gds.py
 	  $(addprefix --gds ,$(CELL_GDS)) --allow-empty '$(GDS_ALLOW_EMPTY)' --output $@
 
 # floorplan and scan targets of the placed design
-# The check must reject the bad case kept under tests/cases before it may pass the layout.
+# The check must reject the bad case kept under tests/cases, and the placed layout with
+# its die moved to the width that the netlist gave before the outline was frozen, before
+# it may pass the layout.
 layout-check: $(LAYOUT)/2_place.odb
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def > $(LAYOUT)/check_floorplan_bad.txt
 	grep -q "^FAIL" $(LAYOUT)/check_floorplan_bad.txt
+	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 128034 261360 ) ;/' $(LAYOUT)/2_place.def > $(LAYOUT)/outline_moved.def
+	! python3 scripts/check_floorplan.py --def $(LAYOUT)/outline_moved.def > $(LAYOUT)/check_outline_moved.txt
+	grep -q "^FAIL outline: die 128.034 x 261.360 um" $(LAYOUT)/check_outline_moved.txt
+	grep -q "^6 passed, 1 failed" $(LAYOUT)/check_outline_moved.txt
+	rm $(LAYOUT)/outline_moved.def
 	python3 scripts/check_floorplan.py --def $(LAYOUT)/2_place.def
 
 layout-picture: $(LAYOUT)/2_place.odb

@@ -135,6 +135,25 @@ def read_def(path):
     return units, die, rows, components, pins, nets
 
 
+def check_outline(result, settings, die, rows):
+    margin = float(settings["core_margin"])
+    frozen_die = (0.0, 0.0, float(settings["die_width"]), float(settings["die_height"]))
+    frozen_core = (margin, margin, margin + float(settings["core_width"]), margin + float(settings["core_height"]))
+    problems = []
+    if any(abs(a - b) > 0.0005 for a, b in zip(die, frozen_die)):
+        problems.append(f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, frozen at "
+                        f"{frozen_die[2]:.3f} x {frozen_die[3]:.3f} um")
+    if rows:
+        core = (min(r[0] for r in rows), min(r[1] for r in rows),
+                max(r[2] for r in rows), max(r[1] for r in rows) + float(settings["row_height"]))
+        if any(abs(a - b) > 0.0005 for a, b in zip(core, frozen_core)):
+            problems.append("core ({:.3f}, {:.3f}) to ({:.3f}, {:.3f}) um, frozen at "
+                            "({:.3f}, {:.3f}) to ({:.3f}, {:.3f}) um".format(*core, *frozen_core))
+    else:
+        problems.append("no rows in the DEF")
+    result.report("outline", problems, f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um against the frozen outline")
+
+
 def check_utilization(result, settings, die, rows, components, lef):
     if not rows:
         result.report("utilization", ["no rows in the DEF"], "no core")
@@ -439,13 +458,14 @@ def main():
     units, die, rows, components, pins, nets = read_def(args.def_file)
 
     result = Result()
+    check_outline(result, settings, die, rows)
     check_utilization(result, settings, die, rows, components, lef)
     check_keepouts(result, settings, components, lef)
     check_pins(result, die, pins, args.pin_order)
     check_macros(result, settings, rows, components, lef)
     check_chains(result, settings, components, pins, nets, lef)
     check_layers(result, settings)
-    print(f"{6 - result.failed} passed, {result.failed} failed")
+    print(f"{7 - result.failed} passed, {result.failed} failed")
     return 1 if result.failed else 0
 
 
