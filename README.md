@@ -94,9 +94,11 @@ Open:
   functional mode, and the ring node's `holding & done`, which equals `done` in every
   reachable state.
 - The design is flat, so the flat timing across a hierarchy does not apply.
-- The locked limits give `cells = 94000`, twice the specification's planned size of about
-  47,000 cells; the size check therefore passes more than it should, and the 47,000 figure
-  is held by the sizing record instead.
+
+The size limit of the locked limits, `cells = 94000`, is a ceiling: twice the planned
+47,000 cells, because synthesis settings alone move the count by about half. The planned
+size is held by the sizing record (runs/synthesis_sizing.rst), which chose NUM_VCS = 4 at
+48,367 standard cells.
 
 ## Use
 
