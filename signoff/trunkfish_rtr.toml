@@ -1,4 +1,4 @@
-include = "signoff/trunkfish_rtr.limits.toml"
+include = ["signoff/trunkfish_rtr.limits.toml", "signoff/trunkfish_rtr.bumps.toml"]
 design = "design.json"
 patience = 6
 
@@ -6,6 +6,7 @@ patience = 6
 [vars]
 synth = "build/synth"
 layout = "build/layout"
+views = "build/views"
 
 [files]
 synth = "$synth/trunkfish_rtr.v"
@@ -60,10 +61,17 @@ scheme = "qualified"
 from = ["u_ring_node.access_address", "u_ring_node.access_write", "u_ring_node.access_write_data"]
 reason = "address, write flag and data are loaded before the request rises and held while it is up; the core uses them when its synchronized request rises"
 
-# written by scripts/bump_sources.py from the routed DEF
+# the bump sources are generated into signoff/trunkfish_rtr.bumps.toml
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
-sources.VDD = [["M9", 27.16, 12.0], ["M9", 21.16, 12.0], ["M9", 15.16, 12.0], ["M9", 27.16, 16.0], ["M9", 21.16, 16.0], ["M9", 15.16, 16.0], ["M9", 27.16, 20.0], ["M9", 21.16, 20.0], ["M9", 15.16, 20.0], ["M9", 27.16, 24.0], ["M9", 21.16, 24.0], ["M9", 15.16, 24.0], ["M9", 27.16, 28.0], ["M9", 21.16, 28.0], ["M9", 15.16, 28.0], ["M9", 27.16, 92.0], ["M9", 21.16, 92.0], ["M9", 15.16, 92.0], ["M9", 27.16, 96.0], ["M9", 21.16, 96.0], ["M9", 15.16, 96.0], ["M9", 27.16, 100.0], ["M9", 21.16, 100.0], ["M9", 15.16, 100.0], ["M9", 27.16, 104.0], ["M9", 21.16, 104.0], ["M9", 15.16, 104.0], ["M9", 27.16, 108.0], ["M9", 21.16, 108.0], ["M9", 15.16, 108.0], ["M9", 27.16, 172.0], ["M9", 21.16, 172.0], ["M9", 15.16, 172.0], ["M9", 27.16, 176.0], ["M9", 21.16, 176.0], ["M9", 15.16, 176.0], ["M9", 27.16, 180.0], ["M9", 21.16, 180.0], ["M9", 15.16, 180.0], ["M9", 27.16, 184.0], ["M9", 21.16, 184.0], ["M9", 15.16, 184.0], ["M9", 27.16, 188.0], ["M9", 21.16, 188.0], ["M9", 15.16, 188.0], ["M9", 27.16, 252.0], ["M9", 21.16, 252.0], ["M9", 15.16, 252.0], ["M9", 27.16, 256.0], ["M9", 21.16, 256.0], ["M9", 15.16, 256.0], ["M9", 27.16, 260.0], ["M9", 21.16, 260.0], ["M9", 15.16, 260.0], ["M9", 63.16, 52.0], ["M9", 57.16, 52.0], ["M9", 63.16, 56.0], ["M9", 57.16, 56.0], ["M9", 63.16, 60.0], ["M9", 57.16, 60.0], ["M9", 63.16, 64.0], ["M9", 57.16, 64.0], ["M9", 63.16, 68.0], ["M9", 57.16, 68.0], ["M9", 63.16, 132.0], ["M9", 57.16, 132.0], ["M9", 63.16, 136.0], ["M9", 57.16, 136.0], ["M9", 63.16, 140.0], ["M9", 57.16, 140.0], ["M9", 63.16, 144.0], ["M9", 57.16, 144.0], ["M9", 63.16, 148.0], ["M9", 57.16, 148.0], ["M9", 63.16, 212.0], ["M9", 57.16, 212.0], ["M9", 63.16, 216.0], ["M9", 57.16, 216.0], ["M9", 63.16, 220.0], ["M9", 57.16, 220.0], ["M9", 63.16, 224.0], ["M9", 57.16, 224.0], ["M9", 63.16, 228.0], ["M9", 57.16, 228.0], ["M9", 105.16, 12.0], ["M9", 99.16, 12.0], ["M9", 93.16, 12.0], ["M9", 105.16, 16.0], ["M9", 99.16, 16.0], ["M9", 93.16, 16.0], ["M9", 105.16, 20.0], ["M9", 99.16, 20.0], ["M9", 93.16, 20.0], ["M9", 105.16, 24.0], ["M9", 99.16, 24.0], ["M9", 93.16, 24.0], ["M9", 105.16, 28.0], ["M9", 99.16, 28.0], ["M9", 93.16, 28.0], ["M9", 105.16, 92.0], ["M9", 99.16, 92.0], ["M9", 93.16, 92.0], ["M9", 105.16, 96.0], ["M9", 99.16, 96.0], ["M9", 93.16, 96.0], ["M9", 105.16, 100.0], ["M9", 99.16, 100.0], ["M9", 93.16, 100.0], ["M9", 105.16, 104.0], ["M9", 99.16, 104.0], ["M9", 93.16, 104.0], ["M9", 105.16, 108.0], ["M9", 99.16, 108.0], ["M9", 93.16, 108.0], ["M9", 105.16, 172.0], ["M9", 99.16, 172.0], ["M9", 93.16, 172.0], ["M9", 105.16, 176.0], ["M9", 99.16, 176.0], ["M9", 93.16, 176.0], ["M9", 105.16, 180.0], ["M9", 99.16, 180.0], ["M9", 93.16, 180.0], ["M9", 105.16, 184.0], ["M9", 99.16, 184.0], ["M9", 93.16, 184.0], ["M9", 105.16, 188.0], ["M9", 99.16, 188.0], ["M9", 93.16, 188.0], ["M9", 105.16, 252.0], ["M9", 99.16, 252.0], ["M9", 93.16, 252.0], ["M9", 105.16, 256.0], ["M9", 99.16, 256.0], ["M9", 93.16, 256.0], ["M9", 105.16, 260.0], ["M9", 99.16, 260.0], ["M9", 93.16, 260.0]]
-sources.VSS = [["M9", 24.16, 52.0], ["M9", 18.16, 52.0], ["M9", 12.16, 52.0], ["M9", 24.16, 56.0], ["M9", 18.16, 56.0], ["M9", 12.16, 56.0], ["M9", 24.16, 60.0], ["M9", 18.16, 60.0], ["M9", 12.16, 60.0], ["M9", 24.16, 64.0], ["M9", 18.16, 64.0], ["M9", 12.16, 64.0], ["M9", 24.16, 68.0], ["M9", 18.16, 68.0], ["M9", 12.16, 68.0], ["M9", 24.16, 132.0], ["M9", 18.16, 132.0], ["M9", 12.16, 132.0], ["M9", 24.16, 136.0], ["M9", 18.16, 136.0], ["M9", 12.16, 136.0], ["M9", 24.16, 140.0], ["M9", 18.16, 140.0], ["M9", 12.16, 140.0], ["M9", 24.16, 144.0], ["M9", 18.16, 144.0], ["M9", 12.16, 144.0], ["M9", 24.16, 148.0], ["M9", 18.16, 148.0], ["M9", 12.16, 148.0], ["M9", 24.16, 212.0], ["M9", 18.16, 212.0], ["M9", 12.16, 212.0], ["M9", 24.16, 216.0], ["M9", 18.16, 216.0], ["M9", 12.16, 216.0], ["M9", 24.16, 220.0], ["M9", 18.16, 220.0], ["M9", 12.16, 220.0], ["M9", 24.16, 224.0], ["M9", 18.16, 224.0], ["M9", 12.16, 224.0], ["M9", 24.16, 228.0], ["M9", 18.16, 228.0], ["M9", 12.16, 228.0], ["M9", 66.16, 12.0], ["M9", 60.16, 12.0], ["M9", 54.16, 12.0], ["M9", 66.16, 16.0], ["M9", 60.16, 16.0], ["M9", 54.16, 16.0], ["M9", 66.16, 20.0], ["M9", 60.16, 20.0], ["M9", 54.16, 20.0], ["M9", 66.16, 24.0], ["M9", 60.16, 24.0], ["M9", 54.16, 24.0], ["M9", 66.16, 28.0], ["M9", 60.16, 28.0], ["M9", 54.16, 28.0], ["M9", 66.16, 92.0], ["M9", 60.16, 92.0], ["M9", 54.16, 92.0], ["M9", 66.16, 96.0], ["M9", 60.16, 96.0], ["M9", 54.16, 96.0], ["M9", 66.16, 100.0], ["M9", 60.16, 100.0], ["M9", 54.16, 100.0], ["M9", 66.16, 104.0], ["M9", 60.16, 104.0], ["M9", 54.16, 104.0], ["M9", 66.16, 108.0], ["M9", 60.16, 108.0], ["M9", 54.16, 108.0], ["M9", 66.16, 172.0], ["M9", 60.16, 172.0], ["M9", 54.16, 172.0], ["M9", 66.16, 176.0], ["M9", 60.16, 176.0], ["M9", 54.16, 176.0], ["M9", 66.16, 180.0], ["M9", 60.16, 180.0], ["M9", 54.16, 180.0], ["M9", 66.16, 184.0], ["M9", 60.16, 184.0], ["M9", 54.16, 184.0], ["M9", 66.16, 188.0], ["M9", 60.16, 188.0], ["M9", 54.16, 188.0], ["M9", 66.16, 252.0], ["M9", 60.16, 252.0], ["M9", 54.16, 252.0], ["M9", 66.16, 256.0], ["M9", 60.16, 256.0], ["M9", 54.16, 256.0], ["M9", 66.16, 260.0], ["M9", 60.16, 260.0], ["M9", 54.16, 260.0], ["M9", 102.16, 52.0], ["M9", 96.16, 52.0], ["M9", 102.16, 56.0], ["M9", 96.16, 56.0], ["M9", 102.16, 60.0], ["M9", 96.16, 60.0], ["M9", 102.16, 64.0], ["M9", 96.16, 64.0], ["M9", 102.16, 68.0], ["M9", 96.16, 68.0], ["M9", 102.16, 132.0], ["M9", 96.16, 132.0], ["M9", 102.16, 136.0], ["M9", 96.16, 136.0], ["M9", 102.16, 140.0], ["M9", 96.16, 140.0], ["M9", 102.16, 144.0], ["M9", 96.16, 144.0], ["M9", 102.16, 148.0], ["M9", 96.16, 148.0], ["M9", 102.16, 212.0], ["M9", 96.16, 212.0], ["M9", 102.16, 216.0], ["M9", 96.16, 216.0], ["M9", 102.16, 220.0], ["M9", 96.16, 220.0], ["M9", 102.16, 224.0], ["M9", 96.16, 224.0], ["M9", 102.16, 228.0], ["M9", 96.16, 228.0]]
+
+# views that make views writes afresh
+[[rebuilt]]
+committed = "flow/pin_order.txt"
+built = "$views/pin_order.txt"
+
+[[rebuilt]]
+committed = "signoff/trunkfish_rtr.bumps.toml"
+built = "$views/trunkfish_rtr.bumps.toml"
