@@ -75,3 +75,41 @@ built = "$views/pin_order.txt"
 [[rebuilt]]
 committed = "signoff/trunkfish_rtr.bumps.toml"
 built = "$views/trunkfish_rtr.bumps.toml"
+
+# own checks
+# The audit and the floorplan check run as scripts, because their make targets would
+# remake the libraries or the placed layout in the copy wherever a source is newer.
+[[fault]]
+name = "scan_chain_skips_flop"
+build = "python3 tests/faults/scan_skip_flop.py"
+command = "make scan-sim NETLIST=build/layout/final.v GATESIM_THREADS=1"
+says = "chain 5 FAIL: listed length"
+needs = ["build/layout/final.v"]
+
+[[fault]]
+name = "eject_valid_unknown"
+build = "python3 tests/faults/xprop_float_valid.py"
+command = "make xprop-sim NETLIST=build/layout/final.v GATESIM_THREADS=1"
+says = "ej_valid is unknown"
+needs = ["build/layout/final.v"]
+
+[[fault]]
+name = "removed_hold_cell"
+build = "python3 tests/faults/audit_removed_hold.py"
+command = "python3 scripts/audit_cells.py build/layout/final.v --top trunkfish_rtr --removed build/lib/removed_cells.tsv"
+says = "1 removed cell types are used"
+needs = ["build/layout/final.v"]
+
+[[fault]]
+name = "west_pins_swapped"
+build = "python3 tests/faults/pins_swapped.py"
+command = "python3 scripts/check_floorplan.py --def build/layout/2_place.def"
+says = "the west pins are not in the order of flow/pin_order.txt"
+needs = ["build/layout/2_place.def"]
+
+[[fault]]
+name = "core_row_short"
+build = "python3 tests/faults/outline_top_row.py"
+command = "python3 scripts/check_floorplan.py --def build/layout/2_place.def"
+says = "core (2.160, 2.160) to (125.820, 258.930) um, frozen at (2.160, 2.160) to (125.820, 259.200) um"
+needs = ["build/layout/2_place.def"]
