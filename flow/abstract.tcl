@@ -1,12 +1,13 @@
 source flow/settings.tcl
+source flow/report.tcl
 
 read_libraries
 read_db $layout_dir/final.odb
-set handoff_dir $::env(HANDOFF_DIR)
 
 # abstract
-write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
+write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_DIR)/$design.lef
 
 # parasitics
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $handoff_dir/$design.spef
+# The extraction rules hold one corner, so one SPEF serves SS, TT and FF. It is
+# extracted as the flow's routed timing is.
+extract_for_timing $::env(HANDOFF_SPEF)

@@ -81,51 +81,7 @@ layout-picture: $(LAYOUT)/2_place.odb
 ALL_TARGETS += layout-check
 
 # routed layout picture, without the supply mesh
+.PHONY: layout-picture-route
 layout-picture-route: $(LAYOUT)/final.odb
 	python3 scripts/layout_picture.py --viewer "$(PICTURE)" --def $(LAYOUT)/final.def --routing \
 	  --resolution 0.4 --output runs/layout_route.png
-
-# hand-off views
-HANDOFF := $(BUILD)/handoff
-HANDOFF_CORNERS := SS TT FF
-HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).spef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib) \
-  $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc $(HANDOFF)/pin_order.txt $(HANDOFF)/$(TOP).audit.txt
-
-.PHONY: handoff layout-picture-route
-handoff: $(HANDOFF_VIEWS)
-
-$(HANDOFF)/$(TOP).gds: $(LAYOUT)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/$(TOP).v: $(LAYOUT)/final.odb
-	@mkdir -p $(@D)
-	cp $(LAYOUT)/final.v $@
-
-$(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).spef &: $(LAYOUT)/final.odb flow/settings.tcl flow/abstract.tcl
-	@mkdir -p $(@D)
-	HANDOFF_DIR=$(HANDOFF) $(PNR) $(HANDOFF)/abstract.log flow/abstract.tcl
-
-# The timing views are written from the constraints without their driving cell,
-# which would otherwise be counted into every arc of the view.
-$(HANDOFF)/func_model.sdc: constraints/func.sdc
-	@mkdir -p $(@D)
-	grep -q '^set_driving_cell' $<
-	grep -v '^set_driving_cell' $< > $@
-
-$(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP).spef $(HANDOFF)/func_model.sdc flow/settings.tcl flow/timing_model.tcl
-	HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF)/func_model.sdc \
-	  LAYOUT_LIBS='$(LIB_DIR)/*_$*_*.lib $(MACRO_LIB)' $(PNR) $(HANDOFF)/timing_model_$*.log flow/timing_model.tcl
-
-$(HANDOFF)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/pin_order.txt: flow/pin_order.txt
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/$(TOP).audit.txt: $(LAYOUT)/final.odb $(REMOVED_CELLS)
-	@mkdir -p $(@D)
-	$(MAKE) audit AUDIT_NETLIST=$(LAYOUT)/final.v AUDIT_REPORT=$@
