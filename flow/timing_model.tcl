@@ -16,6 +16,10 @@ if {![info exists ::env(HANDOFF_FLAT_REPORT)]} {
   set report [open $::env(HANDOFF_FLAT_REPORT) w]
   puts $report "# worst_slack_max [sta::worst_slack -max]"
   puts $report "# worst_slack_min [sta::worst_slack -min]"
+  set path [lindex [find_timing_paths -from [all_inputs] -path_delay min -sort_by_slack] 0]
+  puts $report "# input_hold [get_property $path slack] [get_full_name [get_property $path startpoint]]"
+  set path [lindex [find_timing_paths -from [all_registers -clock_pins] -path_delay min -sort_by_slack] 0]
+  puts $report "# register_hold [get_property $path slack] [get_full_name [get_property $path endpoint]]"
 
   # clock of each port, from its budget
   set port_clock {}

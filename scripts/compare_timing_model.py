@@ -176,7 +176,7 @@ def flat_timing(path):
         for line in handle:
             if line.startswith("#"):
                 words = line.split()
-                worst[words[1]] = float(words[2])
+                worst[words[1]] = (float(words[2]), " ".join(words[3:]))
             else:
                 lines.append(line)
         for row in csv.DictReader(lines, delimiter="\t"):
@@ -191,8 +191,8 @@ def flat_timing(path):
             rows.append(row)
     if not rows:
         sys.exit(f"compare_timing_model: {path} holds no port")
-    if set(worst) != {"worst_slack_max", "worst_slack_min"}:
-        sys.exit(f"compare_timing_model: {path} gives no worst setup and hold slack")
+    if set(worst) != {"worst_slack_max", "worst_slack_min", "input_hold", "register_hold"}:
+        sys.exit(f"compare_timing_model: {path} lacks a worst slack, found {', '.join(sorted(worst))}")
     return timing, rows, worst
 
 
@@ -275,7 +275,9 @@ def main():
 
         out.append(f"corner {corner}: {lib_path} against {flat_path}")
         out.append(f"  flat timing under the block's own constraints without the driving cell: worst setup "
-                   f"{worst_slack['worst_slack_max']:.1f} ps, worst hold {worst_slack['worst_slack_min']:.1f} ps")
+                   f"{worst_slack['worst_slack_max'][0]:.1f} ps, worst hold {worst_slack['worst_slack_min'][0]:.1f} ps, "
+                   f"hold from the inputs {worst_slack['input_hold'][0]:.1f} ps ({worst_slack['input_hold'][1]}), "
+                   f"from the registers {worst_slack['register_hold'][0]:.1f} ps ({worst_slack['register_hold'][1]})")
         out.append(f"  view minus flat, in ps, at ideal slews and {load:g} fF on every output")
         out.append(f"  {'kind':<13}{'arcs':>6}{'mean':>9}{'lowest':>9}{'highest':>9}  largest difference")
         for kind in KINDS:
