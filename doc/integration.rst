@@ -5,7 +5,211 @@ The router is one hard block of the accelerator die, placed twice, once per netw
 plane. Its west edge faces the receive halves of the die's link layers and its east edge
 their transmit halves. The local port connects to the die's network endpoint, and the
 register ring runs through both routers of the die. The ports are specified in the
-interface document. This note lists what the die must provide.
+interface document. This note lists what the die must provide and what the hand-off
+views hold. Figures that change with the layout stand in the tables of the section
+Layout figures, each with the run it comes from.
+
+Outline and placement
+---------------------
+
+The block is a rectangle of 127.98 x 261.36 um with its origin at the lower left corner.
+The core, 123.66 x 257.04 um, lies 2.16 um inside every edge, and no cell stands in that
+margin. Every shape of the block lies inside the outline.
+
+The views, the pin order and the IR analysis describe the block in R0, and only R0 was
+analysed. A flip about the horizontal axis (MX) keeps every pin on its edge and every
+M9 strap in place, but reverses the band order and moves the bumps against the block, so
+it needs the link layers in the reversed order and a new IR run. A flip about the
+vertical axis or a rotation puts the receive pins on the east edge or turns the M9
+straps, and is not allowed. The LEF abstract gives no SYMMETRY, so a placer keeps R0.
+
+The IR analysis put the bump centres at (20 + 40\ *i*, 20 + 40\ *j*) um from the block's
+origin, VDD where *i* + *j* is even (section Supply and IR drop). Each supply net has an
+M9 strap every 6 um, so a 16 um pad finds straps of its own net at any offset, but the
+IR figure holds only for the analysed one.
+
+Keep-outs and halos
+-------------------
+
+Inside the block, each of the 24 SRAMs has a placement halo of 1.08 um, the mirrored
+pairs face a pin channel of 6.48 um, and the core margin of 2.16 um holds no cells. These
+are the block's own and lie under its obstructions.
+
+Outside, the block needs no keep-out, because it has no shape beyond its outline. The
+die must keep its own cells, wires and fill out of the outline on M1 to M9, and reaches
+the block only at its pins. The west and east pins stand in the edge on M4 and M6 and
+the south pins on M5, each 84 nm (M4, M5) or 70 nm (M6) deep, so the die's wires meet
+them from outside on the same layer. The pin order places the ports face to face with
+the link layers, so the wires can run straight.
+
+Pins
+----
+
+The west and east edges hold 1,947 pins each at NUM_VCS = 4, and the south edge five.
+Both edges hold seven bands of 36.72 um, south to north ``ym``, ``yp``, ``lc``, ``xm``,
+``ep``, ``em``, ``xp``, so every link layer meets its router port face to face and the
+two ports of every straight pair stand next to each other. Pins alternate between M4
+and M6 along the west and east edges.
+
+.. list-table:: Pin order within a band, south to north
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - position
+     - west edge
+     - east edge
+   * - first
+     - ``rx_<p>_flit`` lanes 0 to 7 (``flit[127:0]``)
+     - ``tx_<p>_flit`` lanes 0 to 7
+   * - middle
+     - ``rx_<p>_valid``, ``_vc``, ``_route``, ``_restart``, then
+       ``crd_out_<p>_valid``, ``_vc``, ``_restart``
+     - ``tx_<p>_valid``, ``_vc``, ``_route``, ``_restart``, then
+       ``crd_in_<p>_valid``, ``_vc``, ``_restart``
+   * - last
+     - lanes 8 to 15 (``flit[255:128]``), then the scan inputs of the chains whose
+       stripe is nearest
+     - lanes 8 to 15, then the matching scan outputs
+
+Lane *n* carries ``flit[16n+15:16n]``. The local band holds ``inj`` and ``crd_out_lc``
+on the west edge and ``ej`` and ``crd_in_lc`` on the east edge in the same order, and
+closes with the ring pins (``ring_in`` west, ``ring_out`` east) and the pins of scan
+chain 15. The south edge holds ``scan_en``, ``rst_n``, ``clk``, ``ring_clk`` and
+``ring_rst_n``, west to east, 2 um apart around x = 64 um, on M5.
+
+The pin order is written by ``scripts/pin_order.py`` from the port list of the top
+(``make flow/pin_order.txt``) and committed as ``flow/pin_order.txt``. Each line gives
+edge, band and pin, in placement order (south to north on the west and east edges, west
+to east on the south edge). The layout places the pins from that file, and the pin
+boxes are in the LEF abstract.
+
+Supply and IR drop
+------------------
+
+The router takes its supply from the die's micro-bump pads directly over it. Each pad
+must land on, and feed, the M9 straps of its net under its own 16 um footprint. The
+plan assumes a bump pitch of 40 um with VDD and VSS alternating, which gives 21 bumps
+over the block (11 VDD, 10 VSS), each carrying about 34 mA at the planned 260 mW.
+
+.. list-table:: Supply pins
+   :header-rows: 1
+   :widths: 14 86
+
+   * - layer
+     - pins
+   * - M9
+     - vertical straps 2.0 um wide over the full height, VDD at x = 2.16 + 6\ *k* um (21
+       straps) and VSS at x = 5.16 + 6\ *k* um (20 straps)
+   * - M8
+     - horizontal straps 2.0 um wide on a 6.0 um pitch. They are pins only in their
+       40 nm ends at the west and east edges, and obstruction elsewhere.
+
+M8 and M9 inside the block carry only power. The supply is 0.7 V nominal (TT) and
+0.63 V at SS. The block's share of the static IR limit is the whole 3% per rail, 21 mV
+at TT, measured from the bump pads to the cell rails, because the die puts no grid of
+its own between the pads and the block. Drop in the bumps, the package and the board
+belongs to the die's supply budget. If the die inserts a grid level between the pads
+and the block, the block's share falls by that level's drop and its mesh must be sized
+again. IR sign-off counts 1.5 mW per SRAM on top of the macro's Liberty power. The drop
+the block uses is in the table Layout figures.
+
+Clocks
+------
+
+``clk`` enters at the centre of the south edge (x = 64.0 um) and ``ring_clk`` 2 um east
+of it. ``ring_clk`` clocks only the ring node, whose flip-flops form scan chain 15.
+Both trees are propagated. The insertion delay of each corner and the spread of clock arrival at
+the port registers are in the table Layout figures, and the timing views carry the
+insertion delay as their clock tree delays.
+
+The port budgets are counted from the clock at the block's registers, not at its clock
+pin. The constraints refer each budget to the register whose clock arrives nearest the
+mean arrival of the tree. The die's registers that talk to the router must therefore
+be clocked at about the block's mean insertion delay, or each budget shrinks by the
+difference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - pin
+     - requirement
+   * - ``clk``
+     - 909 ps (1.1 GHz) in ``func`` and 10 ns in ``shift``, the same frequency as the
+       link layers and the local endpoint at the router's pins
+   * - ``ring_clk``
+     - 10 ns, asynchronous to ``clk``, at least three ``clk`` periods long in ``func``
+   * - ``rst_n``
+     - from a ``clk`` register, arriving by 450 ps after the edge
+   * - ``ring_rst_n``
+     - from a ``ring_clk`` register, arriving by 40% of its period
+
+Port budgets
+------------
+
+The budgets below are the external delays of ``constraints/func.sdc`` and
+``constraints/shift.sdc``. Every minimum delay is 0 in both modes. Every input is timed
+as driven by BUFx2_ASAP7_75t_R and every output as driving 4 fF. Uncertainty is 27 ps for
+setup and 8 ps for hold on both clocks in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 10 15 15
+
+   * - ports
+     - interface
+     - clock
+     - ``func``
+     - ``shift``
+   * - ``rx_*``
+     - link receive, input
+     - ``clk``
+     - 360 ps
+     - 4,000 ps
+   * - ``inj_*``
+     - local inject, input
+     - ``clk``
+     - 450 ps
+     - 4,000 ps
+   * - ``crd_out_*``
+     - credits to senders, output
+     - ``clk``
+     - 410 ps
+     - 4,000 ps
+   * - ``tx_*``
+     - link transmit, output
+     - ``clk``
+     - 360 ps
+     - 4,000 ps
+   * - ``ej_*``
+     - local eject, output
+     - ``clk``
+     - 450 ps
+     - 4,000 ps
+   * - ``crd_in_*``
+     - credits from receivers, input
+     - ``clk``
+     - 410 ps
+     - 4,000 ps
+   * - ``rst_n``
+     - core reset, input
+     - ``clk``
+     - 450 ps
+     - 4,000 ps
+   * - ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``
+     - scan, chains 0 to 14
+     - ``clk``
+     - 363.6 ps (40%)
+     - 4,000 ps
+   * - ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``, ``scan_in[15]``, ``scan_out[15]``
+     - register ring and chain 15
+     - ``ring_clk``
+     - 4,000 ps
+     - 4,000 ps
+
+In ``func`` ``scan_en`` is held at 0. The paths between the two clocks are bounded to
+one ``clk`` period in ``func`` and one shift period in ``shift``, without a hold
+relation.
 
 Reset
 -----
@@ -19,14 +223,45 @@ Both resets are active low and synchronous to their clocks, and the router retim
 by two flip-flops. At power-up both must be asserted and held for at least three
 ``ring_clk`` cycles, because from an unknown start a shorter reset can leave
 CONTROL.configured unknown. After that, any width of one sampled edge or more is a
-complete reset. A core
-reset shorter than a ``ring_clk`` period is still seen by the ring, through the core's
-reset flag.
+complete reset. A core reset shorter than a ``ring_clk`` period is still seen by the
+ring, through the core's reset flag.
 
-After every core reset the router accepts no flit until software has written COORD,
-SIZE and the LIMIT registers it needs and then set CONTROL.configured. Ring accesses
-return status 2 until the core's flag handshake ends, at most 12 ``ring_clk`` cycles
-after the reset, so the configuration software retries on status 2.
+A core reset sampled at ``clk`` edges *a* to *b* runs as follows at the pins (interface
+specification, section Restart).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - cycle
+     - at the pins
+   * - *a* to *b*
+     - ``rst_n`` is 0
+   * - *b* + 2
+     - first cycle after the reset. Every valid output is 0 and every restart output 1.
+       Flits arriving now are discarded and credits ignored.
+   * - *b* + 17
+     - last cycle with ``tx_<p>_restart`` and ``ej_restart`` at 1
+   * - *b* + 18
+     - the output restarts fall, and each output port waits for the credits of its
+       neighbour
+   * - *w*
+     - CONTROL.configured reads 1, written over the ring after COORD, SIZE and the LIMIT
+       registers that software needs
+   * - *w* + 16
+     - ``crd_out_<p>_restart`` falls on every input port, the local one included
+   * - *w* + 17
+     - first credit returned. One credit follows in every cycle until each VC has
+       returned its depth.
+
+No flit enters before CONTROL.configured is set, whatever the neighbours send. Ring
+accesses return status 2 until the core's flag handshake ends, at most 12 ``ring_clk``
+cycles after the reset, so the configuration software retries on status 2.
+
+A ring reset alone abandons the word the ring node holds, and ``ring_out_valid`` is 0
+while it lasts. Flits, credits, configuration and counters are not affected. A handshake
+that was in progress runs to its end, so a write whose request was up may take effect.
+The ring master sees no word come back and must time out and retry.
 
 Links and the neighbour die
 ---------------------------
@@ -97,34 +332,6 @@ router. A word lost to a ring reset does not come back, so the master needs a ti
 Each router holds an addressed word for at most 12 ``ring_clk`` cycles and passes any
 other word in one.
 
-Clocks
-------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
-
-   * - pin
-     - requirement
-   * - ``clk``
-     - 909 ps (1.1 GHz) in ``func`` and 10 ns in ``shift``, the same frequency as the
-       link layers and the local endpoint at the router's pins
-   * - ``ring_clk``
-     - 10 ns, asynchronous to ``clk``, at least three ``clk`` periods long in ``func``
-   * - ``rst_n``
-     - from a ``clk`` register, arriving by 450 ps after the edge
-   * - ``ring_rst_n``
-     - from a ``ring_clk`` register, arriving by 40% of its period
-
-Every input is timed as driven by BUFx2_ASAP7_75t_R and every output as driving 4 fF.
-The clock, reset and ``scan_en`` pins stand at the centre of the south edge.
-
-At FF, sign-off meets hold by 6.5 ps between the block's own registers and by 5.8 ps
-from its inputs. That margin is meant for die timing that reads the router flat, which
-can see hold inside a block a few ps worse than the block alone. The port registers'
-hold against the die's own drivers is the die's to check, because the block's
-constraints assume the input delays of the trunkfish_rtr plan, section Timing budgets.
-
 Scan
 ----
 
@@ -134,47 +341,52 @@ Scan
 flip-flops and shifts on ``ring_clk``. Every port has 40% of the period each way in
 shift. The SRAMs are not scanned, and their contents are undefined after a shift.
 
-Pins
-----
+Timing at the die
+-----------------
 
-The west and east edges hold 1,947 pins each at NUM_VCS = 4, and the south edge five.
-Both edges hold seven bands, south to north ``ym``, ``yp``, ``lc``, ``xm``, ``ep``,
-``em``, ``xp``, so every link layer meets its router port face to face and the two ports
-of every straight pair stand next to each other. Within a band the pins run south to
-north in the link layer's lane order: lanes 0 to 7 of the flit (lane 0 carries
-``flit[15:0]``), the side fields and the credit pins of the same link, then lanes 8 to
-15. Pins lie on M4 and M6, alternating.
+The die can time the router from its Liberty views or flat, from the routed netlist and
+the SPEF. Both give the same port timing when the die applies the block's cell delay
+derates (5% early and late) to the router's views as to any other cell (table Timing views against flat timing). The
+views leave the OCV derates out of their clock to output arcs, so without a derate the
+outputs read early for setup and late for hold, by the amounts in that table. Their
+setup and hold checks at the inputs already contain the block's own derates and match
+flat timing. No port arc passes through an SRAM, so none rests on the SRAM's
+typical-only view.
 
-The pin order file is generated from the top's port list by the layout flow
-(``make flow/pin_order.txt``) and is committed as ``flow/pin_order.txt``. It lists every
-pin with its edge and band in placement order, and is part of the hand-off.
+The block leaves hold margin for a die that times it flat, because flat timing at the
+die can read hold inside a block a few ps worse than the block alone. The margins at FF
+are in the table Layout figures. Hold at the inputs counts the delay of the
+BUFx2_ASAP7_75t_R that the constraints place on every input, launched at the block's
+mean clock arrival with a minimum delay of 0. The die's drivers and wires must give at
+least that delay, because timed without it the inputs miss hold (table Layout
+figures). The
+port registers' hold against the die's own drivers is the die's to check.
 
-Supply and IR drop
-------------------
-
-The router takes its supply from the die's micro-bump pads directly over it. The plan
-assumes a bump pitch of 40 um with VDD and VSS alternating, which gives 21 bumps over
-the block (11 VDD, 10 VSS), each carrying about 34 mA at the planned 260 mW. Each pad
-must land on, and feed, the M9 power straps under its own 16 um footprint. M8 and M9
-inside the block carry only power.
-
-The supply is 0.7 V nominal (TT) and 0.63 V at SS. The block's share of the static IR
-limit is the whole 3% per rail, 21 mV at TT, measured from the bump pads to the cell
-rails, because the die puts no grid of its own between the pads and the block. Drop in
-the bumps, the package and the board belongs to the die's supply budget. If the die
-inserts a grid level between the pads and the block, the block's share falls by that
-level's drop and its mesh must be sized again. IR sign-off counts 1.5 mW per SRAM on top
-of the macro's Liberty power.
-
-Hand-off
+Abstract
 --------
 
-``make handoff`` builds the views from the routed layout into ``build/handoff/``. Each
-file is named after the block (``trunkfish_rtr``) unless the table says otherwise.
+The LEF abstract holds the outline, the signal pins with their boxes, the supply pins of
+the table Supply pins, and obstructions over the whole outline on M1 to M9 and on the
+threshold-voltage layers. The die may route nothing over the block on M1 to M9. The
+only connections from above are the bump pads, which reach the M9 straps through V9.
+The abstract check of ``make handoff`` compares the LEF with the GDS: the outline, every
+signal pin's layer and box, the supply pins on M8 and M9 net by net (traced through the
+straps and the M8 to M9 cuts from each net's label), and that every GDS shape on M1 to M9
+lies under an obstruction or a pin of its layer. Before it may pass the abstract, it must
+fail on a copy with the three faults of ``tests/cases/abstract_faults.sed`` (a west pin
+moved to the east edge, a VSS strap dropped from the M9 pin, the M3 obstruction cut
+short) and name each.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views from the routed layout into ``build/handoff/``
+(``HANDOFF=`` names another folder). Each file is named after the block
+(``trunkfish_rtr``) unless the table says otherwise.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 28 72
 
    * - file
      - content
@@ -183,23 +395,121 @@ file is named after the block (``trunkfish_rtr``) unless the table says otherwis
        the fakeregfile_64x64 macro, so its 24 instances are empty cells that the die's
        merge must fill.
    * - ``.lef``
-     - abstract with the outline (127.98 x 261.36 um), the signal pins on M4 and M6,
-       the five south pins on M5, the supply pins on M9, and obstructions over M1 to M9
+     - the abstract of the section Abstract
    * - ``.v``
      - routed netlist with scan chains, tree, repair and hold buffers
-   * - ``.spef``
-     - parasitics extracted from the routed layout with the kit's extraction rules,
-       one file for every corner
+   * - ``_rc_nominal.spef``
+     - parasitics of the routed layout. The kit's extraction rules hold one corner, so
+       this one file serves SS, TT and FF. It is extracted as the flow's routed timing
+       is, with the open extractor and the kit's resistance per via cut.
    * - ``_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - timing view of each corner in ``func``, written from the routed netlist and the
-       SPEF under the functional constraints without their driving cell, which the view
-       would otherwise count into every arc
+     - timing view of each corner in ``func``, each written in a session with that
+       corner alone, from the routed netlist and the SPEF, under the functional
+       constraints without their driving cell, which the view would otherwise count
+       into every arc
    * - ``func.sdc``, ``shift.sdc``
      - the constraints of each mode, as the block was built with them
    * - ``pin_order.txt``
-     - the pin order file above
+     - the pin order file of the section Pins
    * - ``.audit.txt``
      - the cell-list audit of the routed netlist (removed cells, SLVT share)
+   * - ``timing_model_compare.txt``
+     - each view against flat timing at its corner, with ``flat_ports_<corner>.tsv``
+   * - ``abstract_check.txt``
+     - the abstract check, with ``abstract_check_faults.txt`` from the faulty copy
 
 The views are built from the best routed layout whether or not it has signed off. The
 README states the sign-off status.
+
+Layout figures
+--------------
+
+The figures below change with the layout. The rows of the hand-off come from ``make
+handoff`` (commit caddf56, with the SPEF of the open extractor) on the layout of row
+layout_hold9 of runs/runs.csv, and the others from the whole sign-off run signoff_pass
+(runs/signoff_pass.rst) of the same layout.
+
+.. list-table:: Layout figures
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - figure
+     - value
+     - run
+   * - ``clk`` insertion delay, views' clock tree delay, SS / TT / FF
+     - 251 to 305 / 193 to 236 / 158 to 197 ps
+     - hand-off, layout_hold9
+   * - ``clk`` arrival at the port registers, midpoint of early and late, SS / TT / FF
+     - 261.7 to 283.0 / 201.2 to 217.3 / 166.9 to 182.1 ps
+     - hand-off, layout_hold9
+   * - ``ring_clk`` arrival at the port registers, midpoint, SS
+     - 116.7 to 117.9 ps
+     - hand-off, layout_hold9
+   * - skew at the port registers, sign-off's measure (limit 45.45 ps)
+     - 12.4 ps
+     - signoff_pass
+   * - hold from the block's registers, flat with the hand-off SPEF, SS / TT / FF
+     - +26.3 / +16.6 / +6.5 ps
+     - hand-off, layout_hold9
+   * - hold at SS / TT / FF, sign-off (FF at the input ``rx_em_flit[208]``)
+     - +26.2 / +16.5 / +5.8 ps
+     - signoff_pass
+   * - setup at SS
+     - +43.3 ps
+     - signoff_pass
+   * - hold at the inputs timed without the driving cell, SS / TT / FF (``crd_in_ep_vc[1]``)
+     - -10.0 / -10.2 / -6.0 ps
+     - hand-off, layout_hold9
+   * - static IR drop, VDD / VSS (limit 3%)
+     - 1.96 / 2.08%
+     - signoff_pass
+   * - power on the workload
+     - 153.7 mW
+     - signoff_pass
+   * - cells placed / hold buffers
+     - 72,688 / 10,301
+     - layout_hold9
+   * - removed cells / SLVT share of the routed netlist
+     - 0 / 2.50%
+     - hand-off, layout_hold9
+   * - abstract check
+     - 4 of 4 pass, faulty copy 3 of 4 fail
+     - hand-off, layout_hold9
+
+.. list-table:: Timing views against flat timing, largest difference (view minus flat, ps)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - arc
+     - SS
+     - TT
+     - FF
+   * - setup at the inputs
+     - +0.2
+     - +0.3
+     - +0.2
+   * - hold at the inputs
+     - 0.0
+     - 0.0
+     - 0.0
+   * - clock to output, late, no derate
+     - -32.7
+     - -24.1
+     - -19.3
+   * - clock to output, early, no derate
+     - +31.3
+     - +23.5
+     - +18.7
+   * - clock to output, late, view x 1.05
+     - +0.7
+     - +0.5
+     - +0.4
+   * - clock to output, early, view x 0.95
+     - -0.6
+     - -0.4
+     - -0.4
+
+The hand-off rows come from ``timing_model_compare.txt``, ``trunkfish_rtr.audit.txt``
+and ``abstract_check.txt`` of that run. The comparison times each port at ideal slews and the constraints' 4 fF load, with a budget
+of 0 and no uncertainty, as the views are written. Its largest differences fall on the
+east outputs of the ``ym`` and ``xp`` bands (``tx_ym_flit[172]``, ``tx_xp_flit[11]``).
