@@ -510,6 +510,7 @@ layout_hold9 of runs/runs.csv, and the others from the whole sign-off run signof
      - -0.4
 
 The hand-off rows come from ``timing_model_compare.txt``, ``trunkfish_rtr.audit.txt``
-and ``abstract_check.txt`` of that run. The comparison times each port at ideal slews and the constraints' 4 fF load, with a budget
-of 0 and no uncertainty, as the views are written. Its largest differences fall on the
-east outputs of the ``ym`` and ``xp`` bands (``tx_ym_flit[172]``, ``tx_xp_flit[11]``).
+and ``abstract_check.txt`` of that run. The comparison times each port at ideal slews
+and the constraints' 4 fF load, with a budget of 0 and no uncertainty, as the views are
+written. Its largest differences fall on the east outputs of the ``ym`` and ``xp`` bands
+(``tx_ym_flit[172]``, ``tx_xp_flit[11]``).
