@@ -3,11 +3,17 @@ source flow/report.tcl
 
 read_corner_libraries
 read_db $layout_dir/4_route.odb
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+extract_for_timing $layout_dir/eco_before.spef
+
+# The constraints are read on the extracted clock tree, as sign-off reads them,
+# because the input delays refer to the register nearest the mean clock arrival.
+# Read on bare wires, they chose another register, which put hold on the inputs
+# at FF 3.7 ps better than sign-off did.
 set ::clock_tree_built 1
 read_flow_constraints $sdc_file
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 define_path_groups
@@ -38,15 +44,12 @@ proc count_limit_violations {} {
   return $count
 }
 
-extract_for_timing $layout_dir/eco_before.spef
 report_path_groups $layout_dir/eco_before_timing.rpt {ss ff}
 set limits_before [count_limit_violations]
 puts "eco: setup [sta::worst_slack -max] ps, hold [sta::worst_slack -min] ps, $limits_before limit violations"
 
-# Hold is repaired up to the ECO margin, not only to zero. On the fast corner the
-# flow read the final layout's hold 2.7 ps better than sign-off did, and a die that
-# times its routers flat can see hold inside a block a few ps worse than the block
-# alone, so about 5 ps must remain at sign-off.
+# Hold is repaired up to the ECO margin, not only to zero, because a die that times
+# its routers flat can see hold inside a block a few ps worse than the block alone.
 set rounds 0
 while {$rounds < $eco_rounds && ([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $eco_hold_margin \
     || [count_limit_violations] > 0)} {

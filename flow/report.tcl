@@ -166,8 +166,30 @@ proc report_static_ir {prefix} {
 }
 
 # routed parasitics for the timer
+# The open extractor runs in a process of its own on the DEF of the design as it
+# stands, and its SPEF replaces every net's parasitics.
 proc extract_for_timing {spef} {
-  extract_parasitics -ext_model_file $::extraction_rules
-  write_spef $spef
+  global tech_lef cell_lefs macro_lef cut_resistance extraction_rules extraction_command
+  set stem [file rootname $spef]
+  write_def $stem.def
+  set script [open ${stem}_extract.tcl w]
+  puts $script "read_lef $tech_lef"
+  foreach lef [concat $cell_lefs [list $macro_lef]] {
+    puts $script "read_lef $lef"
+  }
+  puts $script "read_def $stem.def"
+  foreach {layer ohms} $cut_resistance {
+    puts $script "\[\[ord::get_db_tech\] findLayer $layer\] setResistance $ohms"
+  }
+  puts $script "define_process_corner -ext_model_index 0 X"
+  puts $script "extract_parasitics -ext_model_file $extraction_rules"
+  puts $script "write_spef $spef"
+  close $script
+  file delete $spef
+  exec {*}$extraction_command ${stem}_extract.tcl > ${stem}_extract.log 2>@1
+  if {![file exists $spef]} {
+    error "extraction wrote no $spef, see ${stem}_extract.log"
+  }
+  file delete $stem.def
   read_spef $spef
 }

@@ -174,7 +174,13 @@ set filler_cells {
 }
 
 # extraction
+# The router's own extractor reads about 8 % more capacitance on this layout than
+# the open extractor that sign-off runs, and put hold at FF 2.5 ps better than
+# sign-off did. Routed timing therefore takes its parasitics from the open
+# extractor, which gets the layout as DEF. Cut resistances are in ohms per cut.
 set extraction_rules $platform_dir/rcx_patterns.rules
+set extraction_command {openroad -no_splash -no_init -threads 1 -exit}
+set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 
 # eco
 set eco_rounds 2
