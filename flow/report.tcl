@@ -170,9 +170,9 @@ proc report_static_ir {prefix} {
 # stands, and its SPEF replaces every net's parasitics.
 proc extract_for_timing {spef} {
   global tech_lef cell_lefs macro_lef cut_resistance extraction_rules extraction_command
-  set stem [file rootname $spef]
+  set stem [file rootname $spef]_extract
   write_def $stem.def
-  set script [open ${stem}_extract.tcl w]
+  set script [open $stem.tcl w]
   puts $script "read_lef $tech_lef"
   foreach lef [concat $cell_lefs [list $macro_lef]] {
     puts $script "read_lef $lef"
@@ -186,9 +186,9 @@ proc extract_for_timing {spef} {
   puts $script "write_spef $spef"
   close $script
   file delete $spef
-  exec {*}$extraction_command ${stem}_extract.tcl > ${stem}_extract.log 2>@1
+  exec {*}$extraction_command $stem.tcl > $stem.log 2>@1
   if {![file exists $spef]} {
-    error "extraction wrote no $spef, see ${stem}_extract.log"
+    error "extraction wrote no $spef, see $stem.log"
   }
   file delete $stem.def
   read_spef $spef
