@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/scan.tcl
 source flow/report.tcl
 
 read_corner_libraries
@@ -59,6 +60,9 @@ repair_design -slew_margin 10 -cap_margin 10
 # macros are clocked with their registers and stay on the tree.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$clock_tree_options
 report_cts -out_file $layout_dir/cts_tree.rpt
+
+# scan order follows the tree
+scan_reorder_by_clock $block $layout_dir/scan_chains.txt
 
 # port budgets follow the tree
 set ::clock_tree_built 1

@@ -305,3 +305,225 @@ proc scan_stitch_chains {block chain_count column_width chain_file} {
   }
   close $out
 }
+
+# clock tree path of a register
+# Drivers from the register's clock pin up to the clock port, root first, through
+# the tree's buffers and inverters and the clock gates.
+proc scan_clock_path {inst} {
+  set path {}
+  set net [[$inst findITerm CLK] getNet]
+  for {set seen 0} {$net ne "NULL" && $seen < 32} {incr seen} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq {}} {
+      break
+    }
+    set cell [$driver getInst]
+    set path [linsert $path 0 [$cell getName]]
+    set master_name [[$cell getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master_name]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return $path
+}
+
+proc scan_centroid_x {flops} {
+  set sum 0.0
+  foreach inst $flops {
+    set sum [expr {$sum + [lindex [$inst getLocation] 0]}]
+  }
+  return [expr {$sum / [llength $flops]}]
+}
+
+# order by leaf net
+# The flops of one leaf net of the clock tree stay together and the leaf groups go
+# west to east by their mean place. Within a group each flop is followed by the
+# nearest one left, starting from the one nearest the previous group's end.
+proc scan_order_by_leaf {flops leaves} {
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [dict get $leaves $inst] $inst
+  }
+  set keyed {}
+  dict for {leaf members} $groups {
+    lappend keyed [list [scan_centroid_x $members] $leaf]
+  }
+  set ordered {}
+  set here {}
+  foreach item [lsort -real -index 0 $keyed] {
+    set left [dict get $groups [lindex $item 1]]
+    if {$here eq {}} {
+      set here [lindex [lsort -integer -index 0 [lmap inst $left {$inst getLocation}]] 0]
+    }
+    while {[llength $left] > 0} {
+      set best 0
+      set best_distance {}
+      for {set i 0} {$i < [llength $left]} {incr i} {
+        lassign [[lindex $left $i] getLocation] x y
+        set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+        if {$best_distance eq {} || $distance < $best_distance} {
+          set best $i
+          set best_distance $distance
+        }
+      }
+      set inst [lindex $left $best]
+      lappend ordered $inst
+      set here [$inst getLocation]
+      set left [lreplace $left $best $best]
+    }
+  }
+  return $ordered
+}
+
+# A net left without loads goes, and so do the buffers that only fed it. A flop
+# that drove it stays.
+proc scan_drop_dangling {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  foreach cell $drivers {
+    if {![regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
+      continue
+    }
+    set input [[$cell findITerm A] getNet]
+    odb::dbInst_destroy $cell
+    scan_drop_dangling $input
+  }
+}
+
+# The load on a chain's last QN net that leads to its scan output, through the
+# inverter and buffers, or the port itself.
+proc scan_out_load {block k} {
+  set bterm [$block findBTerm "scan_out\[$k\]"]
+  set load $bterm
+  set net [$bterm getNet]
+  for {set seen 0} {$seen < 16} {incr seen} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq {}} {
+      error "scan: scan_out\[$k\] has no driver"
+    }
+    set cell [$driver getInst]
+    if {[scan_is_flop $cell]} {
+      return $load
+    }
+    if {![regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
+      error "scan: scan_out\[$k\] is driven through [$cell getName]"
+    }
+    set load [$cell findITerm A]
+    set net [$load getNet]
+  }
+  error "scan: scan_out\[$k\] is more than 16 cells from its flop"
+}
+
+# reorder behind the clock tree
+# Each chain keeps its flops, scan ports and length; only the order within it
+# changes. Neighbours that hang on one leaf net share their whole clock path, so
+# the on-chip derate costs their shift path nothing, whereas about a third of the
+# links between leaf nets needed a hold cell.
+proc scan_reorder_by_clock {block chain_file} {
+  set chains [dict create]
+  set domains [dict create]
+  set input [open $chain_file]
+  while {[gets $input line] >= 0} {
+    if {[string match #* $line] || [string trim $line] eq {}} {
+      continue
+    }
+    lassign [regexp -inline -all {\S+} $line] k position name domain
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "scan: $name of chain $k is not in the design"
+    }
+    dict lappend chains $k $inst
+    dict set domains $k $domain
+  }
+  close $input
+  file copy -force $chain_file [file rootname $chain_file]_place.txt
+
+  set first_stages [scan_sync_first_stages $block]
+  set before 0
+  set after 0
+  set out [open $chain_file w]
+  puts $out "# chain position instance domain inverted_at_scan_out"
+  dict for {k flops} $chains {
+    set length [llength $flops]
+    set leaves [dict create]
+    foreach inst $flops {
+      dict set leaves $inst [lindex [scan_clock_path $inst] end]
+    }
+    set ordered [scan_order_by_leaf $flops $leaves]
+    if {[dict exists $first_stages [[lindex $ordered end] getName]]} {
+      set ordered [lreplace $ordered end-1 end [lindex $ordered end] [lindex $ordered end-1]]
+    }
+    for {set i 1} {$i < $length} {incr i} {
+      set old_leaf [dict get $leaves [lindex $flops [expr {$i - 1}]]]
+      incr before [expr {$old_leaf ne [dict get $leaves [lindex $flops $i]]}]
+      set new_leaf [dict get $leaves [lindex $ordered [expr {$i - 1}]]]
+      incr after [expr {$new_leaf ne [dict get $leaves [lindex $ordered $i]]}]
+    }
+
+    # scan input and scan output stay where they are
+    set head_net [[[lindex $flops 0] findITerm SI] getNet]
+    set tail_net [[[lindex $flops end] findITerm QN] getNet]
+    set tail_load [scan_out_load $block $k]
+    set freed [dict create]
+    foreach inst $flops {
+      set si [$inst findITerm SI]
+      dict set freed [$si getNet] 1
+      $si disconnect
+    }
+
+    [[lindex $ordered 0] findITerm SI] connect $head_net
+    for {set i 1} {$i < $length} {incr i} {
+      set previous [[lindex $ordered [expr {$i - 1}]] findITerm QN]
+      set net [$previous getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_chain_${k}_order_$i"]
+        $previous connect $net
+      }
+      [[lindex $ordered $i] findITerm SI] connect $net
+    }
+
+    set new_tail [[lindex $ordered end] findITerm QN]
+    if {[$new_tail getNet] eq "NULL"} {
+      $new_tail connect [odb::dbNet_create $block "scan_chain_${k}_order_tail"]
+    }
+    if {[$new_tail getNet] ne $tail_net} {
+      $tail_load disconnect
+      $tail_load connect [$new_tail getNet]
+      dict set freed $tail_net 1
+    }
+    foreach net [dict keys $freed] {
+      scan_drop_dangling $net
+    }
+
+    set output_inverter [expr {$length % 2}]
+    for {set i 0} {$i < $length} {incr i} {
+      set inverted [expr {($length - 1 - $i + $output_inverter) % 2}]
+      puts $out "$k $i [[lindex $ordered $i] getName] [dict get $domains $k] $inverted"
+    }
+  }
+  close $out
+  puts "scan: chains reordered by leaf net, links across leaf nets $before before, $after after"
+}
