@@ -297,12 +297,12 @@ stage's last timing, sign-off's from ``signoff run ... --only slack``.
      - +43.3
      - +43.3
      - +28.7
-     - running
+     - +28.7
    * - hold SS, TT, FF, sign-off
      - +26.2, +16.5, +5.8
      - +23.2, +15.9, +8.7
      - +29.6, +14.9, +5.3
-     - running
+     - +31.6, +18.2, +8.1
    * - global route wire um
      - 956,826
      - 956,826
@@ -341,6 +341,16 @@ the allocator loop (``u_input_xp.head_route[5]`` to ``u_input_ym.count[4]`` at
 sign-off). Its first stage carries 3.0 fF, so the extra scan wire on the launching
 flop's output is not the whole cause; the loss was not traced further.
 
+Sign-off's slack check passed on the last layout (36 of 36 items, shift mode included)::
+
+    figures: period_ns=0.909 setup_slack_ns=0.028748 hold_slack_ns=0.008078
+    hold/func/FF   0.008078 ns, rx_xp_flit[202] to u_input_xp.in_flit[202]$_DFF_P_/D
+    setup/func/SS  0.028748 ns, u_input_xp.head_route[5]$_SDFFE_PP0P_/QN to u_input_ym.count[4]$_SDFF_PP0_/D
+
+Its FF hold stays above the +5.8 ps of the signed-off layout and SS setup is met, so the
+order was taken into the flow (commit d9fadd1). It trades 3,374 hold cells, 229 um² of
+cells and a 3.3% longer wire against 14.6 ps of SS setup at sign-off.
+
 Runs
 ----
 
@@ -351,8 +361,9 @@ threads, in a copy of the commit named with the new ``flow/scan.tcl`` and
 tree and clock tree repair. On each of them the scan shift run passed with the new chain
 list (16 chains, 15,956 flops) and failed on all 16 chains with the placement's order,
 so the chains are wired as listed. The cell audit of the second build passed (0 removed
-cells, SLVT 1.67%). The route stage of commit a9dccac deletes ``4_route.def`` when it
-extracts, so the route stage's cells of that build were told apart with ``4_route.v``.
+cells, SLVT 1.67%). The route stage of commit a9dccac deleted ``4_route.def`` when it
+extracted (kept again since commit 80c226f), so the route stage's cells of that build
+were told apart with ``4_route.v``.
 
 Not checked
 -----------
