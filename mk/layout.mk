@@ -11,7 +11,7 @@ export LAYOUT_NETLIST LAYOUT_SDC LAYOUT_LIBS LAYOUT_LIBS_FAST
 FLOORPLAN_INPUTS = flow/settings.tcl $(LAYOUT_TOOL_OPTIONS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
   flow/scan.tcl flow/pin_order.txt $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(REMOVED_CELLS)
 PLACE_INPUTS = flow/settings.tcl $(LAYOUT_TOOL_OPTIONS) flow/place.tcl flow/scan.tcl flow/report.tcl $(LAYOUT_SDC)
-CTS_INPUTS = flow/settings.tcl $(LAYOUT_TOOL_OPTIONS) flow/cts.tcl flow/report.tcl $(LAYOUT_SDC)
+CTS_INPUTS = flow/settings.tcl $(LAYOUT_TOOL_OPTIONS) flow/cts.tcl flow/scan.tcl flow/report.tcl $(LAYOUT_SDC)
 ROUTE_INPUTS = flow/settings.tcl $(LAYOUT_TOOL_OPTIONS) flow/route.tcl flow/report.tcl $(LAYOUT_SDC)
 ECO_INPUTS = flow/settings.tcl $(LAYOUT_TOOL_OPTIONS) flow/eco.tcl flow/report.tcl $(LAYOUT_SDC)
 
