@@ -408,40 +408,13 @@ proc scan_drop_dangling {net} {
   }
 }
 
-# The load on a chain's last QN net that leads to its scan output, through the
-# inverter and buffers, or the port itself.
-proc scan_out_load {block k} {
-  set bterm [$block findBTerm "scan_out\[$k\]"]
-  set load $bterm
-  set net [$bterm getNet]
-  for {set seen 0} {$seen < 16} {incr seen} {
-    set driver {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq {}} {
-      error "scan: scan_out\[$k\] has no driver"
-    }
-    set cell [$driver getInst]
-    if {[scan_is_flop $cell]} {
-      return $load
-    }
-    if {![regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
-      error "scan: scan_out\[$k\] is driven through [$cell getName]"
-    }
-    set load [$cell findITerm A]
-    set net [$load getNet]
-  }
-  error "scan: scan_out\[$k\] is more than 16 cells from its flop"
-}
-
 # reorder behind the clock tree
 # Each chain keeps its flops, scan ports and length; only the order within it
 # changes. Neighbours that hang on one leaf net share their whole clock path, so
 # the on-chip derate costs their shift path nothing, whereas about a third of the
 # links between leaf nets needed a hold cell.
+# The last flop stays last, because the inverter behind it towards scan_out can
+# also drive a functional output (tx_xm_restart on chain 4).
 proc scan_reorder_by_clock {block chain_file} {
   set chains [dict create]
   set domains [dict create]
@@ -461,7 +434,6 @@ proc scan_reorder_by_clock {block chain_file} {
   close $input
   file copy -force $chain_file [file rootname $chain_file]_place.txt
 
-  set first_stages [scan_sync_first_stages $block]
   set before 0
   set after 0
   set out [open $chain_file w]
@@ -472,10 +444,8 @@ proc scan_reorder_by_clock {block chain_file} {
     foreach inst $flops {
       dict set leaves $inst [lindex [scan_clock_path $inst] end]
     }
-    set ordered [scan_order_by_leaf $flops $leaves]
-    if {[dict exists $first_stages [[lindex $ordered end] getName]]} {
-      set ordered [lreplace $ordered end-1 end [lindex $ordered end] [lindex $ordered end-1]]
-    }
+    set ordered [scan_order_by_leaf [lrange $flops 0 end-1] $leaves]
+    lappend ordered [lindex $flops end]
     for {set i 1} {$i < $length} {incr i} {
       set old_leaf [dict get $leaves [lindex $flops [expr {$i - 1}]]]
       incr before [expr {$old_leaf ne [dict get $leaves [lindex $flops $i]]}]
@@ -485,8 +455,6 @@ proc scan_reorder_by_clock {block chain_file} {
 
     # scan input and scan output stay where they are
     set head_net [[[lindex $flops 0] findITerm SI] getNet]
-    set tail_net [[[lindex $flops end] findITerm QN] getNet]
-    set tail_load [scan_out_load $block $k]
     set freed [dict create]
     foreach inst $flops {
       set si [$inst findITerm SI]
@@ -505,15 +473,6 @@ proc scan_reorder_by_clock {block chain_file} {
       [[lindex $ordered $i] findITerm SI] connect $net
     }
 
-    set new_tail [[lindex $ordered end] findITerm QN]
-    if {[$new_tail getNet] eq "NULL"} {
-      $new_tail connect [odb::dbNet_create $block "scan_chain_${k}_order_tail"]
-    }
-    if {[$new_tail getNet] ne $tail_net} {
-      $tail_load disconnect
-      $tail_load connect [$new_tail getNet]
-      dict set freed $tail_net 1
-    }
     foreach net [dict keys $freed] {
       scan_drop_dangling $net
     }
