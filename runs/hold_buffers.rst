@@ -351,6 +351,82 @@ Its FF hold stays above the +5.8 ps of the signed-off layout and SS setup is met
 order was taken into the flow (commit d9fadd1). It trades 3,374 hold cells, 229 um² of
 cells and a 3.3% longer wire against 14.6 ps of SS setup at sign-off.
 
+The last flop of each chain
+---------------------------
+
+The leaf group order above moved each chain's scan output to the new last flop,
+together with the inverter in front of ``scan_out``. On chain 4 that inverter also fed
+the output buffer of ``tx_xm_restart``, so the routed netlist drove that pin from
+another flop. The slack check and the scan shift run passed on it, but the four-state
+reset run of the project failed on the rebuilt layout of ca2f2e7::
+
+    xprop_tb: FAIL core cycle 3: tx_xm_restart is unknown (...X)
+    ERROR: tb/xprop_tb.sv:296: XPROP FAIL: 761 unknown control output values after reset
+
+Since commit 4585a25 the last flop of each chain stays last and the path to
+``scan_out`` is not touched. The other flops are ordered by leaf net as before, and the
+links across leaf nets fall from 9,205 to 1,712. On the routed netlist of that commit
+the four-state reset run (49 control outputs known), the scan shift run (16 chains of
+15,956 flops) and sign-off's equivalence check pass. The ECO stage reached its margin
+this time::
+
+    eco: setup 26.941055297851562 ps, hold 1.467529296875 ps, 0 limit violations
+    eco: round 1, 275 cells added, 960 nets rerouted
+    eco: after round 1 setup 26.938934326171875 ps, hold 6.9011383056640625 ps, 0 limit violations
+    eco: round 2, 2 cells added, 34 nets rerouted
+    eco: after round 2 setup 26.939048767089844 ps, hold 9.020034790039062 ps, 0 limit violations
+
+.. list-table:: Final layout (commit 4585a25) against the signed-off one
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - signed off (8398449)
+     - final (4585a25)
+   * - hold cells
+     - 10,301
+     - 7,197
+   * - at scan inputs
+     - 3,445
+     - 514
+   * - at link, inject, credit, reset inputs
+     - 5,107
+     - 4,954
+   * - at SRAM write pins
+     - 1,748
+     - 1,729
+   * - placed cells
+     - 72,688
+     - 69,544
+   * - cell area um²
+     - 10,985.7
+     - 10,773.4
+   * - SLVT share
+     - 2.50%
+     - 1.32%
+   * - setup SS, flow / sign-off
+     - +33.0 / +43.3 ps
+     - +26.9 / +31.8 ps
+   * - hold FF, flow / sign-off
+     - +9.1 / +5.8 ps
+     - +9.0 / +8.6 ps
+   * - hold TT / SS, sign-off
+     - +16.5 / +26.2 ps
+     - +17.9 / +28.5 ps
+   * - routed wire
+     - 803,924 um
+     - 831,914 um
+   * - router violations
+     - 0
+     - 0
+
+Sign-off figures of the final layout are from the run signoff_record (runs/runs.csv),
+every check but the four that read the constraint audit. The hold cell counts are
+written by ``scripts/hold_buffers.py`` on ``build/layout/final.v``. The SS setup loss
+of the new order, 11.5 ps at sign-off against the signed-off layout, stays in the
+allocator loop (``u_input_xp.head_route[12]`` to ``u_input_yp.count[9]``) and was not
+traced to its cause.
+
 Runs
 ----
 

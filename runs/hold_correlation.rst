@@ -124,6 +124,27 @@ worse in the flow, at ``u_output_lc.credit_ok[3]$_SDFF_PP0_/D`` (4.6 ps worse on
 end), where the rising output of ``_075182_`` (``AO32x1_ASAP7_75t_R``) takes 3.7 ps
 more than at sign-off. The next three SS setup ends agree within 0.3 ps.
 
-The route stage's reports still read the constraints before extraction, and the
-hand-off SPEF is still written by the router's own extractor, so both keep the
-differences above.
+The route stage's reports still read the constraints before extraction, so they keep
+the input difference above. The hand-off SPEF is written by the same extraction as the
+ECO stage's (``extract_for_timing``), and equals sign-off's in total capacitance
+(145.26 pF over 76,264 nets on the layout of this record).
+
+Final layout
+------------
+
+The layout of commit 4585a25 adds the scan order behind the clock tree
+(runs/hold_buffers.rst). Its ECO stage and the sign-off run signoff_record read:
+
+=================  ==========  ===========
+check              ECO stage   sign-off
+=================  ==========  ===========
+FF hold            +9.0 ps     +8.6 ps
+SS setup           +26.9 ps    +31.8 ps
+=================  ==========  ===========
+
+FF hold binds at sign-off at an SRAM write-data pin
+(``u_input_xp.in_flit[53]`` to ``wdata_in[53]``), where the flow reads about 0.5 ps
+better for the reason given above. SS setup reads 4.9 ps worse in the flow. Both worst
+ends lie in the allocator loop, the flow's at ``u_input_xm.pending[14]`` (from
+``u_output_lc.credit_ok[2]``) and sign-off's at ``u_input_yp.count[9]``; the difference
+was not traced.
