@@ -359,8 +359,19 @@ are in the table Layout figures. Hold at the inputs counts the delay of the
 BUFx2_ASAP7_75t_R that the constraints place on every input, launched at the block's
 mean clock arrival with a minimum delay of 0. The die's drivers and wires must give at
 least that delay, because timed without it the inputs miss hold (table Layout
-figures). The
-port registers' hold against the die's own drivers is the die's to check.
+figures). The port registers' hold against the die's own drivers is the die's to check.
+
+About one in ten of the router's placed cells is a hold buffer (BUFx2 or BUFx4, RVT).
+The counts by class are in the table Layout figures and in the hold cell record
+(runs/hold_buffers.rst). About two thirds of them stand behind the inputs. An input's
+minimum delay of 0 counts from the early clock arrival at the register nearest the
+block's mean arrival, while the capture register is timed with its late arrival, so the
+5% derates on the whole clock tree, about 25 ps at FF, fall on every input bit, and each
+bit takes two or three cells. This is the cost of the port budgets and stays. About a
+quarter serve the SRAMs' write data pins, whose timing view asks for 50 ps of hold. The
+scan chains are ordered after the clock tree, with the flip-flops of one leaf of the
+tree kept together, so shift needs few hold cells. The chain list delivered with the
+routed netlist gives that order, not the order of placement.
 
 Abstract
 --------
@@ -425,9 +436,9 @@ Layout figures
 --------------
 
 The figures below change with the layout. The rows of the hand-off come from ``make
-handoff`` (commit caddf56, with the SPEF of the open extractor) on the layout of row
-layout_hold9 of runs/runs.csv, and the others from the whole sign-off run signoff_pass
-(runs/signoff_pass.rst) of the same layout.
+handoff`` on the layout of commit 4585a25 (row layout_final of runs/runs.csv), and the
+sign-off rows from the run signoff_record of the same layout (every check but the four
+that read the constraint audit) unless the run column says otherwise.
 
 .. list-table:: Layout figures
    :header-rows: 1
@@ -437,44 +448,46 @@ layout_hold9 of runs/runs.csv, and the others from the whole sign-off run signof
      - value
      - run
    * - ``clk`` insertion delay, views' clock tree delay, SS / TT / FF
-     - 251 to 305 / 193 to 236 / 158 to 197 ps
-     - hand-off, layout_hold9
+     - 253 to 307 / 195 to 238 / 160 to 199 ps
+     - hand-off, layout_final
    * - ``clk`` arrival at the port registers, midpoint of early and late, SS / TT / FF
-     - 261.7 to 283.0 / 201.2 to 217.3 / 166.9 to 182.1 ps
-     - hand-off, layout_hold9
+     - 263.1 to 285.3 / 202.7 to 218.8 / 167.6 to 183.6 ps
+     - hand-off, layout_final
    * - ``ring_clk`` arrival at the port registers, midpoint, SS
-     - 116.7 to 117.9 ps
-     - hand-off, layout_hold9
+     - 117.8 to 119.6 ps
+     - hand-off, layout_final
    * - skew at the port registers, sign-off's measure (limit 45.45 ps)
-     - 12.4 ps
-     - signoff_pass
+     - SKEW_VALUE
+     - SKEW_RUN
    * - hold from the block's registers, flat with the hand-off SPEF, SS / TT / FF
-     - +26.3 / +16.6 / +6.5 ps
-     - hand-off, layout_hold9
-   * - hold at SS / TT / FF, sign-off (FF at the input ``rx_em_flit[208]``)
-     - +26.2 / +16.5 / +5.8 ps
-     - signoff_pass
+     - +31.7 / +17.9 / +9.1 ps
+     - hand-off, layout_final
+   * - hold at SS / TT / FF, sign-off (FF at the SRAM write pin ``wdata_in[53]`` of
+       ``u_input_xp``)
+     - +28.5 / +17.9 / +8.6 ps
+     - signoff_record
    * - setup at SS
-     - +43.3 ps
-     - signoff_pass
+     - +31.8 ps
+     - signoff_record
    * - hold at the inputs timed without the driving cell, SS / TT / FF (``crd_in_ep_vc[1]``)
-     - -10.0 / -10.2 / -6.0 ps
-     - hand-off, layout_hold9
+     - -9.1 / -10.0 / -5.1 ps
+     - hand-off, layout_final
    * - static IR drop, VDD / VSS (limit 3%)
      - 1.96 / 2.08%
-     - signoff_pass
+     - signoff_record
    * - power on the workload
-     - 153.7 mW
-     - signoff_pass
-   * - cells placed / hold buffers
-     - 72,688 / 10,301
-     - layout_hold9
+     - 153.8 mW
+     - signoff_record
+   * - cells placed / hold buffers (514 at scan inputs, 4,954 behind the inputs, 1,729
+       at SRAM write pins)
+     - 69,544 / 7,197
+     - layout_final
    * - removed cells / SLVT share of the routed netlist
-     - 0 / 2.50%
-     - hand-off, layout_hold9
+     - 0 / 1.32%
+     - hand-off, layout_final
    * - abstract check
      - 4 of 4 pass, faulty copy 3 of 4 fail
-     - hand-off, layout_hold9
+     - hand-off, layout_final
 
 .. list-table:: Timing views against flat timing, largest difference (view minus flat, ps)
    :header-rows: 1
@@ -493,24 +506,24 @@ layout_hold9 of runs/runs.csv, and the others from the whole sign-off run signof
      - 0.0
      - 0.0
    * - clock to output, late, no derate
-     - -32.7
-     - -24.1
+     - -33.2
+     - -24.0
      - -19.3
    * - clock to output, early, no derate
-     - +31.3
-     - +23.5
-     - +18.7
+     - +31.4
+     - +22.6
+     - +18.2
    * - clock to output, late, view x 1.05
      - +0.7
      - +0.5
-     - +0.4
+     - +0.5
    * - clock to output, early, view x 0.95
-     - -0.6
-     - -0.4
-     - -0.4
+     - -0.7
+     - -0.5
+     - -0.3
 
 The hand-off rows come from ``timing_model_compare.txt``, ``trunkfish_rtr.audit.txt``
 and ``abstract_check.txt`` of that run. The comparison times each port at ideal slews
 and the constraints' 4 fF load, with a budget of 0 and no uncertainty, as the views are
-written. Its largest differences fall on the east outputs of the ``ym`` and ``xp`` bands
-(``tx_ym_flit[172]``, ``tx_xp_flit[11]``).
+written. Its largest differences fall on the east outputs of the ``ym`` band
+(``tx_ym_flit[76]`` at SS, ``tx_ym_flit[217]`` at TT and FF).
