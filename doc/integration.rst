@@ -457,8 +457,8 @@ that read the constraint audit) unless the run column says otherwise.
      - 117.8 to 119.6 ps
      - hand-off, layout_final
    * - skew at the port registers, sign-off's measure (limit 45.45 ps)
-     - SKEW_VALUE
-     - SKEW_RUN
+     - 12.4 ps on the earlier layout of 8398449
+     - signoff_pass
    * - hold from the block's registers, flat with the hand-off SPEF, SS / TT / FF
      - +31.7 / +17.9 / +9.1 ps
      - hand-off, layout_final
