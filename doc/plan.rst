@@ -369,7 +369,9 @@ Test and clock gating
 
 Full scan with 16 chains. Chains 0 to 14 hold the core flip-flops and chain 15 the ring
 flip-flops, so no chain crosses a clock domain. Chains are stitched by location after the
-first global placement, the core chains in stripes from south to north. The placed
+first global placement, the core chains in stripes from south to north, and reordered
+within each chain once the clock tree is built, with the flip-flops of one leaf of the
+tree kept together and each chain's last flip-flop left in place. The placed
 netlist has 15 core chains of 1,053 or 1,054 flip-flops and a ring chain of 160 (First
 placement of the synthesized router, section Checks of the stages), so a load takes
 10.5 us at 100 MHz. Resets are synchronous, so scan needs no reset bypass.
@@ -649,11 +651,14 @@ ends added 10,184 buffers, which with tree and repair brings the layout to 73,20
 instances, 14% of them hold buffers (Clock tree, routing and the first GDS, sections Hold
 and Runs).
 
-The ECO stage repairs hold to 9 ps in the flow's own timing. The flow reads fast-corner
-hold about 3 ps better than sign-off does, and a die that times the router flat can see
-hold inside it a few ps worse than the block alone, so the margin leaves about 5 ps at
-sign-off for that. The signed-off layout meets hold at FF by 5.8 ps with 10,301 hold
-buffers (Whole sign-off after the hold margin ECO).
+The ECO stage repairs hold to 9 ps in the flow's own timing, which takes its
+parasitics from the same extraction as sign-off and reads fast-corner hold within
+0.5 ps of it (Flow against sign-off hold at the fast corner). A die that times the
+router flat can see hold inside it a few ps worse than the block alone, and the margin
+is left for that. Ordering the scan chains behind the clock tree removed most of the
+hold buffers at the scan inputs. The final layout meets hold at FF by 8.6 ps at
+sign-off with 7,197 hold buffers, of which 4,954 stand behind the inputs (Hold buffers
+of the signed-off layout, section The last flop of each chain).
 
 The logic's SS delays are 1.3 to 1.45 times its TT delays. A macro slowed alike would
 read out in about 300 ps at SS and take most of the SRAM path's margin, which is the
