@@ -653,7 +653,7 @@ and Runs).
 
 The ECO stage repairs hold to 9 ps in the flow's own timing, which takes its
 parasitics from the same extraction as sign-off and reads fast-corner hold within
-0.5 ps of it (Flow against sign-off hold at the fast corner). A die that times the
+0.5 ps of it (Hold correlation between the ECO stage and sign-off). A die that times the
 router flat can see hold inside it a few ps worse than the block alone, and the margin
 is left for that. Ordering the scan chains behind the clock tree removed most of the
 hold buffers at the scan inputs. The final layout meets hold at FF by 8.6 ps at
