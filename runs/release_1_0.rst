@@ -49,9 +49,9 @@ runs/signoff.csv, and ran the release::
 ``make signoff`` ran the own checks and the views again, rebuilt no layout stage, and
 then ran ``signoff run signoff/trunkfish_rtr.toml -j 8 --release``. The clone's final
 DEF, final netlist and scan chain list were byte for byte those of the working build
-from which the hand-off views and the record came. The sign-off run took 2 hours and
-13 minutes, 2 hours and 12 minutes of it in the four checks that read the constraint
-audit. The report ends::
+from which the hand-off views and the record came. The sign-off run took about 2 hours
+and 13 minutes, almost all of it in the four checks that read the constraint audit
+(7,894 to 7,902 s). The report ends::
 
     PASS  slack        36 of 36 items passed, 924 s
     PASS  power        4 of 4 items passed, 1421 s
