@@ -437,8 +437,8 @@ Layout figures
 
 The figures below change with the layout. The rows of the hand-off come from ``make
 handoff`` on the layout of commit 4585a25 (row layout_final of runs/runs.csv), and the
-sign-off rows from the run signoff_record of the same layout (every check but the four
-that read the constraint audit) unless the run column says otherwise.
+sign-off rows from the release run release_1_0 of the same layout
+(runs/release_1_0.rst).
 
 .. list-table:: Layout figures
    :header-rows: 1
@@ -457,27 +457,27 @@ that read the constraint audit) unless the run column says otherwise.
      - 117.8 to 119.6 ps
      - hand-off, layout_final
    * - skew at the port registers, sign-off's measure (limit 45.45 ps)
-     - 12.4 ps on the earlier layout of 8398449
-     - signoff_pass
+     - 13.7 ps
+     - release_1_0
    * - hold from the block's registers, flat with the hand-off SPEF, SS / TT / FF
      - +31.7 / +17.9 / +9.1 ps
      - hand-off, layout_final
    * - hold at SS / TT / FF, sign-off (FF at the SRAM write pin ``wdata_in[53]`` of
        ``u_input_xp``)
      - +28.5 / +17.9 / +8.6 ps
-     - signoff_record
+     - release_1_0
    * - setup at SS
      - +31.8 ps
-     - signoff_record
+     - release_1_0
    * - hold at the inputs timed without the driving cell, SS / TT / FF (``crd_in_ep_vc[1]``)
      - -9.1 / -10.0 / -5.1 ps
      - hand-off, layout_final
    * - static IR drop, VDD / VSS (limit 3%)
      - 1.96 / 2.08%
-     - signoff_record
+     - release_1_0
    * - power on the workload
      - 153.8 mW
-     - signoff_record
+     - release_1_0
    * - cells placed / hold buffers (514 at scan inputs, 4,954 behind the inputs, 1,729
        at SRAM write pins)
      - 69,544 / 7,197

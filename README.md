@@ -19,61 +19,78 @@ The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers i
 [doc/design_review.rst](doc/design_review.rst), the protocol models in
 [doc/models.rst](doc/models.rst), and the run records in [runs/](runs/).
 
-**Status: the layout of commit 4585a25 is not yet signed off.** The frozen outline, the
-flow's timing on sign-off's extraction and the scan order behind the clock tree made a
-new layout. A run of every sign-off check but the four that read the constraint audit
-(`signoff_record`, configuration of 75bf753) passed all 26 of them and renewed
-runs/signoff.csv. The whole release run (`make signoff SIGNOFF_FLAGS=--release` from a
-clean clone of 75bf753) is in progress; until it ends with SIGNOFF PASS the block is not
-signed off. The earlier layout of 8398449 was signed off (`signoff_pass`,
-runs/signoff_pass.rst). The RTL is frozen at commit cd81129.
+**Status: released as 1.0 and signed off.** The whole sign-off run in release mode from a
+clean clone (`release_1_0`, runs/release_1_0.rst) gave SIGNOFF PASS with 30 checks
+passed at SS, TT and FF in both modes and nothing open. The layout is built by the flow
+of commit 4585a25 with the configuration and record of commit 75bf753. The RTL is frozen
+at commit cd81129.
 
 ## Targets and results
 
-Figures come from the run `signoff_record` on the layout of commit 4585a25 unless the
-run column says otherwise. Every run is a row of [runs/runs.csv](runs/runs.csv). Timing
-at SS is 0.63 V and 100 C with 5% OCV and 27 ps of setup uncertainty. Paths through the
-SRAMs, power and IR drop are estimates, because the SRAM's Liberty view is typical only.
+Figures come from the release run `release_1_0` (layout of commit 4585a25, configuration
+and record of 75bf753) unless the run column says otherwise. Every run is a row of
+[runs/runs.csv](runs/runs.csv). Timing at SS is 0.63 V and 100 C with 5% OCV and 27 ps
+of setup uncertainty. Paths through the SRAMs, power and IR drop are estimates, because
+the SRAM's Liberty view is typical only.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, with OCV | 909 ps | setup slack +31.8 ps | signoff_record |
-| hold at SS, TT and FF | 8 ps uncertainty | +28.5, +17.9, +8.6 ps | signoff_record |
-| ring clock | 10 ns, asynchronous | crossings bounded and listed; crossings check passes | signoff_record |
-| clock trees | skew at port registers within 5% or 30 ps, pin slew 60 ps | port register skew 12.4 ps, clock pin slew 36.8 ps on the earlier layout | signoff_pass |
-| scan shift mode | 100 MHz | setup slack +4.93 ns at SS, hold as above | signoff_record |
-| port budgets (link 360 ps, local 450 ps, credits 410 ps, ring 40%) | in the constraints | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 on the earlier layout | signoff_pass |
-| port rate | at least 281.6 Gb/s | 281.63 Gb/s | signoff_record, bench test=workload |
-| straight flit, west pins to east pins | at most 5 cycles | 4 cycles | signoff_record, bench |
-| turning flit | at most 7 cycles | 5 cycles | signoff_record, bench |
-| allocator, grant to next request | one cycle | assertions in the allocator and input ports hold in every run | signoff_record, bench |
-| size | about 47,000 cells, 24 SRAMs | 48,367 cells after synthesis (NUM_VCS = 4), 69,544 placed with tree, repair and 7,197 hold buffers; 24 SRAMs | signoff_record, layout_final |
+| core clock at SS, with OCV | 909 ps | setup slack +31.8 ps | release_1_0 |
+| hold at SS, TT and FF | 8 ps uncertainty | +28.5, +17.9, +8.6 ps | release_1_0 |
+| ring clock | 10 ns, asynchronous | crossings bounded and listed; crossings check passes | release_1_0 |
+| clock trees | skew at port registers within 5% or 30 ps, pin slew 60 ps | port register skew 13.7 ps, clock pin slew 38.0 ps | release_1_0 |
+| scan shift mode | 100 MHz | setup slack +4.93 ns at SS, hold as above | release_1_0 |
+| port budgets (link 360 ps, local 450 ps, credits 410 ps, ring 40%) | in the constraints | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | release_1_0 |
+| port rate | at least 281.6 Gb/s | 281.63 Gb/s | release_1_0, bench test=workload |
+| straight flit, west pins to east pins | at most 5 cycles | 4 cycles | release_1_0, bench |
+| turning flit | at most 7 cycles | 5 cycles | release_1_0, bench |
+| allocator, grant to next request | one cycle | assertions in the allocator and input ports hold in every run | release_1_0, bench |
+| size | about 47,000 cells, 24 SRAMs | 48,367 cells after synthesis (NUM_VCS = 4), 69,544 placed with tree, repair and 7,197 hold buffers; 24 SRAMs | release_1_0, layout_final |
 | starting utilization | 46% | 46.0% at the floorplan, 49.6% placed | layout_final |
-| outline | fixed at RTL freeze, die area at most 33,450 um2 | die 127.98 x 261.36 um (33,449 um2), core 123.66 x 257.04 um | signoff_record |
-| SLVT share | at most 25% | 1.32% | `make audit` on build/layout/final.v, layout_final |
-| removed cells in the routed netlist | none | none | `make audit` on build/layout/final.v, layout_final |
-| static IR drop per rail | 3%, 1.5 mW per SRAM | 1.96% VDD, 2.08% VSS, fed at the micro-bumps | signoff_record |
-| power on the workload | estimate | 153.8 mW | signoff_record |
-| DRC, LVS, routing | clean | 0 markers outside the kit's stock rules, LVS passes, 0 router violations | signoff_record |
-| coverage | at least 90% | 100% of lines and branches | signoff_record |
-| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | signoff_record |
-| scan chains | 16, no domain crossed | 16 chains, 15,956 flops, shift simulation passes | `make gatesim` on build/layout/final.v, layout_final |
-| four-state reset | no control output unknown | 49 control outputs known after reset | `make gatesim` on build/layout/final.v, layout_final |
+| outline | fixed at RTL freeze, die area at most 33,450 um2 | die 127.98 x 261.36 um (33,449 um2), core 123.66 x 257.04 um | release_1_0 |
+| SLVT share | at most 25% | 1.32% | `make audit` in the release clone, release_1_0 |
+| removed cells in the routed netlist | none | none | `make audit` in the release clone, release_1_0 |
+| static IR drop per rail | 3%, 1.5 mW per SRAM | 1.96% VDD, 2.08% VSS, fed at the micro-bumps | release_1_0 |
+| power on the workload | estimate | 153.8 mW | release_1_0 |
+| DRC, LVS, routing | clean | 0 markers outside the kit's stock rules, LVS passes, 0 router violations | release_1_0 |
+| coverage | at least 90% | 100% of lines and branches | release_1_0 |
+| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | release_1_0 |
+| scan chains | 16, no domain crossed | 16 chains, 15,956 flops, shift simulation passes | `make gatesim` in the release clone, release_1_0 |
+| four-state reset | no control output unknown | 49 control outputs known after reset | `make gatesim` in the release clone, release_1_0 |
 
-The hold buffers are counted by class in runs/hold_buffers.rst: 4,954 stand behind the
-inputs and are the cost of the locked port budgets (minimum input delay 0 from the mean
-clock arrival, against a late capture with 5% derates), 1,729 serve the SRAMs' write
-pins (50 ps hold time in the SRAM's view), and 514 the scan inputs, down from 3,445
-since the chains are ordered behind the clock tree. The flow's own timing now reads FF
-hold within 0.5 ps of sign-off (runs/hold_correlation.rst).
+## Release 1.0
+
+Version 1.0 is the layout built from commit 75bf753 (flow of 4585a25), signed off by the
+release run `release_1_0`: `make signoff SIGNOFF_FLAGS=--release` from a clean clone with
+an empty build folder (runs/release_1_0.rst). The hand-off views come from `make handoff`
+on that layout (doc/integration.rst, section Layout figures):
+
+| view | file in build/handoff |
+|---|---|
+| layout | trunkfish_rtr.gds |
+| abstract | trunkfish_rtr.lef, checked against the GDS (abstract_check.txt) |
+| timing models, func mode | trunkfish_rtr_SS.lib, trunkfish_rtr_TT.lib, trunkfish_rtr_FF.lib, compared with flat timing (timing_model_compare.txt) |
+| netlist | trunkfish_rtr.v, routed, with scan chains, tree, repair and hold buffers |
+| parasitics | trunkfish_rtr_rc_nominal.spef, the kit's one extraction corner |
+| constraints | func.sdc, shift.sdc |
+| pin order | pin_order.txt |
+| cell-list audit | trunkfish_rtr.audit.txt (0 removed cells, SLVT 1.32%) |
 
 ## Closed and open
 
 Closed:
 
 - The router is built at full size (NUM_VCS = 4, chosen by the sizing in
-  runs/synthesis_sizing.rst) and routed to GDS on the restricted libraries. The outline
-  is fixed in the flow's settings and checked by the floorplan check.
+  runs/synthesis_sizing.rst), routed to GDS on the restricted libraries and signed off in
+  release mode (SIGNOFF PASS, runs/release_1_0.rst). The outline is fixed in the flow's
+  settings and checked by the floorplan check.
+- The flow's own timing reads FF hold within 0.5 ps of sign-off, because the routed
+  stages take their parasitics from the same extraction (runs/hold_correlation.rst).
+- The hold buffers are counted by class (runs/hold_buffers.rst). The 3,445 at the scan
+  inputs came from the flow and fell to 514 with the scan order behind the clock tree.
+  The 4,954 behind the inputs are the cost of the locked port budgets (minimum input
+  delay 0 from the mean clock arrival against a late capture with 5% derates), and the
+  1,729 at the SRAM write pins follow the SRAM view's 50 ps hold time; both stay.
 - The testbench, written from the specification, passes its twelve runs, including each
   reset alone in mid-traffic, the link restart, the ring handshake under core resets,
   every drop and credit error, every VC and both latency bounds.
@@ -82,26 +99,26 @@ Closed:
   or run behind each row.
 - The sign-off configuration compares the generated pin order and bump list with fresh
   builds (`rebuilt`), and plants a fault for each of the project's own checks (`faults`,
-  5 of 5 caught in signoff_record).
-- The hand-off views (`make handoff`) are built from the layout of 4585a25, each timing
-  view in a session of its own corner, with the comparison against flat timing and the
-  abstract check; doc/integration.rst gives their figures.
+  5 of 5 caught in the release run).
+- The hand-off views and the integration notes are built from the released layout.
 
 Open:
 
-- The whole release run of the final layout has not ended yet (see Status). The four
-  checks that read the constraint audit (clocks, sdc, constrained, exceptions) have no
-  result on this layout yet; they take two hours of a whole run, since the audit times
-  each of the 3,899 ports in turn, and CI leaves them out.
 - Nothing is listed in signoff/pending or tb/pending.
-- Checks with nothing to judge (N/A): `frozen` (no ECO configuration freezes anything),
-  `antenna` (ASAP7 has no antenna rules), `levels` (no hardened block), and `lock` in a
-  clean clone, where the locked folder is absent (it passes in the working checkout).
-  The DRC deck ran on 71 of the die's 351 windows, and 70,089 markers in 12 rules that
-  stock blocks also break were not judged. The SRAMs have no layout and were taken as
-  their LEF pins.
+- Checks with nothing to judge (N/A) in the release run: `lock` (the clean clone has no
+  locked folder beside it; the check passed in the working checkout, signoff_record),
+  `frozen` (no ECO configuration freezes anything), `antenna` (ASAP7 has no antenna
+  rules) and `levels` (no hardened block). The DRC deck ran on 71 of the die's 351
+  windows, and 70,089 markers in 12 rules that stock blocks also break were not judged.
+  The SRAMs have no layout and were taken as their LEF pins.
+- The record was renewed by a run of every check but the four that read the constraint
+  audit (signoff_record), not by a whole run; the release run then compared all 18
+  figures and passed.
 - SS setup fell from +43.3 to +31.8 ps with the scan order behind the clock tree; the
   worst path stays in the allocator loop and the loss was not traced to its cause.
+- The constraint audit takes two hours of a whole run, since it times each of the 3,899
+  ports in turn. CI leaves those four checks out and relies on the early run of the
+  placed DEF for sdc, constrained and exceptions.
 - Known weaknesses, listed in doc/design_review.rst: the age guard bounds a buffered head's
   wait only while its credit stays present (found by the input pipeline model).
 - Two mutants survive: an SRAM clock gate's test enable stuck at 1, which changes no pin in
