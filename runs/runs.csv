@@ -31,3 +31,4 @@ signoff_record,4585a25,sign-off,31.8,0,8.6,0,0,16601,69544,signoff run --only ev
 ci_clean_clone_6,9bb8830,placement,,,,0,,,,.ci/run from a clean clone with HOME unset on the final flow: exit 0 in 10 min 32 s; lock N/A without the locked folder; design bench coverage mutants pass; floorplan check 7 of 7; scan shift and four-state runs pass; placed netlist proved equal to the RTL; early sign-off of the placed DEF passed sdc constrained exceptions placement
 release_1_0,75bf753,sign-off,31.8,0,8.6,0,0,16601,69544,make signoff SIGNOFF_FLAGS=--release from a clean clone (flow of 4585a25, record of 75bf753): SIGNOFF PASS with 30 passed; N/A lock (no locked folder in the clone) frozen antenna levels; record 20 of 20; faults 5 of 5; rebuilt 2 of 2; port skew 13.7 ps; clock slew 38.0 ps; sign-off 2 h 13 min; runs/release_1_0.rst
 ci_clean_clone_7,3cf7952,placement,,,,0,,,,.ci/run from a clean clone with HOME unset after release 1.0: exit 0 in 12 min 16 s; every check as in ci_clean_clone_6
+ci_clean_clone_8,089b72c,placement,,,,0,,,,.ci/run from a clean clone with HOME empty (HOME=): exit 0 in 9 min 40 s; apt-get update and install of make bc git python3; every check as in ci_clean_clone_6

@@ -141,8 +141,8 @@ It runs the sign-off command's lock, design, bench and mutant checks beside the 
 through global placement (restricted libraries, synthesis, floorplan, placement with scan
 chains), the floorplan and scan check, the scan shift and four-state reset simulations,
 the equivalence proof of the placed netlist and the early sign-off of the placed DEF.
-CI (`.ci/run`) passed from a clean clone of commit 3cf7952 without HOME in 12 minutes
-(ci_clean_clone_7 in runs/runs.csv).
+CI (`.ci/run`) passed from a clean clone of commit 089b72c with HOME empty in 10 minutes
+(ci_clean_clone_8 in runs/runs.csv); the last commit changes only the README and the run table.
 
 | target | what it does |
 |---|---|
