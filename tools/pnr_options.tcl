@@ -2,9 +2,14 @@
 
 # The tree builder spends skew on data paths unless -max_skew bounds it, and
 # aims at the clock slew that -max_slew gives.
-# Clock gates may be copied, so that a gate drives its registers directly instead of
-# through a tree of its own behind it.
-set clock_tree_options [list -max_skew $clock_max_skew -max_slew $clock_max_slew -clone_clock_gates]
+set clock_tree_options [list -max_skew $clock_max_skew -max_slew $clock_max_slew]
+
+# The gates at the leaves are marked as such, so that the tree builder does not copy
+# them further. It may still buffer the nets behind their leaf buffers.
+proc keep_leaf_gates {gates nets} {
+  set_cts_config -leaf_gates $gates
+}
+set clock_leaf_gate_command keep_leaf_gates
 
 # Hold repair also pads ends that meet the margin narrowly, which more than
 # doubled the hold buffers. Only the ends under the margin get cells.
