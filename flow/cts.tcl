@@ -58,11 +58,9 @@ repair_design -slew_margin 10 -cap_margin 10
 # A gate that clocks a whole flit register (256 flops) got a tree of three levels
 # behind it, and the rest of the tree was delayed to match. Each such gate is copied
 # once for every group of nearby flops, so that every gate drives its flops directly
-# and sits one level above them, like the tree builder's own copies of smaller gates.
-proc split_by_place {sinks parts} {
-  if {$parts <= 1} {
-    return [list $sinks]
-  }
+# from the leaf level. Groups are split until they hold few enough flops and span
+# little enough die for one gate cell to drive.
+proc split_by_place {sinks group_size span} {
   set xs {}
   set ys {}
   foreach sink $sinks {
@@ -70,18 +68,41 @@ proc split_by_place {sinks parts} {
     lappend xs $x
     lappend ys $y
   }
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set parts [expr {([llength $sinks] + $group_size - 1) / $group_size}]
+  if {$parts <= 1 && $width + $height <= $span} {
+    return [list $sinks]
+  }
+  set parts [expr {max($parts, 2)}]
+  set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -real -index $axis $sinks]
-  set first_parts [expr {$parts / 2}]
-  set cut [expr {int(round([llength $sorted] * double($first_parts) / $parts))}]
-  return [concat [split_by_place [lrange $sorted 0 [expr {$cut - 1}]] $first_parts] \
-            [split_by_place [lrange $sorted $cut end] [expr {$parts - $first_parts}]]]
+  set cut [expr {int(round([llength $sorted] * double($parts / 2) / $parts))}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$cut - 1}]] $group_size $span] \
+            [split_by_place [lrange $sorted $cut end] $group_size $span]]
 }
 
-proc copy_wide_clock_gates {block group_size} {
+proc centre {points} {
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 1]}]
+    set sum_y [expr {$sum_y + [lindex $point 2]}]
+  }
+  list [expr {int($sum_x / [llength $points])}] [expr {int($sum_y / [llength $points])}]
+}
+
+proc place_cell {inst location} {
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+}
+
+proc copy_wide_clock_gates {block group_size span clusters_per_gate buffer_master} {
+  set units [[$block getTech] getDbUnitsPerMicron]
+  set buffer_cell [[ord::get_db] findMaster $buffer_master]
   set copies 0
-  set gates 0
+  set buffers {}
+  set gates {}
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
       continue
@@ -96,47 +117,84 @@ proc copy_wide_clock_gates {block group_size} {
         }
       }
     }
-    set parts [expr {([llength $sinks] + $group_size - 1) / $group_size}]
-    if {$parts <= 1 || [llength [$gated_net getBTerms]] > 0} {
+    if {[llength $sinks] <= 1 || [llength [$gated_net getBTerms]] > 0} {
       continue
     }
-    incr gates
-    set groups [split_by_place $sinks $parts]
+    set clusters [split_by_place $sinks $group_size [expr {$span * $units}]]
+    if {$clusters_per_gate > 0} {
+      set points [lmap cluster $clusters {list $cluster {*}[centre $cluster]}]
+      set groups [split_by_place $points $clusters_per_gate [expr {100000 * $units}]]
+    } else {
+      set groups [lmap cluster $clusters {list [list $cluster {*}[centre $cluster]]}]
+    }
+    lappend gates $inst
     set index 0
     foreach group $groups {
-      set sum_x 0
-      set sum_y 0
-      foreach sink $group {
-        lassign $sink iterm x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-      }
-      set centre_x [expr {int($sum_x / [llength $group])}]
-      set centre_y [expr {int($sum_y / [llength $group])}]
       if {$index == 0} {
-        $inst setLocation $centre_x $centre_y
+        set gate $inst
+        set net $gated_net
       } else {
-        set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$index"]
-        set copy_net [odb::dbNet_create $block "[$gated_net getName]_copy$index"]
+        set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$index"]
+        set net [odb::dbNet_create $block "[$gated_net getName]_copy$index"]
         foreach pin {CLK ENA SE} {
-          [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+          [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
         }
-        [$copy findITerm GCLK] connect $copy_net
-        foreach sink $group {
-          [lindex $sink 0] connect $copy_net
-        }
-        $copy setLocation $centre_x $centre_y
-        $copy setPlacementStatus PLACED
+        [$gate findITerm GCLK] connect $net
+        lappend gates $gate
         incr copies
+      }
+      place_cell $gate [centre $group]
+      set part 0
+      foreach point $group {
+        set cluster [lindex $point 0]
+        if {$clusters_per_gate > 0} {
+          set buffer [odb::dbInst_create $block $buffer_cell "[$gate getName]_leaf$part"]
+          set leaf_net [odb::dbNet_create $block "[$net getName]_leaf$part"]
+          $leaf_net setSigType CLOCK
+          [$buffer findITerm A] connect $net
+          [$buffer findITerm Y] connect $leaf_net
+          place_cell $buffer [lrange $point 1 2]
+          lappend buffers $buffer
+          incr part
+        } else {
+          set leaf_net $net
+        }
+        foreach sink $cluster {
+          [lindex $sink 0] connect $leaf_net
+        }
       }
       incr index
     }
   }
-  puts "cts: $gates clock gates over $group_size flops copied $copies times"
+  puts "cts: clock gates over $group_size flops or $span um copied $copies times, [llength $gates] gates with [llength $buffers] leaf buffers"
+  return [list $gates $buffers]
 }
 
-copy_wide_clock_gates $block $clock_gate_group_size
+lassign [copy_wide_clock_gates $block $clock_gate_group_size $clock_gate_group_span $clock_gate_clusters $clock_gate_leaf_buffer] \
+  leaf_gates gate_buffers
 global_connect
+detailed_placement
+
+# gate sizes
+# The gates at the leaves start as the smaller cell and keep their cells while the
+# tree is built. Once it stands, a gate whose edge at its flops is slower than the
+# aim takes the larger cell, which has nearly three times the clock pin load.
+proc escaped {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
+foreach inst $leaf_gates {
+  $inst swapMaster [[ord::get_db] findMaster [lindex $clock_gate_masters 0]]
+  $inst setDoNotTouch 1
+}
+foreach inst $gate_buffers {
+  $inst setDoNotTouch 1
+}
+set gated_nets {}
+foreach inst [concat $leaf_gates $gate_buffers] {
+  lappend gated_nets [escaped [[[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet] getName]]
+}
+{*}$clock_leaf_gate_command [get_cells [lmap inst $leaf_gates {escaped [$inst getName]}]] [get_nets $gated_nets]
 detailed_placement
 
 # clock trees
@@ -146,12 +204,32 @@ detailed_placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$clock_tree_options
 report_cts -out_file $layout_dir/cts_tree.rpt
 
-# earlier SRAM write clocks
-# The SRAMs want 50 ps of hold on their write pins at every corner, which the short
-# paths from the write registers meet only behind hold cells. Their write pins have
-# over 200 ps of setup to spare at SS, so the write clock gates under one branch of
-# the tree share a buffer, fed from the net two levels above the gates. The buffer
-# stands beside the branch, so the tapped net gains one short stub and the other
+proc upsize_slow_gates {gates masters slew} {
+  estimate_parasitics -placement
+  set upsized 0
+  foreach inst $gates {
+    $inst setDoNotTouch 0
+    set pin [get_pins [escaped [$inst getName]]/GCLK]
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $slew} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $masters 1]]
+      incr upsized
+    }
+  }
+  puts "cts: $upsized of [llength $gates] leaf gates over $slew ps took [lindex $masters 1]"
+}
+
+upsize_slow_gates $leaf_gates $clock_gate_masters $clock_gate_slew
+foreach inst $gate_buffers {
+  $inst setDoNotTouch 0
+}
+
+# earlier input and SRAM write clocks
+# Each input register is some 20 ps short of hold at FF, because the derates on its
+# whole clock path count against a port path that shares nothing with it. The gates
+# of the input flit registers therefore take their clock one buffer level earlier
+# than the tree gives it, which keeps them within the port register limit at SS.
+# The gates under one branch share a buffer, which stands beside the branch and is
+# fed from the net above it, so the tapped net gains one short stub and its other
 # sinks keep their clock.
 proc clock_driver {net} {
   foreach iterm [$net getITerms] {
@@ -162,33 +240,29 @@ proc clock_driver {net} {
   return {}
 }
 
-proc advance_sram_write_clocks {block buffer_master} {
+proc advance_clock_gates {block gates levels buffer_master prefix} {
   set master [[ord::get_db] findMaster $buffer_master]
   set branches [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $::macro_master} {
-      continue
-    }
-    set gate [[clock_driver [[$inst findITerm wclk] getNet]] getInst]
-    if {![string match ICG* [[$gate getMaster] getName]]} {
-      error "cts: the write clock of [$inst getName] comes from [$gate getName], not a clock gate"
-    }
-    set leaf [[clock_driver [[$gate findITerm CLK] getNet]] getInst]
-    set branch [[clock_driver [[$leaf findITerm A] getNet]] getInst]
-    foreach cell [list $leaf $branch] {
+  foreach gate $gates {
+    set cell [[clock_driver [[$gate findITerm CLK] getNet]] getInst]
+    for {set level 0} {$level < $levels} {incr level} {
       if {![string match BUF* [[$cell getMaster] getName]]} {
         error "cts: [$gate getName] is fed by [$cell getName], not a tree buffer"
       }
+      set cell [[clock_driver [[$cell findITerm A] getNet]] getInst]
     }
-    dict lappend branches [$branch getName] $gate
+    if {![string match BUF* [[$cell getMaster] getName]]} {
+      error "cts: [$gate getName] is fed by [$cell getName], not a tree buffer"
+    }
+    dict lappend branches [$cell getName] $gate
   }
 
   set index 0
   set removed 0
-  dict for {branch_name gates} $branches {
+  dict for {branch_name members} $branches {
     set branch [$block findInst $branch_name]
-    set buffer [odb::dbInst_create $block $master "sram_write_clock_buffer_$index"]
-    set net [odb::dbNet_create $block "sram_write_clock_$index"]
+    set buffer [odb::dbInst_create $block $master "${prefix}_buffer_$index"]
+    set net [odb::dbNet_create $block "${prefix}_$index"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$branch findITerm A] getNet]
     [$buffer findITerm Y] connect $net
@@ -196,7 +270,7 @@ proc advance_sram_write_clocks {block buffer_master} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     incr index
-    foreach gate $gates {
+    foreach gate $members {
       set clock_pin [$gate findITerm CLK]
       set old_net [$clock_pin getNet]
       $clock_pin connect $net
@@ -210,20 +284,101 @@ proc advance_sram_write_clocks {block buffer_master} {
       }
     }
   }
-  puts "cts: [dict size $branches] buffers ($buffer_master) feed the SRAM write clock gates from two levels up, $removed buffers removed"
+  puts "cts: [llength $gates] gates moved $levels levels up behind [dict size $branches] buffers ($buffer_master), $removed buffers removed"
 }
 
-advance_sram_write_clocks $block $sram_write_clock_buffer
+proc gates_of {block pattern} {
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [string match $pattern [$inst getName]]} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+proc sram_write_gates {block} {
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::macro_master} {
+      continue
+    }
+    set gate [[clock_driver [[$inst findITerm wclk] getNet]] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      error "cts: the write clock of [$inst getName] comes from [$gate getName], not a clock gate"
+    }
+    lappend gates $gate
+  }
+  return $gates
+}
+
+set input_gates [gates_of $block $input_clock_gates]
+set write_gates [sram_write_gates $block]
+advance_clock_gates $block $input_gates $input_clock_advance $input_clock_buffer input_clock
+# The SRAM write clock gates of each input unit share a buffer that stands beside
+# the root buffer and is fed from its output. A write pin then gets its clock about
+# two cell levels ahead of the input registers that feed its data, at the cost of
+# one short stub on the root net.
+proc unit_of {name} {
+  lindex [split $name .] 0
+}
+
+proc feed_from_root {block gates prefix buffer_master} {
+  set master [[ord::get_db] findMaster $buffer_master]
+  set root {}
+  foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set root [$iterm getInst]
+    }
+  }
+  if {$root eq {} || ![string match BUF* [[$root getMaster] getName]]} {
+    error "cts: the clock port drives no root buffer"
+  }
+  set root_net [[$root findITerm Y] getNet]
+  set groups [dict create]
+  foreach gate $gates {
+    dict lappend groups [unit_of [$gate getName]] $gate
+  }
+
+  set index 0
+  set removed 0
+  dict for {unit members} $groups {
+    set buffer [odb::dbInst_create $block $master "${prefix}_buffer_$index"]
+    set net [odb::dbNet_create $block "${prefix}_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $root_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[$root getLocation]
+    $buffer setPlacementStatus PLACED
+    incr index
+    foreach gate $members {
+      set clock_pin [$gate findITerm CLK]
+      set old_net [$clock_pin getNet]
+      $clock_pin connect $net
+      while {[llength [$old_net getITerms]] == 1} {
+        set cell [[clock_driver $old_net] getInst]
+        set input_net [[$cell findITerm A] getNet]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $old_net
+        incr removed
+        set old_net $input_net
+      }
+    }
+  }
+  puts "cts: [llength $gates] SRAM write clock gates behind $index buffers ($buffer_master) on the root net, $removed buffers removed"
+}
+
+feed_from_root $block $write_gates sram_write_clock $sram_write_clock_buffer
 
 # faster trunk
 # Every sink waits for the tree's upper levels, so their buffers (those that drive
 # only other buffers of the tree) take the SLVT flavour. Each sink gains about the same,
 # and the 15,844 clock pins are not touched, so skew and SLVT count change little.
-proc speed_up_clock_trunk {block flavour} {
+proc speed_up_clock_trunk {block flavour keep} {
   set swapped 0
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {![regexp {^(BUFx[0-9a-z]+_ASAP7_75t_)(L|R)$} $name -> stem]} {
+    if {![regexp {^(BUFx[0-9a-z]+_ASAP7_75t_)(L|R)$} $name -> stem] || $inst in $keep} {
       continue
     }
     set net [[$inst findITerm Y] getNet]
@@ -245,7 +400,7 @@ proc speed_up_clock_trunk {block flavour} {
 }
 
 if {$clock_trunk_flavour ne {}} {
-  speed_up_clock_trunk $block $clock_trunk_flavour
+  speed_up_clock_trunk $block $clock_trunk_flavour $gate_buffers
 }
 
 # scan order follows the tree
@@ -259,7 +414,9 @@ estimate_parasitics -placement
 
 # repair
 repair_design -slew_margin 10 -cap_margin 10
+set_dont_use [concat $dont_use_cells {*_ASAP7_75t_SL}]
 repair_timing -setup -setup_margin $setup_margin
+set_dont_use $dont_use_cells
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
 # threshold voltage back

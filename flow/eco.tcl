@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/report.tcl
 
-read_corner_libraries
+read_corner_libraries 1
 read_db $layout_dir/4_route.odb
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
@@ -48,6 +48,42 @@ report_path_groups $layout_dir/eco_before_timing.rpt {ss ff}
 set limits_before [count_limit_violations]
 puts "eco: setup [sta::worst_slack -max] ps, hold [sta::worst_slack -min] ps, $limits_before limit violations"
 
+# hold at every corner
+# Hold cells are sized at FF, where hold binds most. The input registers, which the
+# tree clocks early on purpose, then keep the least hold at SS and TT as well, and the
+# ends under a corner's floor there get one more cell each.
+proc escaped {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
+proc hold_ends_under {corner floor} {
+  with_output_to_variable text [list report_checks -path_delay min -corner $corner -format end \
+    -group_path_count 100000 -endpoint_path_count 1 -slack_max $floor]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+/\S+)\s+\(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc hold_floor_ends {floors} {
+  set ends {}
+  dict for {corner floor} $floors {
+    lappend ends {*}[hold_ends_under $corner $floor]
+  }
+  lsort -unique $ends
+}
+
+proc pad_hold_floor_ends {floors cell} {
+  set ends [hold_floor_ends $floors]
+  foreach pin $ends {
+    insert_buffer -buffer_cell $cell -load_pins [get_pins [escaped $pin]] -buffer_name hold
+  }
+  puts "eco: [llength $ends] ends under the hold floors ($floors) took a $cell each"
+}
+
 # Hold is repaired up to the ECO margin, not only to zero, because a die that times
 # its routers flat can see hold inside a block a few ps worse than the block alone.
 # Setup is repaired up to its own ECO margin, because the slack that routing leaves
@@ -56,6 +92,7 @@ puts "eco: setup [sta::worst_slack -max] ps, hold [sta::worst_slack -min] ps, $l
 set rounds 0
 while {$rounds < $eco_rounds && ([sta::worst_slack -max] < $eco_setup_margin \
     || [sta::worst_slack -min] < $eco_hold_margin \
+    || [llength [hold_floor_ends $eco_hold_floors]] > 0 \
     || [count_limit_violations] > 0)} {
   incr rounds
   set before [net_pins $block]
@@ -72,6 +109,7 @@ while {$rounds < $eco_rounds && ([sta::worst_slack -max] < $eco_setup_margin \
   repair_design -slew_margin 0 -cap_margin 0
   repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_repair_options
   repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_repair_options {*}$hold_repair_options
+  pad_hold_floor_ends $eco_hold_floors $eco_floor_hold_cell
 
   # Cells that kept their place and master are locked while the new and
   # resized ones are legalized, so no other cell moves.

@@ -28,9 +28,15 @@ proc read_libraries {} {
 }
 
 # Clock tree, routing and the hand-off views time the slow and the fast corner
-# together, with the typical-only SRAM view in both.
-proc read_corner_libraries {} {
-  set ::corner_libraries [dict create ss $::env(LAYOUT_LIBS) ff $::env(LAYOUT_LIBS_FAST)]
+# together, with the typical-only SRAM view in both. The ECO stage adds the typical
+# corner, to keep hold there as well.
+proc read_corner_libraries {{typical 0}} {
+  if {$typical} {
+    set ::corner_libraries [dict create ss $::env(LAYOUT_LIBS) tt $::env(LAYOUT_LIBS_TYPICAL) \
+      ff $::env(LAYOUT_LIBS_FAST)]
+  } else {
+    set ::corner_libraries [dict create ss $::env(LAYOUT_LIBS) ff $::env(LAYOUT_LIBS_FAST)]
+  }
   define_corners {*}[dict keys $::corner_libraries]
   read_lef $::tech_lef
   foreach lef $::cell_lefs {
@@ -163,8 +169,16 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 25
 set clock_max_slew 60
-set clock_gate_group_size 24
-set sram_write_clock_buffer BUFx8_ASAP7_75t_L
+set clock_gate_group_size 32
+set clock_gate_group_span 50
+set clock_gate_clusters 4
+set clock_gate_leaf_buffer BUFx8_ASAP7_75t_L
+set clock_gate_masters {ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+set clock_gate_slew 50
+set sram_write_clock_buffer BUFx16f_ASAP7_75t_L
+set input_clock_gates {u_input_*.u_in_gate.u_icg*}
+set input_clock_advance 1
+set input_clock_buffer BUFx16f_ASAP7_75t_L
 set clock_trunk_flavour SL
 set setup_margin 10
 set hold_margin 5
@@ -189,10 +203,13 @@ set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
 # eco
 set eco_rounds 3
 set eco_hold_margin 9
+set eco_hold_floors {ss 31 tt 19}
+set eco_floor_hold_cell BUFx2_ASAP7_75t_R
 set eco_setup_margin 35
 
 # options of the layout tool beyond OpenROAD's, from the tool's own folder
 set clock_tree_options {}
+set clock_leaf_gate_command {list}
 set hold_repair_options {}
 set eco_repair_options {}
 if {[info exists ::env(LAYOUT_TOOL_OPTIONS)]} {

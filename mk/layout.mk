@@ -4,8 +4,9 @@ LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= constraints/func.sdc
 LAYOUT_LIBS ?= $(LIB_DIR)/*_SS_*.lib $(MACRO_LIB)
 LAYOUT_LIBS_FAST ?= $(LIB_DIR)/*_FF_*.lib $(MACRO_LIB)
+LAYOUT_LIBS_TYPICAL ?= $(LIB_DIR)/*_TT_*.lib $(MACRO_LIB)
 export LAYOUT_DIR := $(LAYOUT)
-export LAYOUT_NETLIST LAYOUT_SDC LAYOUT_LIBS LAYOUT_LIBS_FAST
+export LAYOUT_NETLIST LAYOUT_SDC LAYOUT_LIBS LAYOUT_LIBS_FAST LAYOUT_LIBS_TYPICAL
 
 # synthesis and the libraries are included after this file, so the inputs expand late
 FLOORPLAN_INPUTS = flow/settings.tcl $(LAYOUT_TOOL_OPTIONS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
