@@ -139,12 +139,14 @@ foreach port [all_inputs] {
   lappend data_inputs $port
 }
 set port_registers {}
+set input_registers {}
 foreach pin [get_fanout -from $data_inputs -flat -endpoints_only] {
   if {[$pin is_top_level_port] || ![is_register [$pin instance]]} {
     continue
   }
   foreach clock_pin [get_pins -quiet -of_objects [$pin instance] -filter "is_register_clock == 1"] {
     dict set port_registers $clock_pin 1
+    dict set input_registers $clock_pin 1
   }
 }
 foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
@@ -346,8 +348,8 @@ foreach clock_name $clock_names {
   }
 
   # sinks
-  set by_kind {register {} sram {} port {}}
-  set by_kind_early {register {} sram {} port {}}
+  set by_kind {register {} sram {} port {} input {}}
+  set by_kind_early {register {} sram {} port {} input {}}
   set slew_worst {0 -}
   set depth_count {}
   set gate_sinks {}
@@ -361,6 +363,10 @@ foreach clock_name $clock_names {
     if {[dict exists $port_registers $pin]} {
       dict lappend by_kind port $time
       dict lappend by_kind_early port $early
+    }
+    if {[dict exists $input_registers $pin]} {
+      dict lappend by_kind input $time
+      dict lappend by_kind_early input $early
     }
     set worst_slew [expr {max([slew $pin rise], [slew $pin fall])}]
     if {$worst_slew > [lindex $slew_worst 0]} {
@@ -389,11 +395,16 @@ foreach clock_name $clock_names {
   }
   lappend out "  insertion delay of the late analysis, and the earliest of the early one"
   lappend out [format "  %-22s %6s %9s %9s %9s %9s %11s" "" count earliest latest mean spread early_min]
-  foreach {kind label} {register "register clock pins" sram "SRAM clock pins" port "port registers"} {
+  foreach {kind label} {register "register clock pins" sram "SRAM clock pins" port "port registers" \
+      input "input registers"} {
     lassign [statistics [dict get $by_kind $kind]] count low high mean spread
     set early_low [lindex [statistics [dict get $by_kind_early $kind]] 1]
     lappend out [format "  %-22s %6d %9s %9s %9s %9s %11s" $label $count [fmt $low] [fmt $high] [fmt $mean] \
       [fmt $spread] [fmt $early_low]]
+  }
+  if {[llength [dict get $by_kind input]] > 0} {
+    set offset [expr {[lindex [statistics [dict get $by_kind input]] 3] - [lindex [statistics [dict get $by_kind register]] 3]}]
+    lappend out [format "  input registers against the mean of the register clock pins: %+.1f" $offset]
   }
   lassign $derated($clock_name) low high
   lappend out [format "  with derates: earliest %.1f (early), latest %.1f (late)" $low $high]
