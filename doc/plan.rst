@@ -71,48 +71,84 @@ and it shortens the feed to the tree's first branch point by about 100 um agains
 centre of the south edge, where release 1.0 had it. ``ring_clk``, the resets and
 ``scan_en`` stay at the middle of the south edge.
 
-The tree is built in five steps in the clock tree stage.
+The tree is built in seven steps in the clock tree stage.
 
-1. Every clock gate that clocks more than 24 flops (the 20 buffer entries, the input,
+1. Every clock gate that clocks more than one flop (the 20 buffer entries, the input,
    bypass, crossbar input and read stages and the output registers, 48 gates of 256 to
-   261 flops) is copied once for every group of up to 24 nearby flops. The groups come
-   from halving the gate's flops along the longer side of their bounding box, and each
-   copy is placed at its group's centroid. The copies share the gate's clock, enable and
-   test enable, so each flop sees the same gated clock as before.
-2. The tree builder makes a buffered trunk from the pin's root buffer (BUFx24) to the
-   middle of the sinks and an H-tree of BUFx8 to BUFx16f below it, routed on M4 to M7
-   with the clock wire estimate of M5. It may copy gates further, so that each gate
-   drives its flops directly and stands where a leaf buffer would. It aims at 60 ps of
-   slew at the clock pins and 25 ps of skew.
-3. The write clock gates (``u_write_clock_gate``) under one branch of the tree share a
-   new BUFx8, fed from the net two levels above the gates and placed beside the
-   branch's buffer. This clocks ``wclk`` about one buffer delay earlier (about 35 ps at
-   SS and 22 ps at FF), which the write pins' 50 ps hold needs and their setup (over
-   200 ps to spare at SS) can give. The tapped net gains one short stub instead of the
-   long wires to each gate, so the other sinks keep their clock. The read clocks stay
-   balanced, since the read data paths have only 56 ps of setup and 13 ps of hold at
-   FF to spare.
-4. The trunk, the tree buffers that drive only other tree buffers (about 30), takes the
-   SLVT flavour. Every sink waits for these levels, which carry the long wires, so each
-   gains about the same and the skew holds, while the register clock pins and the
-   leaves keep their flavour.
-5. Setup and hold repair follow, with the port budgets read again on the built tree.
-   Setup slack above 25 ps is then given back for leakage, which returns SLVT cells that
-   setup repair took on the earlier tree. The repair on global routes, which reads setup
-   up to 40 ps worse than the extracted wires, takes no new SLVT cells and gives back
-   slack above the same margin. The ECO stage on the routed wires runs up to three
-   rounds.
+   261 flops) gets its flops cut into leaf clusters of at most 32 flops spanning at most
+   50 um (halving along the longer side of their bounding box). The clusters are grouped
+   in fours by place, each group gets one copy of the gate at the centre of its
+   clusters, and each cluster a BUFx8 leaf buffer at its centroid. The 48 gates become
+   198 (150 copies) with 723 leaf buffers, about 62 flops behind each gate and 17 behind
+   each leaf buffer. The copies share the gate's clock, enable and test enable, so each
+   flop sees the same gated clock as before.
+2. The gates start as ICGx5, whose clock pin loads 2.13 fF against 5.75 fF for the DC
+   gate cells that synthesis and the tree builder chose before. They keep that cell, and
+   the tree builder is told that they are the tree's leaves, so it neither copies them
+   nor resizes them.
+3. The tree builder makes a buffered trunk from the pin's root buffer (BUFx24) and an
+   H-tree of BUFx8 to BUFx16f below it to the gates' clock pins and the 3,633 flops on
+   the free-running clock, routed on M4 to M7 with the clock wire estimate of M5. It
+   aims at 60 ps of slew at the clock pins and 25 ps of skew, and adds a buffer level
+   under a leaf buffer whose cluster is too wide for it.
+4. A gate whose output slew at SS exceeds 50 ps on the built tree takes ICGx8DC
+   (11 of the 198 on this layout).
+5. The gates of the input flit registers (``u_in_gate``, 15 gates of the seven input
+   units) take their clock one buffer level earlier: the gates under one branch share a
+   new BUFx16f beside the branch's buffer, fed from the net above it. This clocks the
+   input registers about one buffer delay ahead of the mean, which their hold from the
+   ports needs (the integration notes, Clocks).
+6. The 24 SRAM write clock gates (``u_write_clock_gate``) of each input unit share a
+   BUFx16f beside the root buffer, fed from its output, so ``wclk`` arrives about two
+   cell levels ahead of the input registers that feed the write data. The write pins'
+   50 ps of hold needs that, and their setup at SS can give it. The read clocks stay on
+   the tree.
+7. The trunk, the tree buffers that drive only other tree buffers (about 30), takes the
+   SLVT flavour. Setup and hold repair follow, with the port budgets read again on the
+   built tree. Setup repair at this stage takes no new SLVT cells, and slack above 25 ps
+   is then given back for leakage. The repair on global routes does the same. The ECO
+   stage on the routed wires times SS, TT and FF, runs up to three rounds and adds one
+   hold cell to each end that is left with less than 31 ps of hold at SS or 19 ps at TT,
+   so that neither corner falls below release 1.1 (+30.0 and +18.4 ps).
 
-Release 1.0 had the gates deep in the tree with up to three buffer levels behind each,
-and every other branch padded to match. With the gates at the leaves the tree is six
-cells deep everywhere (root, four buffer levels, gate or leaf buffer). At SS each level
-takes 25 to 45 ps and the wires add little below the trunk, so about 240 ps is reachable
-at the latest sink at SS, 185 ps at TT and 160 ps at FF, with the spread of 1.0 at the
-port registers. The aim of 230 ps
-was not reached: even a tree of SLVT buffers only, which costs half a point of SLVT
-share, left the latest sink at 236 ps. The breakdown of 1.0 and the tries that led here
-are in the clock tree record (Clock tree of trunkfish_rtr), and the figures of the built
-tree in the integration notes (Layout figures).
+Release 1.1 had a gate copy at each leaf (1,216 gates of about 13 flops), so the whole
+tree above them ran every cycle and reached 1,216 gate clock pins. Here the free-running
+tree reaches 246 gates and the flops on the free-running clock, and the leaf buffers
+behind a gate toggle only when it is enabled. The gated branch has one cell more than
+in 1.1 (gate and leaf buffer, against a gate copy alone), while the tree above the gates
+has one level fewer, so the tree is six cells deep (root, three buffer levels, gate and
+leaf buffer) where the tree builder adds no buffer under a leaf. The expected and built
+figures are in the power record (Power of trunkfish_rtr).
+
+.. list-table:: Clock tree of release 1.2 against 1.1, as planned from the tries
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 1.1
+     - 1.2
+   * - clock gates and copies (registers, SRAMs)
+     - 1,168 and 48
+     - 198 and 48
+   * - flops behind a gate / behind a leaf
+     - about 13 / 13
+     - about 62 / 17
+   * - cells behind a gate before the flops
+     - 0
+     - 1 (2 where the tree builder adds a buffer)
+   * - clock network power on the workload
+     - 13.8 mW
+     - about 8 mW
+   * - latest ``clk`` sink at SS
+     - 238.7 ps
+     - about 265 ps
+   * - input registers against the mean at SS
+     - about 0 ps
+     - about 40 ps early
+
+The aim of 245 ps at the latest sink is not reached by this tree: the gate and its leaf
+buffer take about 80 ps at SS where a gate copy took about 40, and the three levels
+above them take as long as 1.1's four. The tries are in the power record.
 
 .. list-table:: Clock-domain crossings
    :header-rows: 1

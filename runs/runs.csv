@@ -45,3 +45,20 @@ try_clusters_40,f95b678,cts,29.2,0,4.6,,,,68940,leaf clusters of the tree builde
 signoff_audit11,f95b678,sign-off,,,,,,,,signoff run --only clocks sdc constrained exceptions --record on layout_1_1 (1 h 6 min): 4 passed; port register skew 10.0 ps at SS; clock pin slew 38.8 ps at TT; 73894 timed endpoints and 2344 excepted; runs/signoff.csv renewed in 8b56d61 with signoff_record11's figures
 release_1_1,8b56d61,sign-off,38.0,0,8.4,0,0,17102,69116,make signoff SIGNOFF_FLAGS=--release in a clean clone beside the locked folder (built at d090da6 then pulled to 8b56d61): SIGNOFF PASS with 31 passed; lock judged and passed; N/A frozen antenna levels; record 20 of 20; faults 5 of 5; rebuilt 2 of 2; sign-off 1 h 10 min; final DEF netlist and scan chains equal to the working build's; make handoff in the clone gave the same views; runs/release_1_1.rst
 ci_clean_clone_9,6a1e624,placement,,,,0,,,,.ci/run from a clean clone with HOME empty (HOME=) after release 1.1: exit 0 in 6 min 2 s; apt-get update and install of make bc git python3; lock N/A without the locked folder; design bench coverage mutants pass; floorplan check 7 of 7; scan shift and four-state runs pass; placed netlist proved equal to the RTL; early sign-off of the placed DEF passed sdc constrained exceptions placement
+try_1_1_cts,f95b678,cts,,,,,,,,clock report on layout_1_1's 3_cts.odb with placed wires: latest SS register sink 239.5 ps (238.7 on the routed layout); clock network estimate at TT on placed wires with the workload's gate activities 14.2 mW (sign-off 13.77); the same estimate on release 1.0's 3_cts.odb 9.04 mW (sign-off 8.69)
+try_copies,07d0e2f,cts,,,,,,,,flow of 07d0e2f with gate copies of 64 48 or 32 flops and the tree builder's gate copying off: 1023 761 764 tree buffers (383 in 1.1) with up to three levels behind each copy; tree builder latency 303-324 279-293 264-292 ps; stopped at the clock tree stage
+try_leaf_gates,07d0e2f,cts,,,,,,,,copies of 48 flops with trees on the clock nets only (-clk_nets) or with the gates marked as leaves: no buffers behind the gates but largest clock pin slew 198 and 192.5 ps at SS; latest SS sink 250.3 ps with leaf gates; clock estimate 8.8 and 6.9 mW; the tree builder resized the copies
+try_sized_gates,07d0e2f,cts,,,,,,,,copies of 48 40 32 flops within 80 60 60 um as ICGx5 kept through the tree and ICGx8DC after it where slower than 50 ps; 480 677 656 gates; latest SS sink 306.0 285.1 284.9 ps with spreads of 80 to 107 ps; clock estimate 9.2 10.2 9.5 mW; stopped
+try_gate_leaves,07d0e2f,cts,,,,,,,,a gate above four BUFx8 leaf buffers of up to 32 flops within 50 um or 24 flops within 40 um: 246 and 310 gates; latest SS sink 261.4 and 263.7 ps; slew 59 ps; clock estimate 8.1 and 8.7 mW; the first was taken
+try_no_padding,07d0e2f,cts,,,,,,,,as try_gate_leaves with 32 flops but the nets behind the leaf buffers left out of the tree builder: latest SS sink 288.4 ps with slower leaves; clock estimate 7.9 mW; not taken
+try_faster_leaves,c774f6c,cts,,,,,,,,BUFx12 leaf buffers (with and without the nets behind them left out) or ICGx8DC gates with BUFx16f leaves or clusters within 30 um: latest SS sink 260.6 to 299.7 ps; clock estimate 8.9 to 12.2 mW; not taken
+try_inputs_on_time,c774f6c,route,44.3,0,7.6,0,0,16477,67316,flow of c774f6c with the input clock gates on time and the SRAM write gates one level early as in 1.1: hold cells 5678 (inputs 3998 SRAM pins 1271 scan 403)
+try_inputs_early,c774f6c,route,39.2,0,9.0,0,0,16434,67302,input clock gates one level early and the SRAM write gates one level early: hold cells 5414 (inputs 2772 SRAM pins 2202 scan 424); signoff run --only slack electrical power ir: setup SS +41.9 ps; hold SS TT FF +27.2 +16.3 +8.7 ps; power 152.1 mW with 7.72 mW in the clock network; IR 1.96 and 2.05%
+try_write_beside_inputs,c774f6c,route,38.0,0,9.1,0,0,16393,66594,SRAM write gates behind a BUFx16f beside each input clock buffer: hold cells 4976 (SRAM pins 1723); wclk only 2.5 ps ahead of the input registers at FF because the write gate cell takes 36 ps
+try_write_from_root,c774f6c,route,40.6,0,9.1,0,0,16263,65264,SRAM write gates behind a BUFx12 at each unit's gates fed from the root net: hold cells 3576 (SRAM pins 0) but the long stubs on the root net delayed every sink by 21 ps (latest SS sink 290.5 ps)
+try_hold_cells_x4,c774f6c,route,35.4,0,9.1,0,0,16335,65091,hold repair limited to BUFx4_ASAP7_75t_R: hold cells 3556 against 3581 for 62 um2 more hold cell area; not taken
+layout_1_2,c774f6c,eco,36.1,0,9.1,0,0,16275,65116,flow of c774f6c from the frozen netlist to GDS (stages 1 and 2 as in 1.1): 198 register clock gates with 723 leaf buffers and 48 SRAM gates; 3581 hold cells (inputs 2906 scan 420 SRAM pins 246 between registers 9); ECO hold floors SS 31 TT 19 ps padded 36 ends; cell area 10446.9 um2; SLVT 0.76%; make layout-check audit gatesim views pass
+clock_report_12,c774f6c,sign-off,,,,,,,,make clock-report on layout_1_2 with signoff_record12's extraction: clk SS 197.1 to 270.3 ps (register mean 239.1 port register mean 230.5 input registers -25.7); TT 148.2 to 203.8 (-17.5); FF 121.0 to 167.5 (-13.5); largest clock pin slew 42.4 ps at TT; read data capture setup +46.4 ps at SS
+clock_report_11,22a445e,sign-off,,,,,,,,make clock-report on layout_1_1 with signoff_record11's extraction (report with the input register class of 22a445e): SS 212.7 to 238.7 ps port mean 229.7 input registers +1.5; TT +2.0; FF +2.1
+clock_report_10,22a445e,sign-off,,,,,,,,make clock-report on the rebuilt 1.0 layout with an extraction of its final DEF by the sign-off command's extractor settings: SS 285.4 to 310.9 ps port mean 298.0 input registers -2.0; TT -1.3; FF -1.0
+signoff_record12,c774f6c,sign-off,37.0,0,8.7,0,0,16275,65116,signoff run --record on layout_1_2 of every check but clocks sdc constrained exceptions (22 min): 26 passed; lock judged; N/A frozen antenna levels record; hold SS TT FF +31.3 +18.8 +8.7 ps; shift setup +4.91 ns; power 151.9 mW with 7.84 mW in the clock network; IR 1.95 and 2.04%; 0 DRC markers outside the stock rules (70526 stock); runs/signoff.csv renewed
