@@ -56,10 +56,11 @@ repair_design -slew_margin 10 -cap_margin 10
 
 # copies of the wide clock gates
 # A gate that clocks a whole flit register (256 flops) got a tree of three levels
-# behind it, and the rest of the tree was delayed to match. Each such gate is copied
-# once for every group of nearby flops, so that every gate drives its flops directly
-# from the leaf level. Groups are split until they hold few enough flops and span
-# little enough die for one gate cell to drive.
+# behind it, and the rest of the tree was delayed to match, while gate copies at every
+# leaf made the whole tree above them run every cycle. Each gate's flops are cut into
+# leaf clusters, halving along the longer side until a cluster holds few enough flops
+# and spans little enough die for one leaf buffer. The clusters are grouped in the same
+# way under copies of the gate, each cluster behind a leaf buffer of its own.
 proc split_by_place {sinks group_size span} {
   set xs {}
   set ys {}
@@ -176,9 +177,10 @@ global_connect
 detailed_placement
 
 # gate sizes
-# The gates at the leaves start as the smaller cell and keep their cells while the
-# tree is built. Once it stands, a gate whose edge at its flops is slower than the
-# aim takes the larger cell, which has nearly three times the clock pin load.
+# The gates start as the smaller cell and keep their cells and leaf buffers while the
+# tree is built, with the tree builder told that they are the tree's leaves. Once it
+# stands, a gate whose edge is slower than the aim takes the larger cell, which has
+# nearly three times the clock pin load.
 proc escaped {name} {
   string map {[ \\[ ] \\]} $name
 }
