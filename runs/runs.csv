@@ -60,5 +60,7 @@ try_hold_cells_x4,c774f6c,route,35.4,0,9.1,0,0,16335,65091,hold repair limited t
 layout_1_2,c774f6c,eco,36.1,0,9.1,0,0,16275,65116,flow of c774f6c from the frozen netlist to GDS (stages 1 and 2 as in 1.1): 198 register clock gates with 723 leaf buffers and 48 SRAM gates; 3581 hold cells (inputs 2906 scan 420 SRAM pins 246 between registers 9); ECO hold floors SS 31 TT 19 ps padded 36 ends; cell area 10446.9 um2; SLVT 0.76%; make layout-check audit gatesim views pass
 clock_report_12,c774f6c,sign-off,,,,,,,,make clock-report on layout_1_2 with signoff_record12's extraction: clk SS 197.1 to 270.3 ps (register mean 239.1 port register mean 230.5 input registers -25.7); TT 148.2 to 203.8 (-17.5); FF 121.0 to 167.5 (-13.5); largest clock pin slew 42.4 ps at TT; read data capture setup +46.4 ps at SS
 clock_report_11,22a445e,sign-off,,,,,,,,make clock-report on layout_1_1 with signoff_record11's extraction (report with the input register class of 22a445e): SS 212.7 to 238.7 ps port mean 229.7 input registers +1.5; TT +2.0; FF +2.1
-clock_report_10,22a445e,sign-off,,,,,,,,make clock-report on the rebuilt 1.0 layout with an extraction of its final DEF by the sign-off command's extractor settings: SS 285.4 to 310.9 ps port mean 298.0 input registers -2.0; TT -1.3; FF -1.0
+clock_report_10,22a445e,sign-off,,,,,,,,make clock-report on the rebuilt 1.0 layout with its final DEF extracted as the flow's ECO stage extracts (on layout_1_1 that extraction equals sign-off's SPEF but for its date line): SS 285.4 to 310.9 ps port mean 298.0 input registers -2.0; TT -1.3; FF -1.0
 signoff_record12,c774f6c,sign-off,37.0,0,8.7,0,0,16275,65116,signoff run --record on layout_1_2 of every check but clocks sdc constrained exceptions (22 min): 26 passed; lock judged; N/A frozen antenna levels record; hold SS TT FF +31.3 +18.8 +8.7 ps; shift setup +4.91 ns; power 151.9 mW with 7.84 mW in the clock network; IR 1.95 and 2.04%; 0 DRC markers outside the stock rules (70526 stock); runs/signoff.csv renewed
+rebuild_1_1,8b56d61,eco,37.5,0,9.1,0,0,17102,69116,clean clone of 8b56d61 built by make gds (PNR_THREADS 4): final DEF and final netlist byte for byte those of release_1_1; ECO setup +37.5 and hold +9.1 ps as in the release build
+signoff_audit12,c774f6c,sign-off,,,,,,,,signoff run --only clocks sdc constrained exceptions --record on layout_1_2 (57 min): 4 passed; port register skew 39.5 ps at SS (limit 45.45; in_flit registers clocked early on purpose) 32.0 at TT and 28.6 at FF; clock pin slew 42.5 ps at TT; 71954 timed endpoints against 73894 (-2.6% from the 970 fewer gate copies) and 2344 excepted; runs/signoff.csv renewed with signoff_record12 figures

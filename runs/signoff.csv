@@ -4,16 +4,16 @@ trunkfish_rtr,bench_straight_latency_cycles,4
 trunkfish_rtr,bench_turn_latency_cycles,5
 trunkfish_rtr,bench_workload_end_ns,1678.5
 trunkfish_rtr,bench_workload_start_ns,324.1
-trunkfish_rtr,cell_area_um2,11274
+trunkfish_rtr,cell_area_um2,10446.9
 trunkfish_rtr,core_area_um2,31785.6
 trunkfish_rtr,die_area_um2,33448.9
 trunkfish_rtr,excepted_endpoints,2344
 trunkfish_rtr,exceptions,10
-trunkfish_rtr,hold_slack_ns,0.008445
+trunkfish_rtr,hold_slack_ns,0.008669
 trunkfish_rtr,max_delays_ns,10.909
 trunkfish_rtr,period_ns,0.909
-trunkfish_rtr,power_mw,158.675
-trunkfish_rtr,setup_slack_ns,0.038015
+trunkfish_rtr,power_mw,151.878
+trunkfish_rtr,setup_slack_ns,0.03697
 trunkfish_rtr,synth_cells,48367
-trunkfish_rtr,timed_endpoints,73894
-trunkfish_rtr,wire_length_um,835291
+trunkfish_rtr,timed_endpoints,71954
+trunkfish_rtr,wire_length_um,822934
