@@ -132,6 +132,15 @@ mean arrival of the tree. The die's registers that talk to the router must there
 be clocked at about the block's mean insertion delay, or each budget shrinks by the
 difference.
 
+From release 1.2 on, the input flit registers are clocked one buffer level ahead of the
+tree, to give their hold from the ports what the derates on their clock path take. The
+input registers (those that an input port reaches) then arrive 25.7 ps before the mean of
+all register clock pins at SS, 17.5 ps before it at TT and 13.5 ps before it at FF, and
+the earliest of them 42.0 ps before it at SS, within the port register limit of
+45.45 ps. The port budgets still count from that mean, since the constraints are those
+of release 1.0, so the die times the router's inputs as before. The SRAM write clocks
+arrive ahead of the input registers that feed them (the earliest at 124.1 ps at SS).
+
 .. list-table::
    :header-rows: 1
    :widths: 18 82
@@ -365,15 +374,17 @@ mean clock arrival with a minimum delay of 0. The die's drivers and wires must g
 least that delay, because timed without it the inputs miss hold (table Layout
 figures). The port registers' hold against the die's own drivers is the die's to check.
 
-About one in eleven of the router's placed cells is a hold buffer (BUFx2 or BUFx4,
+About one in eighteen of the router's placed cells is a hold buffer (BUFx2 or BUFx4,
 RVT). The counts by class are in the table Layout figures, in the hold cell record
-(runs/hold_buffers.rst) and, for release 1.1, in the clock tree record. Nine in ten stand
-behind the inputs. An input's minimum delay of 0 counts from the early clock arrival at
-the register nearest the block's mean arrival, while the capture register is timed with
-its late arrival, so the 5% derates on the whole clock tree fall on every input bit, and
-each bit takes two or three cells. This is the cost of the port budgets and stays. The
-SRAMs' write data pins, whose timing view asks for 50 ps of hold, take 384 cells, since
-their write clocks arrive about one buffer delay before the tree's mean. The
+(Hold buffers of the signed-off layout) and, for releases 1.1 and 1.2, in the clock tree
+and power records. Four in five stand behind the inputs. An input's minimum delay of 0 counts from
+the early clock arrival at the register nearest the block's mean arrival, while the
+capture register is timed with its late arrival, so the 5% derates on the whole clock
+tree fall on every input bit. From release 1.2 on the input flit registers are clocked
+one buffer level early (section Clocks), and each bit takes one or two cells instead of
+two or three; the rest is the cost of the port budgets and stays. The SRAMs' write data
+pins, whose timing view asks for 50 ps of hold, take 246 cells, since their write clocks
+arrive ahead of the input registers. The
 scan chains are ordered after the clock tree, with the flip-flops of one leaf of the
 tree kept together, so shift needs few hold cells. The chain list delivered with the
 routed netlist gives that order, not the order of placement.
@@ -440,13 +451,13 @@ README states the sign-off status.
 Layout figures
 --------------
 
-The figures below change with the layout. They are those of release 1.1, the layout of
-commit f95b678 (row layout_1_1 of runs/runs.csv). The rows of the hand-off come from
-``make handoff`` on that layout, and the sign-off rows from the runs signoff_record11
-(every check but the constraint audit) and signoff_audit11 (the constraint audit) of
-the same layout, which the release run release_1_1 read again to the last digit
-(runs/release_1_1.rst). Release 1.0's figures are in the clock tree record (Clock tree of
-trunkfish_rtr, section Before and after) and in the release record of 1.0.
+The figures below change with the layout. They are those of release 1.2, the layout of
+commit c774f6c (row layout_1_2 of runs/runs.csv). The rows of the hand-off come from
+``make handoff`` on that layout (handoff_1_2), and the sign-off rows from the runs
+signoff_record12 (every check but the constraint audit) and signoff_audit12 (the
+constraint audit) of the same layout. Release 1.1's and 1.0's figures are in the power
+record (Power of trunkfish_rtr, section Release 1.2 against 1.1 and 1.0), in the clock
+tree record (Clock tree of trunkfish_rtr) and in the release records.
 
 .. list-table:: Layout figures
    :header-rows: 1
@@ -456,46 +467,49 @@ trunkfish_rtr, section Before and after) and in the release record of 1.0.
      - value
      - run
    * - ``clk`` insertion delay, views' clock tree delay, SS / TT / FF
-     - 186 to 234 / 146 to 186 / 122 to 159 ps
-     - hand-off, layout_1_1
+     - 173 to 267 / 131 to 201 / 109 to 167 ps
+     - hand-off, layout_1_2
    * - ``clk`` arrival at the port registers, midpoint of early and late, SS / TT / FF
-     - 195.2 to 214.5 / 152.8 to 168.9 / 129.1 to 145.6 ps
-     - hand-off, layout_1_1
+     - 177.8 to 249.2 / 135.0 to 189.5 / 111.5 to 157.1 ps
+     - hand-off, layout_1_2
+   * - input registers against the mean of all register clock pins, SS / TT / FF
+     - -25.7 / -17.5 / -13.5 ps (earliest -42.0 ps at SS)
+     - clock_report_12
    * - ``ring_clk`` arrival at the port registers, midpoint, SS
-     - 104.4 to 105.7 ps
-     - hand-off, layout_1_1
+     - 104.2 to 105.9 ps
+     - hand-off, layout_1_2
    * - skew at the port registers, sign-off's measure (limit 45.45 ps)
-     - 10.0 ps
-     - signoff_audit11
+     - 39.5 ps (32.0 at TT, 28.6 at FF)
+     - signoff_audit12
    * - hold from the block's registers, flat with the hand-off SPEF, SS / TT / FF
-     - +31.4 / +18.6 / +9.1 ps
-     - hand-off, layout_1_1
-   * - hold at SS / TT / FF, sign-off (FF at ``u_input_xm.in_flit[12]`` from
-       ``rx_xm_flit[12]``)
-     - +30.0 / +18.4 / +8.4 ps
-     - signoff_record11
+     - +32.4 / +20.1 / +9.1 ps
+     - hand-off, layout_1_2
+   * - hold at SS / TT / FF, sign-off (FF at ``u_input_xp.u_vc_buffer.g_slice[2]``
+       write data from ``u_input_xp.in_flit[178]``)
+     - +31.3 / +18.8 / +8.7 ps
+     - signoff_record12
    * - setup at SS
-     - +38.0 ps
-     - signoff_record11
+     - +37.0 ps
+     - signoff_record12
    * - hold at the inputs timed without the driving cell, SS / TT / FF (``crd_in_ep_vc[1]``)
-     - +10.9 / -0.4 / -3.5 ps
-     - hand-off, layout_1_1
+     - +10.0 / +1.9 / -2.9 ps
+     - hand-off, layout_1_2
    * - static IR drop, VDD / VSS (limit 3%)
-     - 1.97 / 2.08%
-     - signoff_record11
+     - 1.95 / 2.04%
+     - signoff_record12
    * - power on the workload
-     - 158.7 mW
-     - signoff_record11
-   * - cells placed / hold buffers (257 at scan inputs, 5,393 behind the inputs, 384
-       at SRAM pins, 2 between registers)
-     - 69,116 / 6,036
-     - layout_1_1
+     - 151.9 mW
+     - signoff_record12
+   * - cells placed / hold buffers (420 at scan inputs, 2,906 behind the inputs, 246
+       at SRAM pins, 9 between registers)
+     - 65,116 / 3,581
+     - layout_1_2
    * - removed cells / SLVT share of the routed netlist
-     - 0 / 0.99%
-     - hand-off, layout_1_1
+     - 0 / 0.76%
+     - hand-off, layout_1_2
    * - abstract check
      - 4 of 4 pass, faulty copy 3 of 4 fail
-     - hand-off, layout_1_1
+     - hand-off, layout_1_2
 
 .. list-table:: Timing views against flat timing, largest difference (view minus flat, ps)
    :header-rows: 1
@@ -506,7 +520,7 @@ trunkfish_rtr, section Before and after) and in the release record of 1.0.
      - TT
      - FF
    * - setup at the inputs
-     - +0.5
+     - +0.4
      - +0.4
      - +0.2
    * - hold at the inputs
@@ -514,17 +528,17 @@ trunkfish_rtr, section Before and after) and in the release record of 1.0.
      - 0.0
      - 0.0
    * - clock to output, late, no derate
-     - -30.2
-     - -22.2
+     - -32.6
+     - -22.7
      - -17.2
    * - clock to output, early, no derate
-     - +28.7
-     - +20.8
-     - +16.3
+     - +31.1
+     - +21.7
+     - +16.4
    * - clock to output, late, view x 1.05
      - +0.8
      - +0.5
-     - +0.3
+     - +0.4
    * - clock to output, early, view x 0.95
      - -0.7
      - -0.4
@@ -534,4 +548,4 @@ The hand-off rows come from ``timing_model_compare.txt``, ``trunkfish_rtr.audit.
 and ``abstract_check.txt`` of that run. The comparison times each port at ideal slews
 and the constraints' 4 fF load, with a budget of 0 and no uncertainty, as the views are
 written. Its largest differences fall on the east outputs of the ``ym`` band
-(``tx_ym_flit[126]`` at every corner).
+(``tx_ym_flit[122]`` at SS and TT, ``tx_ym_flit[120]`` at FF).
