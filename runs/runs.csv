@@ -64,3 +64,6 @@ clock_report_10,22a445e,sign-off,,,,,,,,make clock-report on the rebuilt 1.0 lay
 signoff_record12,c774f6c,sign-off,37.0,0,8.7,0,0,16275,65116,signoff run --record on layout_1_2 of every check but clocks sdc constrained exceptions (22 min): 26 passed; lock judged; N/A frozen antenna levels record; hold SS TT FF +31.3 +18.8 +8.7 ps; shift setup +4.91 ns; power 151.9 mW with 7.84 mW in the clock network; IR 1.95 and 2.04%; 0 DRC markers outside the stock rules (70526 stock); runs/signoff.csv renewed
 rebuild_1_1,8b56d61,eco,37.5,0,9.1,0,0,17102,69116,clean clone of 8b56d61 built by make gds (PNR_THREADS 4): final DEF and final netlist byte for byte those of release_1_1; ECO setup +37.5 and hold +9.1 ps as in the release build
 signoff_audit12,c774f6c,sign-off,,,,,,,,signoff run --only clocks sdc constrained exceptions --record on layout_1_2 (57 min): 4 passed; port register skew 39.5 ps at SS (limit 45.45; in_flit registers clocked early on purpose) 32.0 at TT and 28.6 at FF; clock pin slew 42.5 ps at TT; 71954 timed endpoints against 73894 (-2.6% from the 970 fewer gate copies) and 2344 excepted; runs/signoff.csv renewed with signoff_record12 figures
+handoff_1_2,c774f6c,hand-off,,,,,,,,make handoff on layout_1_2: views written; abstract check 4 of 4 and faulty copy 3 of 4 fail; timing views within 0.8 ps of flat timing with the derates; audit 0 removed SLVT 0.76%
+release_1_2,4cd23d6,sign-off,37.0,0,8.7,0,0,16275,65116,make signoff SIGNOFF_FLAGS=--release in a clean clone beside the locked folder (built at 07fa845 then pulled to 4cd23d6): SIGNOFF PASS with 31 passed; lock judged and passed; N/A frozen antenna levels; record 20 of 20; faults 5 of 5; rebuilt 2 of 2; sign-off 1 h 3 min; final DEF netlist and scan chains equal to the working build's; make handoff in the clone gave the same views; runs/release_1_2.rst
+ci_clean_clone_10,46e7da8,placement,,,,0,,,,.ci/run from a clean clone with HOME empty during release 1.2's sign-off run: 6 min 19 s with no failed target; lock N/A without the locked folder; design bench coverage mutants pass; floorplan check 7 of 7; scan shift and four-state runs pass; placed netlist proved equal to the RTL; early sign-off of the placed DEF passed sdc constrained exceptions placement

@@ -19,51 +19,95 @@ The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers i
 [doc/design_review.rst](doc/design_review.rst), the protocol models in
 [doc/models.rst](doc/models.rst), and the run records in [runs/](runs/).
 
-**Status: released as 1.1 (a planned clock tree) and signed off.** The whole sign-off run
-in release mode from a clean clone beside the locked folder (`release_1_1`,
-runs/release_1_1.rst) gave SIGNOFF PASS with 31 checks passed at SS, TT and FF in both
-modes, the lock among them, and nothing open. Release 1.0 stays signed off
-(`release_1_0`, runs/release_1_0.rst) and buildable. The layout of 1.1 is built by the
-flow of commit f95b678 from the frozen RTL (commit cd81129); its sign-off record was
-renewed by two runs on that layout (signoff_record11, every check but the constraint
-audit, and signoff_audit11, the constraint audit). The clock tree, its tries and the
-figures of 1.0 against 1.1 are in runs/clock_tree.rst.
+**Status: released as 1.2 (the clock tree's power given back) and signed off.** The whole
+sign-off run in release mode from a clean clone beside the locked folder (`release_1_2`,
+runs/release_1_2.rst) gave SIGNOFF PASS with 31 checks passed at SS, TT and FF in both
+modes, the lock among them, the record compared (20 of 20) and nothing open. Releases 1.0 and 1.1 stay signed off
+(`release_1_0`, `release_1_1`) and buildable. The layout of 1.2 is built by the flow of
+commit c774f6c from the frozen RTL (commit cd81129); its sign-off record was renewed by
+two runs on that layout (signoff_record12, every check but the constraint audit, and
+signoff_audit12, the constraint audit). Where the power goes, the tries and the figures
+of 1.0, 1.1 and 1.2 are in runs/power.rst.
 
 ## Targets and results
 
-Figures of 1.1 come from the layout of commit f95b678 and the runs named in the last
-column, whose sign-off figures the release run `release_1_1` read again to the last digit
-(record 20 of 20); figures of 1.0 from the release run `release_1_0` (layout of commit 4585a25,
-configuration and record of 75bf753). Every run is a row of [runs/runs.csv](runs/runs.csv).
-Timing at SS is 0.63 V and 100 C with 5% OCV and 27 ps of setup uncertainty. Paths
-through the SRAMs, power and IR drop are estimates, because the SRAM's Liberty view is
-typical only.
+Figures of 1.2 come from the layout of commit c774f6c and the runs named in the last
+column, whose sign-off figures the release run `release_1_2` read again (record
+20 of 20); figures of 1.1 from signoff_record11 and signoff_audit11 (layout of
+f95b678, release run `release_1_1`), and of 1.0 from the release run `release_1_0`
+(layout of commit 4585a25, configuration and record of 75bf753). Every run is a row of
+[runs/runs.csv](runs/runs.csv). Timing at SS is 0.63 V and 100 C with 5% OCV and 27 ps
+of setup uncertainty. Paths through the SRAMs, power and IR drop are estimates, because
+the SRAM's Liberty view is typical only.
 
-| target | specification | 1.1 | 1.0 | run of 1.1 |
-|---|---|---|---|---|
-| core clock at SS, with OCV | 909 ps | setup slack +38.0 ps | +31.8 ps | signoff_record11 |
-| hold at SS, TT and FF | 8 ps uncertainty | +30.0, +18.4, +8.4 ps | +28.5, +17.9, +8.6 ps | signoff_record11 |
-| ring clock | 10 ns, asynchronous | crossings bounded and listed; crossings check passes | the same | signoff_record11 |
-| clock trees | skew at port registers within 5% or 30 ps, pin slew 60 ps | port register skew 10.0 ps, clock pin slew 38.8 ps | 13.7 ps, 38.0 ps | signoff_audit11 |
-| ``clk`` insertion delay at SS (register pins, no derates) | aim of 1.1: latest sink at most 230 ps | 212.7 to 238.7 ps (aim missed by 8.7 ps) | 285.4 to 310.9 ps | clock report of layout_1_1 |
-| scan shift mode | 100 MHz | setup slack +4.76 ns at SS, hold as above | +4.93 ns | signoff_record11 |
-| port budgets (link 360 ps, local 450 ps, credits 410 ps, ring 40%) | in the constraints | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | signoff_audit11 |
-| port rate | at least 281.6 Gb/s | 281.63 Gb/s | 281.63 Gb/s | signoff_record11, bench test=workload |
-| straight flit, west pins to east pins | at most 5 cycles | 4 cycles | 4 cycles | signoff_record11, bench |
-| turning flit | at most 7 cycles | 5 cycles | 5 cycles | signoff_record11, bench |
-| allocator, grant to next request | one cycle | assertions in the allocator and input ports hold in every run | the same | signoff_record11, bench |
-| size | about 47,000 cells, 24 SRAMs | 48,367 cells after synthesis (NUM_VCS = 4), 69,116 placed with tree, repair and 6,036 hold buffers; 24 SRAMs | 69,544 placed, 7,197 hold buffers | signoff_record11, layout_1_1 |
-| starting utilization | 46% | 46.0% at the floorplan, 50% placed | 46.0%, 49.6% | layout_1_1 |
-| outline | fixed at RTL freeze, die area at most 33,450 um2 | die 127.98 x 261.36 um (33,449 um2), core 123.66 x 257.04 um | the same | signoff_record11 |
-| SLVT share | at most 25% | 0.99% | 1.32% | `make audit`, layout_1_1 |
-| removed cells in the routed netlist | none | none | none | `make audit`, layout_1_1 |
-| static IR drop per rail | 3%, 1.5 mW per SRAM | 1.97% VDD, 2.08% VSS, fed at the micro-bumps | 1.96%, 2.08% | signoff_record11 |
-| power on the workload | estimate | 158.7 mW, of it 13.8 mW in the clock network | 153.8 mW, 8.7 mW | signoff_record11 |
-| DRC, LVS, routing | clean | 0 markers outside the kit's stock rules, LVS passes, 0 router violations | the same | signoff_record11 |
-| coverage | at least 90% | 100% of lines and branches | 100% | signoff_record11 |
-| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | 28 of 30 and 20 of 20 | signoff_record11 |
-| scan chains | 16, no domain crossed | 16 chains, 15,956 flops, shift simulation passes | the same | `make gatesim`, layout_1_1 |
-| four-state reset | no control output unknown | 49 control outputs known after reset | the same | `make gatesim`, layout_1_1 |
+| target | specification | 1.2 | 1.1 | 1.0 | run of 1.2 |
+|---|---|---|---|---|---|
+| core clock at SS, with OCV | 909 ps | setup slack +37.0 ps | +38.0 ps | +31.8 ps | signoff_record12 |
+| hold at SS, TT and FF | 8 ps uncertainty | +31.3, +18.8, +8.7 ps | +30.0, +18.4, +8.4 ps | +28.5, +17.9, +8.6 ps | signoff_record12 |
+| ring clock | 10 ns, asynchronous | crossings bounded and listed; crossings check passes | the same | the same | signoff_record12 |
+| clock trees | skew at port registers within 5% or 30 ps, pin slew 60 ps | port register skew 39.5 ps (input registers early on purpose), clock pin slew 42.5 ps | 10.0 ps, 38.8 ps | 13.7 ps, 38.0 ps | signoff_audit12 |
+| ``clk`` insertion delay at SS (register pins, no derates) | aim of 1.2: latest sink at most 245 ps | 197.1 to 270.3 ps (aim missed by 25.3 ps) | 212.7 to 238.7 ps | 285.4 to 310.9 ps | clock_report_12 |
+| clock network power on the workload | aim of 1.2: at most 8.7 mW | 7.84 mW | 13.77 mW | 8.69 mW | signoff_record12 |
+| hold cells | aim of 1.2: at most 3,000 | 3,581 (aim missed by 581) | 6,036 | 7,197 | layout_1_2 |
+| scan shift mode | 100 MHz | setup slack +4.91 ns at SS, hold as above | +4.76 ns | +4.93 ns | signoff_record12 |
+| port budgets (link 360 ps, local 450 ps, credits 410 ps, ring 40%) | in the constraints | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | the same | signoff_audit12 |
+| port rate | at least 281.6 Gb/s | 281.63 Gb/s | 281.63 Gb/s | 281.63 Gb/s | signoff_record12, bench test=workload |
+| straight flit, west pins to east pins | at most 5 cycles | 4 cycles | 4 cycles | 4 cycles | signoff_record12, bench |
+| turning flit | at most 7 cycles | 5 cycles | 5 cycles | 5 cycles | signoff_record12, bench |
+| allocator, grant to next request | one cycle | assertions in the allocator and input ports hold in every run | the same | the same | signoff_record12, bench |
+| size | about 47,000 cells, 24 SRAMs | 48,367 cells after synthesis (NUM_VCS = 4), 65,116 placed with tree, repair and 3,581 hold buffers; 24 SRAMs | 69,116 placed, 6,036 hold buffers | 69,544 placed, 7,197 hold buffers | signoff_record12, layout_1_2 |
+| starting utilization | 46% | 46.0% at the floorplan, 50% placed | the same | 46.0%, 49.6% | layout_1_2 |
+| outline | fixed at RTL freeze, die area at most 33,450 um2 | die 127.98 x 261.36 um (33,449 um2), core 123.66 x 257.04 um | the same | the same | signoff_record12 |
+| SLVT share | at most 25% | 0.76% | 0.99% | 1.32% | `make audit`, layout_1_2 |
+| removed cells in the routed netlist | none | none | none | none | `make audit`, layout_1_2 |
+| static IR drop per rail | 3%, 1.5 mW per SRAM | 1.95% VDD, 2.04% VSS, fed at the micro-bumps | 1.97%, 2.08% | 1.96%, 2.08% | signoff_record12 |
+| power on the workload | estimate; aim of 1.2: at most 153.8 mW, 150 mW aimed at | 151.9 mW, of it 7.8 mW in the clock network | 158.7 mW, 13.8 mW | 153.8 mW, 8.7 mW | signoff_record12 |
+| DRC, LVS, routing | clean | 0 markers outside the kit's stock rules, LVS passes, 0 router violations | the same | the same | signoff_record12 |
+| coverage | at least 90% | 100% of lines and branches | 100% | 100% | signoff_record12 |
+| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | 28 of 30 and 20 of 20 | 28 of 30 and 20 of 20 | signoff_record12 |
+| scan chains | 16, no domain crossed | 16 chains, 15,956 flops, shift simulation passes | the same | the same | `make gatesim`, layout_1_2 |
+| four-state reset | no control output unknown | 49 control outputs known after reset | the same | the same | `make gatesim`, layout_1_2 |
+
+## Release 1.2
+
+Release 1.2 changes the clock tree, the clock arrival at the input registers and the
+repair of the layout, not the function: the RTL is that of 1.0, and the outline, the port
+budgets, the derates, the uncertainty and the constraints are unchanged. Each wide clock
+gate now drives four leaf buffers of up to 32 flops instead of standing at every leaf,
+so the 1,216 gates and copies of 1.1 become 246 (doc/plan.rst, section Clock tree). The
+input flit registers are clocked one buffer level early and the SRAM write clocks
+ahead of them, which halves the hold cells at the inputs (doc/integration.rst, Clocks).
+Against 1.1 the block draws 6.8 mW less on the workload (151.9 mW, 1.9 mW below 1.0) and
+the clock network 5.9 mW less (7.84 mW, below 1.0's 8.69 mW), and the layout holds 2,455
+fewer hold cells and 4,000 fewer placed cells. The latest SS sink is 31.6 ps later than
+in 1.1 (270.3 ps, still 40.6 ps earlier than 1.0), and SS setup is 1.0 ps lower
+(runs/power.rst, section Release 1.2 against 1.1 and 1.0).
+
+Version 1.2 is the layout built from commit 4cd23d6 (flow of c774f6c, record of
+4cd23d6), signed off by the release run `release_1_2`: `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone with an empty build folder, placed beside the
+locked folder so that the lock was judged (runs/release_1_2.rst). Later commits change
+only the documents and runs/, so a clone of any later commit builds the same layout, and
+one checked out at 4cd23d6 rebuilds it by the same command. The hand-off views come from
+`make handoff` on that layout (doc/integration.rst, section Layout figures), and equal
+those of the working build:
+
+| view | file in build/handoff |
+|---|---|
+| layout | trunkfish_rtr.gds |
+| abstract | trunkfish_rtr.lef, checked against the GDS (abstract_check.txt) |
+| timing models, func mode | trunkfish_rtr_SS.lib, trunkfish_rtr_TT.lib, trunkfish_rtr_FF.lib, compared with flat timing (timing_model_compare.txt) |
+| netlist | trunkfish_rtr.v, routed, with scan chains, tree, repair and hold buffers |
+| parasitics | trunkfish_rtr_rc_nominal.spef, the kit's one extraction corner |
+| constraints | func.sdc, shift.sdc |
+| pin order | pin_order.txt |
+| cell-list audit | trunkfish_rtr.audit.txt (0 removed cells, SLVT 0.76%) |
+
+For the die, 1.2 differs from 1.1 in the clock arrival at the port registers (midpoints
+177.8 to 249.2 ps at SS against 195.2 to 214.5 ps, the input registers early on purpose
+and the port budgets still counted from the block's mean) and in the views and figures of
+doc/integration.rst. The place of `clk`, the ports, their budgets and the outline are
+those of 1.1.
 
 ## Release 1.1
 
@@ -97,6 +141,14 @@ build:
 | pin order | pin_order.txt |
 | cell-list audit | trunkfish_rtr.audit.txt (0 removed cells, SLVT 0.99%) |
 
+It is rebuilt by the same command from a clone checked out at that commit:
+
+    git clone <this repository> rtr_1_1 && cd rtr_1_1 && git checkout 8b56d61
+    make signoff SIGNOFF_FLAGS=--release    # or make gds for the layout alone
+
+A clean clone of 8b56d61 built by `make gds` gave a final DEF and netlist byte for byte
+those of the release build (rebuild_1_1 in runs/runs.csv).
+
 For the die, 1.1 differs from 1.0 in the place of `clk` (west edge, y = 112.336 um, M6),
 the clock arrival at the port registers (mean 229.7 ps at SS against 298.0 ps, so the
 die's link-layer registers are clocked about 68 ps earlier), and the views and figures of
@@ -123,64 +175,73 @@ Closed:
 
 - The router is built at full size (NUM_VCS = 4, chosen by the sizing in
   runs/synthesis_sizing.rst), routed to GDS on the restricted libraries and signed off in
-  release mode as 1.0 (SIGNOFF PASS, runs/release_1_0.rst) and as 1.1 (SIGNOFF PASS
-  with the lock judged, runs/release_1_1.rst). The outline is fixed in the flow's
+  release mode as 1.0 (runs/release_1_0.rst), 1.1 (runs/release_1_1.rst) and 1.2
+  (runs/release_1_2.rst), each with SIGNOFF PASS. The outline is fixed in the flow's
   settings and checked by the floorplan check.
-- Release 1.1's clock tree: the breakdown of 1.0, the plan (doc/plan.rst, section Clock
-  tree), the tries with their figures and the table of 1.0 against 1.1 are in
-  runs/clock_tree.rst; the SRAM write pins' setup and hold at every corner are in its
-  section SRAM write side. The allocator loop's loss in 1.0 is traced to its data paths,
-  and its ten worst paths before and after are in runs/allocator_loop.rst.
-- The sign-off record was renewed for the layout of 1.1 by signoff_record11 (26 checks,
+- Release 1.2's power: the breakdown of 1.0 and 1.1 by class, the trace of 1.1's extra
+  input hold cells and of its read data setup, the tries at the clock gates and at the
+  input hold cells, and the table of 1.0, 1.1 and 1.2 are in runs/power.rst; the plan is
+  in doc/plan.rst (section Clock tree). The block draws 151.9 mW on the workload (1.0:
+  153.8, 1.1: 158.7 mW), the clock network 7.84 mW (the aim was 8.7 mW), and the layout
+  holds 3,581 hold cells (1.1: 6,036), with every other figure of 1.1 kept or better but
+  the latest SS sink, SS setup (1.0 ps), the clock pin slew at TT, the port register skew
+  (on purpose) and the scan hold cells (see Open).
+- Release 1.1's clock tree (runs/clock_tree.rst) and the allocator loop of 1.0
+  (runs/allocator_loop.rst) stay as recorded.
+- The sign-off record was renewed for the layout of 1.2 by signoff_record12 (26 checks,
   every check but the four that read the constraint audit, all passed, lock judged) and
-  signoff_audit11 (the constraint audit), both with `--record`. The constraints are
-  unchanged, but the audit was recorded again because the gate copies add 2,240 timed
-  endpoints (+3.1%, more than the record's 2%).
+  signoff_audit12 (the constraint audit), both with `--record`. The constraints are
+  unchanged, but the audit was recorded again because the 970 fewer gate copies take
+  1,940 timed endpoints away (71,954, -2.6%), more than the record's 2%.
 - The flow's own timing reads FF hold within 0.5 ps of sign-off, because the routed
   stages take their parasitics from the same extraction (runs/hold_correlation.rst); on
-  1.1 it read SS setup +37.5 ps against sign-off's +38.0 ps.
-- The hold buffers are counted by class (runs/hold_buffers.rst, and for 1.1
-  runs/clock_tree.rst). 1.1 has 6,036: 5,393 behind the inputs, the cost of the locked
-  port budgets, 384 at the SRAM pins (1,729 in 1.0, before the write clocks came
-  early), 257 at the scan inputs and 2 between registers.
-- The testbench, written from the specification, passes its twelve runs on 1.1 as on
-  1.0, including each reset alone in mid-traffic, the link restart, the ring handshake
-  under core resets, every drop and credit error, every VC and both latency bounds.
+  1.2 it read SS setup +36.1 ps against sign-off's +37.0 ps. The ECO stage now also
+  times TT, and keeps hold at SS and TT at or above 1.1's.
+- The hold buffers are counted by class (runs/hold_buffers.rst, and for 1.2
+  runs/power.rst): 2,906 behind the inputs, 246 at the SRAM pins, 420 at the scan inputs
+  and 9 between registers.
+- The testbench, written from the specification, passes its twelve runs on 1.2 as on
+  1.0 and 1.1, including each reset alone in mid-traffic, the link restart, the ring
+  handshake under core resets, every drop and credit error, every VC and both latency
+  bounds.
 - The protocol models (`make model`) pass, and their counterexamples became tests.
 - Every finding of both design reviews is fixed, and doc/design_review.rst names the test
   or run behind each row.
 - The sign-off configuration compares the generated pin order and bump list with fresh
   builds (`rebuilt`), and plants a fault for each of the project's own checks (`faults`,
   5 of 5 caught).
-- The hand-off views and the integration notes (doc/integration.rst: Pins, Clocks,
-  Layout figures) are built from the layout of 1.1 (handoff_1_1), and the floorplan and
-  routed pictures are drawn from it.
-- Release 1.0 is rebuilt exactly from its commit (section Release 1.0).
+- The hand-off views and the integration notes (doc/integration.rst: Clocks, Layout
+  figures) are built from the layout of 1.2 (handoff_1_2), and the floorplan and routed
+  pictures are drawn from it.
+- Releases 1.0 and 1.1 are rebuilt from their commits (sections Release 1.0 and 1.1).
 
 Open:
 
-- Lost in 1.1: power. The block draws 158.7 mW on the workload against 153.8 mW in 1.0,
-  since the clock network draws 13.8 mW against 8.7 mW: 1,216 gates and copies at the
-  leaves of the tree, where 1.0 had 96 gates with gated buffers behind them. Two tries
-  to make fewer copies made more and were stopped at the clock tree stage.
-- The aim of 230 ps at the latest SS sink was missed: 238.7 ps (runs/clock_tree.rst,
-  section Findings and the aim says what limits the tree).
-- Figures of 1.1 that got worse than in 1.0, all within their limits: FF hold +8.4 ps
-  against +8.6 ps (1.1 was to stay within 1 ps of 1.0), IR drop on VDD 1.97% against
-  1.96%, clock pin slew 38.8 ps against 38.0 ps at TT, scan shift setup +4.76 ns against
-  +4.93 ns, the read data capture's setup at SS +37.5 ps against +55.7 ps in the router's
-  clock report, and 439 more hold cells behind the inputs; the last two were not traced.
+- Aims of 1.2 that were missed, after the tries in runs/power.rst: the latest SS sink
+  is 270.3 ps against the aim of 245 ps (31.6 ps later than 1.1), because a gate with its
+  leaf buffer takes about 80 ps at SS where 1.1's gate copy took about 40; the block draws
+  151.9 mW against the aim of 150 mW; and the layout holds 3,581 hold cells against the
+  aim of 3,000, since one buffer level of early clock (13.5 ps at FF) is all that the
+  port register limit allows at SS.
+- Figures of 1.2 that got worse than in 1.1, within their limits: SS setup +37.0 ps
+  against +38.0 ps (1.2 had to keep +31.8 ps), the largest clock pin slew at TT
+  42.5 ps against 38.8 ps, the port register skew 39.5 ps against 10.0 ps (the input
+  registers are clocked early on purpose; limit 45.45 ps), and 163
+  more hold cells at the scan inputs (420 against 257).
+- Power that only an RTL change can give back is listed in runs/power.rst (section Power
+  that only the RTL can recover): about 2.7 mW in free-running registers that hold their
+  value through an enable, most of it the route stores of the input units.
 - Nothing is listed in signoff/pending or tb/pending: no sign-off check and no bench item
-  failed on 1.1. The two aims of 1.1 that were missed (230 ps at the latest SS sink,
-  238.7 ps; power given back, 158.7 against 153.8 mW) are not sign-off limits, so they
-  stand here and in runs/clock_tree.rst with their figures.
+  failed on 1.2. The aims that were missed are not sign-off limits, so they stand here and
+  in runs/power.rst with their figures.
 - Checks with nothing to judge (N/A): `frozen` (no ECO configuration freezes anything),
   `antenna` (ASAP7 has no antenna rules) and `levels` (no hardened block). The DRC deck
-  ran on 71 of the die's 351 windows, and 72,190 markers (1.0: 70,089) in 12 rules that
+  ran on 71 of the die's 351 windows, and 70,526 markers (1.1: 72,190) in 12 rules that
   stock blocks also break were not judged. The SRAMs have no layout and were taken as
   their LEF pins.
-- The constraint audit takes most of a whole run (70 minutes in release_1_1, 2 hours 13
-  minutes in release_1_0), since it times each of the 3,899 ports in turn. CI leaves those four checks out and relies on the early run of the
+- The constraint audit takes most of a whole run (57 minutes in signoff_audit12, 70
+  minutes in release_1_1, 2 hours 13 minutes in release_1_0), since it times each of the
+  3,899 ports in turn. CI leaves those four checks out and relies on the early run of the
   placed DEF for sdc, constrained and exceptions.
 - Known weaknesses, listed in doc/design_review.rst: the age guard bounds a buffered head's
   wait only while its credit stays present (found by the input pipeline model).
@@ -204,8 +265,9 @@ It runs the sign-off command's lock, design, bench and mutant checks beside the 
 through global placement (restricted libraries, synthesis, floorplan, placement with scan
 chains), the floorplan and scan check, the scan shift and four-state reset simulations,
 the equivalence proof of the placed netlist and the early sign-off of the placed DEF.
-CI (`.ci/run`) passed from a clean clone of commit 6a1e624 with HOME empty in 6 minutes
-(ci_clean_clone_9 in runs/runs.csv); the commits after it change only the README and the run table.
+CI (`.ci/run`) passed from a clean clone of commit 46e7da8 with HOME empty in 6 minutes
+(ci_clean_clone_10 in runs/runs.csv); the commits after it change only the README and
+runs/.
 
 | target | what it does |
 |---|---|
