@@ -96,6 +96,11 @@ abstract check equal those of the working build, the netlist equals the working 
 final netlist, the SPEF differs in its date line alone, and KLayout's layout comparison
 found the GDS equal to the working build's.
 
+After the run, signoff/pending was written with the three aims of 1.2 that were
+missed (latest SS sink, workload power, hold cells), under keys of the project's own
+that name no sign-off check; ``signoff run --only lock`` beside the locked folder passed
+with it (lock_pending_12).
+
 Not applicable and not judged
 -----------------------------
 

@@ -68,3 +68,4 @@ handoff_1_2,c774f6c,hand-off,,,,,,,,make handoff on layout_1_2: views written; a
 release_1_2,4cd23d6,sign-off,37.0,0,8.7,0,0,16275,65116,make signoff SIGNOFF_FLAGS=--release in a clean clone beside the locked folder (built at 07fa845 then pulled to 4cd23d6): SIGNOFF PASS with 31 passed; lock judged and passed; N/A frozen antenna levels; record 20 of 20; faults 5 of 5; rebuilt 2 of 2; sign-off 1 h 3 min; final DEF netlist and scan chains equal to the working build's; make handoff in the clone gave the same views; runs/release_1_2.rst
 ci_clean_clone_10,46e7da8,placement,,,,0,,,,.ci/run from a clean clone with HOME empty during release 1.2's sign-off run: 6 min 19 s with no failed target; lock N/A without the locked folder; design bench coverage mutants pass; floorplan check 7 of 7; scan shift and four-state runs pass; placed netlist proved equal to the RTL; early sign-off of the placed DEF passed sdc constrained exceptions placement
 ci_clean_clone_11,d80212f,placement,,,,0,,,,.ci/run from a clean clone with HOME empty after release 1.2: exit 0 in 6 min 46 s; lock N/A without the locked folder; design bench coverage mutants pass; floorplan check 7 of 7; scan shift and four-state runs pass; placed netlist proved equal to the RTL; early sign-off of the placed DEF passed sdc constrained exceptions placement
+lock_pending_12,459823c,sign-off,,,,,,,,signoff run --only lock in a clone beside the locked folder with signoff/pending holding the three missed aims of 1.2 under keys of the project's own: lock 3 of 3 passed (0 pending rows off the locked list); the release run release_1_2 ran before the file existed

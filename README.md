@@ -231,9 +231,12 @@ Open:
 - Power that only an RTL change can give back is listed in runs/power.rst (section Power
   that only the RTL can recover): about 2.7 mW in free-running registers that hold their
   value through an enable, most of it the route stores of the input units.
-- Nothing is listed in signoff/pending or tb/pending: no sign-off check and no bench item
-  failed on 1.2. The aims that were missed are not sign-off limits, so they stand here and
-  in runs/power.rst with their figures.
+- signoff/pending lists the three missed aims of 1.2 under keys of the project's own
+  (`clock_latest_sink_aim`, `workload_power_aim`, `hold_cells_aim`), each with its figure,
+  the script or run that measures it, and its cause. No sign-off check and no bench item
+  failed on 1.2, so no row names a check, and tb/pending is empty. The file was written
+  after the release run; the lock check passed with it (lock_pending_12 in
+  runs/runs.csv).
 - Checks with nothing to judge (N/A): `frozen` (no ECO configuration freezes anything),
   `antenna` (ASAP7 has no antenna rules) and `levels` (no hardened block). The DRC deck
   ran on 71 of the die's 351 windows, and 70,526 markers (1.1: 72,190) in 12 rules that
