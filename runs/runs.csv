@@ -69,3 +69,4 @@ release_1_2,4cd23d6,sign-off,37.0,0,8.7,0,0,16275,65116,make signoff SIGNOFF_FLA
 ci_clean_clone_10,46e7da8,placement,,,,0,,,,.ci/run from a clean clone with HOME empty during release 1.2's sign-off run: 6 min 19 s with no failed target; lock N/A without the locked folder; design bench coverage mutants pass; floorplan check 7 of 7; scan shift and four-state runs pass; placed netlist proved equal to the RTL; early sign-off of the placed DEF passed sdc constrained exceptions placement
 ci_clean_clone_11,d80212f,placement,,,,0,,,,.ci/run from a clean clone with HOME empty after release 1.2: exit 0 in 6 min 46 s; lock N/A without the locked folder; design bench coverage mutants pass; floorplan check 7 of 7; scan shift and four-state runs pass; placed netlist proved equal to the RTL; early sign-off of the placed DEF passed sdc constrained exceptions placement
 lock_pending_12,459823c,sign-off,,,,,,,,signoff run --only lock in a clone beside the locked folder with signoff/pending holding the three missed aims of 1.2 under keys of the project's own: lock 3 of 3 passed (0 pending rows off the locked list); the release run release_1_2 ran before the file existed
+ci_clean_clone_12,249d0f7,placement,,,,0,,,,.ci/run from a clean clone with HOME empty after signoff/pending was written: exit 0 in 6 min 36 s; apt-get update and install of make bc git python3; design bench coverage mutants pass; floorplan check 7 of 7; scan shift and four-state runs pass; placed netlist proved equal to the RTL; early sign-off of the placed DEF passed

@@ -268,10 +268,10 @@ It runs the sign-off command's lock, design, bench and mutant checks beside the 
 through global placement (restricted libraries, synthesis, floorplan, placement with scan
 chains), the floorplan and scan check, the scan shift and four-state reset simulations,
 the equivalence proof of the placed netlist and the early sign-off of the placed DEF.
-CI (`.ci/run`) passed from a clean clone of commit d80212f, the release 1.2 documents,
-with HOME empty in 7 minutes (exit 0, ci_clean_clone_11 in runs/runs.csv), as it had from
-46e7da8 during the release run (ci_clean_clone_10); the commits after d80212f change
-only the README and the run table.
+CI (`.ci/run`) passed from a clean clone of commit 249d0f7, which added signoff/pending,
+with HOME empty in 7 minutes (exit 0, ci_clean_clone_12 in runs/runs.csv), as it had from
+d80212f and 46e7da8 (ci_clean_clone_11 and 10); the commits after 249d0f7 change only
+the README and the run table.
 
 | target | what it does |
 |---|---|
