@@ -15,6 +15,7 @@ SYNTH_RUN = mkdir -p $(SYNTH_DIR) && rm -rf $(SYNTH_DIR)/stages && \
 	SYNTH_OUT_DIR=$(SYNTH_DIR) \
 	SYNTH_NETLIST=$(SYNTH_NETLIST).tmp \
 	SYNTH_THREADS=$(THREADS) \
+	SYNTH_KEEP_MODULES='$(SYNTH_KEEP_MODULES)' \
 	$(GATESYN) --run-record $(SYNTH_DIR)/run_record.txt $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 \
 	|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
 	grep -E '^(Note: \[FLOW-04|Warning)' $(SYNTH_DIR)/synth.log; \

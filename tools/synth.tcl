@@ -20,6 +20,11 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs {rst_n ring_rst_n}
 
+# modules kept whole, for the functional ECO's cut at their ports
+if {[info exists ::env(SYNTH_KEEP_MODULES)] && $::env(SYNTH_KEEP_MODULES) ne ""} {
+    set_keep_hierarchy {*}$::env(SYNTH_KEEP_MODULES)
+}
+
 set handle [open $::env(SYNTH_FILES)]
 set listing [read $handle]
 close $handle
