@@ -435,9 +435,11 @@ Input stage
 The candidates of an input are the head (oldest buffered flit) of each of its VCs, and
 the bypass candidate. The bypass candidate is the flit that the input register holds in
 the cycle after it arrived, when it belongs to a straight pair and its VC holds no other
-flit. The input's VC pointer picks the first VC at or after it whose head can request.
-The bypass candidate requests only when no head can. The VC pointer moves to the VC
-after the granted one when a head of this input is granted, and stays otherwise.
+flit. If any aged head (see Age guard) can request, the input's VC pointer picks the
+first VC at or after it whose head is aged and can request. Otherwise it picks the first
+VC at or after it whose head can request. The bypass candidate requests only when no
+head can. The VC pointer moves to the VC after the granted one when a head of this input
+is granted, and stays otherwise.
 
 A flit is written to its VC's buffer in the cycle after it arrives, also when it is the
 bypass candidate. When the bypass wins, the entry is freed at the grant edge. When it
@@ -454,25 +456,39 @@ taken in three classes, highest first:
 2. bypass requests,
 3. other buffered requests.
 
-Within the highest class present, the output's pointer picks the first requesting input
-at or after it, in port index order, and then moves to the input after the winner. The
-pointers reset to VC 0 and to input 0.
+Among bypass and other buffered requests, the output's pointer picks the first
+requesting input at or after it, in port index order, and then moves to the input after
+the winner. Among aged requests the output's aged pointer picks in the same way, and it
+moves only as described under Age guard. The pointers reset to VC 0 and to input 0.
 
 At ``xp``, ``xm`` and ``lc`` no bypass competes, so the pointer alone picks among all
 requests and an aged request has no priority. The pointer already bounds the wait there
-to one grant of each other input, and leaving the classes out keeps the allocator loop
-short at these outputs.
+to one grant of each other input for a head that keeps its credit, and leaving the
+classes out keeps the allocator loop short at these outputs.
 
-Every input keeps an age count. In each cycle in which its request comes from a
-buffered head and is not granted, the count rises by one, up to 4. It returns to 0 when
-the input is granted or presents no buffered request. A buffered request is aged when
-the count is 4 at the start of the cycle.
+Age guard
+~~~~~~~~~
 
-The age guard bounds the wait of a buffered head only while that head keeps its credit.
-A head whose credit comes and goes can lose its age count in the cycles without credit,
-while another VC of the same input takes the output, and can then wait without bound
-(the input pipeline model shows this at age limits 2 and 3). A head that holds its
-credit is granted within 13 cycles.
+A head can request in a cycle in which its outgoing VC's credit is present (see above).
+Every head keeps a refusal count of 0 to 4. The count rises by one in each cycle in
+which the head can request and is not granted, and holds in cycles in which it cannot
+request. A head is aged once its count is 4, and stays aged until it is granted. A new
+head starts at 0. A request is aged when it comes from an aged head.
+
+An input waits at output *q* while one of its aged heads routes to *q*, whether or not
+that head can request. The first waiting input is the first waiting input at or after
+the aged pointer of *q*. The aged pointer moves to the input after the first waiting
+input when that input is granted with an aged head, and stays at every other grant. It
+never moves past a waiting input, so a grant made while a waiting head has no credit
+cannot send that head's turn round the ring again.
+
+Take a head at ``yp``, ``ym``, ``ep`` or ``em`` that can request at least once in every
+*N* cycles while it waits. Assume that while it waits no input that waits at its output,
+its own included, holds a second aged head, and that every waiting head at its output can
+request at least once in every *N* cycles. The head is then granted within 10 *N* cycles. The bound is derived in trunkfish_rtr plan,
+section Allocator. At ``xp``, ``xm`` and ``lc`` no such bound holds for a head whose
+credit comes and goes, and an input with several aged heads serves them in the order of
+its VC pointer (see trunkfish_rtr design review).
 
 Flow control
 ------------
@@ -825,15 +841,15 @@ Requests that meet
      - outcome
    * - two inputs request one output
      - one grant, by class (aged buffered, bypass, other buffered) and then the
-       output's pointer, at ``yp``, ``ym``, ``ep`` and ``em``; by the pointer alone at
-       ``xp``, ``xm`` and ``lc``
+       output's aged pointer or pointer, at ``yp``, ``ym``, ``ep`` and ``em``; by the
+       pointer alone at ``xp``, ``xm`` and ``lc``
    * - bypass candidate and a buffered head at one input
      - the head takes the input, the bypass candidate stays buffered and requests as a
        head from the next cycle
    * - bypass and buffered request at one output
      - the bypass wins unless the buffered request is aged
    * - heads of two VCs at one input
-     - the VC pointer picks
+     - the VC pointer picks, among aged heads first
    * - a grant and a DROP_BAD drop return credits in one cycle
      - both raise *P*, one credit leaves per cycle and the VC order is free
    * - a credit is applied at the edge at which a grant spends one on the same VC

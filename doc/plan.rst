@@ -366,19 +366,63 @@ candidate takes the input only when no head can request. With the bypass first, 
 turning flit behind a straight stream on the same input lost four times and reached
 the east pins in cycle 9 against a bound of 7.
 
-Bypass priority applies at the output stage, limited by an age guard. A buffered request
-that has lost four times in a row at its output wins over any bypass there, so a
-straight stream on one input delays a turning flit of another by at most four cycles.
-The bound holds for a head that keeps its credit. A head whose credit comes and goes can
-be passed without end by other VCs of its own input and an aged competitor, which the
-protocol model shows and which stays a listed weakness of the allocator.
-Within a class, each output takes the inputs in round robin.
+Bypass priority applies at the output stage, limited by an age guard. A buffered head
+that has been refused four times wins over any bypass at its output, so a straight
+stream on one input delays a turning flit of another by at most four cycles. Within a
+class, each output takes the inputs in round robin.
 
 The classes apply only at ``yp``, ``ym``, ``ep`` and ``em``, the outputs that a bypass
 reaches. At ``xp``, ``xm`` and ``lc`` no bypass competes, so the output's pointer alone
-picks among all requests and an aged request gets no priority. The pointer already
-bounds a wait there to one grant of each other input, and the loop is shorter without
-the classes.
+picks among all requests and an aged request gets no priority. The loop is shorter
+without the classes.
+
+Age guard
+~~~~~~~~~
+
+A head whose credit comes and goes must not lose its age in the cycles in which it cannot
+request, and the order among aged requests must not be moved by grants made while an aged
+head waits without credit.
+
+* Each head counts its own refusals, the cycles in which it can request and is not
+  granted. The count holds while the head has no credit. The fourth refusal ages the
+  head until its grant.
+* At the input stage aged heads that can request come before young ones, in round robin
+  from the VC pointer as before. This adds one level of logic ahead of the VC choice.
+* An input waits at an output while one of its aged heads routes there. At ``yp``,
+  ``ym``, ``ep`` and ``em`` ties between aged requests go by a separate aged pointer,
+  which moves only when the first waiting input at or after it is granted with an aged
+  head. The aged class still beats bypasses, and bypasses still beat young requests.
+* ``xp``, ``xm`` and ``lc`` keep plain round robin, so an aged request gets no priority
+  there.
+
+Take a head at one of ``yp``, ``ym``, ``ep`` and ``em`` that can request at least once in
+every *N* cycles while it waits, and assume that no input waiting at that output holds a
+second aged head and that each waiting head there can also request at least once in
+every *N* cycles. The head is refused at least once in every *N* cycles until it is aged,
+so it is aged within 4 *N* cycles. From then on it is its input's candidate whenever it
+can request. The first waiting input is its input's candidate whenever its aged head can
+request, and then beats every other request at the output, so it is granted within *N*
+cycles. The aged pointer then moves past it and never moves past a waiting input, so at
+most the five other inputs that can reach the output are served before the head. The head
+is granted within 4 *N* + 5 *N* + *N* = 10 *N* cycles, 40 cycles with its credit present at
+least once in every four. The bound is safe, not tight, and the testbench records the wait
+that it sees.
+
+Two cases stay outside the bound. An input with several aged heads takes them in the order
+of its VC pointer, which every grant moves, so a head whose credit comes and goes can be
+passed by the input's other aged heads. At ``xp``, ``xm`` and ``lc`` round robin alone
+picks, as in release 1.2, and the pointer can move past a head in the cycles in which it
+has no credit. Both are listed in trunkfish_rtr design review with their cases.
+
+Without contention no head ages, so the straight and turning bounds of 5 and 7 cycles
+hold as before, and a lone head with its credit is granted in its first cycle.
+
+Releases 1.0 to 1.2 kept one age count per input, cleared by any grant of the input and in
+every cycle without a buffered request, and moved every pointer at every grant. A head
+whose credit came and went could then lose its count in the cycles without credit while
+another VC of its input took the output, and be passed without end (the input pipeline
+model shows it at age limits 2 and 3). A head that kept its credit was granted within 13
+cycles in the model.
 
 The SRAM read address follows the input stage's choice, not the final grant, and a read
 whose request loses is discarded. The loop's state (VC occupancy and heads, credit
