@@ -10,11 +10,12 @@ BENCH_BIN       := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 BENCH_CELLS     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_PERIOD_NS ?= 0.909
 BENCH_THREADS   ?= $(THREADS)
+BENCH_RTL_LIST  ?= rtl/files.f
 
-$(BENCH_BIN): rtl/files.f $(shell cat rtl/files.f) $(BENCH_FILES) $(BENCH_LIST)
+$(BENCH_BIN): $(BENCH_RTL_LIST) $(shell cat $(BENCH_RTL_LIST)) $(BENCH_FILES) $(BENCH_LIST)
 	mkdir -p $(BENCH_DIR)
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(BENCH_THREADS) \
-	  -Wno-lint --top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/obj -f rtl/files.f $(BENCH_CELLS) \
+	  -Wno-lint --top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/obj -f $(BENCH_RTL_LIST) $(BENCH_CELLS) \
 	  $(BENCH_FILES) \
 	  > $(BENCH_DIR)/build.log 2>&1 || (tail -n 30 $(BENCH_DIR)/build.log; exit 1)
 

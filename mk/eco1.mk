@@ -1,0 +1,111 @@
+# release 1.3: functional ECO of the allocator on the routed 1.2 database
+#
+# rtl/ and tb/ stay as frozen; eco/*.patch is applied to copies under build/eco1/src.
+
+ECO1          := $(BUILD)/eco1
+ECO1_SRC      := $(ECO1)/src
+ECO1_PATCHES  := eco/rtl.patch eco/tb.patch
+ECO1_RTL_LIST := $(ECO1_SRC)/files.f
+
+.PHONY: eco1-src eco1-bench eco1-synth
+
+eco1-src: $(ECO1_SRC)/.applied
+
+# a copy of the frozen sources with the patches applied, and a file list that names the copy
+$(ECO1_SRC)/.applied: $(ECO1_PATCHES) $(RTL_LIST) $(RTL_SOURCES) $(wildcard tb/*.sv tb/*.json tb/models/*.sv)
+	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
+	cp -r rtl tb $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do test -s $$patch || continue; patch -p1 --quiet --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch || exit 1; done
+	sed 's|^rtl/|$(ECO1_SRC)/rtl/|' $(RTL_LIST) > $(ECO1_RTL_LIST)
+	touch $@
+
+# the testbench on the patched RTL, with the runs of the patched run list
+ECO1_BENCH_DIR  := $(ECO1)/bench
+ECO1_BENCH_LIST := $(ECO1_SRC)/tb/bench_runs.json
+
+eco1-bench: eco1-src
+	$(MAKE) bench BENCH_DIR=$(ECO1_BENCH_DIR) BENCH_LIST=$(ECO1_BENCH_LIST) BENCH_RTL_LIST=$(ECO1_RTL_LIST) \
+	  BENCH_FILES="$$(python3 -c 'import json; print(" ".join("$(ECO1_SRC)/" + f for f in json.load(open("$(ECO1_BENCH_LIST)"))["files"]))')"
+
+# synthesis of the patched RTL with the frozen script and constraints
+ECO1_SYNTH_DIR := $(ECO1)/synth
+
+eco1-synth: eco1-src $(REMOVED_CELLS)
+	$(MAKE) synth SYNTH_DIR=$(ECO1_SYNTH_DIR) RTL_LIST=$(ECO1_RTL_LIST)
+
+# the patched testbench on the frozen RTL, which must show the weakness that the ECO removes
+ECO1_FROZEN_BENCH_DIR := $(ECO1)/bench_frozen
+
+.PHONY: eco1-bench-frozen
+eco1-bench-frozen: eco1-src
+	$(MAKE) bench BENCH_DIR=$(ECO1_FROZEN_BENCH_DIR) BENCH_LIST=$(ECO1_BENCH_LIST) BENCH_RTL_LIST=$(RTL_LIST) \
+	  BENCH_FILES="$$(python3 -c 'import json; print(" ".join("$(ECO1_SRC)/" + f for f in json.load(open("$(ECO1_BENCH_LIST)"))["files"]))')"
+
+# the patch: the patched RTL's allocator, cut at the module's ports, with the cones of the
+# state that reads its changed outputs where no database net carries them
+ECO1_KEPT_MODULE   := rtr_switch_alloc
+ECO1_KEPT_INSTANCE := u_switch_alloc
+ECO1_PATCH_DIR     := $(ECO1)/patch
+ECO1_LAYOUT        := $(ECO1)/layout
+ECO1_START         := $(LAYOUT)/final.odb
+# Incremental routing of the patch left overflow that detailed routing could not clear,
+# so every signal net is routed again (runs/eco1.rst).
+ECO1_FULL_ROUTE    := 1
+
+$(ECO1_SYNTH_DIR)/$(TOP).v: $(ECO1_SRC)/.applied $(REMOVED_CELLS) $(SYNTH_SCRIPT)
+	$(MAKE) synth SYNTH_DIR=$(ECO1_SYNTH_DIR) RTL_LIST=$(ECO1_RTL_LIST)
+
+$(ECO1)/kept_frozen/$(TOP).v: $(RTL_LIST) $(RTL_SOURCES) $(REMOVED_CELLS) $(SYNTH_SCRIPT)
+	$(MAKE) synth SYNTH_DIR=$(ECO1)/kept_frozen SYNTH_KEEP_MODULES=$(ECO1_KEPT_MODULE)
+
+$(ECO1)/kept_patched/$(TOP).v: $(ECO1_SRC)/.applied $(REMOVED_CELLS) $(SYNTH_SCRIPT)
+	$(MAKE) synth SYNTH_DIR=$(ECO1)/kept_patched RTL_LIST=$(ECO1_RTL_LIST) SYNTH_KEEP_MODULES=$(ECO1_KEPT_MODULE)
+
+$(ECO1_PATCH_DIR)/edits.tcl: scripts/eco_cones.py $(LAYOUT)/final.v $(ECO1_SYNTH_DIR)/$(TOP).v \
+    $(ECO1)/kept_frozen/$(TOP).v $(ECO1)/kept_patched/$(TOP).v
+	@mkdir -p $(@D)
+	python3 scripts/eco_cones.py --database-netlist $(LAYOUT)/final.v --new-netlist $(ECO1_SYNTH_DIR)/$(TOP).v \
+	  --old-kept $(ECO1)/kept_frozen/$(TOP).v --new-kept $(ECO1)/kept_patched/$(TOP).v \
+	  --instance $(ECO1_KEPT_INSTANCE) --liberty '$(LIB_DIR)/*_SS_*.lib' --liberty $(MACRO_LIB) \
+	  --tcl $@.tmp --report $(@D)/report.json
+	mv $@.tmp $@
+
+# the layout of 1.3: the patch placed and routed on the 1.2 database, then the timing
+# ECO stage of the frozen flow on the result
+ECO1_ROUTE_INPUTS = flow/settings.tcl $(LAYOUT_TOOL_OPTIONS) flow/eco1.tcl flow/report.tcl $(LAYOUT_SDC)
+
+$(ECO1_LAYOUT)/4_route.odb: $(ECO1_START) $(ECO1_PATCH_DIR)/edits.tcl $$(ECO1_ROUTE_INPUTS)
+	@mkdir -p $(@D)
+	LAYOUT_DIR=$(ECO1_LAYOUT) ECO1_START=$(ECO1_START) ECO1_START_CHAINS=$(LAYOUT)/scan_chains.txt \
+	  ECO1_PATCH=$(ECO1_PATCH_DIR)/edits.tcl ECO1_FULL_ROUTE=$(ECO1_FULL_ROUTE) \
+	  $(PNR) $(ECO1_LAYOUT)/4_eco1.log flow/eco1.tcl
+
+$(ECO1_LAYOUT)/final.odb: $(ECO1_LAYOUT)/4_route.odb $$(ECO_INPUTS)
+	LAYOUT_DIR=$(ECO1_LAYOUT) $(PNR) $(ECO1_LAYOUT)/5_eco.log flow/eco.tcl
+
+$(ECO1_LAYOUT)/final.gds: $(ECO1_LAYOUT)/final.odb scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO1_LAYOUT)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEF)) \
+	  $(addprefix --gds ,$(CELL_GDS)) --allow-empty '$(GDS_ALLOW_EMPTY)' --output $@
+
+.PHONY: eco1-patch eco1-route eco1 eco1-gds
+eco1-patch: $(ECO1_PATCH_DIR)/edits.tcl
+eco1-route: $(ECO1_LAYOUT)/4_route.odb
+eco1: $(ECO1_LAYOUT)/final.odb
+eco1-gds: $(ECO1_LAYOUT)/final.gds
+
+# the frozen table of the ECO's configuration, from the start and final DEF
+ECO1_FROZEN_KEEP   := ports pins pin_order outline clock_tree placement
+ECO1_FROZEN_LAYERS := M8 M9 V7 V8
+
+$(ECO1_LAYOUT)/frozen.toml: $(ECO1_LAYOUT)/final.odb scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py --start-def $(LAYOUT)/final.def --final-def $(ECO1_LAYOUT)/final.def \
+	  --start $(LAYOUT)/final.def --keep $(ECO1_FROZEN_KEEP) --layers $(ECO1_FROZEN_LAYERS) --output $@
+
+# the project's own checks of the ECO netlist: scan shift through every chain, four-state
+# run, cell audit and equivalence with the patched RTL
+.PHONY: eco1-checks
+eco1-checks: $(ECO1_LAYOUT)/final.odb
+	$(MAKE) scan-sim NETLIST=$(ECO1_LAYOUT)/final.v CHAINS=$(ECO1_LAYOUT)/scan_chains.txt SCAN_SIM=$(ECO1)/scan_sim
+	$(MAKE) xprop-sim NETLIST=$(ECO1_LAYOUT)/final.v XPROP_SIM=$(ECO1)/xprop_sim
+	$(MAKE) audit AUDIT_NETLIST=$(ECO1_LAYOUT)/final.v
