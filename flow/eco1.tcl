@@ -423,11 +423,9 @@ write_db $layout_dir/4_global_route.odb
 # repair on global routes
 # Unlike the layout's own route stage, SLVT cells are allowed here, because the patch
 # comes unsized from synthesis and every standing cell keeps its size.
+# Standing cells are locked through the repairs too, since hold repair otherwise moves
+# cells aside in packed rows to make room for its buffers.
 set before_repair [net_pins $block]
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $eco1_setup_margin {*}$eco_repair_options
-repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_repair_options {*}$hold_repair_options
 set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $standing [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -435,10 +433,11 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $eco1_setup_margin {*}$eco_repair_options
+repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_repair_options {*}$hold_repair_options
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 set touched [reroute_touched $block $before_repair]
 global_route -end_incremental -congestion_report_file $layout_dir/eco1_congestion_repair.rpt
 puts "eco1: repair on global routes, $touched nets routed again"
@@ -454,10 +453,13 @@ global_connect
 check_placement -verbose -report_file_name $layout_dir/eco1_check_placement.rpt
 
 # The timing ECO stage that follows pads hold ends at the standing registers, which a
-# cell kept whole refuses, so the standing cells are let go again. That stage locks every
-# cell that keeps its size while it places.
+# cell kept whole refuses, so the standing registers are let go again. Every other
+# standing cell keeps its size, and every standing cell stays locked in its place, so
+# that the repairs of that stage move none of them.
 foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
+  if {[[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 0
+  }
 }
 
 write_db $layout_dir/4_route.odb

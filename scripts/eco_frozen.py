@@ -3,7 +3,6 @@
 
 The exceptions are the start cells that the ECO removed (the dead logic of the old allocator
 and one scan output inverter) and the registers that it added, which join the clock tree.
-Fill is placed anew around the new cells and is excepted by its name pattern.
 """
 
 import argparse
@@ -57,14 +56,13 @@ def main():
         "keep = [" + ", ".join(toml_string(item) for item in arguments.keep) + "]",
         "layers = [" + ", ".join(toml_string(item) for item in arguments.layers) + "]",
         "except = [",
-        '  "FILLER_*",',
     ]
     lines += [f"  {toml_string(name)}," for name in removed + added_registers]
     lines += [
         "]",
         'reason = "the allocator\'s old logic that the patch left without loads is removed, '
         f'{len(removed)} cells; {len(added_registers)} new registers of the age guard join the clock '
-        'tree and the scan chains; fill is placed anew around the new cells"',
+        'tree and the scan chains"',
     ]
     open(arguments.output, "w").write("\n".join(lines) + "\n")
     print(f"eco_frozen: {len(removed)} removed cells and {len(added_registers)} added registers excepted")
