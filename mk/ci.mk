@@ -5,10 +5,18 @@ SIGNOFF_JOBS   ?= 6
 CI_FUNCTION    ?= lock,design,bench,coverage,mutants
 SIGNOFF_FLAGS  ?=
 
-.PHONY: ci ci-function ci-flow signoff-early signoff views
+.PHONY: ci ci-function ci-flow ci-eco1 signoff-early signoff views
 
 ci:
 	$(MAKE) -j2 ci-function ci-flow
+	$(MAKE) ci-eco1
+
+# the ECO of release 1.3: its configuration's lock, design and bench checks on the patched sources
+ECO1_SIGNOFF_CONFIG := signoff/$(TOP)_eco1.toml
+CI_ECO1_FUNCTION    ?= lock,design,bench
+
+ci-eco1: eco1-src
+	signoff run $(ECO1_SIGNOFF_CONFIG) --only $(CI_ECO1_FUNCTION) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_ci_eco1
 
 ci-function: lib
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_ci

@@ -1,0 +1,129 @@
+include = ["signoff/trunkfish_rtr.limits.toml", "signoff/trunkfish_rtr.bumps.toml", "signoff/trunkfish_rtr_eco1.frozen.toml"]
+design = "eco/design.json"
+patience = 6
+
+# the ECO's sources are the frozen ones with eco/*.patch applied, under build/eco1/src
+[vars]
+synth = "build/eco1/synth"
+layout = "build/eco1/layout"
+
+[files]
+synth = "$synth/trunkfish_rtr.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# restricted libraries, written by make lib
+[[corner]]
+name = "SS"
+lib = ["build/lib/*_SS_*.lib"]
+
+[[corner]]
+name = "TT"
+lib = ["build/lib/*_TT_*.lib"]
+
+[[corner]]
+name = "FF"
+lib = ["build/lib/*_FF_*.lib"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["build/eco1/src/tb/models/fakeregfile_64x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement; scan_out is tied low in the RTL"
+
+# register ring handshake between ring_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.access_acknowledge", "u_config.core_reset_flag", "u_ring_node.access_request", "u_ring_node.u_flag_sync.stage2_q"]
+reason = "the ring node's request and the core's acknowledge, and the core reset flag and its acknowledge, are four-phase levels, each taken through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.access_read_data", "u_config.access_status"]
+to = ["u_ring_node.word_data", "u_ring_node.word_status"]
+reason = "read data and status are written before the acknowledge rises and held while it is up; the node takes them when its synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.access_address", "u_ring_node.access_write", "u_ring_node.access_write_data"]
+reason = "address, write flag and data are loaded before the request rises and held while it is up; the core uses them when its synchronized request rises"
+
+# the bump sources are generated into signoff/trunkfish_rtr.bumps.toml
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+# bound on the wait of a head whose credit is present one cycle in four (trunkfish_rtr
+# interface, section Age guard: 10 N cycles with N = 4)
+[[goal]]
+figure = "bench_aged_wait_cycles"
+max = 40
+
+# what 1.3 keeps of 1.2: the SS setup margin accepted for 1.0, hold at most 1 ps below
+# 1.2's worst (FF, 8.7 ps), and the workload power of 1.2 plus 0.5 mW
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0318
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0077
+
+[[goal]]
+figure = "power_mw"
+max = 152.4
+
+# size of the ECO by its plan (runs/eco1.rst): about 3,800 patch cells and registers
+# and 1,700 repair cells, the old allocator's dead logic, and the nets whose wires change
+# when every signal net is routed again
+[[goal]]
+figure = "cells_added"
+max = 6000
+
+[[goal]]
+figure = "cells_removed"
+max = 1000
+
+[[goal]]
+figure = "nets_rerouted"
+max = 50000
+
+# the frozen table, written by scripts/eco_frozen.py from the start and final DEF
+[[rebuilt]]
+committed = "signoff/trunkfish_rtr_eco1.frozen.toml"
+built = "$layout/frozen.toml"
+
+# own checks on the ECO netlist
+[[fault]]
+name = "scan_chain_skips_flop"
+build = "python3 tests/faults/scan_skip_flop.py --netlist build/eco1/layout/final.v --chains build/eco1/layout/scan_chains.txt"
+command = "make scan-sim NETLIST=build/eco1/layout/final.v CHAINS=build/eco1/layout/scan_chains.txt SCAN_SIM=build/eco1/scan_sim GATESIM_THREADS=1"
+says = "chain 5 FAIL: listed length"
+needs = ["build/eco1/layout/final.v", "build/eco1/layout/scan_chains.txt"]
+
+[[fault]]
+name = "eject_valid_unknown"
+build = "python3 tests/faults/xprop_float_valid.py --netlist build/eco1/layout/final.v"
+command = "make xprop-sim NETLIST=build/eco1/layout/final.v XPROP_SIM=build/eco1/xprop_sim GATESIM_THREADS=1"
+says = "ej_valid is unknown"
+needs = ["build/eco1/layout/final.v"]
+
+[[fault]]
+name = "removed_hold_cell"
+build = "python3 tests/faults/audit_removed_hold.py --netlist build/eco1/layout/final.v"
+command = "python3 scripts/audit_cells.py build/eco1/layout/final.v --top trunkfish_rtr --removed build/lib/removed_cells.tsv"
+says = "1 removed cell types are used"
+needs = ["build/eco1/layout/final.v"]
