@@ -456,10 +456,10 @@ taken in three classes, highest first:
 2. bypass requests,
 3. other buffered requests.
 
-Among bypass and other buffered requests, the output's pointer picks the first
-requesting input at or after it, in port index order, and then moves to the input after
-the winner. Among aged requests the output's aged pointer picks in the same way, and it
-moves only as described under Age guard. The pointers reset to VC 0 and to input 0.
+Among aged requests, the first waiting input (see Age guard) goes first. Otherwise, and
+among bypass and other buffered requests, the output's pointer picks the first requesting
+input at or after it, in port index order, and then moves to the input after the winner.
+The pointers, the aged pointers included, reset to VC 0 and to input 0.
 
 At ``xp``, ``xm`` and ``lc`` no bypass competes, so the pointer alone picks among all
 requests and an aged request has no priority. The pointer already bounds the wait there
@@ -475,17 +475,20 @@ which the head can request and is not granted, and holds in cycles in which it c
 request. A head is aged once its count is 4, and stays aged until it is granted. A new
 head starts at 0. A request is aged when it comes from an aged head.
 
-An input waits at output *q* while one of its aged heads routes to *q*, whether or not
-that head can request. The first waiting input is the first waiting input at or after
-the aged pointer of *q*. The aged pointer moves to the input after the first waiting
-input when that input is granted with an aged head, and stays at every other grant. It
-never moves past a waiting input, so a grant made while a waiting head has no credit
-cannot send that head's turn round the ring again.
+An input waits at output *q* (``yp``, ``ym``, ``ep`` or ``em``) while one of its aged
+heads routes to *q*, whether or not that head can request. The first waiting input is the
+first waiting input at or after the aged pointer of *q*. The aged pointer moves to the
+input after the first waiting input when that input is granted with an aged head, and
+stays at every other grant. It never moves past a waiting input, so a grant made while a
+waiting head has no credit cannot send that head's turn round the ring again. Only the
+first waiting input takes precedence by it, so a waiting head without credit holds up no
+other request.
 
 Take a head at ``yp``, ``ym``, ``ep`` or ``em`` that can request at least once in every
 *N* cycles while it waits. Assume that while it waits no input that waits at its output,
 its own included, holds a second aged head, and that every waiting head at its output can
-request at least once in every *N* cycles. The head is then granted within 10 *N* cycles. The bound is derived in trunkfish_rtr plan,
+request at least once in every *N* cycles. The head is then granted within 15 *N* - 5
+cycles. The bound is derived in trunkfish_rtr plan,
 section Allocator. At ``xp``, ``xm`` and ``lc`` no such bound holds for a head whose
 credit comes and goes, and an input with several aged heads serves them in the order of
 its VC pointer (see trunkfish_rtr design review).

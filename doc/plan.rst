@@ -387,11 +387,14 @@ head waits without credit.
   granted. The count holds while the head has no credit. The fourth refusal ages the
   head until its grant.
 * At the input stage aged heads that can request come before young ones, in round robin
-  from the VC pointer as before. This adds one level of logic ahead of the VC choice.
+  from the VC pointer as before. This puts the aged check, about two levels of logic,
+  ahead of the VC choice in the allocator loop.
 * An input waits at an output while one of its aged heads routes there. At ``yp``,
-  ``ym``, ``ep`` and ``em`` ties between aged requests go by a separate aged pointer,
-  which moves only when the first waiting input at or after it is granted with an aged
-  head. The aged class still beats bypasses, and bypasses still beat young requests.
+  ``ym``, ``ep`` and ``em`` the first waiting input at or after a separate aged pointer
+  goes first among aged requests, and the aged pointer moves only when that input is
+  granted with an aged head. Other ties between aged requests go by the output's pointer,
+  so a waiting head without credit holds up nobody. The aged class still beats bypasses,
+  and bypasses still beat young requests.
 * ``xp``, ``xm`` and ``lc`` keep plain round robin, so an aged request gets no priority
   there.
 
@@ -402,15 +405,21 @@ every *N* cycles. The head is refused at least once in every *N* cycles until it
 so it is aged within 4 *N* cycles. From then on it is its input's candidate whenever it
 can request. The first waiting input is its input's candidate whenever its aged head can
 request, and then beats every other request at the output, so it is granted within *N*
-cycles. The aged pointer then moves past it and never moves past a waiting input, so at
-most the five other inputs that can reach the output are served before the head. The head
-is granted within 4 *N* + 5 *N* + *N* = 10 *N* cycles, 40 cycles with its credit present at
-least once in every four. The bound is safe, not tight, and the testbench records the wait
-that it sees.
+cycles of becoming the first. The aged pointer then moves past it and never moves past a
+waiting input, so at most the five other inputs that can reach the output are served in
+turn before the head, *N* cycles each. An input ahead of the first one can start to wait
+and take its place before the first one could request, which loses up to *N* - 1 cycles,
+once for each of those five inputs, since an input that starts to wait ahead of the first
+one is the first from then on until it is served. The head is granted within
+4 *N* + 5 *N* + 5 (*N* - 1) + *N* = 15 *N* - 5 cycles, 55 cycles with its credit present at
+least once in every four. An exhaustive search of one output with six inputs found waits
+of 11 *N* - 1 and 14 *N* - 5 cycles (trunkfish_rtr design review, U1). The testbench
+records the wait that it sees.
 
 Two cases stay outside the bound. An input with several aged heads takes them in the order
-of its VC pointer, which every grant moves, so a head whose credit comes and goes can be
-passed by the input's other aged heads. At ``xp``, ``xm`` and ``lc`` round robin alone
+of its VC pointer, which only a grant moves, so a head whose credit comes and goes can be
+passed by the input's other aged heads, and an aged head that can request but keeps losing
+at its output holds up the young heads of its input as long as it waits. At ``xp``, ``xm`` and ``lc`` round robin alone
 picks, as in release 1.2, and the pointer can move past a head in the cycles in which it
 has no credit. Both are listed in trunkfish_rtr design review with their cases.
 
@@ -503,7 +512,10 @@ within each chain once the clock tree is built, with the flip-flops of one leaf 
 tree kept together and each chain's last flip-flop left in place. The placed
 netlist has 15 core chains of 1,053 or 1,054 flip-flops and a ring chain of 160 (First
 placement of the synthesized router, section Checks of the stages), so a load takes
-10.5 us at 100 MHz. Resets are synchronous, so scan needs no reset bypass.
+10.5 us at 100 MHz. The ECO of release 1.3 puts its 91 new registers into the core chains
+in pairs beside the nearest chain flip-flop, which gives chains of 1,053 to 1,075
+flip-flops and a load of 10.75 us (Functional ECO of release 1.3). Resets are synchronous,
+so scan needs no reset bypass.
 
 The wide registers (input, bypass, crossbar input, output and the local buffer) are
 gated by their valid or write enable through ``rtr_clock_gate``, with the test enable

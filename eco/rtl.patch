@@ -47,9 +47,9 @@
    // At an output that a bypass can reach, an aged buffered request beats a bypass, and a
 -  // bypass beats any other buffered request. Within a class, and at every other output,
 -  // the order is round robin from the output's pointer.
-+  // bypass beats any other buffered request. Aged requests take turns from the output's
-+  // aged pointer. Within the other classes, and at every other output, the order is round
-+  // robin from the output's pointer.
++  // bypass beats any other buffered request. Among aged requests the first waiting input
++  // goes first. Within the classes, and at every other output, the order is round robin
++  // from the output's pointer.
    always_comb begin
      for (int i = 0; i < NUM_PORTS; i++) begin
 -      buffered_high[i] = aged[i] & any_buffered[i];
@@ -57,11 +57,12 @@
      end
      for (int o = 0; o < NUM_PORTS; o++) begin
        for (int i = 0; i < NUM_PORTS; i++) begin
-@@ -154,8 +164,10 @@
+@@ -154,8 +164,11 @@
            beats[o][i][j] = comes_before(8'(output_pointer[o]), NUM_PORTS, i, j);
            if (output_has_bypass(o)) begin
              beats[o][i][j] = (buffered_high[i] & !buffered_high[j])
-+                           | (buffered_high[i] & buffered_high[j] & comes_before(8'(aged_pointer[o]), NUM_PORTS, i, j))
++                           | (buffered_high[i] & buffered_high[j] & first_waiting[o][i])
++                           | (buffered_high[i] & buffered_high[j] & !first_waiting[o][j] & beats[o][i][j])
                             | (is_straight(i, o) & bypass_go[i] & !buffered_high[j] & !(is_straight(j, o) & bypass_go[j]))
 -                           | (buffered_high[i] == buffered_high[j] && (is_straight(i, o) & bypass_go[i]) == (is_straight(j, o) & bypass_go[j]) && beats[o][i][j]);
 +                           | (!buffered_high[i] & !buffered_high[j]
@@ -69,7 +70,7 @@
            end
          end
        end
-@@ -223,16 +235,61 @@
+@@ -223,16 +236,62 @@
      end
    end
  
@@ -110,7 +111,8 @@
 +  // An input waits at an output while one of its aged heads routes there, with or without
 +  // credit. The aged pointer moves past the first waiting input at or after it only when
 +  // that input is granted with an aged head, so a grant made while a waiting head has no
-+  // credit never sends its turn round the ring again.
++  // credit never sends its turn round the ring again. Only the first waiting input takes
++  // precedence from it, so a waiting head without credit holds up no other aged request.
 +  always_comb begin
 +    for (int o = 0; o < NUM_PORTS; o++) begin
 +      for (int i = 0; i < NUM_PORTS; i++) begin
@@ -138,7 +140,7 @@
      end
    end
  
-@@ -272,6 +329,18 @@
+@@ -272,6 +331,18 @@
  
        output_pointer_moved: assert property (@(posedge clk) disable iff (!reset_n)
          $past(|win[o]) && (requesters & ~$past(win[o])) != '0 |-> (win[o] & $past(win[o])) == '0);
@@ -157,7 +159,7 @@
      end
    end
  
-@@ -287,7 +356,11 @@
+@@ -287,7 +358,11 @@
      input_one_grant: assert property (@(posedge clk) disable iff (!reset_n) $onehot0(grants));
  
      vc_pointer_moved: assert property (@(posedge clk) disable iff (!reset_n)

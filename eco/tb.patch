@@ -1,6 +1,6 @@
 diff -ruN a/tb/rtr_link_models.sv b/tb/rtr_link_models.sv
---- a/tb/rtr_link_models.sv	2026-12-21 20:35:24.194747949 +0000
-+++ b/tb/rtr_link_models.sv	2026-12-21 20:46:12.403683287 +0000
+--- a/tb/rtr_link_models.sv	2026-12-21 23:50:07.888898712 +0000
++++ b/tb/rtr_link_models.sv	2026-12-21 23:50:07.891430090 +0000
 @@ -224,6 +224,11 @@
      int occupied[8];
      int pending[8];
@@ -84,8 +84,8 @@ diff -ruN a/tb/rtr_link_models.sv b/tb/rtr_link_models.sv
        end
  
 diff -ruN a/tb/trunkfish_rtr_tb.sv b/tb/trunkfish_rtr_tb.sv
---- a/tb/trunkfish_rtr_tb.sv	2026-12-21 20:35:24.195134675 +0000
-+++ b/tb/trunkfish_rtr_tb.sv	2026-12-21 21:56:28.302587213 +0000
+--- a/tb/trunkfish_rtr_tb.sv	2026-12-21 23:50:07.889150564 +0000
++++ b/tb/trunkfish_rtr_tb.sv	2026-12-21 23:50:07.891141188 +0000
 @@ -566,6 +566,17 @@
      return pick_destination(here, in_port, out_port, 0, dest_x, dest_y);
    endfunction
@@ -152,7 +152,7 @@ diff -ruN a/tb/trunkfish_rtr_tb.sv b/tb/trunkfish_rtr_tb.sv
        reg_write(addr_limit(out_port, out_vc), 63);
      endtask
  
-@@ -1151,7 +1165,439 @@
+@@ -1151,7 +1165,521 @@
        settle(100, "aged against young request at xp");
      endtask
  
@@ -209,10 +209,12 @@ diff -ruN a/tb/trunkfish_rtr_tb.sv b/tb/trunkfish_rtr_tb.sv
 +      settle(100, $sformatf("aged heads of %s at %s", port_name(waiting_in), port_name(out_port)));
 +    endtask
 +
-+    // Two inputs age in the same cycle at an output that a bypass reaches. The aged pointer,
-+    // not the output's pointer, decides between them: a primer that ages alone and is
-+    // granted leaves it on the input after the primer, so the first of the two from there
-+    // wins in t + 6 (9 cycles to the pins) and the other follows in t + 7.
++    // Two inputs age in the same cycle at an output that a bypass reaches. The first waiting
++    // input goes first, and it is taken from the aged pointer, not from the output's pointer.
++    // A primer that ages alone and is granted leaves the aged pointer on the input after the
++    // primer, so the first of the two from there wins in t + 6 (9 cycles to the pins). Its
++    // grant moves the aged pointer past it, and the other, now the first waiting input,
++    // follows in t + 7.
 +    task aged_tie(int out_port, int stream_in, int primer_in, int first_in, int second_in);
 +      longint start;
 +      int first_tag;
@@ -247,9 +249,9 @@ diff -ruN a/tb/trunkfish_rtr_tb.sv b/tb/trunkfish_rtr_tb.sv
 +    // The aged pointer moves to the input after an aged input that is granted as the first
 +    // waiting one. walk lists inputs in falling port order, so that each step's pointer
 +    // has to come round the ring to reach the next one. A lone aging of input k leaves the
-+    // pointer on k + 1, and a tie of k with the next input of the walk above it then goes
-+    // to that input first (9 and 10 cycles to the pins), which leaves the pointer on k + 1
-+    // again.
++    // pointer on k + 1, and in a tie of k with the next input of the walk above it that
++    // input is the first waiting one and goes first (9 and 10 cycles to the pins), which
++    // leaves the pointer on k + 1 again.
 +    task aged_walk(int out_port, int stream_in, int walk[$], int vcs[$]);
 +      foreach (walk[s]) begin
 +        int k;
@@ -408,8 +410,9 @@ diff -ruN a/tb/trunkfish_rtr_tb.sv b/tb/trunkfish_rtr_tb.sv
 +
 +    // A VC of xp paused by LIMIT with an aged head for ym holds up no other VC of xp. The
 +    // outgoing VC keeps one credit, and a local flit and the xp head arrive one cycle apart
-+    // against a straight stream from yp. The local flit ages first and spends the credit in the cycle of the
-+    // fourth refusal of the xp head, which then waits aged, and LIMIT 0 keeps it paused.
++    // against a straight stream from yp. The local flit ages first and spends the credit in
++    // the cycle of the fourth refusal of the xp head, which then waits aged, and LIMIT 0
++    // keeps it paused.
 +    // A turning head on VC 1 of xp against a straight stream from ym at yp then ages on its
 +    // own count and is granted at its fifth request, 9 cycles from the pins, as in age_guard.
 +    // Last, VC 1 of xp drains a backlog to yp one flit a cycle, which leaves the VC pointer
@@ -471,10 +474,88 @@ diff -ruN a/tb/trunkfish_rtr_tb.sv b/tb/trunkfish_rtr_tb.sv
 +      settle(100, "paused aged head of xp");
 +    endtask
 +
++    // An aged head without a credit stays the first waiting input at its output but holds
++    // up no other request. xm gets an aged head on VC 0 paused by LIMIT as in
++    // paused_aged_sibling, and the aged grant of the local flit leaves the aged pointer on
++    // xp. ep, em and lc then stream on VCs 2 and 3 and keep aged requests at the output.
++    // The first VC 2 head of xp is at the aged pointer and wins once aged, which moves the
++    // pointer onto xm, where it stays. From then on xm is the first waiting input and never
++    // requests, so the aged requests go by the output's pointer, which moves past every
++    // winner. Each later xp head keeps its credit, is refused at most four times and is then
++    // passed by at most one grant of each of the five other inputs: a wait of at most 9
++    // cycles, 14 to the pins. Ordered from the aged pointer instead, those heads would come
++    // last behind the streams for as long as these last. With lone_flits set, xp then sends
++    // a VC 1 flit and later a VC 0 flit for lc. No aged head of xp is left ahead of them, so
++    // each is at the pins in cycle 5. A VC 2 head that kept losing would hold up both, and
++    // the VC 0 flit without end once the grant of VC 1 left the VC pointer on VC 2.
++    task paused_first_waiting(int out_port, int straight_in, bit lone_flits);
++      localparam int STREAM_LENGTH = 90;
++      int streams[3] = '{PORT_EP, PORT_EM, PORT_LC};
++      int paused_vc;
++      int stream_vc;
++      int paused_tag;
++      int longest;
++      int tags[$];
++      longint start;
++      paused_vc = outgoing_vc(PORT_XM, out_port, 0);
++      stream_vc = outgoing_vc(PORT_XP, out_port, 2);
++      if (outgoing_vc(PORT_LC, out_port, 0) != paused_vc || stream_vc == paused_vc)
++        fail($sformatf("first waiting at %s: VCs do not separate", port_name(out_port)));
++      foreach (streams[s])
++        if (outgoing_vc(streams[s], out_port, 2) != stream_vc ||
++            outgoing_vc(streams[s], out_port, 3) != stream_vc)
++          fail($sformatf("first waiting at %s: streams use other VCs", port_name(out_port)));
++
++      // aged head paused
++      drain_credits(out_port, PORT_LC, 0, 1);
++      start = cycle + 2;
++      for (int i = 0; i < 14; i++)
++        cap_latency(send_to(straight_in, out_port, 2 + i % 2, 1, start + i), 5);
++      tags.push_back(send_to(PORT_LC, out_port, 0, 0, start + 2));
++      expect_latency(tags[$], 9);
++      paused_tag = send_to(PORT_XM, out_port, 0, 0, start + 3);
++      wait_departed(tags, 60, $sformatf("local flit with the last credit of %s",
++                                        port_name(out_port)));
++      reg_write(addr_limit(out_port, paused_vc), 0);
++      receivers[out_port].release_credits(paused_vc);
++      wait_cycles(40);
++
++      // streams and the heads of xp
++      start = cycle + 2;
++      tags.delete();
++      for (int i = 0; i < STREAM_LENGTH; i++)
++        foreach (streams[s])
++          void'(send_to(streams[s], out_port, 2 + i % 2, 1, start + i));
++      for (int j = 0; j < 4; j++) begin
++        tags.push_back(send_to(PORT_XP, out_port, 2, 0, start + 40 + 30 * j));
++        cap_latency(tags[$], 14);
++      end
++      if (lone_flits) begin
++        tags.push_back(send_to(PORT_XP, PORT_LC, 1, 0, start + 160));
++        expect_latency(tags[$], 5);
++        tags.push_back(send_to(PORT_XP, PORT_LC, 0, 0, start + 180));
++        expect_latency(tags[$], 5);
++      end
++      wait_departed(tags, 400, $sformatf("heads of xp at %s past a paused first waiting input",
++                                         port_name(out_port)));
++      longest = 0;
++      for (int j = 0; j < 4; j++)
++        if (departed_cycle.exists(tags[j]) && departed_latency[tags[j]] - 5 > longest)
++          longest = departed_latency[tags[j]] - 5;
++      $display("heads of xp at %s past a paused first waiting input waited up to %0d cycles",
++               port_name(out_port), longest);
++      if (departed_cycle.exists(paused_tag))
++        fail($sformatf("flit of xm left %s on a paused VC", port_name(out_port)));
++
++      reg_write(addr_limit(out_port, paused_vc), 63);
++      settle(400, $sformatf("paused first waiting input at %s", port_name(out_port)));
++    endtask
++
 +    // This records a weakness listed in the design review and does not fail. At lc round
 +    // robin alone picks, and a head whose credit comes and goes can be passed without end
-+    // when its own input has another VC there. The endpoint returns the credits of VC 0 in one cycle of period.
-+    // ym streams on VC 0 and yp on VC 1, and the wait is that of a lone yp head on VC 0.
++    // when its own input has another VC there. The endpoint returns the credits of VC 0 in
++    // one cycle of period. ym streams on VC 0 and yp on VC 1, and the wait is that of a
++    // lone yp head on VC 0.
 +    task plain_output_wait(int period, output int head_wait);
 +      localparam int WAIT_CAP = 400;
 +      int head_tag;
@@ -515,11 +596,12 @@ diff -ruN a/tb/trunkfish_rtr_tb.sv b/tb/trunkfish_rtr_tb.sv
 +    //   k = 4       credit present, the spender's bypass wins and spends it
 +    //   k = 5 to 7  VC 1 bypasses, and the rival is refused for the fourth time in k = 7
 +    // The head can request in k = 0, 1 and 4, so at least once in every 4 cycles, and the
-+    // bound is 10 N = 40. Under the rule of release 1.2 the grants of VC 1 cleared the
++    // bound is 15 N - 5 = 55. Under the rule of release 1.2 the grants of VC 1 cleared the
 +    // input's count and the head lost every round. The head becomes a head in k = 4 of
 +    // round 2 and is refused there and in k = 0, 1 and 4 of round 3, so it is aged in the
-+    // next k = 0. It wins the tie with the aged rival there, because the rival's own aged
-+    // grants left the aged pointer just after the rival: a wait of 12 cycles.
++    // next k = 0. Both inputs wait there, and the rival's own aged grants left the aged
++    // pointer just after the rival, so the head's input is the first waiting one and wins:
++    // a wait of 12 cycles.
 +    // The wait runs from the head's first cycle as a head to its grant, its latency less 5.
 +    task intermittent_credit(int out_port, int head_in, int spender_in, int rival_in,
 +                             output int head_wait);
@@ -573,8 +655,8 @@ diff -ruN a/tb/trunkfish_rtr_tb.sv b/tb/trunkfish_rtr_tb.sv
 +      end
 +      $display("head of %s VC 0 at %s with an intermittent credit waited %0d cycles",
 +               port_name(head_in), port_name(out_port), head_wait);
-+      if (head_wait > 10 * 4 && head_wait < WAIT_CAP)
-+        fail($sformatf("head of %s VC 0 waited %0d cycles at %s, bound 40", port_name(head_in),
++      if (head_wait > 15 * 4 - 5 && head_wait < WAIT_CAP)
++        fail($sformatf("head of %s VC 0 waited %0d cycles at %s, bound 55", port_name(head_in),
 +                       head_wait, port_name(out_port)));
 +      else if (head_wait != 12 && head_wait < WAIT_CAP)
 +        fail($sformatf("head of %s VC 0 waited %0d cycles at %s, expected 12", port_name(head_in),
@@ -592,7 +674,7 @@ diff -ruN a/tb/trunkfish_rtr_tb.sv b/tb/trunkfish_rtr_tb.sv
        int lone_flits;
        place_t here;
        longint start;
-@@ -1248,13 +1694,44 @@
+@@ -1248,13 +1776,46 @@
                if (waiting_in != out_port && !straight_pair(waiting_in, out_port))
                  age_guard(out_port, stream_in, waiting_in);
        aged_at_plain_output();
@@ -612,7 +694,7 @@ diff -ruN a/tb/trunkfish_rtr_tb.sv b/tb/trunkfish_rtr_tb.sv
 +      age_kept_without_credit(PORT_YP, PORT_YM, PORT_LC, PORT_EM);
 +
 +      // age guard: intermittent credit, aged heads at the input, aged pointer, young ties
-+      // on a returned credit, plain outputs, paused VCs
++      // on a returned credit, plain outputs, paused VCs, paused first waiting input
 +      intermittent_credit(PORT_EP, PORT_EM, PORT_XM, PORT_YP, head_wait);
 +      longest_wait = head_wait;
 +      intermittent_credit(PORT_EM, PORT_EP, PORT_XP, PORT_LC, head_wait);
@@ -639,12 +721,14 @@ diff -ruN a/tb/trunkfish_rtr_tb.sv b/tb/trunkfish_rtr_tb.sv
 +      round_robin_kept(PORT_LC, PORT_EM, '{PORT_XP, PORT_XM, PORT_YP, PORT_YM, PORT_EP, PORT_EM});
 +      paused_eject(PORT_YP, PORT_YM, PORT_EP);
 +      paused_aged_sibling();
++      paused_first_waiting(PORT_YM, PORT_YP, 0);
++      paused_first_waiting(PORT_YP, PORT_YM, 1);
 +      plain_output_wait(3, head_wait);
 +      $display("FIGURE plain_output_wait_cycles %0d", head_wait);
        check_counters();
      endtask
  
-@@ -1507,6 +1984,28 @@
+@@ -1507,6 +2068,28 @@
        wait_cycles(300);
        // cleared and set again as fast as the ring allows, with flits held behind a stalled
        // neighbour and flits on the links; only flits that meet the restart are discarded
@@ -673,7 +757,7 @@ diff -ruN a/tb/trunkfish_rtr_tb.sv b/tb/trunkfish_rtr_tb.sv
        receivers[PORT_YP].stalled = 1;
        receivers[PORT_EM].stalled = 1;
        wait_cycles(40);
-@@ -1525,6 +2024,7 @@
+@@ -1525,6 +2108,7 @@
          if (held == 0 || board.discarded == discarded_before)
            fail("the configured bit was cleared without flits held and in flight");
        end
