@@ -1,6 +1,10 @@
 # release 1.3: functional ECO of the allocator on the routed 1.2 database
 #
 # rtl/ and tb/ stay as frozen; eco/*.patch is applied to copies under build/eco1/src.
+# The includes of synthesis, libraries and layout come after this one, so prerequisites that
+# name their variables are expanded a second time.
+
+.SECONDEXPANSION:
 
 ECO1          := $(BUILD)/eco1
 ECO1_SRC      := $(ECO1)/src
@@ -12,7 +16,7 @@ ECO1_RTL_LIST := $(ECO1_SRC)/files.f
 eco1-src: $(ECO1_SRC)/.applied
 
 # a copy of the frozen sources with the patches applied, and a file list that names the copy
-$(ECO1_SRC)/.applied: $(ECO1_PATCHES) $(RTL_LIST) $(RTL_SOURCES) $(wildcard tb/*.sv tb/*.json tb/models/*.sv)
+$(ECO1_SRC)/.applied: $(ECO1_PATCHES) rtl/files.f $(wildcard rtl/*.sv tb/*.sv tb/*.json tb/models/*.sv)
 	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
 	cp -r rtl tb $(ECO1_SRC)/
 	for patch in $(ECO1_PATCHES); do test -s $$patch || continue; patch -p1 --quiet --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch || exit 1; done
@@ -30,7 +34,7 @@ eco1-bench: eco1-src
 # synthesis of the patched RTL with the frozen script and constraints
 ECO1_SYNTH_DIR := $(ECO1)/synth
 
-eco1-synth: eco1-src $(REMOVED_CELLS)
+eco1-synth: eco1-src $$(REMOVED_CELLS)
 	$(MAKE) synth SYNTH_DIR=$(ECO1_SYNTH_DIR) RTL_LIST=$(ECO1_RTL_LIST)
 
 # the patched testbench on the frozen RTL, which must show the weakness that the ECO removes
@@ -47,34 +51,38 @@ ECO1_KEPT_MODULE   := rtr_switch_alloc
 ECO1_KEPT_INSTANCE := u_switch_alloc
 ECO1_PATCH_DIR     := $(ECO1)/patch
 ECO1_LAYOUT        := $(ECO1)/layout
-ECO1_START         := $(LAYOUT)/final.odb
+ECO1_START          = $(LAYOUT)/final.odb
 # Incremental routing of the patch left overflow that detailed routing could not clear,
 # so every signal net is routed again (runs/eco1.rst).
 ECO1_FULL_ROUTE    := 1
 
-$(ECO1_SYNTH_DIR)/$(TOP).v: $(ECO1_SRC)/.applied $(REMOVED_CELLS) $(SYNTH_SCRIPT)
+# Each synthesis runs in a make of its own, whose synthesis rule then builds the netlist,
+# so these rules stand only where no synthesis folder is given.
+ifeq ($(origin SYNTH_DIR),undefined)
+$(ECO1_SYNTH_DIR)/$(TOP).v: $(ECO1_SRC)/.applied $$(REMOVED_CELLS) $(SYNTH_SCRIPT)
 	$(MAKE) synth SYNTH_DIR=$(ECO1_SYNTH_DIR) RTL_LIST=$(ECO1_RTL_LIST)
 
-$(ECO1)/kept_frozen/$(TOP).v: $(RTL_LIST) $(RTL_SOURCES) $(REMOVED_CELLS) $(SYNTH_SCRIPT)
+$(ECO1)/kept_frozen/$(TOP).v: $$(RTL_LIST) $$(RTL_SOURCES) $$(REMOVED_CELLS) $(SYNTH_SCRIPT)
 	$(MAKE) synth SYNTH_DIR=$(ECO1)/kept_frozen SYNTH_KEEP_MODULES=$(ECO1_KEPT_MODULE)
 
-$(ECO1)/kept_patched/$(TOP).v: $(ECO1_SRC)/.applied $(REMOVED_CELLS) $(SYNTH_SCRIPT)
+$(ECO1)/kept_patched/$(TOP).v: $(ECO1_SRC)/.applied $$(REMOVED_CELLS) $(SYNTH_SCRIPT)
 	$(MAKE) synth SYNTH_DIR=$(ECO1)/kept_patched RTL_LIST=$(ECO1_RTL_LIST) SYNTH_KEEP_MODULES=$(ECO1_KEPT_MODULE)
+endif
 
-$(ECO1_PATCH_DIR)/edits.tcl: scripts/eco_cones.py $(LAYOUT)/final.v $(ECO1_SYNTH_DIR)/$(TOP).v \
+$(ECO1_PATCH_DIR)/edits.tcl: scripts/eco_cones.py $$(LAYOUT)/final.v $(ECO1_SYNTH_DIR)/$(TOP).v \
     $(ECO1)/kept_frozen/$(TOP).v $(ECO1)/kept_patched/$(TOP).v
 	@mkdir -p $(@D)
 	python3 scripts/eco_cones.py --database-netlist $(LAYOUT)/final.v --new-netlist $(ECO1_SYNTH_DIR)/$(TOP).v \
 	  --old-kept $(ECO1)/kept_frozen/$(TOP).v --new-kept $(ECO1)/kept_patched/$(TOP).v \
 	  --instance $(ECO1_KEPT_INSTANCE) --liberty '$(LIB_DIR)/*_SS_*.lib' --liberty $(MACRO_LIB) \
-	  --tcl $@.tmp --report $(@D)/report.json
+	  --work $(@D)/proofs --proof-jobs $(THREADS) --tcl $@.tmp --report $(@D)/report.json
 	mv $@.tmp $@
 
 # the layout of 1.3: the patch placed and routed on the 1.2 database, then the timing
 # ECO stage of the frozen flow on the result
 ECO1_ROUTE_INPUTS = flow/settings.tcl $(LAYOUT_TOOL_OPTIONS) flow/eco1.tcl flow/report.tcl $(LAYOUT_SDC)
 
-$(ECO1_LAYOUT)/4_route.odb: $(ECO1_START) $(ECO1_PATCH_DIR)/edits.tcl $$(ECO1_ROUTE_INPUTS)
+$(ECO1_LAYOUT)/4_route.odb: $$(ECO1_START) $(ECO1_PATCH_DIR)/edits.tcl $$(ECO1_ROUTE_INPUTS)
 	@mkdir -p $(@D)
 	LAYOUT_DIR=$(ECO1_LAYOUT) ECO1_START=$(ECO1_START) ECO1_START_CHAINS=$(LAYOUT)/scan_chains.txt \
 	  ECO1_PATCH=$(ECO1_PATCH_DIR)/edits.tcl ECO1_FULL_ROUTE=$(ECO1_FULL_ROUTE) \
@@ -103,9 +111,22 @@ $(ECO1_LAYOUT)/frozen.toml: $(ECO1_LAYOUT)/final.odb scripts/eco_frozen.py
 	  --start $(LAYOUT)/final.def --keep $(ECO1_FROZEN_KEEP) --layers $(ECO1_FROZEN_LAYERS) --output $@
 
 # the project's own checks of the ECO netlist: scan shift through every chain, four-state
-# run, cell audit and equivalence with the patched RTL
-.PHONY: eco1-checks
-eco1-checks: $(ECO1_LAYOUT)/final.odb
+# run, cell audit, and a proof of every state point against the synthesis of the patched RTL
+ECO1_PROVE = python3 scripts/eco_prove.py --reference $(ECO1_SYNTH_DIR)/$(TOP).v \
+	--liberty '$(LIB_DIR)/*_SS_*.lib' --liberty $(MACRO_LIB) --jobs $(THREADS)
+
+.PHONY: eco1-checks eco1-prove eco1-prove-selftest
+eco1-checks: $(ECO1_LAYOUT)/final.odb eco1-prove-selftest eco1-prove
 	$(MAKE) scan-sim NETLIST=$(ECO1_LAYOUT)/final.v CHAINS=$(ECO1_LAYOUT)/scan_chains.txt SCAN_SIM=$(ECO1)/scan_sim
 	$(MAKE) xprop-sim NETLIST=$(ECO1_LAYOUT)/final.v XPROP_SIM=$(ECO1)/xprop_sim
 	$(MAKE) audit AUDIT_NETLIST=$(ECO1_LAYOUT)/final.v
+
+eco1-prove: $(ECO1_LAYOUT)/final.odb
+	$(ECO1_PROVE) --netlist $(ECO1_LAYOUT)/final.v --work $(ECO1)/prove/work --report $(ECO1)/prove/report.txt
+
+# the proof must reject the frozen layout, whose allocator is the old one
+eco1-prove-selftest: $$(LAYOUT)/final.odb
+	! $(ECO1_PROVE) --netlist $(LAYOUT)/final.v --work $(ECO1)/prove_selftest/work \
+	  --report $(ECO1)/prove_selftest/report.txt > $(ECO1)/prove_selftest.log
+	grep -q "^result      FAIL" $(ECO1)/prove_selftest/report.txt
+	grep -q "^differ      [1-9]" $(ECO1)/prove_selftest/report.txt

@@ -14,8 +14,11 @@ import argparse
 import collections
 import glob
 import json
+import multiprocessing
+import os
 import random
 import re
+import subprocess
 import sys
 
 sys.setrecursionlimit(100000)
@@ -297,6 +300,110 @@ def simulate(netlist, leaf_value, mask):
     return values
 
 
+class Prover:
+    """Proves two nets equal over their cones by a miter and the SAT solver of the equivalence
+    checker. Register outputs and inputs of the same name are the same variable on both sides."""
+
+    def __init__(self, folder, budget):
+        self.folder = folder
+        self.budget = budget
+        self.tables = {}
+        self.calls = 0
+        self.undecided = 0
+        os.makedirs(folder, exist_ok=True)
+
+    def table(self, netlist, cell, pin):
+        key = (cell, pin)
+        if key not in self.tables:
+            info = netlist.liberty[cell]
+            inputs = sorted(p for p in info["pins"] if info["pins"][p] != "output")
+            code = compile_function(info["functions"][pin], inputs)
+            rows = []
+            for row in range(1 << len(inputs)):
+                values = {name: (row >> k) & 1 for k, name in enumerate(inputs)}
+                rows.append(eval(code, {}, values) & 1)
+            self.tables[key] = (inputs, rows)
+        return self.tables[key]
+
+    def encode(self, netlist, net, variables, clauses, leaf_variables, side):
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if (side, current) in variables:
+                continue
+            driver = netlist.drivers.get(current)
+            if driver is None or netlist.is_state(driver[0]):
+                key = ("input", current) if driver is None else ("state", rtl_name(driver[0]), driver[1])
+                if key not in leaf_variables:
+                    self.count += 1
+                    leaf_variables[key] = self.count
+                variables[(side, current)] = leaf_variables[key]
+                continue
+            name, pin = driver
+            cell, pins = netlist.instances[name]
+            inputs, rows = self.table(netlist, cell, pin)
+            missing = [pins[p] for p in inputs if (side, pins[p]) not in variables]
+            if missing:
+                stack.append(current)
+                stack.extend(missing)
+                continue
+            self.count += 1
+            output = self.count
+            variables[(side, current)] = output
+            literals = [variables[(side, pins[p])] for p in inputs]
+            for row, value in enumerate(rows):
+                clause = [(-literal if (row >> k) & 1 else literal) for k, literal in enumerate(literals)]
+                clause.append(output if value else -output)
+                clauses.append(clause)
+
+    def equal(self, first, first_net, second, second_net, inverted=False):
+        """True if proved equal (or complementary), False if a difference exists, None if undecided."""
+        variables = {}
+        clauses = []
+        leaf_variables = {}
+        self.count = 0
+        self.encode(first, first_net, variables, clauses, leaf_variables, 0)
+        self.encode(second, second_net, variables, clauses, leaf_variables, 1)
+        a = variables[(0, first_net)]
+        b = variables[(1, second_net)]
+        if inverted:
+            clauses += [[a, -b], [-a, b]]
+        else:
+            clauses += [[a, b], [-a, -b]]
+        count = self.count
+        path = os.path.join(self.folder, f"miter_{os.getpid()}.cnf")
+        with open(path, "w") as handle:
+            handle.write(f"p cnf {count} {len(clauses)}\n")
+            for clause in clauses:
+                handle.write(" ".join(map(str, clause)) + " 0\n")
+        self.calls += 1
+        try:
+            result = subprocess.run(["eqcheck", "sat", path, path + ".lrat"], capture_output=True,
+                                    timeout=self.budget)
+        except subprocess.TimeoutExpired:
+            self.undecided += 1
+            return None
+        if result.returncode == 20:
+            return True
+        if result.returncode == 10:
+            return False
+        self.undecided += 1
+        return None
+
+
+PROOF_CONTEXT = {}
+
+
+def prove_point(key):
+    """One state point of the patched netlist against the flat synthesis, in a worker."""
+    context = PROOF_CONTEXT
+    nets = context["nets"].get(key, [])
+    if not nets:
+        return False
+    return all(context["prover"].equal(context["patched"], net, context["new"], context["flat"][key])
+               for net in nets)
+
+
 def patterns(key, seed, blocks, width):
     """Random patterns of one leaf, in blocks of mixed bias so that wide conditions occur."""
     generator = random.Random(f"{seed}:{key}")
@@ -434,6 +541,9 @@ def main():
     parser.add_argument("--check-seeds", type=int, nargs="+", default=[2, 3],
                         help="seeds of the patterns that check the patched netlist")
     parser.add_argument("--prefix", default="eco1_")
+    parser.add_argument("--work", required=True, help="folder for the proofs' files")
+    parser.add_argument("--proof-seconds", type=float, default=120)
+    parser.add_argument("--proof-jobs", type=int, default=8)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -515,6 +625,15 @@ def main():
                 continue
             targets.append((bit, net, target, inverted))
 
+    # every carrier is proved to carry the old output, or its complement
+    prover = Prover(arguments.work, arguments.proof_seconds)
+    proved_targets = []
+    for bit, net, target, inverted in targets:
+        if prover.equal(old, target, old_kept, old_ports[bit][1], inverted):
+            proved_targets.append((bit, net, target, inverted))
+    print(f"eco_cones: {len(proved_targets)} of {len(targets)} carriers proved")
+    targets = proved_targets
+
     # database nets downstream of the moved carriers change value, so the patch never reads them
     tainted = set()
     stack = [target for bit, net, target, inverted in targets]
@@ -539,7 +658,15 @@ def main():
     # One attempt builds the patch, reusing database nets by their value but for those
     # excluded, and checks it. Nets that the check shows to differ from the ones they stood
     # for are excluded in the next attempt.
+    proofs = {}
+    refused = set()
+    sources = [None]
+
+    def source_point(net, strict):
+        return sources[0](new, new_values, net, strict=strict)
+
     def attempt(excluded, allow_strict):
+        reuse_side = [old]
         reusable = {}
         for net, value in old_values.items():
             if net in tainted or net in excluded or net not in old.drivers:
@@ -586,8 +713,14 @@ def main():
                 new_register(netlist, values, name)
                 return patch.net_of[key]
             if not strict and values[net] in reusable and telling(values[net]):
-                patch.net_of[key] = reusable[values[net]]
-                return patch.net_of[key]
+                candidate = reusable[values[net]]
+                proof_key = (key, candidate, id(reuse_side[0]))
+                if proof_key not in proofs:
+                    proofs[proof_key] = prover.equal(netlist, net, reuse_side[0], candidate)
+                if proofs[proof_key]:
+                    patch.net_of[key] = candidate
+                    return patch.net_of[key]
+                refused.add(candidate)
             cell, pins = netlist.instances[name]
             for other_pin, other_net in pins.items():
                 if netlist.direction(cell, other_pin) == "output":
@@ -716,6 +849,7 @@ def main():
             if not mismatches or round_index == (2 if allow_strict else 1):
                 break
             patched_values = simulate(patched, leaf_value, mask)
+            reuse_side[0] = patched
             reusable.clear()
             for net, value in patched_values.items():
                 if net not in patched.drivers or net in excluded:
@@ -736,6 +870,7 @@ def main():
                 for name, (cell, pins) in patched.instances.items():
                     if rtl_name(name) == owner and pin in pins:
                         patch.moves.append((name, pin, net))
+        sources[0] = source
         return patch, mismatches, fallback_points, false_pairs
 
     excluded = set()
@@ -752,6 +887,57 @@ def main():
             patch, mismatches, fallback_points, false_pairs = attempt(excluded, True)
             break
         excluded |= false_pairs
+
+    # proof of every state point that reads the allocator's state, against the flat synthesis
+    # of the patched RTL; a point that is not proved takes its cone from that netlist with no
+    # net reused, and is proved again
+    flat_points_net = {}
+    for owner, pin, net in new.state_points():
+        if owner != "port" and new.instances[owner][0].startswith("SDF") and pin in ("SI", "SE"):
+            continue
+        flat_points_net[("port", pin) if owner == "port" else (rtl_name(owner), pin)] = net
+    # the points to prove: those whose cone reads a register of the module, in the database or in
+    # the flat synthesis of the patched RTL
+    candidates = set()
+    module_prefix = arguments.instance + "."
+    for netlist in (old, new):
+        memo = {}
+        for owner, pin, net in netlist.state_points():
+            if owner != "port" and netlist.instances[owner][0].startswith("SDF") and pin in ("SI", "SE"):
+                continue
+            if owner == "port" and pin.startswith("scan_out"):
+                continue
+            cells, leaves = netlist.cone(net, memo)
+            if any(leaf[0] == "state" and leaf[1].startswith(module_prefix) for leaf in leaves):
+                candidates.add(("port", pin) if owner == "port" else (rtl_name(owner), pin))
+    unproved = []
+    for round_index in range(3):
+        patched = patch.apply()
+        patched_points_net = {}
+        for owner, pin, net in patched.state_points():
+            patched_points_net.setdefault(("port", pin) if owner == "port" else (rtl_name(owner), pin), []).append(net)
+        jobs = sorted(candidates)
+        PROOF_CONTEXT.update(prover=prover, patched=patched, new=new, nets=patched_points_net,
+                             flat=flat_points_net)
+        with multiprocessing.get_context("fork").Pool(arguments.proof_jobs) as pool:
+            results = pool.map(prove_point, jobs, chunksize=8)
+        unproved = [key for key, result in zip(jobs, results) if not result]
+        print(f"eco_cones: proof {round_index}: {len(candidates) - len(unproved)} of {len(candidates)} "
+              f"state points proved equal to the new netlist")
+        if not unproved:
+            break
+        # A point that is not proved takes its cone from the flat netlist, first reusing nets
+        # that proofs accept and then, in the last round, none.
+        for key in unproved:
+            owner, pin = key
+            if owner == "port":
+                sys.exit(f"eco_cones: output port {pin} is not proved")
+            strict_net = source_point(flat_points_net[key], round_index >= 1)
+            for name, (cell, pins) in patched.instances.items():
+                if rtl_name(name) == owner and pin in pins:
+                    patch.moves.append((name, pin, strict_net))
+    if unproved:
+        sys.exit(f"eco_cones: {len(unproved)} state points are not proved, such as {unproved[:3]}")
     patch.write_tcl(arguments.tcl, arguments.scan_enable)
     report = {
         "moved_outputs": len(moved_outputs),
@@ -762,6 +948,9 @@ def main():
         "registers": [entry[1] for entry in patch.registers],
         "mismatches": [f"{seed} {key[0]}/{key[1]} {kind}" for seed, key, kind in mismatches],
         "fallback_points": fallback_points,
+        "proofs_in_this_process": prover.calls,
+        "undecided_proofs": prover.undecided,
+        "reuses_refused_by_proof": len(refused),
         "cells_by_master": collections.Counter(cell for cell, name, pins in patch.cells).most_common(),
     }
     json.dump(report, open(arguments.report, "w"), indent=1)
