@@ -5,7 +5,9 @@ The plan was reviewed twice by working concrete cases through it. Rows R1 to R14
 from the first review and S1 to S6 from the second, and the plan was changed for each of
 them. Rows L1 to L8 are faults that the protocol models, the testbench and the layout runs
 found later, each of which changed the plan or the specification or stays listed as a
-weakness.
+weakness. The age guard of release 1.3, which closes L5, was reviewed in the same way:
+rows T1 to T6 come from the review of its first version, which was then revised, and rows
+U1 onwards from the review of the revised rule.
 
 The last column names what exists for the row: a testbench run by its plusargs (``make
 bench`` runs all twelve), a target of ``make model``, or a run record by title and
@@ -245,13 +247,17 @@ sign-off caught 28 of 30 mutants (20 of 20 in the control logic).
        credit comes and goes loses its age count while another VC of its input takes the
        output, and can wait without bound (input pipeline model).
      - medium
-     - None. The bound is specified for a head that keeps its credit, and the case stays
-       listed as a weakness of the allocator.
-     - input pipeline model with an intermittent credit
-     - ``make model`` (``input_pipeline_wait`` with a steady credit, and
-       ``input_pipeline_credit_pattern`` fails as it should), yes. ``test=latency`` has a
-       head that restarts its age count while it waits for a credit, yes. Not yet: no
-       testbench run of the model's pattern.
+     - Release 1.3: each head counts its own refusals, and the count holds while the
+       head has no credit. Aged heads take the input first, and an aged pointer that
+       never passes a waiting input orders aged requests at ``yp``, ``ym``, ``ep`` and
+       ``em`` (trunkfish_rtr plan, section Allocator). Releases 1.0 to 1.2 keep the
+       weakness.
+     - a head whose credit is present one cycle in four, with another VC of its input
+       streaming to its output and a competitor aged (``intermittent_credit``, in
+       ``test=latency`` of the patched testbench), held to 40 cycles
+     - ``make eco1-bench``, yes: 12 cycles. On the frozen RTL the head is not granted in
+       400 cycles (``make eco1-bench-frozen``, runs/eco1.rst). ``make model``
+       (``input_pipeline_credit_pattern`` fails on the 1.2 rule), yes.
    * - L6
      - A restart acts one cycle after its pin. An output can still grant in the first
        restarting cycle, and an input can return a credit in the first cycle of its own
@@ -278,3 +284,123 @@ sign-off caught 28 of 30 mutants (20 of 20 in the control logic).
      - The stacks are held to five rows of cuts.
      - drc check of the sign-off run on the routed layout
      - Whole sign-off of the final layout, yes (0 markers outside the stock rules).
+   * - T1
+     - First 1.3 rule, at ``lc``: input ``yp`` holds an aged VC 0 head and streams VC 1,
+       ``ym`` streams VC 0, and the endpoint frees VC 0 one cycle in three. When ``yp``
+       wins with VC 1 the pointer passes it although its aged head waits, and ``ym``
+       takes each credit: the head waited 19,597 cycles against a claimed 160 *N*.
+     - high
+     - ``xp``, ``xm`` and ``lc`` keep the round robin of release 1.2, and the bound is
+       claimed only at ``yp``, ``ym``, ``ep`` and ``em``. The case stays a weakness of
+       the plain outputs, as in 1.2 (W2).
+     - the case at ``lc`` (``plain_output_wait`` in ``test=latency`` of the patched
+       testbench), recorded as a figure with no bound
+     - ``make eco1-bench``, yes: ``plain_output_wait_cycles`` 400, the cap, on both rules.
+   * - T2
+     - First 1.3 rule, at input ``xp``: its aged VC 0 is paused by LIMIT, VC 1 streams,
+       and a lone flit on VC 3 is never granted (19,697 cycles), because the round
+       started at the aged VC whether or not it could request.
+     - high
+     - The round starts at the VC pointer as in 1.2, and aged heads that can request
+       come before young ones.
+     - a lone flit on a third VC beside a paused aged VC and a streaming VC, at the pins
+       in cycle 5 (``paused_aged_sibling``)
+     - ``make eco1-bench``, yes.
+   * - T3
+     - First 1.3 rule: while one VC of an input was aged, the input counted no refusals,
+       so a head with a steady credit on another VC, behind a straight stream at its
+       output, was never granted (19,947 cycles) while the aged VC was paused.
+     - high
+     - Each head counts its own refusals.
+     - a steady head beside a paused aged VC, against a straight stream, granted after
+       four refusals (``paused_aged_sibling``, latency 9)
+     - ``make eco1-bench``, yes.
+   * - T4
+     - First 1.3 rule, at ``lc``: with one ejection VC paused, the pointer was held in
+       front of the waiting input, and the inputs behind it were served in a fixed order
+       (19,919 cycles for one of them).
+     - high
+     - No pointer hold at ``xp``, ``xm`` and ``lc`` (T1).
+     - two inputs streaming to ``lc`` beside a paused ejection VC, served in turn
+       (``paused_eject``), and the pointer moving past an aged head without credit
+       (``round_robin_kept``)
+     - ``make eco1-bench``, yes.
+   * - T5
+     - First 1.3 rule: the table of requests that meet and the Input stage text gave
+       different VCs for one state of an input.
+     - medium
+     - One statement: the VC pointer picks, among aged heads first.
+     - aged heads of one input taken in the order of its VC pointer (``aged_heads_first``)
+     - ``make eco1-bench``, yes.
+   * - T6
+     - First 1.3 rule: the change lengthens the allocator loop. Before layout the worst
+       path into a loop register went from -44.7 to -67.1 ps on ideal clocks, with the
+       new aged VC registers near the end, though the sized estimate still closed the
+       clock (+3.2 ps against +0.8 ps).
+     - low
+     - None in the rule. The layout of 1.3 records the loop's paths at SS.
+     - loop paths of the ECO layout at SS
+     - runs/eco1.rst, yes. The SS setup margin of 31.8 ps is not met there (W3).
+   * - U1
+     - Revised rule, at ``yp`` with *N* = 4 and one head per input: the aged head of ``xp``
+       is granted in cycle 43 against the claimed 10 *N* = 40, because an input ahead of
+       the first waiting one can start to wait and take its place (exhaustive search of
+       one output with six inputs, replayed on the RTL; 11 *N* - 1 and 14 *N* - 5 with two
+       and three outgoing VCs).
+     - medium
+     - The derivation counts those takeovers: 15 *N* - 5 cycles.
+     - the intermittent-credit test held to 55 cycles; the search's trace replayed on the
+       allocator
+     - ``make eco1-bench``, yes (12 cycles). The search and its replay ran in the review
+       and are not kept in the repository.
+   * - U2
+     - Revised rule, at ``yp``: an aged head of ``ym`` paused by LIMIT held the aged
+       pointer, so the aged class took a fixed order, and an ``xm`` head with a steady
+       credit was not granted in 19,492 cycles (1.2: 4). A lone ``xm`` flit for an idle
+       ``lc`` waited as long behind its input's aged head.
+     - high
+     - Only the first waiting input takes precedence by the aged pointer; other aged
+       requests go by the output's pointer.
+     - a paused aged head beside steady streams, with a victim head and lone flits of
+       another input held to 14 cycles and to 5 (``paused_first_waiting``)
+     - ``make eco1-bench``, yes: up to 6 cycles; on the rule before, up to 157. The
+       review's case on the final RTL: granted after 4 cycles.
+   * - U3
+     - The aged check adds about two levels, not one, ahead of the VC choice: before
+       layout 19 of the 20 worst loop paths ran 22 to 25 cells against 16 to 19 in 1.2.
+     - low
+     - The plan states two levels. The layout of 1.3 misses its setup margin (W3).
+     - loop paths of the ECO layout at SS
+     - runs/eco1.rst, yes.
+   * - U4
+     - The plan pointed to design review rows that did not yet exist, and its scan chain
+       figures described only the frozen netlist.
+     - low
+     - The rows above, and the plan gives the ECO's chains (1,053 to 1,075 flip-flops).
+     - by reading
+     - Yes.
+   * - W1
+     - An input with several aged heads takes them in the order of its VC pointer, which
+       only a grant moves, so a head whose credit comes and goes can be passed by the
+       input's other aged heads, and an aged head that can request but keeps losing at its
+       output holds up the young heads of its input. The bound excludes both.
+     - low
+     - None. An own order for aged heads at the input would add depth to the loop.
+     - by the plan's derivation; no testbench case
+     - Not yet.
+   * - W2
+     - At ``xp``, ``xm`` and ``lc`` a head whose credit comes and goes can be passed
+       without end by round robin, as in releases 1.0 to 1.2 (T1).
+     - medium
+     - None in 1.3. An aged class there changes the specified order that the locked
+       testbench checks (an aged request has no priority at these outputs).
+     - ``plain_output_wait`` in ``test=latency``
+     - ``make eco1-bench``, yes: 400 cycles, the cap.
+   * - W3
+     - The ECO layout of 1.3 misses SS setup in the allocator loop: -15.5 ps against the
+       margin of +31.8 ps, with the placement of 1.2 held.
+     - high
+     - Open: see runs/eco1.rst for the paths and the runs tried.
+     - slack check of the ECO configuration
+     - Not yet.
+

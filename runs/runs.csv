@@ -70,3 +70,10 @@ ci_clean_clone_10,46e7da8,placement,,,,0,,,,.ci/run from a clean clone with HOME
 ci_clean_clone_11,d80212f,placement,,,,0,,,,.ci/run from a clean clone with HOME empty after release 1.2: exit 0 in 6 min 46 s; lock N/A without the locked folder; design bench coverage mutants pass; floorplan check 7 of 7; scan shift and four-state runs pass; placed netlist proved equal to the RTL; early sign-off of the placed DEF passed sdc constrained exceptions placement
 lock_pending_12,459823c,sign-off,,,,,,,,signoff run --only lock in a clone beside the locked folder with signoff/pending holding the three missed aims of 1.2 under keys of the project's own: lock 3 of 3 passed (0 pending rows off the locked list); the release run release_1_2 ran before the file existed
 ci_clean_clone_12,249d0f7,placement,,,,0,,,,.ci/run from a clean clone with HOME empty after signoff/pending was written: exit 0 in 6 min 36 s; apt-get update and install of make bc git python3; design bench coverage mutants pass; floorplan check 7 of 7; scan shift and four-state runs pass; placed netlist proved equal to the RTL; early sign-off of the placed DEF passed
+eco1_first_rule_incremental,4483eb8,detailed route,-652.1,-504532.4,32.1,1589,72852,,,functional ECO of the first 1.3 rule on layout_1_2 (working build); global route after the patch at SS; incremental routing left overflow and detailed routing stopped with 72852 violations; the rule was then revised after design review T1 to T6
+eco1_incremental,1725d18,detailed route,-108.0,-76198.1,36.4,634,20579,,,revised rule; 3693 patch cells and 91 registers; repair on global routes at SS; incremental routing left 634 tracks of new overflow and 20579 violations after four rounds
+eco1_full_route_free,1725d18,ECO,14.1,0,9.0,0,0,11009.6,70835,every signal net routed again; standing cells free to move in the repairs; SS setup after the timing ECO stage (flow's figure); 21 clock pin slews of new registers over 320 ps; SLVT 5.77%; frozen placement not checked
+eco1_nearest_leaf_margin60,1725d18,ECO,-9.8,-30.5,9.3,0,0,10932.0,69919,new registers on the nearest leaf; repair margin 60 and power recovery; 0 limit violations; SLVT 5.63%; standing cells moved by the repairs
+eco1_nearest_leaf_margin35,1725d18,ECO,-27.5,-5809.7,9.0,0,0,10946.1,70084,as committed in 1725d18; frozen check failed: 3340 standing cells and 39 clock buffers moved by the repairs
+eco1_locked,35e8342,ECO,-69.0,-21350.1,9.1,0,0,10926.8,69848,standing cells locked through every repair (flow of 35e8342); frozen check 11 of 11 passed (5486 cells added; 754 removed; none moved; 47107 nets rerouted); scan shift 16 chains 16047 flops; four-state run and audit pass; SLVT 5.12%
+eco1_final,bab9733,ECO,-15.5,-289.8,9.3,0,0,10971.8,70403,final rule (387e818) with the proved patch: 5327 cells and 91 registers; standing cells locked; flow's SS setup after the timing ECO stage; frozen check 11 of 11 passed (7747 added; 2460 removed; none moved; 48095 nets rerouted); all 37769 state points of the routed netlist proved equal to the synthesis of the patched RTL; scan shift 16 chains 16047 flops; four-state run and audit pass; SLVT 7.22%

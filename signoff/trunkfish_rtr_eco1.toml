@@ -67,10 +67,10 @@ from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
 # bound on the wait of a head whose credit is present one cycle in four (trunkfish_rtr
-# interface, section Age guard: 10 N cycles with N = 4)
+# interface, section Age guard: 15 N - 5 cycles with N = 4)
 [[goal]]
 figure = "bench_aged_wait_cycles"
-max = 40
+max = 55
 
 # what 1.3 keeps of 1.2: the SS setup margin accepted for 1.0, hold at most 1 ps below
 # 1.2's worst (FF, 8.7 ps), and the workload power of 1.2 plus 0.5 mW
@@ -86,16 +86,16 @@ min = 0.0077
 figure = "power_mw"
 max = 152.4
 
-# size of the ECO by its plan (runs/eco1.rst): about 3,800 patch cells and registers
-# and 1,700 repair cells, the old allocator's dead logic, and the nets whose wires change
-# when every signal net is routed again
+# size of the ECO by its plan (runs/eco1.rst): about 5,400 patch cells and registers
+# and 2,400 repair cells, the old logic that the patch leaves without loads, and the nets
+# whose wires change when every signal net is routed again
 [[goal]]
 figure = "cells_added"
-max = 6000
+max = 8000
 
 [[goal]]
 figure = "cells_removed"
-max = 1000
+max = 3000
 
 [[goal]]
 figure = "nets_rerouted"

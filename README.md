@@ -29,6 +29,12 @@ two runs on that layout (signoff_record12, every check but the constraint audit,
 signoff_audit12, the constraint audit). Where the power goes, the tries and the figures
 of 1.0, 1.1 and 1.2 are in runs/power.rst.
 
+**Release 1.3 is in progress and not signed off.** It changes the allocator's age guard as
+a functional ECO on the routed layout of 1.2 (section Release 1.3). The patched RTL passes
+the testbench, and the routed ECO netlist is proved equal to its synthesis, but the ECO
+layout misses SS setup by 15.5 ps with the placement of 1.2 held (runs/eco1.rst). The
+release of record stays 1.2.
+
 ## Targets and results
 
 Figures of 1.2 come from the layout of commit c774f6c and the runs named in the last
@@ -67,6 +73,45 @@ the SRAM's Liberty view is typical only.
 | mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | 28 of 30 and 20 of 20 | 28 of 30 and 20 of 20 | signoff_record12 |
 | scan chains | 16, no domain crossed | 16 chains, 15,956 flops, shift simulation passes | the same | the same | `make gatesim`, layout_1_2 |
 | four-state reset | no control output unknown | 49 control outputs known after reset | the same | the same | `make gatesim`, layout_1_2 |
+
+## Release 1.3 (functional ECO, open)
+
+Release 1.3 bounds the wait of a buffered head whose credit comes and goes (design review
+L5), which 1.0 to 1.2 do not. Each head counts its own refusals through cycles without
+credit, aged heads take the input first, and at ``yp``, ``ym``, ``ep`` and ``em`` the first
+waiting input, by an aged pointer that never passes a waiting input, goes first among aged
+requests (doc/plan.rst, section Allocator). Two design reviews of the change (rows T1 to
+T6 and U1 to U4 of doc/design_review.rst) led to two revisions of the rule before the
+final one.
+
+The frozen design stays as it is: rtl/, tb/, the constraints and the flow scripts are
+unchanged, and `make` builds the layout of 1.2 byte for byte (a clean clone of 2dad901
+rebuilt its DEF, netlist and scan chains equal to the working build). The change is
+`eco/rtl.patch` and `eco/tb.patch`, applied by make to a copy under build/eco1/src, and the
+ECO configuration `signoff/trunkfish_rtr_eco1.toml`, which includes the locked limits
+unchanged and adds a frozen table and 1.3's goals.
+
+| target | aim of 1.3 | measured | run |
+|---|---|---|---|
+| wait of a head with its credit present one cycle in four | at most 15 *N* - 5 = 55 cycles | 12 cycles; the frozen RTL does not grant it in 400 | `make eco1-bench`, `make eco1-bench-frozen` |
+| locked testbench runs | all pass with 1.2's figures | 12 of 12, figures as 1.2 | `make eco1-bench` |
+| design, bench, coverage, mutants of the ECO configuration | pass | pass (100% lines and branches, 28 of 30 mutants) | signoff_tb2 |
+| frozen ports, pins, pin order, outline, clock tree, placement, M8, M9, V7, V8 | unchanged but the listed cells | 11 of 11 items pass: 7,747 cells added, 2,460 removed, none moved | eco1_final |
+| equivalence of the ECO netlist with the patched RTL | every state point | 37,769 of 37,769 proved against its synthesis | `make eco1-checks`, eco1_final |
+| SS setup | at least +31.8 ps | -15.5 ps in the allocator loop (flow) | eco1_final |
+| hold at SS and FF | at most 1 ps below 1.2 | +32.9 and +9.3 ps (flow) | eco1_final |
+| SLVT share | at most 1.32% | 7.22% | `make eco1-checks` |
+| scan shift, four-state run, removed cells | pass | pass, 16 chains of 16,047 flops; 0 removed cells | `make eco1-checks` |
+
+The functional patch is built by `scripts/eco_cones.py`: the frozen and the patched RTL are
+synthesized with the allocator kept as a module, database nets that carry the old
+allocator's outputs hand their loads to the new ones, and the patched logic is copied in,
+cut wherever a database net of equal function exists. Reuse of a net, each carrier and
+every state point that reads the allocator's registers are proved equal to the flat
+synthesis of the patched RTL by a miter and the equivalence checker's SAT solver, since
+random simulation alone let rare differences through (runs/eco1.rst). `flow/eco1.tcl`
+places the patch with every standing cell locked, routes the whole block again and hands
+the result to the timing ECO stage of the frozen flow.
 
 ## Release 1.2
 
@@ -231,12 +276,11 @@ Open:
 - Power that only an RTL change can give back is listed in runs/power.rst (section Power
   that only the RTL can recover): about 2.7 mW in free-running registers that hold their
   value through an enable, most of it the route stores of the input units.
-- signoff/pending lists the three missed aims of 1.2 under keys of the project's own
-  (`clock_latest_sink_aim`, `workload_power_aim`, `hold_cells_aim`), each with its figure,
-  the script or run that measures it, and its cause. No sign-off check and no bench item
-  failed on 1.2, so no row names a check, and tb/pending is empty. The file was written
-  after the release run; the lock check passed with it (lock_pending_12 in
-  runs/runs.csv).
+- The three missed aims of 1.2 stand in this list and not in signoff/pending, since a
+  release run admits nothing open there: the latest SS sink (270.3 ps against 245, clock
+  report of layout_1_2), the workload power (151.9 mW against 150, power check of
+  signoff_record12) and the hold cells (3,581 against 3,000, scripts/hold_buffers.py on
+  layout_1_2). No sign-off check and no bench item failed on 1.2, and tb/pending is empty.
 - Checks with nothing to judge (N/A): `frozen` (no ECO configuration freezes anything),
   `antenna` (ASAP7 has no antenna rules) and `levels` (no hardened block). The DRC deck
   ran on 71 of the die's 351 windows, and 70,526 markers (1.1: 72,190) in 12 rules that
@@ -246,8 +290,16 @@ Open:
   minutes in release_1_1, 2 hours 13 minutes in release_1_0), since it times each of the
   3,899 ports in turn. CI leaves those four checks out and relies on the early run of the
   placed DEF for sdc, constrained and exceptions.
-- Known weaknesses, listed in doc/design_review.rst: the age guard bounds a buffered head's
-  wait only while its credit stays present (found by the input pipeline model).
+- Known weaknesses, listed in doc/design_review.rst: in 1.0 to 1.2 the age guard bounds a
+  buffered head's wait only while its credit stays present (L5, found by the input
+  pipeline model). The patch of 1.3 bounds it at ``yp``, ``ym``, ``ep`` and ``em`` (15 *N*
+  - 5 cycles) but is not released. Outside that bound stay an input with several aged
+  heads (W1) and ``xp``, ``xm`` and ``lc``, where round robin can still pass a head whose
+  credit comes and goes, as in 1.2 (W2).
+- Release 1.3: the ECO layout misses SS setup (W3), its SLVT share is 7.22% against the
+  1.32% aimed at, and the whole sign-off of the ECO configuration, the loop path report,
+  the hand-off views and the release run have not run on it (runs/eco1.rst, section What
+  failed or was not run).
 - Two mutants survive: an SRAM clock gate's test enable stuck at 1, which changes no pin in
   functional mode, and the ring node's `holding & done`, which equals `done` in every
   reachable state.
@@ -286,6 +338,8 @@ the README and the run table.
 | `make views` | fresh copies of the generated pin order and bump list, which the sign-off compares with the committed ones |
 | `make floorplan-picture` | the README's floorplan picture from the routed DEF |
 | `make signoff` | every stage to GDS, the project's own checks, the views, then the whole sign-off run; `SIGNOFF_FLAGS=--release` makes it the release run |
+| `make eco1-src eco1-bench eco1-bench-frozen` | the patched sources of 1.3 under build/eco1/src, and the testbench on the patched and on the frozen RTL |
+| `make eco1-patch eco1 eco1-gds eco1-checks` | the functional ECO of 1.3 on the routed layout of 1.2: the proved patch, the layout, its GDS, and the own checks of its netlist (scan shift, four-state run, audit, proof against the patched RTL) |
 
 The project needs the sign-off command `signoff` (the sign-off of record) and the tools
 listed with their versions in [tools/README.rst](tools/README.rst), which also holds
