@@ -126,6 +126,9 @@ slack to give them back. The frozen check of sign-off passed 11 of 11 items: 7,7
 added, 2,460 removed, none resized or moved, 48,095 nets rerouted, and the ports, pins, pin
 order, outline, clock tree and supply layers unchanged but for the 91 new sinks.
 
+The routed ECO layout is drawn in runs/layout_eco1.png (``scripts/layout_picture.py`` on
+the final DEF, without the supply mesh).
+
 ``make eco1-checks`` on the final layout passed: the proof of all 37,769 state points of
 the routed netlist against the synthesis of the patched RTL (the self test sees the same
 proof reject the frozen layout at 1,646 points), scan shift through all 16 chains (16,047
