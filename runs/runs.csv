@@ -77,3 +77,4 @@ eco1_nearest_leaf_margin60,1725d18,ECO,-9.8,-30.5,9.3,0,0,10932.0,69919,new regi
 eco1_nearest_leaf_margin35,1725d18,ECO,-27.5,-5809.7,9.0,0,0,10946.1,70084,as committed in 1725d18; frozen check failed: 3340 standing cells and 39 clock buffers moved by the repairs
 eco1_locked,35e8342,ECO,-69.0,-21350.1,9.1,0,0,10926.8,69848,standing cells locked through every repair (flow of 35e8342); frozen check 11 of 11 passed (5486 cells added; 754 removed; none moved; 47107 nets rerouted); scan shift 16 chains 16047 flops; four-state run and audit pass; SLVT 5.12%
 eco1_final,bab9733,ECO,-15.5,-289.8,9.3,0,0,10971.8,70403,final rule (387e818) with the proved patch: 5327 cells and 91 registers; standing cells locked; flow's SS setup after the timing ECO stage; frozen check 11 of 11 passed (7747 added; 2460 removed; none moved; 48095 nets rerouted); all 37769 state points of the routed netlist proved equal to the synthesis of the patched RTL; scan shift 16 chains 16047 flops; four-state run and audit pass; SLVT 7.22%
+ci_clean_clone_13,9b5afd0,placement,,,,0,,,,.ci/run from a clean clone with HOME empty after the ECO of 1.3: exit 0 in 6 min 56 s; base lock design bench coverage mutants pass; floorplan check 7 of 7; scan shift and four-state runs pass; placed netlist proved equal to the RTL; early sign-off passed sdc constrained exceptions placement; the ECO configuration's lock design and bench pass on the patched sources

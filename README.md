@@ -320,10 +320,11 @@ It runs the sign-off command's lock, design, bench and mutant checks beside the 
 through global placement (restricted libraries, synthesis, floorplan, placement with scan
 chains), the floorplan and scan check, the scan shift and four-state reset simulations,
 the equivalence proof of the placed netlist and the early sign-off of the placed DEF.
-CI (`.ci/run`) passed from a clean clone of commit 249d0f7, which added signoff/pending,
-with HOME empty in 7 minutes (exit 0, ci_clean_clone_12 in runs/runs.csv), as it had from
-d80212f and 46e7da8 (ci_clean_clone_11 and 10); the commits after 249d0f7 change only
-the README and the run table.
+It then runs the ECO configuration's lock, design and bench checks on the patched sources
+of 1.3. CI (`.ci/run`) passed from a clean clone of commit 9b5afd0 with HOME empty in
+7 minutes (exit 0, ci_clean_clone_13 in runs/runs.csv), as it had from 249d0f7 and d80212f
+(ci_clean_clone_12 and 11); later commits change only the documents, the models and the
+run table.
 
 | target | what it does |
 |---|---|
