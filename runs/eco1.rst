@@ -110,6 +110,10 @@ layers M8 and M9 and their vias V7 and V8 are.
      - -15.5 ps, 44 ends, TNS -0.29 ns
      - frozen check passes; netlist proved
 
+At global route, before its repair, the least hold at FF on a path through a new cell was
++30.3 ps (``u_input_xm.in_route_onehot`` to ``head_route``), so the patch brings no hold
+risk of its own; the final worst hold at FF (+9.3 ps) lies on standing paths, as in 1.2.
+
 The worst path of the final layout starts at the output's dateline register ``wrap``,
 passes the credit check, the aged check and the VC choice of an input, the output grant
 and the queue update, and ends at a head pointer of ``u_input_em``. It has 30 stages, and
