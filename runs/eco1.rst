@@ -139,6 +139,70 @@ proof reject the frozen layout at 1,646 points), scan shift through all 16 chain
 flops), the four-state run (49 control outputs known after reset) and the cell audit (0
 removed cells).
 
+Sign-off of the ECO configuration
+---------------------------------
+
+``signoff run signoff/trunkfish_rtr_eco1.toml`` on the final layout, every check but
+coverage, mutants (both run on the same sources in signoff_tb3), the constraint audit and
+the record (signoff_eco1b, 16 minutes at eight jobs)::
+
+    PASS  frozen       11 of 11 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.014584 ns (at least 0), wrap[1]$_DFF_P_/QN to
+            u_input_em.head[6]$_SDFFE_PP0P_/D; 31 of 34212 endpoints miss, by 0.1926 ns in all
+    FAIL  goals        9 of 11 items passed
+            fail setup_slack_ns: -0.014584 (at least 0.0318)
+            fail power_mw: 152.69 (at most 152.4)
+    SIGNOFF FAIL trunkfish_rtr_eco1 (not signed off): 23 passed; failed: slack, goals
+
+Sign-off reads hold +9.2 ps (1.2: +8.7), static drop 2.04% (1.2: 2.04% on its worse
+rail), 152.69 mW on the workload (1.2: 151.88 mW, aim 152.4 mW) and 7.98 mW in the clock
+network (1.2: 7.84 mW).
+
+.. list-table:: 1.2 against 1.3
+   :header-rows: 1
+
+   * - figure
+     - 1.2
+     - 1.3 (ECO)
+     - runs
+   * - SS setup
+     - +37.0 ps
+     - -14.6 ps, 31 ends
+     - signoff_record12, signoff_eco1b
+   * - hold, worst corner
+     - +8.7 ps
+     - +9.2 ps
+     - the same
+   * - workload power
+     - 151.9 mW
+     - 152.7 mW
+     - the same
+   * - static drop
+     - 2.04%
+     - 2.04%
+     - the same
+   * - cells, cell area
+     - 65,116, 10,447 um2
+     - 70,403, 10,972 um2
+     - layout_1_2, eco1_final
+   * - SLVT share
+     - 0.76%
+     - 7.22%
+     - ``make audit``, ``make eco1-checks``
+   * - scan flops
+     - 15,956
+     - 16,047
+     - the same
+
 Function
 --------
 
@@ -164,6 +228,7 @@ What failed or was not run
 - SLVT share 7.22% against 1.32%.
 - The protocol model holds the first version of the 1.3 rule, which it also found failing;
   the final rule is modelled only as far as doc/models.rst states.
-- Not run on the final layout at the time of writing: the whole sign-off run of the ECO
-  configuration, the constraint audit, the loop path report (``make loop-paths``), the
-  hand-off views and the release run.
+- Workload power 152.69 mW against the aim of 152.4 mW (1.2 plus 0.5 mW).
+- Not run on the final layout: the constraint audit (clocks, sdc, constrained,
+  exceptions) and the record of the ECO configuration, the loop path report (``make
+  loop-paths``), the hand-off views and the release run.

@@ -32,8 +32,8 @@ of 1.0, 1.1 and 1.2 are in runs/power.rst.
 **Release 1.3 is in progress and not signed off.** It changes the allocator's age guard as
 a functional ECO on the routed layout of 1.2 (section Release 1.3). The patched RTL passes
 the testbench, and the routed ECO netlist is proved equal to its synthesis, but the ECO
-layout misses SS setup by 15.5 ps with the placement of 1.2 held (runs/eco1.rst). The
-release of record stays 1.2.
+layout misses SS setup by 14.6 ps by sign-off with the placement of 1.2 held
+(runs/eco1.rst). The release of record stays 1.2.
 
 ## Targets and results
 
@@ -98,8 +98,11 @@ unchanged and adds a frozen table and 1.3's goals.
 | design, bench, coverage, mutants of the ECO configuration | pass | pass (100% lines and branches, 28 of 30 mutants) | signoff_tb2 |
 | frozen ports, pins, pin order, outline, clock tree, placement, M8, M9, V7, V8 | unchanged but the listed cells | 11 of 11 items pass: 7,747 cells added, 2,460 removed, none moved | eco1_final |
 | equivalence of the ECO netlist with the patched RTL | every state point | 37,769 of 37,769 proved against its synthesis | `make eco1-checks`, eco1_final |
-| SS setup | at least +31.8 ps | -15.5 ps in the allocator loop (flow) | eco1_final |
-| hold at SS and FF | at most 1 ps below 1.2 | +32.9 and +9.3 ps (flow) | eco1_final |
+| sign-off of the ECO configuration | SIGNOFF PASS | FAIL: 23 checks pass (frozen, equiv, rtl, gatesim, LVS, DRC, routing, power, IR among them), slack and goals fail | signoff_eco1b |
+| SS setup | at least +31.8 ps | -14.6 ps, 31 ends (flow: -15.5 ps) | signoff_eco1b |
+| hold at the worst corner | at most 1 ps below 1.2 (+8.7 ps) | +9.2 ps | signoff_eco1b |
+| workload power | at most 1.2's 151.9 mW plus 0.5 mW | 152.69 mW | signoff_eco1b |
+| static IR drop | at most 0.05 points above 1.2 (2.04%) | 2.04% | signoff_eco1b |
 | SLVT share | at most 1.32% | 7.22% | `make eco1-checks` |
 | scan shift, four-state run, removed cells | pass | pass, 16 chains of 16,047 flops; 0 removed cells | `make eco1-checks` |
 
