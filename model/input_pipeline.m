@@ -18,6 +18,37 @@ const
   -- 0 gives the bypass candidate the input first
   HEADS_FIRST: 1;
 
+  -- allocator age rule in the wait run: 0 is the rule of releases 1.0 to 1.2 (a loss count per
+  -- VC head, aged requests ordered by the output pointer), 1 is the first rule of release 1.3
+  -- (one refusal count per input that ages one VC at a time in rotation, the aged head first at
+  -- the input stage, aged requests ordered by an aged pointer per output), 2 is the revised rule
+  -- of release 1.3 (a refusal count per head, aged heads first at the input stage, the first
+  -- waiting input first among aged requests)
+  AGED_ORDER: 0;
+
+  -- 0 leaves the credit flags free; N > 0 gives a VC head a credit at least once in every N
+  -- cycles in which it is a head
+  CREDIT_GAP: 0;
+
+  -- the heads that CREDIT_GAP holds for: 1 every head of this input, 0 only the marked head and
+  -- the head of this input's aged VC, or with AGED_ORDER = 2 the aged heads that route to the
+  -- marked head's output (a weaker hypothesis)
+  GAP_EVERY_HEAD: 1;
+
+  -- 0 counts the wait in the cycles in which the marked head can request, 1 in every cycle in
+  -- which it is a head
+  WAIT_EVERY_CYCLE: 0;
+
+  -- 1 stops following the marked flit once its input waits at the marked head's output and holds
+  -- a second aged head, which the 1.3 bound excludes; 0 follows it to its grant
+  ONE_AGED_HEAD: 0;
+
+  -- 1 runs the wait run compactly: a cycle is one rule, so only the states between cycles are
+  -- stored, each queue keeps its head in slot 0, the crossbar input register is checked at the
+  -- grant edge and kept empty, and nothing is sent on VC 0 behind the marked flit, which can
+  -- neither request nor bypass before the marked flit is granted
+  COMPACT: 0;
+
 type
   vc_t: 0..NUM_VCS - 1;
   vc_choice_t: 0..NUM_VCS;
@@ -71,8 +102,27 @@ var
   -- allocator state
   vc_pointer: vc_t;
   rival_first: array [output_t] of boolean;
+  -- loss count of each head, and with AGED_ORDER = 2 its refusal count
   age: array [vc_t] of 0..AGE_LIMIT;
   rival_age: 0..AGE_LIMIT;
+
+  -- release 1.3 age rule: this input's refusal count, aged flag and last aged VC
+  refusals: 0..AGE_LIMIT - 1;
+  aged: boolean;
+  aged_vc: vc_t;
+
+  -- release 1.3 age rules: the competing input's one buffered head (present, route), its
+  -- refusal count and aged flag
+  rival_head: boolean;
+  rival_route: output_t;
+  rival_refusals: 0..AGE_LIMIT - 1;
+  rival_aged: boolean;
+
+  -- release 1.3 aged pointer per output: true when the competing input comes first from it
+  rival_first_aged: array [output_t] of boolean;
+
+  -- cycles in a row without credit of each VC's head
+  gap: array [vc_t] of 0..CREDIT_GAP;
 
   -- BP stage and SRAM read data, both feed the crossbar input register
   bypass_reg: stage_t;
@@ -111,6 +161,9 @@ begin
   switch r
   case RIVAL_BYPASS_S, RIVAL_BYPASS_T: return 1;
   else
+    if AGED_ORDER != 0 then
+      if rival_aged then return 2; else return 0; end;
+    end;
     if rival_age = AGE_LIMIT then return 2; else return 0; end;
   end;
 end;
@@ -165,11 +218,20 @@ begin
   end;
 end;
 
+-- the round starts at the VC pointer, and with the first 1.3 rule at the aged VC while there is one
+function round_start(): vc_t;
+begin
+  if AGED_ORDER = 1 & FOLLOW_WAIT = 1 then
+    if aged then return aged_vc; end;
+  end;
+  return vc_pointer;
+end;
+
 function candidate_vc(ok: 0..3): vc_t;
 begin
   if bypass_candidate(ok) then return rx.vc; end;
-  if head_requests(ok, vc_pointer) then return vc_pointer; end;
-  return (vc_pointer + 1) % NUM_VCS;
+  if head_requests(ok, round_start()) then return round_start(); end;
+  return (round_start() + 1) % NUM_VCS;
 end;
 
 function candidate_target(ok: 0..3): output_t;
@@ -190,6 +252,89 @@ begin
     end;
   end;
   return true;
+end;
+
+function has_candidate(ok: 0..3): boolean;
+begin
+  return buffered_candidate(ok) | bypass_candidate(ok);
+end;
+
+-- the competing request meets this input's request at one output
+function contested(ok: 0..3; r: rival_t): boolean;
+begin
+  if r = NO_RIVAL then return false; end;
+  if !has_candidate(ok) then return false; end;
+  return rival_output(r) = candidate_target(ok);
+end;
+
+-- this input's aged head, with or without credit, routes to output o
+function waits_at(o: output_t): boolean;
+begin
+  if AGED_ORDER = 2 then
+    for v: vc_t do
+      if count[v] > 0 & age[v] = AGE_LIMIT then
+        if entry[v][head[v]].route = o then return true; end;
+      end;
+    end;
+    return false;
+  end;
+  if !aged then return false; end;
+  if count[aged_vc] = 0 then return false; end;
+  return entry[aged_vc][head[aged_vc]].route = o;
+end;
+
+function rival_waits_at(o: output_t): boolean;
+begin
+  return rival_aged & rival_route = o;
+end;
+
+-- release 1.3: the first waiting input at or after the aged pointer
+function first_waiting_ours(o: output_t): boolean;
+begin
+  return waits_at(o) & (!rival_first_aged[o] | !rival_waits_at(o));
+end;
+
+function first_waiting_rival(o: output_t): boolean;
+begin
+  return rival_waits_at(o) & (rival_first_aged[o] | !waits_at(o));
+end;
+
+-- the competing input requests the output that this input requests
+function rival_allowed(ok: 0..3; r: rival_t): boolean;
+begin
+  if r = NO_RIVAL then return true; end;
+  return contested(ok, r);
+end;
+
+function aged_heads(): 0..NUM_VCS;
+var n: 0..NUM_VCS;
+begin
+  n := 0;
+  for v: vc_t do
+    if count[v] > 0 & age[v] = AGE_LIMIT then n := n + 1; end;
+  end;
+  return n;
+end;
+
+-- the heads that the credit gap holds for
+function gap_applies(v: vc_t): boolean;
+begin
+  if count[v] = 0 then return false; end;
+  if GAP_EVERY_HEAD = 1 | marked_head(v) then return true; end;
+  if AGED_ORDER = 1 then return aged & aged_vc = v; end;
+  if AGED_ORDER = 2 & age[v] = AGE_LIMIT then
+    for u: vc_t do
+      if marked_head(u) then return entry[v][head[v]].route = entry[u][head[u]].route; end;
+    end;
+  end;
+  return false;
+end;
+
+-- the credit gap: a head that has had no credit for CREDIT_GAP - 1 cycles has it now
+function gap_kept(ok: 0..3): boolean;
+begin
+  if CREDIT_GAP = 0 then return true; end;
+  return forall v: vc_t do count[v] = 0 | gap[v] < CREDIT_GAP - 1 | credit_ok(ok, v) end;
 end;
 
 procedure deliver(s: stage_t);
@@ -255,76 +400,192 @@ begin
   return NUM_VCS;
 end;
 
-procedure cycle(send: vc_choice_t; action: action_t; ok: 0..3; rival: rival_t);
+-- buffered_candidate, bypass_candidate, candidate_vc and candidate_target in one pass
+procedure input_stage(ok: 0..3; var buffered: boolean; var bypass: boolean; var pick: vc_t;
+                      var target: output_t);
+var
+  can: array [vc_t] of boolean;
+  eligible: array [vc_t] of boolean;
+  any: boolean;
+  any_aged: boolean;
+  start: vc_t;
+begin
+  for v: vc_t do can[v] := count[v] > 0 & credit_ok(ok, v); end;
+  any := exists v: vc_t do can[v] end;
+  any_aged := AGED_ORDER = 2 & exists v: vc_t do can[v] & age[v] = AGE_LIMIT end;
+  for v: vc_t do eligible[v] := can[v] & (!any_aged | age[v] = AGE_LIMIT); end;
+  bypass := false;
+  if rx.valid then
+    if rx.kind = STRAIGHT then bypass := count[rx.vc] = 0 & credit_ok(ok, rx.vc); end;
+  end;
+  if HEADS_FIRST = 1 then
+    buffered := any;
+    bypass := !any & bypass;
+  else
+    buffered := !bypass & any;
+  end;
+  start := round_start();
+  if bypass then
+    pick := rx.vc;
+  elsif eligible[start] then
+    pick := start;
+  else
+    pick := (start + 1) % NUM_VCS;
+  end;
+  if buffered then
+    target := entry[pick][head[pick]].route;
+  else
+    target := OUT_STRAIGHT;
+  end;
+end;
+
+-- one cycle from the input stage's choice
+procedure cycle_from(send: vc_choice_t; action: action_t; ok: 0..3; rival: rival_t;
+                     buffered: boolean; bypass: boolean; pick: vc_t; target: output_t);
 var
   kind: kind_t;
   mark: mark_t;
   rogue: boolean;
   credit: vc_choice_t;
-  bypass: boolean;
-  buffered: boolean;
-  pick: vc_t;
-  target: output_t;
   ours: 0..2;
   won: boolean;
   new_bypass: stage_t;
   new_read: stage_t;
   s: slot_t;
   marked_head_waits: boolean;
+  rival_won: boolean;
+  contest: boolean;
+  rival_buffered: boolean;
+  refused: boolean;
+  anyone_waits: boolean;
+  had_head: array [vc_t] of boolean;
+  advanced: array [vc_t] of boolean;
+  gap_held: array [vc_t] of boolean;
+  rotated: array [slot_t] of entry_t;
 begin
   kind := action_kind(action);
   mark := action_mark(action);
   rogue := action = NO_CREDIT | action = NO_CREDIT_BAD;
   credit := next_credit();
 
-  -- input stage
-  buffered := buffered_candidate(ok);
-  bypass := bypass_candidate(ok);
-  pick := candidate_vc(ok);
-  target := candidate_target(ok);
   if bypass then
     ours := 1;
-  elsif age[pick] = AGE_LIMIT then
+  elsif AGED_ORDER = 1 ? aged & pick = aged_vc : age[pick] = AGE_LIMIT then
     ours := 2;
   else
     ours := 0;
   end;
 
   -- output stage
-  won := false;
+  contest := (buffered | bypass) & rival != NO_RIVAL;
+  if contest then contest := rival_output(rival) = target; end;
   if FOLLOW_WAIT = 0 then
     won := rival = NO_RIVAL;
-  elsif buffered | bypass then
-    if rival = NO_RIVAL then
-      won := true;
-    elsif rival_output(rival) != target then
-      won := true;
-    elsif ours != rival_class(rival) then
-      won := ours > rival_class(rival);
-    else
-      won := !rival_first[target];
+  elsif !(buffered | bypass) then
+    won := false;
+  elsif !contest then
+    won := true;
+  elsif ours != rival_class(rival) then
+    won := ours > rival_class(rival);
+  elsif AGED_ORDER = 1 & ours = 2 then
+    won := !rival_first_aged[target];
+  elsif AGED_ORDER = 2 & ours = 2 then
+    -- with one competing input both aged requests wait at this output, so one of them is the
+    -- first waiting input and the output pointer never breaks an aged tie
+    assert first_waiting_ours(target) | first_waiting_rival(target)
+      "aged tie without a first waiting input";
+    won := first_waiting_ours(target);
+  else
+    won := !rival_first[target];
+  end;
+  rival_won := rival != NO_RIVAL & !(contest & won);
+  for v: vc_t do
+    had_head[v] := count[v] > 0;
+    advanced[v] := buffered & won & pick = v;
+    gap_held[v] := gap_applies(v);
+  end;
+  if FOLLOW_WAIT = 1 & AGED_ORDER = 0 then
+    if buffered | bypass then
+      if rival != NO_RIVAL then rival_first[target] := won; end;
+      if rival = RIVAL_BUFFERED_S | rival = RIVAL_BUFFERED_T then
+        if !won then
+          rival_age := 0;
+        elsif rival_age < AGE_LIMIT then
+          rival_age := rival_age + 1;
+        end;
+      end;
     end;
-    if rival != NO_RIVAL then rival_first[target] := won; end;
-    if rival = RIVAL_BUFFERED_S | rival = RIVAL_BUFFERED_T then
-      if !won then
-        rival_age := 0;
-      elsif rival_age < AGE_LIMIT then
-        rival_age := rival_age + 1;
+    if buffered then
+      if won then
+        age[pick] := 0;
+      elsif age[pick] < AGE_LIMIT then
+        age[pick] := age[pick] + 1;
       end;
     end;
   end;
-  if buffered & FOLLOW_WAIT = 1 then
-    if won then
-      age[pick] := 0;
-    elsif age[pick] < AGE_LIMIT then
-      age[pick] := age[pick] + 1;
+  if FOLLOW_WAIT = 1 & AGED_ORDER != 0 then
+    -- the output pointer moves when both inputs request the output, the aged pointer when the
+    -- first waiting input is granted with its aged head
+    rival_buffered := rival = RIVAL_BUFFERED_S | rival = RIVAL_BUFFERED_T;
+    if contest then rival_first[target] := won; end;
+    if buffered & won & ours = 2 then
+      if first_waiting_ours(target) then rival_first_aged[target] := true; end;
+    end;
+    if rival_won & rival_buffered & rival_aged then
+      if first_waiting_rival(rival_route) then rival_first_aged[rival_route] := false; end;
+    end;
+
+    -- this input's refusal count: a head that can request and is not granted is refused
+    refused := exists v: vc_t do head_requests(ok, v) & !advanced[v] end;
+    anyone_waits := exists v: vc_t do had_head[v] & !advanced[v] end;
+    if AGED_ORDER = 2 then
+      for v: vc_t do
+        if advanced[v] then
+          age[v] := 0;
+        elsif head_requests(ok, v) & age[v] < AGE_LIMIT then
+          age[v] := age[v] + 1;
+        end;
+      end;
+    elsif aged then
+      if advanced[aged_vc] | !had_head[aged_vc] then aged := false; end;
+    elsif refused then
+      if refusals = AGE_LIMIT - 1 then
+        refusals := 0;
+        aged := true;
+        -- the first waiting VC in rotation after the last aged one
+        if had_head[(aged_vc + 1) % NUM_VCS] & !advanced[(aged_vc + 1) % NUM_VCS] then
+          aged_vc := (aged_vc + 1) % NUM_VCS;
+        end;
+        assert had_head[aged_vc] & !advanced[aged_vc] "aged VC without a waiting head";
+      else
+        refusals := refusals + 1;
+      end;
+    elsif !anyone_waits then
+      refusals := 0;
+    end;
+
+    -- the competing input's one head: refused when it loses to this input
+    if rival_head then
+      if rival_won & rival_buffered then
+        rival_head := false;
+        undefine rival_route;
+        rival_refusals := 0;
+        rival_aged := false;
+      elsif rival_buffered & !rival_aged then
+        if rival_refusals = AGE_LIMIT - 1 then
+          rival_refusals := 0;
+          rival_aged := true;
+        else
+          rival_refusals := rival_refusals + 1;
+        end;
+      end;
     end;
   end;
 
   -- wait of the first marked flit while it is an eligible head
   marked_head_waits := false;
   for v: vc_t do
-    if head_requests(ok, v) then
+    if (WAIT_EVERY_CYCLE = 1 ? count[v] > 0 : head_requests(ok, v)) then
       if entry[v][head[v]].mark = FIRST & !(buffered & won & pick = v) then
         marked_head_waits := true;
       end;
@@ -387,10 +648,65 @@ begin
 
   bypass_reg := new_bypass;
   read_reg := new_read;
+  if COMPACT = 1 then
+    -- nothing in the wait run reads the crossbar input register, so it is checked here and kept empty
+    assert !(bypass_reg.valid & read_reg.valid) "two flits for one crossbar input";
+    clear_stage(bypass_reg);
+    clear_stage(read_reg);
+  end;
+
+  -- the compact run keeps each queue's head in slot 0, so that a queue has one representation
+  if COMPACT = 1 then
+    for v: vc_t do
+      if head[v] != 0 then
+        for i: slot_t do
+          rotated[i].held := entry[v][slot_after(head[v], i)].held;
+          if rotated[i].held then
+            rotated[i].route := entry[v][slot_after(head[v], i)].route;
+            rotated[i].mark := entry[v][slot_after(head[v], i)].mark;
+          else
+            undefine rotated[i].route;
+            undefine rotated[i].mark;
+          end;
+        end;
+        for i: slot_t do
+          entry[v][i].held := rotated[i].held;
+          if rotated[i].held then
+            entry[v][i].route := rotated[i].route;
+            entry[v][i].mark := rotated[i].mark;
+          else
+            undefine entry[v][i].route;
+            undefine entry[v][i].mark;
+          end;
+        end;
+        head[v] := 0;
+      end;
+    end;
+  end;
+
+  -- cycles without credit of each VC's head, from 0 for a new head
+  if CREDIT_GAP > 0 then
+    for v: vc_t do
+      if count[v] = 0 | !had_head[v] | advanced[v] | credit_ok(ok, v) | !gap_held[v] then
+        gap[v] := 0;
+      else
+        gap[v] := gap[v] + 1;
+      end;
+    end;
+  end;
 
   if marked_head_waits & FOLLOW_WAIT = 1 then
     assert wait < WAIT_BOUND "buffered flit waited past the age guard's bound";
     wait := wait + 1;
+  end;
+
+  -- outside the bound's hypothesis the marked flit is let go unchecked
+  if ONE_AGED_HEAD = 1 & marked_head(0) then
+    if waits_at(entry[0][head[0]].route) & aged_heads() > 1 then
+      entry[0][head[0]].mark := UNMARKED;
+      track[0] := FREE;
+      wait := 0;
+    end;
   end;
 
   -- credit return, one per cycle
@@ -438,28 +754,20 @@ begin
   end;
 end;
 
--- credit flags and the competing request are chosen first, to keep the rule count per state low
-ruleset ok: 0..3; rival: rival_t do
-  rule "credit flags and competing request"
-    !chosen
-    & credit_flags_matter(ok)
+-- the environment's credit flags and competing request for the coming cycle
+function env_allowed(ok: 0..3; rival: rival_t): boolean;
+begin
+  return credit_flags_matter(ok)
     & (FOLLOW_WAIT = 0 | STEADY_CREDIT = 0 | !marked_head(0) | credit_ok(ok, 0))
-    & (rival = NO_RIVAL
-       | (buffered_candidate(ok) | bypass_candidate(ok))
-         & rival_output(rival) = candidate_target(ok))
-  ==>
-  begin
-    chosen := true;
-    chosen_ok := ok;
-    chosen_rival := rival;
-  end;
+    & gap_kept(ok)
+    & rival_allowed(ok, rival);
 end;
 
--- marked flits travel on VC 0 only, VC 1 is its mirror image under the VC pointer
-ruleset send: vc_choice_t; action: action_t do
-  rule "clock"
-    chosen
-    & (send = NUM_VCS
+-- the sender's flit for the coming cycle; marked flits travel on VC 0 only, VC 1 is its mirror
+-- image under the VC pointer
+function send_allowed(send: vc_choice_t; action: action_t): boolean;
+begin
+  return (send = NUM_VCS
          ? action = PLAIN_S
          : (action = NO_CREDIT | action = NO_CREDIT_BAD
               ? count[send] = DEPTH & FOLLOW_WAIT = 0
@@ -470,7 +778,38 @@ ruleset send: vc_choice_t; action: action_t do
                         | send = 0
                           & (action_mark(action) = FIRST
                                ? track[0] = FREE
-                               : track[0] = FIRST_OUT & FOLLOW_WAIT = 0)))))
+                               : track[0] = FIRST_OUT & FOLLOW_WAIT = 0)))));
+end;
+
+procedure cycle(send: vc_choice_t; action: action_t; ok: 0..3; rival: rival_t);
+var
+  buffered: boolean;
+  bypass: boolean;
+  pick: vc_t;
+  target: output_t;
+begin
+  input_stage(ok, buffered, bypass, pick, target);
+  cycle_from(send, action, ok, rival, buffered, bypass, pick, target);
+end;
+
+-- credit flags and the competing request are chosen first, to keep the rule count per state low
+ruleset ok: 0..3; rival: rival_t do
+  rule "credit flags and competing request"
+    !chosen
+    & COMPACT = 0
+    & env_allowed(ok, rival)
+  ==>
+  begin
+    chosen := true;
+    chosen_ok := ok;
+    chosen_rival := rival;
+  end;
+end;
+
+ruleset send: vc_choice_t; action: action_t do
+  rule "clock"
+    chosen
+    & send_allowed(send, action)
   ==>
   begin
     cycle(send, action, chosen_ok, chosen_rival);
@@ -480,8 +819,113 @@ ruleset send: vc_choice_t; action: action_t do
   end;
 end;
 
+-- compact run: the flit sent (0 none, 1 and 2 straight and turning on VC 0, 3 and 4 the same
+-- marked, 5 and 6 straight and turning on VC 1), the competing request (0 none, 1 a bypass at the
+-- output that this input requests, 2 its buffered head: with the 1.2 rule at that output, with
+-- the 1.3 rules at the head's route, 3 with the 1.3 rules a new head when it has none) and the
+-- credit flags, all in one rule. A new head requests in its first cycle at the output that this
+-- input requests: one that has not yet requested or lost, or that is granted alone at once, acts
+-- as no head.
+function compact_send(flit: 0..6): boolean;
+begin
+  switch flit
+  case 0: return true;
+  case 1, 2, 3, 4: return track[0] = FREE & room_after_rx(0);
+  else return room_after_rx(1);
+  end;
+end;
+
+-- credit_flags_matter, the steady credit and gap_kept
+function compact_ok(ok: 0..3): boolean;
+begin
+  for v: vc_t do
+    if count[v] = 0 then
+      if !credit_ok(ok, v) then
+        if !rx.valid then return false; end;
+        if rx.vc != v | rx.kind != STRAIGHT then return false; end;
+      end;
+    elsif !credit_ok(ok, v) then
+      if v = 0 & STEADY_CREDIT = 1 then
+        if entry[0][head[0]].mark = FIRST then return false; end;
+      end;
+      if CREDIT_GAP > 0 then
+        if gap[v] = CREDIT_GAP - 1 & gap_applies(v) then return false; end;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+function compact_candidate(ok: 0..3): boolean;
+begin
+  for v: vc_t do
+    if count[v] > 0 & credit_ok(ok, v) then return true; end;
+  end;
+  if !rx.valid then return false; end;
+  return rx.kind = STRAIGHT & count[rx.vc] = 0 & credit_ok(ok, rx.vc);
+end;
+
+function compact_allowed(flit: 0..6; rv: 0..3; ok: 0..3): boolean;
+begin
+  if !compact_send(flit) then return false; end;
+  switch rv
+  case 2: if AGED_ORDER != 0 & !rival_head then return false; end;
+  case 3: if AGED_ORDER = 0 | rival_head then return false; end;
+  else
+  end;
+  if !compact_ok(ok) then return false; end;
+  if rv = 0 | rv = 2 & AGED_ORDER != 0 then return true; end;
+  return compact_candidate(ok);
+end;
+
+procedure compact_cycle(flit: 0..6; rv: 0..3; ok: 0..3);
+var
+  buffered: boolean;
+  bypass: boolean;
+  pick: vc_t;
+  target: output_t;
+  rival: rival_t;
+begin
+  input_stage(ok, buffered, bypass, pick, target);
+  if rv = 3 then
+    rival_head := true;
+    rival_route := target;
+  end;
+  switch rv
+  case 0: rival := NO_RIVAL;
+  case 1: rival := (target = OUT_STRAIGHT ? RIVAL_BYPASS_S : RIVAL_BYPASS_T);
+  else
+    if AGED_ORDER != 0 then
+      rival := (rival_route = OUT_STRAIGHT ? RIVAL_BUFFERED_S : RIVAL_BUFFERED_T);
+    else
+      rival := (target = OUT_STRAIGHT ? RIVAL_BUFFERED_S : RIVAL_BUFFERED_T);
+    end;
+  end;
+  switch flit
+  case 0: cycle_from(NUM_VCS, PLAIN_S, ok, rival, buffered, bypass, pick, target);
+  case 1: cycle_from(0, PLAIN_S, ok, rival, buffered, bypass, pick, target);
+  case 2: cycle_from(0, PLAIN_T, ok, rival, buffered, bypass, pick, target);
+  case 3: cycle_from(0, FIRST_S, ok, rival, buffered, bypass, pick, target);
+  case 4: cycle_from(0, FIRST_T, ok, rival, buffered, bypass, pick, target);
+  case 5: cycle_from(1, PLAIN_S, ok, rival, buffered, bypass, pick, target);
+  else cycle_from(1, PLAIN_T, ok, rival, buffered, bypass, pick, target);
+  end;
+end;
+
+-- one parameter, and a single instance outside the compact run, to keep the rule cheap to skip
+ruleset c: 0..COMPACT * 111 do
+  rule "cycle"
+    COMPACT = 1 & compact_allowed(c / 16, c / 4 % 4, c % 4)
+  ==>
+  begin
+    compact_cycle(c / 16, c / 4 % 4, c % 4);
+  end;
+end;
+
 startstate "input port leaves reset"
 begin
+  -- the competing input of the 1.3 rules chooses its head only in the compact run's rule
+  assert !(AGED_ORDER != 0 & FOLLOW_WAIT = 1 & COMPACT = 0) "the 1.3 wait run needs COMPACT = 1";
   for v: vc_t do
     avail[v] := 0;
     for s: slot_t do
@@ -501,6 +945,15 @@ begin
   for o: output_t do rival_first[o] := false; end;
   for v: vc_t do age[v] := 0; end;
   rival_age := 0;
+  refusals := 0;
+  aged := false;
+  aged_vc := NUM_VCS - 1;
+  rival_head := false;
+  undefine rival_route;
+  rival_refusals := 0;
+  rival_aged := false;
+  for o: output_t do rival_first_aged[o] := false; end;
+  for v: vc_t do gap[v] := 0; end;
   clear_stage(bypass_reg);
   clear_stage(read_reg);
   wait := 0;
