@@ -257,7 +257,8 @@ sign-off caught 28 of 30 mutants (20 of 20 in the control logic).
        ``test=latency`` of the patched testbench), held to 40 cycles
      - ``make eco1-bench``, yes: 12 cycles. On the frozen RTL the head is not granted in
        400 cycles (``make eco1-bench-frozen``, runs/eco1.rst). ``make model``
-       (``input_pipeline_credit_pattern`` fails on the 1.2 rule), yes.
+       (``input_pipeline_credit_pattern`` fails on the 1.2 rule, the
+       ``input_pipeline_revised_*`` targets pass on the 1.3 rule), yes.
    * - L6
      - A restart acts one cycle after its pin. An output can still grant in the first
        restarting cycle, and an input can return a credit in the first cycle of its own
