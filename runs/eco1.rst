@@ -226,8 +226,9 @@ What failed or was not run
 - SS setup: -15.5 ps with the placement frozen, against +31.8 ps asked for and 0 for
   sign-off. The rule's added stages do not fit the fixed layout.
 - SLVT share 7.22% against 1.32%.
-- The protocol model holds the first version of the 1.3 rule, which it also found failing;
-  the final rule is modelled only as far as doc/models.rst states.
+- The protocol model (doc/models.rst) holds the first and the revised 1.3 rule with one
+  competing input and two VCs: the first fails, the revised one passes its targets, and
+  the model cannot check the bound's count over several inputs.
 - Workload power 152.69 mW against the aim of 152.4 mW (1.2 plus 0.5 mW).
 - Not run on the final layout: the constraint audit (clocks, sdc, constrained,
   exceptions) and the record of the ECO configuration, the loop path report (``make
