@@ -391,7 +391,7 @@ flit per buffer with no traffic classes.
 Runs
 ----
 
-The figures below were made by ``make model`` with two threads, which takes about 17 minutes in
+The figures below were made by ``make model`` with two threads, which takes about 30 minutes in
 all. Run times vary with the machine's load, and a counterexample run's state count varies from run
 to run, since its threads stop at the first error.
 
@@ -405,70 +405,98 @@ to run, since its threads stop at the first error.
    * - ``model-credit_link``
      - no error
      - 2,591,536
-     - 61 s
+     - 39 s
    * - ``model-input_pipeline_order``
      - no error
      - 253,336
-     - 7 s
+     - 4 s
    * - ``model-input_pipeline_wait``
      - no error
      - 8,825,693
-     - 195 s
+     - 132 s
    * - ``model-input_pipeline_aged_order``
      - no error
      - 1,668,829
-     - 160 s
+     - 172 s
    * - ``model-input_pipeline_aged_order_gap_aged``
      - no error
      - 666,894
-     - 69 s
+     - 71 s
    * - ``model-input_pipeline_aged_order_age3``
      - no error
      - 1,417,065
-     - 144 s
+     - 148 s
    * - ``model-input_pipeline_aged_order_wait``
      - no error
      - 965,220
-     - 112 s
+     - 117 s
+   * - ``model-input_pipeline_revised_gap``
+     - no error
+     - 1,506,096
+     - 164 s
+   * - ``model-input_pipeline_revised_gap_waiting``
+     - no error
+     - 465,861
+     - 56 s
+   * - ``model-input_pipeline_revised_age3``
+     - no error
+     - 1,172,587
+     - 134 s
+   * - ``model-input_pipeline_revised_one_aged``
+     - no error
+     - 388,774
+     - 50 s
+   * - ``model-input_pipeline_revised_one_aged_age3``
+     - no error
+     - 1,045,204
+     - 127 s
+   * - ``model-input_pipeline_revised_wait``
+     - no error
+     - 960,173
+     - 140 s
+   * - ``model-input_pipeline_revised_free_credit``
+     - no error
+     - 947,253
+     - 122 s
    * - ``model-dateline``
      - no error
      - 3,344
      - 0 s
    * - ``model-credit_link_no_hold_after_configured``
      - credits conserved outside restarts: violated
-     - 24,830
-     - 0 s
+     - 29,120
+     - 1 s
    * - ``model-credit_link_pending_at_depth``
      - pending return beyond depth
-     - 62,463
+     - 33,216
      - 1 s
    * - ``model-credit_link_short_hold``
      - credits conserved outside restarts: violated
-     - 8,319
+     - 6,730
      - 0 s
    * - ``model-input_pipeline_bypass_first``
      - wait past the bound
-     - 3,475,425
-     - 68 s
+     - 3,477,293
+     - 52 s
    * - ``model-input_pipeline_credit_pattern``
      - wait past the bound
-     - 4,786,187
-     - 96 s
+     - 4,558,933
+     - 68 s
    * - ``model-input_pipeline_credit_gap_old_rule``
      - wait past the bound
-     - 324,637
-     - 26 s
+     - 320,963
+     - 27 s
    * - ``model-input_pipeline_aged_order_free_credit``
      - wait past the bound
-     - 803,662
-     - 87 s
+     - 763,886
+     - 78 s
    * - ``model-dateline_highest_to_zero``
      - no deadlock: violated
-     - 276
+     - 480
      - 0 s
    * - ``model-dateline_inject_class``
      - no deadlock: violated
-     - 473
+     - 836
      - 0 s
 
 Wait runs
@@ -674,25 +702,25 @@ a head whose credit stays present. The two wait counterexamples run with an age 
 bypass-first one also fails at 4, in 282 s). The same credit pattern starves a head at an age limit
 of 3 (9.9 million states, 209 s).
 
-The 1.3 runs need ``COMPACT`` = 1, because without it the age limit 2 run did not finish in five
-minutes (over 19 million states). With the gap on every head, the runs at age limits 3 and 4 did not
-finish either (over 3.2 million states, with about 50,000 and 220,000 still queued at 300 s), so
-they hold the gap for the marked and the aged head only. At an age limit of 2 both forms give a
-least bound of 23. With the revised rule the gap on every head at an age limit of 3 did not finish
-(over 2.8 million states, about 360,000 still queued at 300 s), so the runs at 3 hold the gap for
-the marked head and the heads waiting at its output. At an age limit of 2 both forms give a least
-bound of 17. Only *N* = 3 was run.
+The 1.3 rules run only with ``COMPACT`` = 1. Without it the first rule's run at an age limit of 2
+did not finish in five minutes (over 19 million states). With the gap on every head, the runs at age
+limits 3 and 4 did not finish either (over 3.2 million states, with about 50,000 and 220,000 still
+queued at 300 s), so they hold the gap for the marked and the aged head only. At an age limit of 2
+both forms give a least bound of 23. With the revised rule the gap on every head at an age limit of
+3 did not finish (over 2.8 million states, about 360,000 still queued at 300 s), so the runs at 3
+hold the gap for the marked head and the heads waiting at its output. At an age limit of 2 both
+forms give a least bound of 17. Only *N* = 3 was run.
 
 The 1.3 runs leave out a second competing input, and with it the contention of three inputs at an
 output, the aged order among more than two waiting inputs, aged ties that the output pointer breaks,
 the rules of the outputs without bypass and the refusals of the competitor's head by other inputs.
 The model therefore cannot check how the 15 *N* - 5 bound counts several inputs, that is the turns
-of up to five other inputs and their takeovers of the first waiting place. At this size each of
-these happens at most once. They also leave out more than two VCs, so a head never waits behind more
-than one other aged head of its input, a second buffered head of the competing input and an output
-pointer moved by a lone grant. The model's bounds hold for this size only, and the revised rule's
-figures at an age limit of 4 only for *N* = 3 and *N* = 1. No model follows the router's traffic
-classes or the 16-entry depth of ``NUM_VCS`` = 4.
+of up to five other inputs and their takeovers of the first waiting place, of which the derivation
+for one competing input has one each. They also leave out more than two VCs, so a head never waits
+behind more than one other aged head of its input, a second buffered head of the competing input and
+an output pointer moved by a lone grant. The model's bounds hold for this size only, and the revised
+rule's figures at an age limit of 4 only for *N* = 3 and *N* = 1. No model follows the router's
+traffic classes or the 16-entry depth of ``NUM_VCS`` = 4.
 
 Tests from the models
 ---------------------
