@@ -78,3 +78,6 @@ eco1_nearest_leaf_margin35,1725d18,ECO,-27.5,-5809.7,9.0,0,0,10946.1,70084,as co
 eco1_locked,35e8342,ECO,-69.0,-21350.1,9.1,0,0,10926.8,69848,standing cells locked through every repair (flow of 35e8342); frozen check 11 of 11 passed (5486 cells added; 754 removed; none moved; 47107 nets rerouted); scan shift 16 chains 16047 flops; four-state run and audit pass; SLVT 5.12%
 eco1_final,bab9733,ECO,-15.5,-289.8,9.3,0,0,10971.8,70403,final rule (387e818) with the proved patch: 5327 cells and 91 registers; standing cells locked; flow's SS setup after the timing ECO stage; frozen check 11 of 11 passed (7747 added; 2460 removed; none moved; 48095 nets rerouted); all 37769 state points of the routed netlist proved equal to the synthesis of the patched RTL; scan shift 16 chains 16047 flops; four-state run and audit pass; SLVT 7.22%
 ci_clean_clone_13,9b5afd0,placement,,,,0,,,,.ci/run from a clean clone with HOME empty after the ECO of 1.3: exit 0 in 6 min 56 s; base lock design bench coverage mutants pass; floorplan check 7 of 7; scan shift and four-state runs pass; placed netlist proved equal to the RTL; early sign-off passed sdc constrained exceptions placement; the ECO configuration's lock design and bench pass on the patched sources
+signoff_tb3,387e818,sign-off,,,,,,,,signoff run of the ECO configuration --only design bench coverage mutants on the final patched sources: all pass; 100% of lines and branches; 28 of 30 mutants caught (3 proved equivalent) and 19 of 20 in control logic; bench_aged_wait_cycles 12
+signoff_eco1b,bab9733,sign-off,-14.6,-192.6,9.2,,0,10972,70403,signoff run of the ECO configuration on eco1_final; every check but coverage mutants clocks sdc constrained exceptions record: SIGNOFF FAIL with 23 passed; slack fails (31 of 34212 ends); goals fail on setup_slack_ns and power_mw (152.69 mW); frozen equiv rtl gatesim lvs drc routing power ir pass; IR 2.04%
+model_1_3,a0193f9,model,,,,,,,,make -k model at two threads in 30 min: every target as expected; the revised 1.3 rule passes its seven targets (least bounds 17 20 11 14 6 6 cycles); the first 1.3 rule and the 1.2 rule fail under the credit gap

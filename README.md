@@ -106,6 +106,14 @@ unchanged and adds a frozen table and 1.3's goals.
 | SLVT share | at most 1.32% | 7.22% | `make eco1-checks` |
 | scan shift, four-state run, removed cells | pass | pass, 16 chains of 16,047 flops; 0 removed cells | `make eco1-checks` |
 
+The figures of 1.3 come from the layout eco1_final, built from the rule of commit 387e818
+and the flow of bab9733 in the working build, and from the sign-off runs signoff_eco1b
+(every check of the ECO configuration but coverage, mutants, the constraint audit and the
+record) and signoff_tb3 (design, bench, coverage and mutants). Not run on 1.3: the
+constraint audit (clocks, sdc, constrained, exceptions), `--record`, the loop path report,
+the hand-off views and a release run. The checks `antenna` and `levels` had nothing to
+judge, as on 1.2. Each run is a row of runs/runs.csv.
+
 The functional patch is built by `scripts/eco_cones.py`: the frozen and the patched RTL are
 synthesized with the allocator kept as a module, database nets that carry the old
 allocator's outputs hand their loads to the new ones, and the patched logic is copied in,
@@ -279,11 +287,13 @@ Open:
 - Power that only an RTL change can give back is listed in runs/power.rst (section Power
   that only the RTL can recover): about 2.7 mW in free-running registers that hold their
   value through an enable, most of it the route stores of the input units.
-- The three missed aims of 1.2 stand in this list and not in signoff/pending, since a
-  release run admits nothing open there: the latest SS sink (270.3 ps against 245, clock
-  report of layout_1_2), the workload power (151.9 mW against 150, power check of
-  signoff_record12) and the hold cells (3,581 against 3,000, scripts/hold_buffers.py on
-  layout_1_2). No sign-off check and no bench item failed on 1.2, and tb/pending is empty.
+- signoff/pending lists every miss with its figure: the three missed aims of 1.2 under
+  keys of the project's own (`clock_latest_sink_aim` 270.3 ps, `workload_power_aim`
+  151.9 mW, `hold_cells_aim` 3,581), and for 1.3 the ECO configuration's slack (-14.6 ps)
+  and goals (setup 31.8 ps, power 152.69 mW against 152.4 mW) and `eco1_slvt_share_aim`
+  (7.22%). The lock check passes with the file for both configurations. A release run
+  counts these rows as open, so a release of 1.3 needs them closed or moved. No sign-off
+  check and no bench item failed on 1.2, and tb/pending is empty.
 - Checks with nothing to judge (N/A): `frozen` (no ECO configuration freezes anything),
   `antenna` (ASAP7 has no antenna rules) and `levels` (no hardened block). The DRC deck
   ran on 71 of the die's 351 windows, and 70,526 markers (1.1: 72,190) in 12 rules that
