@@ -81,3 +81,4 @@ ci_clean_clone_13,9b5afd0,placement,,,,0,,,,.ci/run from a clean clone with HOME
 signoff_tb3,387e818,sign-off,,,,,,,,signoff run of the ECO configuration --only design bench coverage mutants on the final patched sources: all pass; 100% of lines and branches; 28 of 30 mutants caught (3 proved equivalent) and 19 of 20 in control logic; bench_aged_wait_cycles 12
 signoff_eco1b,bab9733,sign-off,-14.6,-192.6,9.2,,0,10972,70403,signoff run of the ECO configuration on eco1_final; every check but coverage mutants clocks sdc constrained exceptions record: SIGNOFF FAIL with 23 passed; slack fails (31 of 34212 ends); goals fail on setup_slack_ns and power_mw (152.69 mW); frozen equiv rtl gatesim lvs drc routing power ir pass; IR 2.04%
 model_1_3,a0193f9,model,,,,,,,,make -k model at two threads in 30 min: every target as expected; the revised 1.3 rule passes its seven targets (least bounds 17 20 11 14 6 6 cycles); the first 1.3 rule and the 1.2 rule fail under the credit gap
+ci_clean_clone_14,b28af7f,placement,,,,0,,,,.ci/run from a clean clone with HOME empty after signoff/pending gained the rows of 1.3: exit 0 in 4 min 50 s; apt-get update and install of make bc git python3; base lock design bench coverage mutants pass; floorplan check 7 of 7; scan shift and four-state runs pass; placed netlist proved equal to the RTL; early sign-off passed; the ECO configuration's lock design and bench pass

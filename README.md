@@ -334,10 +334,9 @@ through global placement (restricted libraries, synthesis, floorplan, placement 
 chains), the floorplan and scan check, the scan shift and four-state reset simulations,
 the equivalence proof of the placed netlist and the early sign-off of the placed DEF.
 It then runs the ECO configuration's lock, design and bench checks on the patched sources
-of 1.3. CI (`.ci/run`) passed from a clean clone of commit 9b5afd0 with HOME empty in
-7 minutes (exit 0, ci_clean_clone_13 in runs/runs.csv), as it had from 249d0f7 and d80212f
-(ci_clean_clone_12 and 11); later commits change only the documents, the models and the
-run table.
+of 1.3. CI (`.ci/run`) passed from a clean clone of commit b28af7f with HOME empty in
+5 minutes (exit 0, ci_clean_clone_14 in runs/runs.csv), as it had from 9b5afd0 and 249d0f7
+(ci_clean_clone_13 and 12); later commits change only the README and the run table.
 
 | target | what it does |
 |---|---|
