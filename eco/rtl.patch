@@ -1,6 +1,6 @@
 --- a/rtl/rtr_switch_alloc.sv
 +++ b/rtl/rtr_switch_alloc.sv
-@@ -51,8 +51,15 @@
+@@ -51,8 +51,17 @@
    logic [NUM_PORTS-1:0][VW-1:0] candidate_out_vc;
  
    logic [NUM_PORTS-1:0][NUM_PORTS-1:0] output_pointer;
@@ -9,6 +9,8 @@
 +  logic [NUM_PORTS-1:0][NUM_VCS-1:0][1:0] loss_count;
 +  logic [NUM_PORTS-1:0][NUM_VCS-1:0] aged;
 +  logic [NUM_PORTS-1:0][NUM_VCS-1:0] eligible;
++  logic [NUM_PORTS-1:0][NUM_VCS-1:0][NUM_VCS-1:0] vc_ahead;
++  logic [NUM_PORTS-1:0][NUM_PORTS-1:0][NUM_PORTS-1:0] aged_ahead;
 +  logic [NUM_PORTS-1:0] aged_request;
 +  logic [NUM_PORTS-1:0][NUM_VCS-1:0] advance;
 +  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] aged_waiting;
@@ -18,7 +20,7 @@
    logic [NUM_PORTS-1:0] buffered_high;
    logic [NUM_PORTS-1:0][NUM_PORTS-1:0][NUM_PORTS-1:0] beats;
    logic [NUM_PORTS-1:0][NUM_PORTS-1:0] win;
-@@ -102,16 +109,18 @@
+@@ -102,16 +111,26 @@
    end
  
    // input stage
@@ -26,22 +28,29 @@
 -  // only when no buffered head can request.
 +  // Buffered heads come first, aged heads before young ones, round robin among vcs. The
 +  // bypass candidate takes the input only when no buffered head can request.
++  // Whether vc a goes before vc b depends on registered state alone (their aged flags and
++  // the vc pointer): an aged vc goes before a young one, and round robin orders two of a
++  // kind. The choice is then a matrix arbiter over the requests, as deep as the round robin
++  // of release 1.2, and equals a round robin over the eligible requests (aged ones if any
++  // can request, else all).
    always_comb begin
      for (int i = 0; i < NUM_PORTS; i++) begin
        any_buffered[i] = |buffered_request[i];
 +      aged_request[i] = |(buffered_request[i] & aged[i]);
 +      eligible[i] = buffered_request[i] & (aged[i] | {NUM_VCS{!aged_request[i]}});
        for (int a = 0; a < NUM_VCS; a++) begin
--        vc_win[i][a] = buffered_request[i][a];
-+        vc_win[i][a] = eligible[i][a];
+         vc_win[i][a] = buffered_request[i][a];
          for (int b = 0; b < NUM_VCS; b++) begin
++          vc_ahead[i][a][b] = 1'b0;
            if (b != a) begin
 -            vc_win[i][a] = vc_win[i][a] & (!buffered_request[i][b] | comes_before(8'(vc_pointer[i]), NUM_VCS, a, b));
-+            vc_win[i][a] = vc_win[i][a] & (!eligible[i][b] | comes_before(8'(vc_pointer[i]), NUM_VCS, a, b));
++            vc_ahead[i][a][b] = aged[i][a] ? (!aged[i][b] | comes_before(8'(vc_pointer[i]), NUM_VCS, a, b))
++                                           : (!aged[i][b] & comes_before(8'(vc_pointer[i]), NUM_VCS, a, b));
++            vc_win[i][a] = vc_win[i][a] & (!buffered_request[i][b] | vc_ahead[i][a][b]);
            end
          end
        end
-@@ -142,11 +151,12 @@
+@@ -142,20 +161,27 @@
  
    // output stage
    // At an output that a bypass can reach, an aged buffered request beats a bypass, and a
@@ -55,22 +64,27 @@
 -      buffered_high[i] = aged[i] & any_buffered[i];
 +      buffered_high[i] = aged_request[i];
      end
++    // The order between two aged requests depends on registered state alone, so it is
++    // worked out ahead of the requests. A bypass request has no buffered head, so it is
++    // never an aged one.
      for (int o = 0; o < NUM_PORTS; o++) begin
        for (int i = 0; i < NUM_PORTS; i++) begin
-@@ -154,8 +164,11 @@
+         for (int j = 0; j < NUM_PORTS; j++) begin
            beats[o][i][j] = comes_before(8'(output_pointer[o]), NUM_PORTS, i, j);
++          aged_ahead[o][i][j] = first_waiting[o][i] | (!first_waiting[o][j] & beats[o][i][j]);
            if (output_has_bypass(o)) begin
-             beats[o][i][j] = (buffered_high[i] & !buffered_high[j])
-+                           | (buffered_high[i] & buffered_high[j] & first_waiting[o][i])
-+                           | (buffered_high[i] & buffered_high[j] & !first_waiting[o][j] & beats[o][i][j])
-                            | (is_straight(i, o) & bypass_go[i] & !buffered_high[j] & !(is_straight(j, o) & bypass_go[j]))
+-            beats[o][i][j] = (buffered_high[i] & !buffered_high[j])
+-                           | (is_straight(i, o) & bypass_go[i] & !buffered_high[j] & !(is_straight(j, o) & bypass_go[j]))
 -                           | (buffered_high[i] == buffered_high[j] && (is_straight(i, o) & bypass_go[i]) == (is_straight(j, o) & bypass_go[j]) && beats[o][i][j]);
++            beats[o][i][j] = (buffered_high[i] & (!buffered_high[j] | aged_ahead[o][i][j]))
 +                           | (!buffered_high[i] & !buffered_high[j]
-+                              && (is_straight(i, o) & bypass_go[i]) == (is_straight(j, o) & bypass_go[j]) && beats[o][i][j]);
++                              & ((is_straight(i, o) & bypass_go[i] & !(is_straight(j, o) & bypass_go[j]))
++                                 | ((is_straight(i, o) & bypass_go[i]) == (is_straight(j, o) & bypass_go[j])
++                                    && beats[o][i][j])));
            end
          end
        end
-@@ -223,16 +236,62 @@
+@@ -223,16 +249,62 @@
      end
    end
  
@@ -140,7 +154,7 @@
      end
    end
  
-@@ -272,6 +331,18 @@
+@@ -272,6 +344,18 @@
  
        output_pointer_moved: assert property (@(posedge clk) disable iff (!reset_n)
          $past(|win[o]) && (requesters & ~$past(win[o])) != '0 |-> (win[o] & $past(win[o])) == '0);
@@ -159,7 +173,7 @@
      end
    end
  
-@@ -287,7 +358,11 @@
+@@ -287,7 +371,11 @@
      input_one_grant: assert property (@(posedge clk) disable iff (!reset_n) $onehot0(grants));
  
      vc_pointer_moved: assert property (@(posedge clk) disable iff (!reset_n)

@@ -130,3 +130,20 @@ eco1-prove-selftest: $$(LAYOUT)/final.odb
 	  --report $(ECO1)/prove_selftest/report.txt > $(ECO1)/prove_selftest.log
 	grep -q "^result      FAIL" $(ECO1)/prove_selftest/report.txt
 	grep -q "^differ      [1-9]" $(ECO1)/prove_selftest/report.txt
+
+# The allocator of eco/rtl.patch is the plain form of the rule (eco/rtl_plain.patch,
+# which the design reviews and the protocol model read) written for depth; the proof
+# must reject the timed form with a young vc put ahead of an aged one.
+ECO1_RULE_EQUIV = python3 scripts/eco_rule_equiv.py --module rtl/rtr_switch_alloc.sv --package rtl/rtr_pkg.sv \
+	--plain eco/rtl_plain.patch --timed eco/rtl.patch --parameter NUM_VCS=$(NUM_VCS)
+
+.PHONY: eco1-rule-equiv
+eco1-rule-equiv: $(ECO1)/rule_equiv/report.txt
+
+$(ECO1)/rule_equiv/report.txt: scripts/eco_rule_equiv.py eco/rtl.patch eco/rtl_plain.patch rtl/rtr_switch_alloc.sv rtl/rtr_pkg.sv
+	@mkdir -p $(ECO1)/rule_equiv
+	! $(ECO1_RULE_EQUIV) --work $(ECO1)/rule_equiv/selftest --report $(ECO1)/rule_equiv/selftest.txt \
+	  --mutate ': (!aged[i][b] & comes_before' ': (!aged[i][b] | comes_before'
+	grep -q "^result      FAIL" $(ECO1)/rule_equiv/selftest.txt
+	$(ECO1_RULE_EQUIV) --work $(ECO1)/rule_equiv/work --report $@.tmp
+	mv $@.tmp $@
