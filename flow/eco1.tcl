@@ -47,8 +47,24 @@ proc is_physical {master} {
 # the start
 remove_fillers
 set standing [dict create]
+set standing_places [dict create]
 foreach inst [$block getInsts] {
   dict set standing [$inst getName] [[$inst getMaster] getName]
+  dict set standing_places [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
+}
+
+# every standing cell that is still there must stand where it stood
+proc check_standing_places {block places} {
+  set moved 0
+  dict for {name place} $places {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [concat [$inst getLocation] [$inst getOrient]] ne $place} {
+      incr moved
+    }
+  }
+  if {$moved} {
+    error "eco1: $moved standing cells moved"
+  }
 }
 set before [net_pins $block]
 puts "eco1: start with [dict size $standing] cells"
@@ -421,8 +437,10 @@ report_checks -path_delay min -corner ff -group_path_count 5 -digits 1 \
 write_db $layout_dir/4_global_route.odb
 
 # repair on global routes
-# Unlike the layout's own route stage, SLVT cells are allowed here, because the patch
-# comes unsized from synthesis and every standing cell keeps its size.
+# The patch comes unsized from synthesis and every standing cell keeps its size. The
+# repairs take no SLVT cell at first, and give slack above the ECO's margin back for
+# leakage; only a last pass of threshold swaps may take SLVT, on what still misses. The
+# threshold budget after the timing ECO stage (flow/eco1_slvt.tcl) gives back the rest.
 # Standing cells are locked through the repairs too, since hold repair otherwise moves
 # cells aside in packed rows to make room for its buffers.
 set before_repair [net_pins $block]
@@ -433,10 +451,17 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+
 global_route -start_incremental
+set_dont_use [concat $dont_use_cells {*_ASAP7_75t_SL}]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $eco1_setup_margin {*}$eco_repair_options
 repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_repair_options {*}$hold_repair_options
+repair_timing -recover_power 100 -setup_margin $eco1_setup_margin
+set_dont_use $dont_use_cells
+repair_timing -setup -sequence vt_swap -setup_margin $eco1_setup_margin
+
+report_design_figures $layout_dir/eco1_global_repair_figures.rpt
 detailed_placement
 set touched [reroute_touched $block $before_repair]
 global_route -end_incremental -congestion_report_file $layout_dir/eco1_congestion_repair.rpt
@@ -462,6 +487,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+check_standing_places $block $standing_places
 write_db $layout_dir/4_route.odb
 write_def $layout_dir/4_route.def
 write_verilog -remove_cells $filler_cells $layout_dir/4_route.v

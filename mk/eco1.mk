@@ -45,11 +45,14 @@ eco1-bench-frozen: eco1-src
 	$(MAKE) bench BENCH_DIR=$(ECO1_FROZEN_BENCH_DIR) BENCH_LIST=$(ECO1_BENCH_LIST) BENCH_RTL_LIST=$(RTL_LIST) \
 	  BENCH_FILES="$$(python3 -c 'import json; print(" ".join("$(ECO1_SRC)/" + f for f in json.load(open("$(ECO1_BENCH_LIST)"))["files"]))')"
 
-# the patch: the patched RTL's allocator, cut at the module's ports, with the cones of the
-# state that reads its changed outputs where no database net carries them
+# the patch: the whole fan-in cone of every state point whose function moves, copied from
+# the flat synthesis of the patched RTL and reading only registers and inputs, so that the
+# allocator loop is laid out anew in the room that its old cones leave (runs/eco1.rst; the
+# cut at the allocator's ports that reuses standing logic is the script's other mode)
 ECO1_KEPT_MODULE   := rtr_switch_alloc
 ECO1_KEPT_INSTANCE := u_switch_alloc
 ECO1_PATCH_DIR     := $(ECO1)/patch
+ECO1_STAGES        := $(ECO1)/stages
 ECO1_LAYOUT        := $(ECO1)/layout
 ECO1_START          = $(LAYOUT)/final.odb
 # Incremental routing of the patch left overflow that detailed routing could not clear,
@@ -75,21 +78,27 @@ $(ECO1_PATCH_DIR)/edits.tcl: scripts/eco_cones.py $$(LAYOUT)/final.v $(ECO1_SYNT
 	python3 scripts/eco_cones.py --database-netlist $(LAYOUT)/final.v --new-netlist $(ECO1_SYNTH_DIR)/$(TOP).v \
 	  --old-kept $(ECO1)/kept_frozen/$(TOP).v --new-kept $(ECO1)/kept_patched/$(TOP).v \
 	  --instance $(ECO1_KEPT_INSTANCE) --liberty '$(LIB_DIR)/*_SS_*.lib' --liberty $(MACRO_LIB) \
-	  --work $(@D)/proofs --proof-jobs $(THREADS) --tcl $@.tmp --report $(@D)/report.json
+	  --work $(@D)/proofs --proof-jobs $(THREADS) --tcl $@.tmp --report $(@D)/report.json --copy-cones
 	mv $@.tmp $@
 
-# the layout of 1.3: the patch placed and routed on the 1.2 database, then the timing
-# ECO stage of the frozen flow on the result
+# the layout of 1.3: the patch placed and routed on the 1.2 database and the timing ECO
+# stage of the frozen flow on the result, under build/eco1/stages; then the ECO's
+# threshold budget, which writes the final layout under build/eco1/layout
 ECO1_ROUTE_INPUTS = flow/settings.tcl $(LAYOUT_TOOL_OPTIONS) flow/eco1.tcl flow/report.tcl $(LAYOUT_SDC)
 
-$(ECO1_LAYOUT)/4_route.odb: $$(ECO1_START) $(ECO1_PATCH_DIR)/edits.tcl $$(ECO1_ROUTE_INPUTS)
+$(ECO1_STAGES)/4_route.odb: $$(ECO1_START) $(ECO1_PATCH_DIR)/edits.tcl $$(ECO1_ROUTE_INPUTS)
 	@mkdir -p $(@D)
-	LAYOUT_DIR=$(ECO1_LAYOUT) ECO1_START=$(ECO1_START) ECO1_START_CHAINS=$(LAYOUT)/scan_chains.txt \
+	LAYOUT_DIR=$(ECO1_STAGES) ECO1_START=$(ECO1_START) ECO1_START_CHAINS=$(LAYOUT)/scan_chains.txt \
 	  ECO1_PATCH=$(ECO1_PATCH_DIR)/edits.tcl ECO1_FULL_ROUTE=$(ECO1_FULL_ROUTE) \
-	  $(PNR) $(ECO1_LAYOUT)/4_eco1.log flow/eco1.tcl
+	  $(PNR) $(ECO1_STAGES)/4_eco1.log flow/eco1.tcl
 
-$(ECO1_LAYOUT)/final.odb: $(ECO1_LAYOUT)/4_route.odb $$(ECO_INPUTS)
-	LAYOUT_DIR=$(ECO1_LAYOUT) $(PNR) $(ECO1_LAYOUT)/5_eco.log flow/eco.tcl
+$(ECO1_STAGES)/final.odb: $(ECO1_STAGES)/4_route.odb $$(ECO_INPUTS)
+	LAYOUT_DIR=$(ECO1_STAGES) $(PNR) $(ECO1_STAGES)/5_eco.log flow/eco.tcl
+
+$(ECO1_LAYOUT)/final.odb: $(ECO1_STAGES)/final.odb flow/eco1_slvt.tcl flow/settings.tcl flow/report.tcl $(LAYOUT_SDC)
+	@mkdir -p $(@D)
+	LAYOUT_DIR=$(ECO1_LAYOUT) ECO1_STAGE_DIR=$(ECO1_STAGES) $(PNR) $(ECO1_LAYOUT)/6_slvt.log flow/eco1_slvt.tcl
+	cp $(ECO1_STAGES)/scan_chains.txt $(ECO1_LAYOUT)/scan_chains.txt
 
 $(ECO1_LAYOUT)/final.gds: $(ECO1_LAYOUT)/final.odb scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO1_LAYOUT)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -98,13 +107,17 @@ $(ECO1_LAYOUT)/final.gds: $(ECO1_LAYOUT)/final.odb scripts/merge_gds.py
 
 .PHONY: eco1-patch eco1-route eco1 eco1-gds
 eco1-patch: $(ECO1_PATCH_DIR)/edits.tcl
-eco1-route: $(ECO1_LAYOUT)/4_route.odb
+eco1-route: $(ECO1_STAGES)/4_route.odb
 eco1: $(ECO1_LAYOUT)/final.odb
 eco1-gds: $(ECO1_LAYOUT)/final.gds
 
 # the frozen table of the ECO's configuration, from the start and final DEF
 ECO1_FROZEN_KEEP   := ports pins pin_order outline clock_tree placement
 ECO1_FROZEN_LAYERS := M8 M9 V7 V8
+
+# eco1-frozen writes the table that sign-off compares with signoff/trunkfish_rtr_eco1.frozen.toml
+.PHONY: eco1-frozen
+eco1-frozen: $(ECO1_LAYOUT)/frozen.toml
 
 $(ECO1_LAYOUT)/frozen.toml: $(ECO1_LAYOUT)/final.odb scripts/eco_frozen.py
 	python3 scripts/eco_frozen.py --start-def $(LAYOUT)/final.def --final-def $(ECO1_LAYOUT)/final.def \

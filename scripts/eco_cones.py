@@ -8,6 +8,13 @@ module take their next state from it. The patched logic is copied in, cut wherev
 database already has a net of the same value. Every state point of the patched database is
 then checked against the flat synthesis of the patched RTL on other random values, and a
 point that differs takes its cone from that netlist. The result is a Tcl script of odb edits.
+
+With --copy-cones the patch is wider: every state point whose value moves between the
+database and the flat synthesis of the patched RTL takes its whole fan-in cone from that
+synthesis, reading only registers and inputs, and nothing standing is reused in between.
+The logic that those cones replace is then left without loads, for the layout's sweep.
+In both modes every state point that reads the module's registers is proved equal to the
+flat synthesis before the script is written.
 """
 
 import argparse
@@ -546,6 +553,9 @@ def main():
     parser.add_argument("--proof-jobs", type=int, default=8)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--copy-cones", action="store_true",
+                        help="copy the whole fan-in cone of every state point that moves, reusing only "
+                             "registers and inputs, in place of the cut at the module's ports")
     arguments = parser.parse_args()
 
     libraries = []
@@ -710,7 +720,7 @@ def main():
                     patch.net_of[key] = register_outputs[rtl_name(name)]
                     return patch.net_of[key]
                 register_outputs[rtl_name(name)] = patch.new_net(key, f"{name}_{pin}")
-                new_register(netlist, values, name)
+                new_register(netlist, values, name, patch.net_of[key], strict)
                 return patch.net_of[key]
             if not strict and values[net] in reusable and telling(values[net]):
                 candidate = reusable[values[net]]
@@ -737,7 +747,7 @@ def main():
         registers_made = set()
         register_outputs = {}
 
-        def new_register(netlist, values, name):
+        def new_register(netlist, values, name, output, strict=False):
             if name in registers_made:
                 return
             registers_made.add(name)
@@ -747,8 +757,8 @@ def main():
                 sys.exit(f"eco_cones: new register {name} is a {cell}, which has no scan twin here")
             entry = [f"SDFHx{match.group(1)}_{match.group(2)}", name, {}]
             patch.registers.append(entry)
-            entry[2]["QN"] = patch.net_of[(netlist is new_kept, pins["QN"])]
-            entry[2]["D"] = source(netlist, values, pins["D"])
+            entry[2]["QN"] = output
+            entry[2]["D"] = source(netlist, values, pins["D"], strict)
             votes = collections.Counter()
             cells, leaves = netlist.cone(pins["D"], {})
             for leaf in leaves:
@@ -766,47 +776,58 @@ def main():
                            and netlist.is_state(other) and old_by_rtl.get(rtl_name(other)))
             patch.clock_peers[name] = peers
 
-        # the module's outputs onto the moved carriers' loads
-        inverters = {}
-        for bit, net, target, inverted in targets:
-            # the flat synthesis's own net of the output, where it has one, is built in its
-            # context and times better than the kept module's
-            value = new_kept_values[net]
-            if telling(value) and value in flat_by_value:
-                patched_net = source(new, new_values, flat_by_value[value])
-            else:
-                patched_net = source(new_kept, new_kept_values, net)
-            if inverted:
-                if patched_net not in inverters:
-                    name = f"{arguments.prefix}i{len(inverters)}"
-                    output = patch.new_net(("inverter", patched_net), f"{name}_y")
-                    patch.cells.append(("INVx1_ASAP7_75t_R", name, {"A": patched_net, "Y": output}))
-                    inverters[patched_net] = output
-                patched_net = inverters[patched_net]
-            for inst, pin in old.loads.get(target, []):
-                patch.moves.append((inst, pin, patched_net))
-            if target in old.outputs:
-                sys.exit(f"eco_cones: carrier {target} is an output port")
+        if arguments.copy_cones:
+            # The fan-in cone of every state point whose function moves is copied whole from
+            # the flat synthesis, reading only registers and inputs, and the point's pins move
+            # onto it. The old cones are left to the sweep of dead logic in the layout.
+            for key in changed_points:
+                owner, pin = key
+                net = source(new, new_values, flat_points_net[key], strict=True)
+                for name in old_by_rtl.get(owner, []):
+                    if pin in old.instances[name][1]:
+                        patch.moves.append((name, pin, net))
+        else:
+            # the module's outputs onto the moved carriers' loads
+            inverters = {}
+            for bit, net, target, inverted in targets:
+                # the flat synthesis's own net of the output, where it has one, is built in its
+                # context and times better than the kept module's
+                value = new_kept_values[net]
+                if telling(value) and value in flat_by_value:
+                    patched_net = source(new, new_values, flat_by_value[value])
+                else:
+                    patched_net = source(new_kept, new_kept_values, net)
+                if inverted:
+                    if patched_net not in inverters:
+                        name = f"{arguments.prefix}i{len(inverters)}"
+                        output = patch.new_net(("inverter", patched_net), f"{name}_y")
+                        patch.cells.append(("INVx1_ASAP7_75t_R", name, {"A": patched_net, "Y": output}))
+                        inverters[patched_net] = output
+                    patched_net = inverters[patched_net]
+                for inst, pin in old.loads.get(target, []):
+                    patch.moves.append((inst, pin, patched_net))
+                if target in old.outputs:
+                    sys.exit(f"eco_cones: carrier {target} is an output port")
 
-        # registers of the module take their next state from the new module
-        module_prefix = arguments.instance + "."
-        for name, (cell, pins) in new_kept.instances.items():
-            if not name.startswith(module_prefix) or not new_kept.is_state(name):
-                continue
-            if not old_by_rtl.get(rtl_name(name)):
-                source(new_kept, new_kept_values, pins["QN"])
-                continue
-            for pin, net in pins.items():
-                if new_kept.direction(cell, pin) == "output" or pin in ("CLK",):
+            # registers of the module take their next state from the new module
+            module_prefix = arguments.instance + "."
+            for name, (cell, pins) in new_kept.instances.items():
+                if not name.startswith(module_prefix) or not new_kept.is_state(name):
                     continue
-                for old_name in old_by_rtl[rtl_name(name)]:
-                    if old_values.get(old.instances[old_name][1].get(pin)) != new_kept_values[net]:
-                        patch.moves.append((old_name, pin, source(new_kept, new_kept_values, net)))
+                if not old_by_rtl.get(rtl_name(name)):
+                    source(new_kept, new_kept_values, pins["QN"])
+                    continue
+                for pin, net in pins.items():
+                    if new_kept.direction(cell, pin) == "output" or pin in ("CLK",):
+                        continue
+                    for old_name in old_by_rtl[rtl_name(name)]:
+                        if old_values.get(old.instances[old_name][1].get(pin)) != new_kept_values[net]:
+                            patch.moves.append((old_name, pin, source(new_kept, new_kept_values, net)))
 
-        # the new module's outputs that no database net carries are made all the same, so
-        # that the cones copied below can read them
-        for bit in unmatched:
-            source(new_kept, new_kept_values, moved_outputs[bit][0])
+            # the new module's outputs that no database net carries are made all the same, so
+            # that the cones copied below can read them
+            for bit in unmatched:
+                source(new_kept, new_kept_values, moved_outputs[bit][0])
 
         # check: every state point of the patched database against the flat synthesis of the patched
         # RTL. A point that differs takes its cone from the flat netlist, cut where the patched
@@ -872,6 +893,24 @@ def main():
                         patch.moves.append((name, pin, net))
         sources[0] = source
         return patch, mismatches, fallback_points, false_pairs
+
+    # state points whose value moves between the database and the flat synthesis of the
+    # patched RTL; with --copy-cones each of them takes its whole cone from that synthesis
+    flat_points_net = {}
+    for owner, pin, net in new.state_points():
+        if owner != "port" and new.instances[owner][0].startswith("SDF") and pin in ("SI", "SE"):
+            continue
+        flat_points_net[("port", pin) if owner == "port" else (rtl_name(owner), pin)] = net
+    changed_points = []
+    if arguments.copy_cones:
+        old_points = state_values(old, old_values)
+        new_points = state_values(new, new_values)
+        for key in sorted(new_points):
+            if key in old_points and old_points[key] != new_points[key]:
+                if key[0] == "port":
+                    sys.exit(f"eco_cones: output port {key[1]} moves, which --copy-cones does not patch")
+                changed_points.append(key)
+        print(f"eco_cones: {len(changed_points)} state points move; their cones are copied whole")
 
     excluded = set()
     for attempt_index in range(8):
@@ -940,6 +979,8 @@ def main():
         sys.exit(f"eco_cones: {len(unproved)} state points are not proved, such as {unproved[:3]}")
     patch.write_tcl(arguments.tcl, arguments.scan_enable)
     report = {
+        "copy_cones": arguments.copy_cones,
+        "changed_points": len(changed_points),
         "moved_outputs": len(moved_outputs),
         "unmatched_outputs": unmatched,
         "moved_carriers": len(targets),
