@@ -40,7 +40,8 @@ views:
 	python3 scripts/bump_sources.py $(LAYOUT)/final.def --output $(VIEWS)/$(TOP).bumps.toml
 
 # the whole sign-off from a clean checkout: every stage to GDS, the project's own checks,
-# the generated views, then the sign-off command (SIGNOFF_FLAGS=--release for the release)
+# the generated views, then the sign-off command (SIGNOFF_FLAGS=--release for the release);
+# then the ECO of release 1.3 on that database, its own checks and its configuration
 signoff: lib audit-selftest
 	$(MAKE) gds
 	$(MAKE) layout-check
@@ -48,3 +49,11 @@ signoff: lib audit-selftest
 	$(MAKE) gatesim NETLIST=$(BUILD)/layout/final.v
 	$(MAKE) views
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS)
+	$(MAKE) signoff-eco1
+
+.PHONY: signoff-eco1
+signoff-eco1: lib audit-selftest
+	$(MAKE) eco1-rule-equiv
+	$(MAKE) eco1-gds eco1-frozen
+	$(MAKE) eco1-checks
+	signoff run $(ECO1_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS)
