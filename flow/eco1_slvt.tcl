@@ -70,24 +70,50 @@ foreach inst [$block getInsts] {
     lappend candidates [list $slack [$inst getName] $lvt $master]
   }
 }
-set swapped 0
-set kept 0
-foreach candidate [lsort -real -decreasing -index 0 $candidates] {
-  lassign $candidate slack name lvt slvt
-  set inst [$block findInst $name]
-  if {$slack < $eco1_slvt_floor} {
-    incr kept
+proc try_flavours {block candidates floor} {
+  set swapped 0
+  set kept 0
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    lassign $candidate slack name slower faster
+    set inst [$block findInst $name]
+    if {$slack < $floor} {
+      incr kept
+      continue
+    }
+    $inst swapMaster $slower
+    if {[worst_output_slack $inst] < $floor} {
+      $inst swapMaster $faster
+      incr kept
+    } else {
+      incr swapped
+    }
+  }
+  return [list $swapped $kept]
+}
+
+lassign [try_flavours $block $candidates $eco1_slvt_floor] swapped kept
+puts "eco1_slvt: [llength $candidates] SLVT cells of the ECO tried as LVT: $swapped keep it, $kept stay SLVT"
+
+# The LVT cells that the ECO added are then tried as RVT the same way, for leakage and
+# the few percent of internal power that RVT saves.
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$inst isDoNotTouch] || [$master isSequential] || [$master isBlock] \
+      || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] || [on_clock_net $inst]} {
     continue
   }
-  $inst swapMaster $lvt
-  if {[worst_output_slack $inst] < $eco1_slvt_floor} {
-    $inst swapMaster $slvt
-    incr kept
-  } else {
-    incr swapped
+  if {![regexp {^(.*)_ASAP7_75t_L$} [$master getName] -> base]} {
+    continue
+  }
+  set rvt [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
+  set slack [worst_output_slack $inst]
+  if {$rvt ne "NULL" && $slack ne {}} {
+    lappend candidates [list $slack [$inst getName] $rvt $master]
   }
 }
-puts "eco1_slvt: [llength $candidates] SLVT cells of the ECO tried as LVT: $swapped keep it, $kept stay SLVT"
+lassign [try_flavours $block $candidates $eco1_slvt_floor] swapped kept
+puts "eco1_slvt: [llength $candidates] LVT cells of the ECO tried as RVT: $swapped keep it, $kept stay LVT"
 puts "eco1_slvt: setup [sta::worst_slack -max] ps, hold [sta::worst_slack -min] ps"
 
 write_db $layout_dir/final.odb

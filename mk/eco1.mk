@@ -47,8 +47,9 @@ eco1-bench-frozen: eco1-src
 
 # the patch: the whole fan-in cone of every state point whose function moves, copied from
 # the flat synthesis of the patched RTL and reading only registers and inputs, so that the
-# allocator loop is laid out anew in the room that its old cones leave (runs/eco1.rst; the
-# cut at the allocator's ports that reuses standing logic is the script's other mode)
+# allocator loop is laid out anew in the room that its old cones leave; standing nets
+# that a patch net equals hand it their loads, so that their cones go too (runs/eco1.rst;
+# the cut at the allocator's ports that reuses standing logic is the script's other mode)
 ECO1_KEPT_MODULE   := rtr_switch_alloc
 ECO1_KEPT_INSTANCE := u_switch_alloc
 ECO1_PATCH_DIR     := $(ECO1)/patch
@@ -78,7 +79,7 @@ $(ECO1_PATCH_DIR)/edits.tcl: scripts/eco_cones.py $$(LAYOUT)/final.v $(ECO1_SYNT
 	python3 scripts/eco_cones.py --database-netlist $(LAYOUT)/final.v --new-netlist $(ECO1_SYNTH_DIR)/$(TOP).v \
 	  --old-kept $(ECO1)/kept_frozen/$(TOP).v --new-kept $(ECO1)/kept_patched/$(TOP).v \
 	  --instance $(ECO1_KEPT_INSTANCE) --liberty '$(LIB_DIR)/*_SS_*.lib' --liberty $(MACRO_LIB) \
-	  --work $(@D)/proofs --proof-jobs $(THREADS) --tcl $@.tmp --report $(@D)/report.json --copy-cones
+	  --work $(@D)/proofs --proof-jobs $(THREADS) --tcl $@.tmp --report $(@D)/report.json --copy-cones --share-duplicates
 	mv $@.tmp $@
 
 # the layout of 1.3: the patch placed and routed on the 1.2 database and the timing ECO

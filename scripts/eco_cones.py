@@ -553,6 +553,8 @@ def main():
     parser.add_argument("--proof-jobs", type=int, default=8)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--share-duplicates", action="store_true",
+                        help="with --copy-cones, move the loads of standing nets that equal a patch net onto it")
     parser.add_argument("--copy-cones", action="store_true",
                         help="copy the whole fan-in cone of every state point that moves, reusing only "
                              "registers and inputs, in place of the cut at the module's ports")
@@ -927,6 +929,39 @@ def main():
             break
         excluded |= false_pairs
 
+    # With --copy-cones, standing logic that still drives other state can duplicate nets of
+    # the copied cones. With --share-duplicates, a standing net that a patch net equals (same
+    # polarity, proved) hands its loads to the patch net, so that the standing cone is left
+    # to the sweep. A load inside the patch net's own cone keeps its net.
+    shared = 0
+    if arguments.copy_cones and arguments.share_duplicates:
+        patched = patch.apply()
+        patched_values = simulate(patched, leaf_value, mask)
+        patch_by_value = {}
+        for net, value in sorted(patched_values.items()):
+            driver = patched.drivers.get(net)
+            if driver and driver[0].startswith(arguments.prefix) and telling(value):
+                patch_by_value.setdefault(value, net)
+        memo = {}
+        for net, value in sorted(patched_values.items()):
+            driver = patched.drivers.get(net)
+            if driver is None or driver[0] not in old.instances or patched.is_state(driver[0]):
+                continue
+            cell = patched.instances[driver[0]][0]
+            if cell.startswith(("ICG", "TAPCELL")) or net.startswith("clknet") or net in old.outputs:
+                continue
+            if not telling(value) or value not in patch_by_value or not patched.loads.get(net):
+                continue
+            twin = patch_by_value[value]
+            cone_cells, leaves = patched.cone(twin, memo)
+            loads = [(inst, pin) for inst, pin in patched.loads[net] if inst not in cone_cells]
+            if not loads or not prover.equal(patched, net, patched, twin):
+                continue
+            for inst, pin in loads:
+                patch.moves.append((inst, pin, twin))
+            shared += 1
+        print(f"eco_cones: {shared} standing nets hand their loads to equal nets of the patch")
+
     # proof of every state point that reads the allocator's state, against the flat synthesis
     # of the patched RTL; a point that is not proved takes its cone from that netlist with no
     # net reused, and is proved again
@@ -948,6 +983,18 @@ def main():
                 continue
             cells, leaves = netlist.cone(net, memo)
             if any(leaf[0] == "state" and leaf[1].startswith(module_prefix) for leaf in leaves):
+                candidates.add(("port", pin) if owner == "port" else (rtl_name(owner), pin))
+    # and, where standing loads were handed to patch nets, every point whose cone reads one
+    if shared:
+        patched = patch.apply()
+        memo = {}
+        for owner, pin, net in patched.state_points():
+            if owner != "port" and patched.instances[owner][0].startswith("SDF") and pin in ("SI", "SE"):
+                continue
+            if owner == "port" and pin.startswith("scan_out"):
+                continue
+            cells, leaves = patched.cone(net, memo)
+            if any(cell.startswith(arguments.prefix) for cell in cells):
                 candidates.add(("port", pin) if owner == "port" else (rtl_name(owner), pin))
     unproved = []
     for round_index in range(3):
@@ -981,6 +1028,7 @@ def main():
     report = {
         "copy_cones": arguments.copy_cones,
         "changed_points": len(changed_points),
+        "shared_duplicates": shared,
         "moved_outputs": len(moved_outputs),
         "unmatched_outputs": unmatched,
         "moved_carriers": len(targets),
