@@ -11,11 +11,13 @@ ci:
 	$(MAKE) -j2 ci-function ci-flow
 	$(MAKE) ci-eco1
 
-# the ECO of release 1.3: its configuration's lock, design and bench checks on the patched sources
+# the ECO of release 1.3: the proof that its timed rule equals the plain one, and its
+# configuration's lock, design and bench checks on the patched sources
 ECO1_SIGNOFF_CONFIG := signoff/$(TOP)_eco1.toml
 CI_ECO1_FUNCTION    ?= lock,design,bench
 
 ci-eco1: eco1-src
+	$(MAKE) eco1-rule-equiv
 	signoff run $(ECO1_SIGNOFF_CONFIG) --only $(CI_ECO1_FUNCTION) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_ci_eco1
 
 ci-function: lib
