@@ -161,3 +161,11 @@ $(ECO1)/rule_equiv/report.txt: scripts/eco_rule_equiv.py eco/rtl.patch eco/rtl_p
 	grep -q "^result      FAIL" $(ECO1)/rule_equiv/selftest.txt
 	$(ECO1_RULE_EQUIV) --work $(ECO1)/rule_equiv/work --report $@.tmp
 	mv $@.tmp $@
+
+# hand-off views of the ECO layout: the frozen flow's hand-off rules pointed at it, with the
+# final layout taken as built
+ECO1_HANDOFF := $(ECO1)/handoff
+
+.PHONY: eco1-handoff
+eco1-handoff: $(ECO1_LAYOUT)/final.gds
+	$(MAKE) handoff LAYOUT=$(ECO1_LAYOUT) HANDOFF=$(ECO1_HANDOFF) -o $(ECO1_LAYOUT)/final.odb -o $(ECO1_LAYOUT)/final.gds
