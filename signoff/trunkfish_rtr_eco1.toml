@@ -86,20 +86,22 @@ min = 0.0077
 figure = "power_mw"
 max = 152.4
 
-# size of the ECO by its plan (runs/eco1.rst): about 5,400 patch cells and registers
-# and 2,400 repair cells, the old logic that the patch leaves without loads, and the nets
-# whose wires change when every signal net is routed again
+# size of the ECO by its plan (runs/eco1.rst): the whole cones of the 1,463 state points
+# whose function moves, copied from synthesis (12,186 cells and 91 registers), with up to a
+# third again in repair cells; the old cones that they leave without loads and the standing
+# duplicates that hand their loads to the patch (11,755 cells, with one scan output
+# inverter); and every signal net, which is routed again
 [[goal]]
 figure = "cells_added"
-max = 8000
+max = 17000
 
 [[goal]]
 figure = "cells_removed"
-max = 3000
+max = 12500
 
 [[goal]]
 figure = "nets_rerouted"
-max = 50000
+max = 62000
 
 # the frozen table, written by scripts/eco_frozen.py from the start and final DEF
 [[rebuilt]]
