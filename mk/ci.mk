@@ -11,8 +11,9 @@ ci:
 	$(MAKE) -j2 ci-function ci-flow
 	$(MAKE) ci-eco1
 
-# the ECO of release 1.3: the proof that its timed rule equals the plain one, and its
-# configuration's lock, design and bench checks on the patched sources
+# the ECO of release 1.3: the proof that its timed rule equals the plain one (its self test
+# runs in signoff-eco1), and its configuration's lock, design and bench checks on the
+# patched sources
 ECO1_SIGNOFF_CONFIG := signoff/$(TOP)_eco1.toml
 CI_ECO1_FUNCTION    ?= lock,design,bench
 
@@ -55,7 +56,7 @@ signoff: lib audit-selftest
 
 .PHONY: signoff-eco1
 signoff-eco1: lib audit-selftest
-	$(MAKE) eco1-rule-equiv
+	$(MAKE) eco1-rule-equiv-selftest eco1-rule-equiv
 	$(MAKE) eco1-gds eco1-frozen
 	$(MAKE) eco1-checks
 	signoff run $(ECO1_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS)

@@ -146,21 +146,49 @@ eco1-prove-selftest: $$(LAYOUT)/final.odb
 	grep -q "^differ      [1-9]" $(ECO1)/prove_selftest/report.txt
 
 # The allocator of eco/rtl.patch is the plain form of the rule (eco/rtl_plain.patch,
-# which the design reviews and the protocol model read) written for depth; the proof
-# must reject the timed form with a young vc put ahead of an aged one.
-ECO1_RULE_EQUIV = python3 scripts/eco_rule_equiv.py --module rtl/rtr_switch_alloc.sv --package rtl/rtr_pkg.sv \
-	--plain eco/rtl_plain.patch --timed eco/rtl.patch --parameter NUM_VCS=$(NUM_VCS)
+# which the design reviews and the protocol model read) written for depth. The
+# equivalence checker proves the synthesis of the patched RTL equal to the RTL with the
+# plain form, and must reject the synthesis of the timed form with a young vc put ahead of
+# an aged one.
+ECO1_PLAIN_SRC  := $(ECO1)/plain_src
+ECO1_MUTANT_SRC := $(ECO1)/mutant_src
+ECO1_MUTATION   := s/: (!aged\[i\]\[b\] \& comes_before/: (!aged[i][b] | comes_before/
 
-.PHONY: eco1-rule-equiv
-eco1-rule-equiv: $(ECO1)/rule_equiv/report.txt
+$(ECO1_PLAIN_SRC)/.applied: eco/rtl_plain.patch rtl/files.f $(wildcard rtl/*.sv)
+	rm -rf $(ECO1_PLAIN_SRC) && mkdir -p $(ECO1_PLAIN_SRC)
+	cp -r rtl $(ECO1_PLAIN_SRC)/
+	patch -p1 --quiet --no-backup-if-mismatch -d $(ECO1_PLAIN_SRC) < eco/rtl_plain.patch
+	sed 's|^rtl/|$(ECO1_PLAIN_SRC)/rtl/|' rtl/files.f > $(ECO1_PLAIN_SRC)/files.f
+	touch $@
 
-$(ECO1)/rule_equiv/report.txt: scripts/eco_rule_equiv.py eco/rtl.patch eco/rtl_plain.patch rtl/rtr_switch_alloc.sv rtl/rtr_pkg.sv
-	@mkdir -p $(ECO1)/rule_equiv
-	! $(ECO1_RULE_EQUIV) --work $(ECO1)/rule_equiv/selftest --report $(ECO1)/rule_equiv/selftest.txt \
-	  --mutate ': (!aged[i][b] & comes_before' ': (!aged[i][b] | comes_before'
-	grep -q "^result      FAIL" $(ECO1)/rule_equiv/selftest.txt
-	$(ECO1_RULE_EQUIV) --work $(ECO1)/rule_equiv/work --report $@.tmp
-	mv $@.tmp $@
+$(ECO1_MUTANT_SRC)/.applied: eco/rtl.patch rtl/files.f $(wildcard rtl/*.sv)
+	rm -rf $(ECO1_MUTANT_SRC) && mkdir -p $(ECO1_MUTANT_SRC)
+	cp -r rtl $(ECO1_MUTANT_SRC)/
+	patch -p1 --quiet --no-backup-if-mismatch -d $(ECO1_MUTANT_SRC) < eco/rtl.patch
+	grep -q ': (!aged\[i\]\[b\] & comes_before' $(ECO1_MUTANT_SRC)/rtl/rtr_switch_alloc.sv
+	sed -i '$(ECO1_MUTATION)' $(ECO1_MUTANT_SRC)/rtl/rtr_switch_alloc.sv
+	! grep -q ': (!aged\[i\]\[b\] & comes_before' $(ECO1_MUTANT_SRC)/rtl/rtr_switch_alloc.sv
+	sed 's|^rtl/|$(ECO1_MUTANT_SRC)/rtl/|' rtl/files.f > $(ECO1_MUTANT_SRC)/files.f
+	touch $@
+
+ECO1_RULE_EQUIV = $(MAKE) equiv RTL_LIST=$(ECO1_PLAIN_SRC)/files.f
+
+# The checker takes about nine minutes to give up on the wrong form (no relation between
+# the registers found), so CI runs the proof alone and the sign-off target both.
+.PHONY: eco1-rule-equiv eco1-rule-equiv-selftest
+eco1-rule-equiv: lib $(ECO1_PLAIN_SRC)/.applied $(ECO1_SRC)/.applied
+	$(MAKE) eco1-synth
+	$(ECO1_RULE_EQUIV) EQUIV_NETLIST=$(ECO1_SYNTH_DIR)/$(TOP).v EQUIV_HINTS=$(ECO1_SYNTH_DIR)/stages \
+	  EQUIV_DIR=$(ECO1)/rule_equiv > $(ECO1)/rule_equiv.log 2>&1
+	grep -q '"verdict": *"EQUIVALENT"' $$(realpath $(ECO1)/rule_equiv)/result.json
+	grep 'Verdict' $(ECO1)/rule_equiv.log | tail -1
+
+eco1-rule-equiv-selftest: lib $(ECO1_PLAIN_SRC)/.applied $(ECO1_MUTANT_SRC)/.applied
+	$(MAKE) synth SYNTH_DIR=$(ECO1)/rule_mutant_synth RTL_LIST=$(ECO1_MUTANT_SRC)/files.f
+	! $(ECO1_RULE_EQUIV) EQUIV_NETLIST=$(ECO1)/rule_mutant_synth/$(TOP).v \
+	  EQUIV_HINTS=$(ECO1)/rule_mutant_synth/stages EQUIV_DIR=$(ECO1)/rule_equiv_selftest > $(ECO1)/rule_equiv_selftest.log 2>&1
+	! grep -q '"verdict": *"EQUIVALENT"' $$(realpath $(ECO1)/rule_equiv_selftest)/result.json
+	grep 'Verdict' $(ECO1)/rule_equiv_selftest.log | tail -1
 
 # hand-off views of the ECO layout: the frozen flow's hand-off rules pointed at it, with the
 # final layout taken as built
