@@ -4,6 +4,8 @@ source flow/report.tcl
 set start_odb $::env(ECO1_START)
 set eco1_place_density 0.70
 set eco1_setup_margin 35
+# most new registers that one leaf net of the clock tree takes
+set eco1_leaf_new_sinks 2
 set start_chains $::env(ECO1_START_CHAINS)
 set patch_script $::env(ECO1_PATCH)
 
@@ -237,26 +239,90 @@ puts [format "eco1: legalization moved the new cells by %.2f um on average" \
   [expr {double($moved) / $units / max(1, [llength $new_insts])}]]
 
 # clock of the new registers
-# Each new register takes the leaf net of the nearest standing register of its module on
-# the same clock, so the new sinks spread over the leaves of the tree.
+# Each new register takes the leaf net of the nearest standing register on an ungated leaf
+# of the same clock (buffers alone between the leaf and the clock port) whose leaf has
+# taken fewer than eco1_leaf_new_sinks new registers, so the new sinks spread over the
+# leaves of the tree. With the nearest register of the allocator alone, 91 new registers
+# sat on 11 leaves, and 60 clock pins there read 66.2 ps of slew at TT against the limit of
+# 60 ps.
+set clock_roots [dict create]
+proc clock_root {net} {
+  global clock_roots
+  set start [$net getName]
+  if {[dict exists $clock_roots $start]} {
+    return [dict get $clock_roots $start]
+  }
+  set root {}
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      set root [[lindex [$net getBTerms] 0] getName]
+      break
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set input [[$driver findITerm A] getNet]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net $input
+  }
+  dict set clock_roots $start $root
+  return $root
+}
+set leaf_registers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $standing [$inst getName]] || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set root [clock_root [$clock_pin getNet]]
+  if {$root ne {}} {
+    lassign [$inst getLocation] px py
+    lappend leaf_registers [list [$inst getName] $px $py [[$clock_pin getNet] getName] $root]
+  }
+}
 set retimed_leaves [dict create]
 foreach inst $eco_new_registers {
   lassign [$inst getLocation] x y
-  set best {}
-  set best_distance {}
+  set roots {}
   foreach name [dict get $eco_clock_peers [$inst getName]] {
-    set peer [$block findInst $name]
-    lassign [$peer getLocation] px py
-    set distance [expr {abs($px - $x) + abs($py - $y)}]
-    if {$best_distance eq {} || $distance < $best_distance} {
-      set best $peer
-      set best_distance $distance
+    set root [clock_root [[[$block findInst $name] findITerm CLK] getNet]]
+    if {$root ne {}} {
+      lappend roots $root
     }
   }
-  if {$best eq {}} {
-    error "eco1: no register of the same clock near [$inst getName]"
+  set roots [lsort -unique $roots]
+  if {[llength $roots] != 1} {
+    error "eco1: the registers of the module of [$inst getName] sit on ungated leaves of [llength $roots] clocks"
   }
-  set leaf [[$best findITerm CLK] getNet]
+  set candidates {}
+  foreach entry $leaf_registers {
+    lassign $entry name px py net root
+    if {$root eq [lindex $roots 0]} {
+      lappend candidates [list [expr {abs($px - $x) + abs($py - $y)}] $name $net]
+    }
+  }
+  set leaf {}
+  foreach candidate [lsort -integer -index 0 [lsort -index 1 $candidates]] {
+    set net [lindex $candidate 2]
+    if {![dict exists $retimed_leaves $net] || [dict get $retimed_leaves $net] < $eco1_leaf_new_sinks} {
+      set leaf [$block findNet $net]
+      break
+    }
+  }
+  if {$leaf eq {}} {
+    error "eco1: no ungated leaf of the same clock near [$inst getName] with room for a new register"
+  }
   [$inst findITerm CLK] disconnect
   [$inst findITerm CLK] connect $leaf
   dict incr retimed_leaves [$leaf getName]
