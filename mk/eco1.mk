@@ -191,9 +191,10 @@ eco1-rule-equiv-selftest: lib $(ECO1_PLAIN_SRC)/.applied $(ECO1_MUTANT_SRC)/.app
 	grep 'Verdict' $(ECO1)/rule_equiv_selftest.log | tail -1
 
 # hand-off views of the ECO layout: the frozen flow's hand-off rules pointed at it, with the
-# final layout taken as built
+# final layout taken as built, so the views are written afresh each time
 ECO1_HANDOFF := $(ECO1)/handoff
 
 .PHONY: eco1-handoff
 eco1-handoff: $(ECO1_LAYOUT)/final.gds
+	rm -rf $(ECO1_HANDOFF)
 	$(MAKE) handoff LAYOUT=$(ECO1_LAYOUT) HANDOFF=$(ECO1_HANDOFF) -o $(ECO1_LAYOUT)/final.odb -o $(ECO1_LAYOUT)/final.gds
