@@ -17,3 +17,23 @@ trunkfish_rtr,setup_slack_ns,0.03697
 trunkfish_rtr,synth_cells,48367
 trunkfish_rtr,timed_endpoints,71954
 trunkfish_rtr,wire_length_um,822934
+trunkfish_rtr_eco1,bench_aged_wait_cycles,12
+trunkfish_rtr_eco1,bench_plain_output_wait_cycles,400
+trunkfish_rtr_eco1,bench_port_gbps_min,281.63
+trunkfish_rtr_eco1,bench_straight_latency_cycles,4
+trunkfish_rtr_eco1,bench_turn_latency_cycles,5
+trunkfish_rtr_eco1,bench_workload_end_ns,1678.5
+trunkfish_rtr_eco1,bench_workload_start_ns,324.1
+trunkfish_rtr_eco1,cell_area_um2,10827.5
+trunkfish_rtr_eco1,core_area_um2,31785.6
+trunkfish_rtr_eco1,die_area_um2,33448.9
+trunkfish_rtr_eco1,excepted_endpoints,2344
+trunkfish_rtr_eco1,exceptions,10
+trunkfish_rtr_eco1,hold_slack_ns,0.00884
+trunkfish_rtr_eco1,max_delays_ns,10.909
+trunkfish_rtr_eco1,period_ns,0.909
+trunkfish_rtr_eco1,power_mw,152.384
+trunkfish_rtr_eco1,setup_slack_ns,0.033889
+trunkfish_rtr_eco1,synth_cells,49370
+trunkfish_rtr_eco1,timed_endpoints,72318
+trunkfish_rtr_eco1,wire_length_um,843605
