@@ -341,7 +341,7 @@ sign-off caught 28 of 30 mutants (20 of 20 in the control logic).
      - low
      - None in the rule. The layout of 1.3 records the loop's paths at SS.
      - loop paths of the ECO layout at SS
-     - runs/eco1.rst, yes. The SS setup margin of 31.8 ps is not met there (W3).
+     - runs/eco1.rst, yes: the SS setup margin of 31.8 ps is met there (W3).
    * - U1
      - Revised rule, at ``yp`` with *N* = 4 and one head per input: the aged head of ``xp``
        is granted in cycle 43 against the claimed 10 *N* = 40, because an input ahead of
@@ -370,9 +370,13 @@ sign-off caught 28 of 30 mutants (20 of 20 in the control logic).
      - The aged check adds about two levels, not one, ahead of the VC choice: before
        layout 19 of the 20 worst loop paths ran 22 to 25 cells against 16 to 19 in 1.2.
      - low
-     - The plan states two levels. The layout of 1.3 misses its setup margin (W3).
-     - loop paths of the ECO layout at SS
-     - runs/eco1.rst, yes.
+     - The RTL of 1.3 writes the input stage as a matrix arbiter whose order comes from
+       registered state (aged flags, VC pointer), as deep as 1.2's round robin; the plain
+       form stays as eco/rtl_plain.patch, which the reviews and the model read.
+     - proof that the two forms are equal (``make eco1-rule-equiv``), with a self test on
+       a wrong order (``make eco1-rule-equiv-selftest``); loop paths of the ECO layout at SS
+     - runs/eco1.rst, yes: EQUIVALENT by the equivalence checker; the wrong order is not
+       proved (inconclusive, exit 2).
    * - U4
      - The plan pointed to design review rows that did not yet exist, and its scan chain
        figures described only the frozen netlist.
@@ -398,10 +402,22 @@ sign-off caught 28 of 30 mutants (20 of 20 in the control logic).
      - ``plain_output_wait`` in ``test=latency``
      - ``make eco1-bench``, yes: 400 cycles, the cap.
    * - W3
-     - The ECO layout of 1.3 misses SS setup in the allocator loop: -15.5 ps against the
-       margin of +31.8 ps, with the placement of 1.2 held.
+     - The ECO layout of 1.3 missed SS setup in the allocator loop: -15.5 ps against the
+       margin of +31.8 ps, with the placement of 1.2 held, because the patch reused
+       standing logic and its new cells had no room beside it.
      - high
-     - Open: see runs/eco1.rst for the paths and the runs tried.
-     - slack check of the ECO configuration
-     - Not yet.
-
+     - The patch copies the whole fan-in cone of every state point whose function moves,
+       reading only registers, and standing duplicates hand their loads to it, so the
+       loop is laid out anew where its old cones stood (runs/eco1.rst, The patch). An
+       SLVT budget stage keeps the threshold share.
+     - slack check and setup goal of the ECO configuration
+     - runs/eco1.rst, yes: +33.9 ps by sign-off (signoff_record13b).
+   * - W4
+     - The new register that ends scan chain 0 in place of its output inverter drives
+       ``scan_out[0]`` and so is a port register, and it took a clock net that also feeds
+       buffers of the tree: 80.6 ps of port register skew at SS against 45.45 ps.
+     - medium
+     - Open. Letting new registers take only nets without tree buffers moved the ECO's
+       repairs off their aims (runs/eco1.rst, eco1_leaf_only).
+     - clocks check of the ECO configuration
+     - Not yet: fails in signoff_record13b.

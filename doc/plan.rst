@@ -387,8 +387,12 @@ head waits without credit.
   granted. The count holds while the head has no credit. The fourth refusal ages the
   head until its grant.
 * At the input stage aged heads that can request come before young ones, in round robin
-  from the VC pointer as before. This puts the aged check, about two levels of logic,
-  ahead of the VC choice in the allocator loop.
+  from the VC pointer as before. Whether one VC goes before another then depends on
+  registered state alone (their aged flags and the VC pointer), so the choice is a matrix
+  arbiter over the requests with that order worked out ahead, as deep as the round robin
+  of 1.2. Written plainly, as an aged check ahead of the VC choice, it took about two
+  more levels in the allocator loop; the RTL of 1.3 is the matrix form, proved equal to
+  the plain one by the equivalence checker (``make eco1-rule-equiv``).
 * An input waits at an output while one of its aged heads routes there. At ``yp``,
   ``ym``, ``ep`` and ``em`` the first waiting input at or after a separate aged pointer
   goes first among aged requests, and the aged pointer moves only when that input is

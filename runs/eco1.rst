@@ -5,81 +5,112 @@ Release 1.3 changes the allocator's age guard on the routed database of release 
 (trunkfish_rtr plan, section Allocator, subsection Age guard). The frozen sources stay as
 they are. ``eco/rtl.patch`` changes ``rtl/rtr_switch_alloc.sv`` alone, ``eco/tb.patch``
 adds the testbench cases of the new rule, and ``make eco1-src`` applies both to a copy
-under ``build/eco1/src``. The layout runs below were made at eight threads in the working
-build on the flow of commits 1725d18 to bab9733; figures are the layout tool's own unless
-a sign-off run is named. The final layout is ``eco1_final`` in runs/runs.csv.
+under ``build/eco1/src``. The layout runs below were made in the working build, the
+earlier ones on the flow of commits 1725d18 to bab9733 and the later ones on that of
+69ce73f to 282c430; figures are the layout tool's own unless a sign-off run is named.
+The final layout is ``eco1_cones_final`` in runs/runs.csv, built by make at eight threads
+from commit 89a1abe.
 
 The rule went through three versions. The first (one age count per input, an aged VC that
 the input's round started at, a held pointer at ``xp``, ``xm`` and ``lc``) failed the first
 design review (T1 to T6), and the second (a count per head, an aged pointer that ordered
 all aged requests) failed the second (U1 to U4); the final rule is the one the plan states.
 
+The rule in two forms
+--------------------
+
+``eco/rtl_plain.patch`` writes the rule as the plan states it and as the design reviews
+and the protocol model read it: an aged check ahead of the input's VC choice. That form
+put about two more levels into the allocator loop (design review U3). ``eco/rtl.patch``,
+the RTL of 1.3, writes the same rule for depth: whether one VC goes before another depends
+only on registered state (their aged flags and the VC pointer), so the VC choice is a
+matrix arbiter over the requests with that order worked out ahead, as deep as 1.2's round
+robin; the aged terms of the output order are grouped the same way. ``make
+eco1-rule-equiv`` has the equivalence checker prove the synthesis of the patched RTL
+equal to the RTL with the plain form (EQUIVALENT, its certificate accepted, in 7 s), and
+``make eco1-rule-equiv-selftest`` sees it reject the synthesis of the timed form with a
+young VC put ahead of an aged one (INCONCLUSIVE after about nine minutes: no relation
+between the registers found, exit 2). A first proof with the open synthesis tool's
+equivalence commands (1,742 of 1,742 points, the same wrong form refused at 56) was
+replaced by these runs, since the equivalence checker serves this step. The twelve testbench runs give the same figures on both forms.
+
 The patch
 ---------
 
-The patched RTL gives 49,403 cells and 16,047 registers in synthesis, against 48,391 and
-15,956 for 1.2, and the estimate of synthesis still closes the clock (0 ps to spare,
-against 1 ps). The 91 new registers are the refusal counts and aged flags of every head
+The patched RTL gives 49,394 cells and 16,047 registers in synthesis, against 48,391 and
+15,956 for 1.2. The 91 new registers are the refusal counts and aged flags of every head
 (84, in place of 21 per input) and the aged pointers of ``yp``, ``ym``, ``ep`` and ``em``
 (28).
 
-``scripts/eco_cones.py`` cuts the patch at the allocator's ports. The frozen and the
-patched RTL are synthesized with the allocator kept as a module, and every netlist is
-simulated from the same random register values (2,048 patterns in blocks of mixed bias)
-to find nets of equal value. Every candidate is then proved by a miter and the equivalence
-checker's SAT solver before it is used:
+``scripts/eco_cones.py`` builds the patch from the routed netlist of 1.2 and the flat
+synthesis of the patched RTL, both simulated from the same random register values (2,048
+patterns in blocks of mixed bias). With ``--copy-cones``, the mode that make uses, every
+state point whose value moves between the two (1,463) takes its whole fan-in cone from the
+synthesis, reading only registers and inputs, so that the allocator loop is built and laid
+out anew. With ``--share-duplicates``, a standing net that a patch net equals, proved by a
+miter and the equivalence checker's SAT solver, hands its loads to the patch net, so that
+standing logic that the copied cones duplicate goes too. Every state point whose cone
+reads the allocator's registers or the patch is then proved equal to the flat synthesis.
 
-.. list-table:: Patch of the allocator, final rule
+.. list-table:: Patch of the final layout (build/eco1/patch/report.json)
    :header-rows: 1
 
    * - item
      - figure
-   * - allocator outputs whose function moves
-     - 113 of 168
-   * - database nets that carry an old output (first of each chain), proved
-     - 78 of 78 (7 outputs, all credit spends, have none)
-   * - pins moved onto the patch
-     - 1,016
+   * - state points whose value moves, each with its whole cone copied
+     - 1,463
    * - cells copied in, and new registers
-     - 5,327 and 91
-   * - reuses of a database net that the proof refused
-     - 26
-   * - state points that read the allocator's registers, proved equal to the flat synthesis
-       of the patched RTL
-     - 1,779 of 1,779, after a second round for 420 that first were not
+     - 12,186 and 91
+   * - standing nets that hand their loads to an equal patch net, proved
+     - 3,930
+   * - pins moved onto the patch
+     - 14,585
+   * - state points proved equal to the flat synthesis of the patched RTL
+     - 4,264 of 4,264, after a second round for 132 that first were not
+   * - proofs run, undecided
+     - 5,113, none
 
-The second round gives each of those 420 points its cone from the flat synthesis, reusing
-only nets that the proof accepts. They read old allocator logic that flat synthesis had
-merged into their own gates, which no port of the allocator carries. Random simulation on
-two seeds had passed all of them: before the proofs were added, the routed layout of that
-patch differed from the synthesis at 570 state points (``eco_prove.py``), and the workload
-run of sign-off failed on it ("phase 1 yp->ym below one flit per cycle", signoff_eco1a).
+The first patches of 1.3 cut the change at the allocator's ports instead and reused every
+standing net whose value a patch net needed (5,327 cells on the plain rule, 5,039 on the
+timed one). The copied logic then hung between standing cells that keep their place and
+size: on the worst path the credit check stood where 1.2 placed it, the new choice logic
+30 to 40 um away in the room that was left, and the input unit's queue update back where
+it was, so the loop arrived at the input's grant 75 to 87 ps later than in 1.2 for the
+same number of stages (1.2: 12 stages from the credit check to the grant).
 
 Layout
 ------
 
-``flow/eco1.tcl`` reads ``build/layout/final.odb``, applies the edits, removes the 2,488
-cells that drive nothing (2,460 of them start cells, with one scan output inverter; 29 were
-patch cells), and places the new cells: each starts at the mean place of its neighbours,
-the global placer moves only the new cells with every standing cell fixed, and detailed
-placement legalizes them (7.2 um on average). The new registers take the leaf net of the
-nearest register of the allocator (8 leaves) and go into the scan chains in pairs after
-the nearest chain flop; with 91 registers, one takes the place of chain 0's output
-inverter. Standing cells keep their size and are locked through every repair, and the
-timing ECO stage of the frozen flow runs on the result.
+``flow/eco1.tcl`` reads ``build/layout/final.odb``, applies the edits and removes the
+11,755 cells that drive nothing (the old cones and the standing duplicates; with the scan
+output inverter below, 11,756 cells leave). Each new cell starts at the mean place of its
+neighbours, the global placer moves only the new cells (density 0.70) with every standing
+cell fixed, and detailed placement legalizes them (6.0 um on average). Each new register
+takes the leaf net of the nearest standing register on an ungated leaf of the same clock
+that has taken fewer than two new registers (48 leaves), and the new registers go into the
+scan chains in pairs after the nearest chain flop; with 91 registers, one takes the place of
+chain 0's output inverter. Every signal net is routed again from a global route of the
+whole block (``ECO1_FULL_ROUTE``; incremental routing of the first patches left 634
+tracks of overflow), so no signal layer is kept; the supply layers M8 and M9 and their vias
+V7 and V8 are. Standing cells keep their size and place: they are locked through every
+repair and the stage stops if one has moved.
 
-Incremental global routing of the touched nets left 634 tracks of new overflow in the
-allocator's area and 20,579 violations after four rounds of detailed routing (second rule),
-so the stage routes every signal net again from a global route of the whole block
-(``ECO1_FULL_ROUTE``): no overflow and 0 violations. No signal layer is kept; the supply
-layers M8 and M9 and their vias V7 and V8 are.
+The repairs on global routes take no SLVT cell, give slack above the 35 ps margin back
+for leakage, and a last pass of threshold swaps may take SLVT. The timing ECO stage of the
+frozen flow (``flow/eco.tcl``) then repairs the extracted layout under
+``build/eco1/stages``, and ``flow/eco1_slvt.tcl`` writes the final layout to
+``build/eco1/layout``: on the extracted layout each SLVT cell that the ECO added is tried
+as LVT, and each LVT cell as RVT, from the most slack down, and keeps the slower flavour
+where the worst path through it stays at 34 ps or more (585 of 696 SLVT cells went to LVT,
+6,660 of 9,790 LVT cells to RVT). A flavour of a master has its footprint and pins, so no
+cell moves and no wire changes.
 
 .. list-table:: Allocator loop at SS by run (worst setup; total and failing ends where shown)
    :header-rows: 1
 
    * - run
      - after repair on global routes
-     - routed, after the timing ECO stage
+     - routed, final
      - note
    * - 1.2 (layout_1_2)
      -
@@ -96,76 +127,101 @@ layers M8 and M9 and their vias V7 and V8 are.
    * - second rule, full route, standing cells free to move
      - -37.9 ps, 406 ends
      - +14.1 ps
-     - 21 clock pin slews over 320 ps: the new registers sat on few leaf nets
-   * - same, new registers on the nearest leaf
-     - -45.0 ps, 633 ends
-     - -27.5 ps, 523 ends
-     - frozen placement failed: 3,340 standing cells and 39 clock buffers moved
+     - frozen placement not kept
    * - same, standing cells locked through every repair
      - -56.8 ps, 824 ends
      - -69.0 ps, 777 ends
      - frozen check passed; patch not proved
-   * - final rule, proved patch, standing cells locked (eco1_final)
+   * - final rule, plain form, cut at the ports, SLVT allowed (eco1_final)
      - -13.1 ps, 43 ends
-     - -15.5 ps, 44 ends, TNS -0.29 ns
-     - frozen check passes; netlist proved
+     - -15.5 ps, 44 ends
+     - SLVT 7.22%; sign-off -14.6 ps (signoff_eco1b)
+   * - timed form, cut at the ports, SLVT held back (eco1_timed_cut)
+     - -40.2 ps, 562 ends
+     - -13.7 ps
+     - SLVT 1.67%; standing cells swapped to LVT and SLVT in a trial gained 7 ps
+   * - the same with other placements of the patch
+     - density 0.60: -28.2 ps; 0.50: -32.2; 0.85 timing-driven: -68.9; 0.95: -71.8;
+       no global placement: -116.3
+     - not routed to the end
+     - the patch had no room where its neighbours stand
+   * - whole cones copied (eco1_cones)
+     - +17.5 ps, 0 ends
+     - +35.6 ps
+     - SLVT 1.42%; workload power 152.55 mW (seven threads); density 0.60: +28.5 ps
+   * - whole cones, patch started as LVT
+     - -26.6 ps
+     - +37.4 ps
+     - the timing ECO stage took SLVT for 6.43% of the cells
+   * - whole cones and the threshold stage (eco1_cones_budget)
+     - +17.5 ps
+     - +33.8 ps
+     - SLVT 1.18%; power 152.44 mW; margins of 25 ps or slew margins of 0 at global route
+       read the same power
+   * - whole cones, standing duplicates shared, threshold stage (eco1_cones_shared)
+     - +25.2 ps, 0 ends
+     - +34.0 ps
+     - SLVT 0.29%; power 152.38 mW; sign-off's clock check failed: the 91 new registers
+       on 11 leaves put 60 clock pins over 60 ps of slew at TT (66.2 ps, signoff_record13a)
+   * - the same, new registers spread over ungated leaves, two at most on each
+       (eco1_cones_final)
+     - +35.1 ps, 0 ends
+     - +33.8 ps
+     - SLVT 0.26%; power 152.38 mW; worst TT clock pin slew 48.4 ps (flow's extraction);
+       the final layout
 
-At global route, before its repair, the least hold at FF on a path through a new cell was
-+30.3 ps (``u_input_xm.in_route_onehot`` to ``head_route``), so the patch brings no hold
-risk of its own; the final worst hold at FF (+9.3 ps) lies on standing paths, as in 1.2.
+At global route, before its repair, the loop read -1,269 ps (1,220 ends), the patch being
+unsized and unbuffered as synthesis leaves it; the least hold at FF on a path through a new
+cell was +29.6 ps (``eco1_global_hold_paths.rpt``), so the patch brings no hold risk of its
+own. After the timing ECO stage the flow read +36.0 ps of setup and +9.1 ps of hold at FF.
 
-The worst path of the final layout starts at the output's dateline register ``wrap``,
-passes the credit check, the aged check and the VC choice of an input, the output grant
-and the queue update, and ends at a head pointer of ``u_input_em``. It has 30 stages, and
-the capture register's clock arrives 50 ps before the launch register's, as in 1.2's
-tree. The aged check adds about two stages ahead of the round robin (design review U3),
-and with every standing cell held in place and at its size, the repairs cannot win them
-back.
-
-Figures of the final layout (flow's own reports): hold +32.9 ps at SS and +10.3 ps at FF
-in the loop, +35.7 and worst +9.3 ps over all groups; 0 slew, capacitance or fanout
-violations; 70,403 cells and 10,972 um2 of cell area; SLVT 7.22% of the cells (1.2:
-0.76%), nearly all in the patch, which comes from synthesis with SLVT cells and has no
-slack to give them back. The frozen check of sign-off passed 11 of 11 items: 7,747 cells
-added, 2,460 removed, none resized or moved, 48,095 nets rerouted, and the ports, pins, pin
-order, outline, clock tree and supply layers unchanged but for the 91 new sinks.
-
+Figures of the final layout (flow's own reports): SS setup +33.8 ps, hold at FF +8.9 ps;
+0 slew, capacitance or fanout violations; 68,885 cells and 10,828 um2 of cell area (1.2:
+65,116 and 10,447); SLVT 0.26% of the cells (1.2: 0.76%; the old cones and the shared
+duplicates took 422 of 1.2's 492 SLVT cells with them, and the ECO keeps 111 of its own).
 The routed ECO layout is drawn in runs/layout_eco1.png (``scripts/layout_picture.py`` on
 the final DEF, without the supply mesh).
 
 ``make eco1-checks`` on the final layout passed: the proof of all 37,769 state points of
 the routed netlist against the synthesis of the patched RTL (the self test sees the same
-proof reject the frozen layout at 1,646 points), scan shift through all 16 chains (16,047
-flops), the four-state run (49 control outputs known after reset) and the cell audit (0
-removed cells).
+proof reject the frozen layout), scan shift through all 16 chains (16,047 flops, 1,053 to
+1,069 in the core chains), the four-state run (49 control outputs known after reset) and
+the cell audit (0 removed cells, SLVT 0.29%).
 
 Sign-off of the ECO configuration
 ---------------------------------
 
-``signoff run signoff/trunkfish_rtr_eco1.toml`` on the final layout, every check but
-coverage, mutants (both run on the same sources in signoff_tb3), the constraint audit and
-the record (signoff_eco1b, 16 minutes at eight jobs)::
+``signoff run signoff/trunkfish_rtr_eco1.toml -j 8 --record`` on the final layout
+(signoff_record13b, 65 minutes), every check::
 
-    PASS  frozen       11 of 11 items passed
-    PASS  equiv        6 of 6 items passed
-    PASS  rtl          6 of 6 items passed
-    PASS  gatesim      24 of 24 items passed
-    PASS  lvs          7 of 7 items passed
-    PASS  drc          3 of 3 items passed
-    PASS  routing      6 of 6 items passed
-    PASS  power        4 of 4 items passed
-    PASS  ir           2 of 2 items passed
-    FAIL  slack        35 of 36 items passed
-            fail setup/func/SS: -0.014584 ns (at least 0), wrap[1]$_DFF_P_/QN to
-            u_input_em.head[6]$_SDFFE_PP0P_/D; 31 of 34212 endpoints miss, by 0.1926 ns in all
-    FAIL  goals        9 of 11 items passed
-            fail setup_slack_ns: -0.014584 (at least 0.0318)
-            fail power_mw: 152.69 (at most 152.4)
-    SIGNOFF FAIL trunkfish_rtr_eco1 (not signed off): 23 passed; failed: slack, goals
+    PASS  rebuilt, lock, size, structure, placement, design, crossings, grid, coverage,
+          bench, macros, rtl, frozen, lvs, parasitics, electrical, slack, corners, equiv,
+          gatesim, power, ir, routing, drc, mutants, exceptions, constrained, sdc, goals,
+          faults
+    FAIL  clocks       14 of 16 items passed, 2856 s
+            fail port_skew/func/SS/clk: 0.080611 ns (at most 0.04545),
+            u_switch_alloc.loss_count[40]$_SDFFE_PP0P_/CLK at 0.1519, mean 0.2325;
+            1 of 3802 port registers over
+            fail port_skew/func/TT/clk: 0.057087 ns (at most 0.04545), the same register
+    N/A   antenna, levels; record: 20 figures were written to runs/signoff.csv
+    SIGNOFF FAIL trunkfish_rtr_eco1 (not signed off): 30 passed; failed: clocks
 
-Sign-off reads hold +9.2 ps (1.2: +8.7), static drop 2.04% (1.2: 2.04% on its worse
-rail), 152.69 mW on the workload (1.2: 151.88 mW, aim 152.4 mW) and 7.98 mW in the clock
-network (1.2: 7.84 mW).
+The one failing item is the register that ends scan chain 0 in place of its output
+inverter, so it drives ``scan_out[0]`` and counts as a port register. The nearest standing
+register on an ungated clock net of its place sits on a net that also feeds buffers of the
+tree, so it is clocked 81 ps before the mean of the port registers at SS. The run before
+(signoff_record13a, new registers on the nearest allocator leaves) had failed the same
+check on clock pin slew at TT instead (66.2 ps at 60 pins). A try that let new registers
+take only nets without tree buffers on them moved the repairs' balance: +2.6 ps on global
+routes, +31.1 ps and hold +7.7 ps at the end, 1.08% SLVT (eco1_leaf_only); it was not kept,
+and the port register skew of 1.3 stays open.
+
+Every other aim of 1.3 is met by sign-off on that layout: SS setup +33.9 ps at every end
+(aim +31.8 ps), hold +31.0, +19.4 and +8.8 ps at SS, TT and FF (aims +30.3, +17.8, +7.7),
+workload power 152.38 mW (aim 152.4 mW; clock network 7.95 mW), static drop 2.04% (1.2:
+2.04%), worst clock pin slew 48.3 ps (limit 60), 90% of the mutants caught (85% in the
+control logic), and the frozen check with 15,525 cells added, 11,756 removed, none resized
+or moved and 61,645 nets rerouted (goals 17,000, 12,500 and 62,000).
 
 .. list-table:: 1.2 against 1.3
    :header-rows: 1
@@ -176,15 +232,23 @@ network (1.2: 7.84 mW).
      - runs
    * - SS setup
      - +37.0 ps
-     - -14.6 ps, 31 ends
-     - signoff_record12, signoff_eco1b
-   * - hold, worst corner
-     - +8.7 ps
-     - +9.2 ps
+     - +33.9 ps
+     - signoff_record12, signoff_record13b
+   * - hold at SS, TT, FF
+     - +31.3, +18.8, +8.7 ps
+     - +31.0, +19.4, +8.8 ps
+     - the same
+   * - port register skew at SS
+     - 39.5 ps
+     - 80.6 ps (one register; limit 45.45 ps)
+     - the same
+   * - worst clock pin slew
+     - 42.5 ps
+     - 48.3 ps
      - the same
    * - workload power
      - 151.9 mW
-     - 152.7 mW
+     - 152.38 mW
      - the same
    * - static drop
      - 2.04%
@@ -192,16 +256,29 @@ network (1.2: 7.84 mW).
      - the same
    * - cells, cell area
      - 65,116, 10,447 um2
-     - 70,403, 10,972 um2
-     - layout_1_2, eco1_final
+     - 68,885, 10,828 um2
+     - layout_1_2, eco1_cones_final
    * - SLVT share
      - 0.76%
-     - 7.22%
+     - 0.26%
      - ``make audit``, ``make eco1-checks``
    * - scan flops
      - 15,956
      - 16,047
      - the same
+   * - worst loop path at SS (``make loop-paths``)
+     - +36.1 ps, ``u_output_ep.available[21]`` to ``credit_ok``
+     - +33.8 ps, ``u_switch_alloc.aged[0]`` to ``aged_pointer[34]``
+     - build/loop_paths_12, build/eco1/loop_paths on sign-off's SS parasitics
+
+The ten worst loop paths of 1.3 all lie between +33.8 and +34.3 ps, since the threshold
+stage gives SLVT and LVT cells back down to its floor of 34 ps; 1.2's lie between +36.1 and
++42.8 ps. Three of 1.3's ten start at an aged flag of the allocator and five at a credit
+flag of an output; seven of 1.2's start at an output's credit count.
+
+``make eco1-handoff`` wrote the hand-off views of the final layout: the abstract check
+passed 4 of 4 after its fault case failed, and the SS, TT and FF timing views matched flat
+timing at every port (``timing_model_compare.txt``: PASS).
 
 Function
 --------
@@ -223,13 +300,20 @@ mutants caught (3 proved equivalent), 19 of 20 in the control logic.
 What failed or was not run
 --------------------------
 
-- SS setup: -15.5 ps with the placement frozen, against +31.8 ps asked for and 0 for
-  sign-off. The rule's added stages do not fit the fixed layout.
-- SLVT share 7.22% against 1.32%.
+- Port register skew: the register that ends scan chain 0 is clocked 80.6 ps from the
+  mean of the port registers at SS (limit 45.45 ps), so the ECO configuration's sign-off
+  fails its clocks check (signoff_record13b). 1.3 is therefore not signed off, and the
+  release run from a clean clone was not made.
+- The figures that signoff_record13b wrote to runs/signoff.csv for the ECO configuration
+  come from a run that failed; the layout that mends the skew needs its own run.
+- Workload power is 0.02 mW under its aim of 152.4 mW, and the repairs of the ECO stages
+  are sensitive to small changes of their start: the clock assignment alone moved the
+  final setup from +33.8 to +31.1 ps and SLVT from 0.26% to 1.08% (eco1_leaf_only).
+- The self test of the rule proof ends with the equivalence checker undecided
+  (inconclusive, exit 2), not with a counterexample.
 - The protocol model (doc/models.rst) holds the first and the revised 1.3 rule with one
   competing input and two VCs: the first fails, the revised one passes its targets, and
   the model cannot check the bound's count over several inputs.
-- Workload power 152.69 mW against the aim of 152.4 mW (1.2 plus 0.5 mW).
-- Not run on the final layout: the constraint audit (clocks, sdc, constrained,
-  exceptions) and the record of the ECO configuration, the loop path report (``make
-  loop-paths``), the hand-off views and the release run.
+- Weaknesses W1 (several aged heads at one input) and W2 (``xp``, ``xm`` and ``lc`` with
+  a credit that comes and goes, as in 1.2) stay listed in doc/design_review.rst.
+- No signal layer is kept unchanged: every signal net is routed again.

@@ -29,7 +29,7 @@ ci_clean_clone_5,967f4c8,placement,,,,0,,,,.ci/run from a clean clone with HOME 
 layout_final,4585a25,final,26.9,0,9.0,0,0,16601,69544,frozen outline; ECO timed on the open extractor's SPEF; scan chains reordered behind the clock tree with each chain's last flop kept; make gds rebuilt every stage; ECO added 277 cells in two rounds; 7197 hold cells (514 at scan inputs); SLVT 1.32%; audit 0 removed; floorplan check 7 of 7 with the moved outline rejected; scan shift and four-state runs pass; make handoff: abstract check 4 of 4; a clean clone built the same final.def and final.v
 signoff_record,4585a25,sign-off,31.8,0,8.6,0,0,16601,69544,signoff run --only every check but clocks sdc constrained exceptions --record on layout_final: 26 passed; PARTIAL; hold SS/TT/FF +28.5/+17.9/+8.6 ps; IR 1.96/2.08%; power 153.8 mW; DRC 0 outside stock rules; LVS pass; mutants 28/30 and 20/20; faults 5 of 5; rebuilt 2 of 2; runs/signoff.csv renewed in 75bf753
 ci_clean_clone_6,9bb8830,placement,,,,0,,,,.ci/run from a clean clone with HOME unset on the final flow: exit 0 in 10 min 32 s; lock N/A without the locked folder; design bench coverage mutants pass; floorplan check 7 of 7; scan shift and four-state runs pass; placed netlist proved equal to the RTL; early sign-off of the placed DEF passed sdc constrained exceptions placement
-release_1_0,75bf753,sign-off,31.8,0,8.6,0,0,16601,69544,make signoff SIGNOFF_FLAGS=--release from a clean clone (flow of 4585a25, record of 75bf753): SIGNOFF PASS with 30 passed; N/A lock (no locked folder in the clone) frozen antenna levels; record 20 of 20; faults 5 of 5; rebuilt 2 of 2; port skew 13.7 ps; clock slew 38.0 ps; sign-off 2 h 13 min; runs/release_1_0.rst
+release_1_0,75bf753,sign-off,31.8,0,8.6,0,0,16601,69544,"make signoff SIGNOFF_FLAGS=--release from a clean clone (flow of 4585a25, record of 75bf753): SIGNOFF PASS with 30 passed; N/A lock (no locked folder in the clone) frozen antenna levels; record 20 of 20; faults 5 of 5; rebuilt 2 of 2; port skew 13.7 ps; clock slew 38.0 ps; sign-off 2 h 13 min; runs/release_1_0.rst"
 ci_clean_clone_7,3cf7952,placement,,,,0,,,,.ci/run from a clean clone with HOME unset after release 1.0: exit 0 in 12 min 16 s; every check as in ci_clean_clone_6
 ci_clean_clone_8,089b72c,placement,,,,0,,,,.ci/run from a clean clone with HOME empty (HOME=): exit 0 in 9 min 40 s; apt-get update and install of make bc git python3; every check as in ci_clean_clone_6
 layout_f5,d9f30b0,final,28.0,0,9.1,0,0,17102,69116,make gds from an empty build folder: clk on the west edge; wide gates copied per 24 flops; SRAM write clock gates on a shared BUFx8 per branch two levels up; SLVT trunk; power recovery above 25 ps; repair on global routes without new SLVT; SLVT 0.99%; 6036 hold cells; a clone built in parallel wrote a byte-identical final DEF
@@ -82,3 +82,16 @@ signoff_tb3,387e818,sign-off,,,,,,,,signoff run of the ECO configuration --only 
 signoff_eco1b,bab9733,sign-off,-14.6,-192.6,9.2,,0,10972,70403,signoff run of the ECO configuration on eco1_final; every check but coverage mutants clocks sdc constrained exceptions record: SIGNOFF FAIL with 23 passed; slack fails (31 of 34212 ends); goals fail on setup_slack_ns and power_mw (152.69 mW); frozen equiv rtl gatesim lvs drc routing power ir pass; IR 2.04%
 model_1_3,a0193f9,model,,,,,,,,make -k model at two threads in 30 min: every target as expected; the revised 1.3 rule passes its seven targets (least bounds 17 20 11 14 6 6 cycles); the first 1.3 rule and the 1.2 rule fail under the credit gap
 ci_clean_clone_14,b28af7f,placement,,,,0,,,,.ci/run from a clean clone with HOME empty after signoff/pending gained the rows of 1.3: exit 0 in 4 min 50 s; apt-get update and install of make bc git python3; base lock design bench coverage mutants pass; floorplan check 7 of 7; scan shift and four-state runs pass; placed netlist proved equal to the RTL; early sign-off passed; the ECO configuration's lock design and bench pass
+eco1_timed_cut,69ce73f,ECO,-13.7,-403.0,9.1,0,0,10958.1,70111,timed form of the final rule cut at the allocator's ports (5039 patch cells and 91 registers); repairs on global routes without SLVT and one swap pass (working tree before 7a05898); global route after repair -40.2 ps; flow's SS setup after the timing ECO stage; SLVT 1.67%; standing cells swapped to LVT and SLVT in a trial gained 7 ps
+eco1_place_tries,69ce73f,global route,-28.2,-2830.0,35.0,,,,,same patch with other placements of the new cells; repair on global routes at SS: density 0.60 -28.2 ps; 0.50 -32.2; 0.85 timing-driven -68.9; 0.95 -71.8; no global placement -116.3; against -40.2 at 0.70
+eco1_cones,7a05898,ECO,35.6,0,9.1,0,0,10919.8,70045,whole cones of the 1463 moving state points copied (12186 cells and 91 registers) at seven threads; global route after repair +17.5 ps; SLVT 1.42%; workload power 152.55 mW (power check); density 0.60 gave +28.5 ps
+eco1_cones_lvt_start,7a05898,ECO,37.4,0,9.1,0,0,10883.4,69778,patch SLVT cells started as LVT; global route after repair -26.6 ps; the timing ECO stage took SLVT for 6.43% of the cells
+eco1_cones_budget,7a05898,ECO,33.8,0,9.0,0,0,,70061,make build with the threshold stage (SLVT tried as LVT then LVT as RVT; floor 34 ps); SLVT 1.18%; workload power 152.46 and with the RVT pass 152.44 mW; a repair margin of 25 ps or slew and cap margins of 0 at global route read 152.46 mW
+signoff_eco1c,7a05898,sign-off,34.2,0,9.0,,,,,signoff --only frozen slack power goals ir electrical on eco1_cones_budget: frozen electrical power ir pass; slack fails only on its pending row; goals fail on the old size bounds and on power 152.46 mW
+eco1_cones_shared,282c430,ECO,34.0,0,8.8,0,0,10810.6,68639,make build: whole cones copied and 3930 standing duplicates handing their loads to the patch (11755 cells swept); global route after repair +25.2 ps; timing ECO stage +35.0 ps; threshold stage 617 SLVT to LVT and 4774 LVT to RVT; SLVT 0.29%; all 37769 state points proved; scan shift 16 chains 16047 flops; four-state run and audit pass; workload power 152.38 mW (power check); 91 new registers on 11 clock leaves
+ci_clean_clone_15,747481d,CI,,,,,,,,.ci/run from a clean clone with HOME empty: exit 0 in 7 min 18 s; ci-function ci-flow and ci-eco1 (the rule proof 1742 of 1742 points after its self test; lock design bench of the ECO configuration) pass; lock N/A in the clone
+signoff_record13a,282c430,sign-off,34.2,0,8.9,,0,10811,68639,whole signoff run of the ECO configuration with --record on eco1_cones_shared: SIGNOFF FAIL with 30 passed; clocks fails on clock pin slew at TT (66.2 ps against 60 at 60 of 16047 pins on the leaves of the new registers); power 152.38 mW; hold FF 8.9 ps; the figures it wrote to runs/signoff.csv were not kept
+eco1_cones_final,89a1abe,ECO,33.8,0,8.9,0,0,10827.5,68885,make build: as eco1_cones_shared with the new registers on 48 ungated clock leaves (two at most on each); global route after repair +35.1 ps; timing ECO stage +36.0 ps; threshold stage 585 SLVT to LVT and 6660 LVT to RVT; SLVT 0.26%; worst TT clock pin slew 48.4 ps (flow extraction); all 37769 state points proved; scan shift 16 chains 16047 flops; four-state run and audit pass; workload power 152.38 mW (power check); make eco1-handoff: abstract check 4 of 4 and the timing views equal to flat timing at every port
+ci_clean_clone_16,efcfd05,CI,,,,,,,,.ci/run from a clean clone with HOME empty: exit 0 in 5 min 40 s; the rule proof by the equivalence checker EQUIVALENT; lock design bench of the ECO configuration pass; lock N/A in the clone
+signoff_record13b,89a1abe,sign-off,33.9,0,8.8,,0,10828,68885,whole signoff run of the ECO configuration with --record on eco1_cones_final (65 min): SIGNOFF FAIL with 30 passed; clocks fails on port register skew (80.6 ps at SS and 57.1 ps at TT against 45.45 for u_switch_alloc.loss_count[40] which ends scan chain 0 and sits on a clock net that also feeds tree buffers); hold SS TT FF 31.0 19.4 8.8 ps; power 152.38 mW; IR 2.04%; clock slew 48.3 ps; mutants 90% (control 85%); frozen 15525 added 11756 removed 61645 nets; 20 figures written to runs/signoff.csv
+eco1_leaf_only,89a1abe,ECO,31.1,0,7.7,0,0,,68690,try: new registers only on clock nets without tree buffers (working tree after 89a1abe; not kept); global route after repair +2.6 ps; timing ECO stage took SLVT for 5009 cells; after the threshold stage SLVT 1.08%; setup and hold below the aims

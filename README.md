@@ -29,11 +29,13 @@ two runs on that layout (signoff_record12, every check but the constraint audit,
 signoff_audit12, the constraint audit). Where the power goes, the tries and the figures
 of 1.0, 1.1 and 1.2 are in runs/power.rst.
 
-**Release 1.3 is in progress and not signed off.** It changes the allocator's age guard as
-a functional ECO on the routed layout of 1.2 (section Release 1.3). The patched RTL passes
-the testbench, and the routed ECO netlist is proved equal to its synthesis, but the ECO
-layout misses SS setup by 14.6 ps by sign-off with the placement of 1.2 held
-(runs/eco1.rst). The release of record stays 1.2.
+**Release 1.3 is built but not signed off, and not released.** It changes the
+allocator's age guard as a functional ECO on the routed layout of 1.2 (section Release
+1.3). On the ECO layout of commit 89a1abe the whole sign-off run of the ECO configuration
+(signoff_record13b) passed 30 checks and met SS setup (+33.9 ps), hold, power (152.38 mW)
+and the SLVT share (0.26%), but failed the clocks check on the port register skew of one
+new register, the end of scan chain 0 (80.6 ps at SS against 45.45 ps; runs/eco1.rst).
+The release of record stays 1.2.
 
 ## Targets and results
 
@@ -84,45 +86,51 @@ requests (doc/plan.rst, section Allocator). Two design reviews of the change (ro
 T6 and U1 to U4 of doc/design_review.rst) led to two revisions of the rule before the
 final one.
 
-The frozen design stays as it is: rtl/, tb/, the constraints and the flow scripts are
-unchanged, and `make` builds the layout of 1.2 byte for byte (a clean clone of 2dad901
+The frozen design stays as it is: rtl/, tb/, the constraints and the flow scripts of 1.2
+are unchanged, and `make` builds the layout of 1.2 byte for byte (a clean clone of 2dad901
 rebuilt its DEF, netlist and scan chains equal to the working build). The change is
 `eco/rtl.patch` and `eco/tb.patch`, applied by make to a copy under build/eco1/src, and the
 ECO configuration `signoff/trunkfish_rtr_eco1.toml`, which includes the locked limits
-unchanged and adds a frozen table and 1.3's goals.
+unchanged and adds a frozen table and 1.3's goals. `eco/rtl_plain.patch` writes the same
+rule plainly, as the reviews and the model read it, and `make eco1-rule-equiv` has the
+equivalence checker prove the patched design equal to the plain form.
 
 | target | aim of 1.3 | measured | run |
 |---|---|---|---|
 | wait of a head with its credit present one cycle in four | at most 15 *N* - 5 = 55 cycles | 12 cycles; the frozen RTL does not grant it in 400 | `make eco1-bench`, `make eco1-bench-frozen` |
 | locked testbench runs | all pass with 1.2's figures | 12 of 12, figures as 1.2 | `make eco1-bench` |
-| design, bench, coverage, mutants of the ECO configuration | pass | pass (100% lines and branches, 28 of 30 mutants) | signoff_tb2 |
-| frozen ports, pins, pin order, outline, clock tree, placement, M8, M9, V7, V8 | unchanged but the listed cells | 11 of 11 items pass: 7,747 cells added, 2,460 removed, none moved | eco1_final |
-| equivalence of the ECO netlist with the patched RTL | every state point | 37,769 of 37,769 proved against its synthesis | `make eco1-checks`, eco1_final |
-| sign-off of the ECO configuration | SIGNOFF PASS | FAIL: 23 checks pass (frozen, equiv, rtl, gatesim, LVS, DRC, routing, power, IR among them), slack and goals fail | signoff_eco1b |
-| SS setup | at least +31.8 ps | -14.6 ps, 31 ends (flow: -15.5 ps) | signoff_eco1b |
-| hold at the worst corner | at most 1 ps below 1.2 (+8.7 ps) | +9.2 ps | signoff_eco1b |
-| workload power | at most 1.2's 151.9 mW plus 0.5 mW | 152.69 mW | signoff_eco1b |
-| static IR drop | at most 0.05 points above 1.2 (2.04%) | 2.04% | signoff_eco1b |
-| SLVT share | at most 1.32% | 7.22% | `make eco1-checks` |
+| design, bench, coverage, mutants of the ECO configuration | pass | pass (100% lines and branches; 90% of mutants, 85% in the control logic) | signoff_record13b |
+| frozen ports, pins, pin order, outline, clock tree, placement, M8, M9, V7, V8 | unchanged but the listed cells | 11 of 11 items pass: 15,525 cells added, 11,756 removed, none resized or moved, 61,645 nets rerouted | signoff_record13b |
+| equivalence of the ECO netlist with the patched RTL | every state point | 37,769 of 37,769 proved against its synthesis; sign-off's equiv and rtl pass | `make eco1-checks`, signoff_record13b |
+| sign-off of the ECO configuration | SIGNOFF PASS | FAIL: 30 checks pass, clocks fails on the port register skew of one new register (80.6 ps at SS against 45.45 ps) | signoff_record13b |
+| SS setup | at least +31.8 ps | +33.9 ps (flow: +33.8 ps) | signoff_record13b |
+| hold at SS, TT and FF | at most 1 ps below 1.2 (+31.3, +18.8, +8.7 ps) | +31.0, +19.4, +8.8 ps | signoff_record13b |
+| workload power | at most 1.2's 151.9 mW plus 0.5 mW | 152.38 mW | signoff_record13b |
+| static IR drop | at most 0.05 points above 1.2 (2.04%) | 2.04% | signoff_record13b |
+| SLVT share | at most 1.32% | 0.26% | `make eco1-checks` |
+| port register skew, clock pin slew | within the locked limits (45.45 ps, 60 ps) | 80.6 ps (one register, the end of scan chain 0), 48.3 ps | signoff_record13b |
 | scan shift, four-state run, removed cells | pass | pass, 16 chains of 16,047 flops; 0 removed cells | `make eco1-checks` |
 
-The figures of 1.3 come from the layout eco1_final, built from the rule of commit 387e818
-and the flow of bab9733 in the working build, and from the sign-off runs signoff_eco1b
-(every check of the ECO configuration but coverage, mutants, the constraint audit and the
-record) and signoff_tb3 (design, bench, coverage and mutants). Not run on 1.3: the
-constraint audit (clocks, sdc, constrained, exceptions), `--record`, the loop path report,
-the hand-off views and a release run. The checks `antenna` and `levels` had nothing to
-judge, as on 1.2. Each run is a row of runs/runs.csv.
+The figures of 1.3 come from the layout eco1_cones_final, built by make at eight threads
+from commit 89a1abe in the working build, and from the whole sign-off run of the ECO
+configuration with `--record` on it (signoff_record13b), whose figures stand in
+runs/signoff.csv though the run failed. Each run is a row of runs/runs.csv, and
+runs/eco1.rst gives the patch, the layout runs, the loop's paths and a table of 1.2
+against 1.3. Not made: a layout that mends the port register skew, and the release run
+(`make signoff SIGNOFF_FLAGS=--release` from a clean clone, which now builds and judges
+both configurations).
 
-The functional patch is built by `scripts/eco_cones.py`: the frozen and the patched RTL are
-synthesized with the allocator kept as a module, database nets that carry the old
-allocator's outputs hand their loads to the new ones, and the patched logic is copied in,
-cut wherever a database net of equal function exists. Reuse of a net, each carrier and
-every state point that reads the allocator's registers are proved equal to the flat
-synthesis of the patched RTL by a miter and the equivalence checker's SAT solver, since
-random simulation alone let rare differences through (runs/eco1.rst). `flow/eco1.tcl`
-places the patch with every standing cell locked, routes the whole block again and hands
-the result to the timing ECO stage of the frozen flow.
+The functional patch is built by `scripts/eco_cones.py`: every state point whose function
+moves between the 1.2 database and the flat synthesis of the patched RTL takes its whole
+fan-in cone from that synthesis, reading only registers and inputs, and a standing net
+that a patch net equals hands its loads to it, so that the allocator loop is laid out anew
+where its old cones stood. Each shared net and every state point that reads the patch is
+proved equal to the flat synthesis by a miter and the equivalence checker's SAT solver.
+`flow/eco1.tcl` places the patch with every standing cell locked, routes the whole block
+again and repairs it; the timing ECO stage of the frozen flow follows, and
+`flow/eco1_slvt.tcl` gives SLVT and LVT cells of the ECO back where timing allows. An
+earlier patch that cut the change at the allocator's ports and reused standing logic
+missed SS setup by 14.6 ps (signoff_eco1b).
 
 ## Release 1.2
 
@@ -142,9 +150,11 @@ in 1.1 (270.3 ps, still 40.6 ps earlier than 1.0), and SS setup is 1.0 ps lower
 Version 1.2 is the layout built from commit 4cd23d6 (flow of c774f6c, record of
 4cd23d6), signed off by the release run `release_1_2`: `make signoff
 SIGNOFF_FLAGS=--release` in a clean clone with an empty build folder, placed beside the
-locked folder so that the lock was judged (runs/release_1_2.rst). Later commits change
-only the documents and runs/, so a clone of any later commit builds the same layout, and
-one checked out at 4cd23d6 rebuilds it by the same command. The hand-off views come from
+locked folder so that the lock was judged (runs/release_1_2.rst). Later commits add
+release 1.3 beside the frozen design and change none of the 1.2 layout's inputs (a clean
+clone of 2dad901 rebuilt its DEF, netlist and scan chains byte for byte), so a clone of a
+later commit builds the same layout, and one checked out at 4cd23d6 rebuilds it by the
+same command. The hand-off views come from
 `make handoff` on that layout (doc/integration.rst, section Layout figures), and equal
 those of the working build:
 
@@ -287,13 +297,13 @@ Open:
 - Power that only an RTL change can give back is listed in runs/power.rst (section Power
   that only the RTL can recover): about 2.7 mW in free-running registers that hold their
   value through an enable, most of it the route stores of the input units.
-- signoff/pending lists every miss with its figure: the three missed aims of 1.2 under
-  keys of the project's own (`clock_latest_sink_aim` 270.3 ps, `workload_power_aim`
-  151.9 mW, `hold_cells_aim` 3,581), and for 1.3 the ECO configuration's slack (-14.6 ps)
-  and goals (setup 31.8 ps, power 152.69 mW against 152.4 mW) and `eco1_slvt_share_aim`
-  (7.22%). The lock check passes with the file for both configurations. A release run
-  counts these rows as open, so a release of 1.3 needs them closed or moved. No sign-off
-  check and no bench item failed on 1.2, and tb/pending is empty.
+- Open aims, listed here and not in signoff/pending, since a release run counts every
+  pending row as open (as 1.1 did): the three missed aims of 1.2, under keys of the
+  project's own, `clock_latest_sink_aim` (270.3 ps against 245 ps at the latest SS
+  sink; flow/clock_report.tcl on layout_1_2), `workload_power_aim` (151.9 mW against
+  150 mW; signoff_record12) and `hold_cells_aim` (3,581 hold cells against 3,000;
+  scripts/hold_buffers.py on layout_1_2). No sign-off check and no bench item failed on
+  1.2, tb/pending is empty, and no signoff/pending file stands.
 - Checks with nothing to judge (N/A): `frozen` (no ECO configuration freezes anything),
   `antenna` (ASAP7 has no antenna rules) and `levels` (no hardened block). The DRC deck
   ran on 71 of the die's 351 windows, and 70,526 markers (1.1: 72,190) in 12 rules that
@@ -306,13 +316,13 @@ Open:
 - Known weaknesses, listed in doc/design_review.rst: in 1.0 to 1.2 the age guard bounds a
   buffered head's wait only while its credit stays present (L5, found by the input
   pipeline model). The patch of 1.3 bounds it at ``yp``, ``ym``, ``ep`` and ``em`` (15 *N*
-  - 5 cycles) but is not released. Outside that bound stay an input with several aged
+  - 5 cycles); it is built but not yet signed off or released. Outside that bound stay an input with several aged
   heads (W1) and ``xp``, ``xm`` and ``lc``, where round robin can still pass a head whose
   credit comes and goes, as in 1.2 (W2).
-- Release 1.3: the ECO layout misses SS setup (W3), its SLVT share is 7.22% against the
-  1.32% aimed at, and the whole sign-off of the ECO configuration, the loop path report,
-  the hand-off views and the release run have not run on it (runs/eco1.rst, section What
-  failed or was not run).
+- Release 1.3: the ECO layout fails sign-off's clocks check on the port register skew of
+  the register that ends scan chain 0 (80.6 ps at SS against 45.45 ps), so 1.3 is not
+  signed off; its workload power (152.38 mW) lies 0.02 mW under its aim; the release run
+  has not been made (runs/eco1.rst, section What failed or was not run).
 - Two mutants survive: an SRAM clock gate's test enable stuck at 1, which changes no pin in
   functional mode, and the ring node's `holding & done`, which equals `done` in every
   reachable state.
@@ -333,10 +343,11 @@ It runs the sign-off command's lock, design, bench and mutant checks beside the 
 through global placement (restricted libraries, synthesis, floorplan, placement with scan
 chains), the floorplan and scan check, the scan shift and four-state reset simulations,
 the equivalence proof of the placed netlist and the early sign-off of the placed DEF.
-It then runs the ECO configuration's lock, design and bench checks on the patched sources
-of 1.3. CI (`.ci/run`) passed from a clean clone of commit b28af7f with HOME empty in
-5 minutes (exit 0, ci_clean_clone_14 in runs/runs.csv), as it had from 9b5afd0 and 249d0f7
-(ci_clean_clone_13 and 12); later commits change only the README and the run table.
+It then proves the timed 1.3 rule equal to the plain one and runs the ECO configuration's
+lock, design and bench checks on the patched sources of 1.3. CI (`.ci/run`) passed from a
+clean clone of commit 747481d with HOME empty in 7 minutes (exit 0, ci_clean_clone_15 in
+runs/runs.csv), as it had from b28af7f and 9b5afd0 (ci_clean_clone_14 and 13); later
+commits change only the documents and the run records.
 
 | target | what it does |
 |---|---|
@@ -350,9 +361,11 @@ of 1.3. CI (`.ci/run`) passed from a clean clone of commit b28af7f with HOME emp
 | `make model` | the Murphi protocol models (outside CI; needs the rumur package) |
 | `make views` | fresh copies of the generated pin order and bump list, which the sign-off compares with the committed ones |
 | `make floorplan-picture` | the README's floorplan picture from the routed DEF |
-| `make signoff` | every stage to GDS, the project's own checks, the views, then the whole sign-off run; `SIGNOFF_FLAGS=--release` makes it the release run |
+| `make signoff` | every stage to GDS, the project's own checks, the views, then the whole sign-off run of the base configuration, then `make signoff-eco1`; `SIGNOFF_FLAGS=--release` makes both release runs |
 | `make eco1-src eco1-bench eco1-bench-frozen` | the patched sources of 1.3 under build/eco1/src, and the testbench on the patched and on the frozen RTL |
 | `make eco1-patch eco1 eco1-gds eco1-checks` | the functional ECO of 1.3 on the routed layout of 1.2: the proved patch, the layout, its GDS, and the own checks of its netlist (scan shift, four-state run, audit, proof against the patched RTL) |
+| `make eco1-rule-equiv eco1-rule-equiv-selftest eco1-frozen eco1-handoff` | the proof that the timed 1.3 rule equals the plain one and its self test on a wrong form, the frozen table of the ECO layout for sign-off, and the hand-off views of the ECO layout under build/eco1/handoff |
+| `make signoff-eco1` | the ECO of 1.3 from the 1.2 database to its sign-off run (part of `make signoff`) |
 
 The project needs the sign-off command `signoff` (the sign-off of record) and the tools
 listed with their versions in [tools/README.rst](tools/README.rst), which also holds
