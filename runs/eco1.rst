@@ -186,7 +186,7 @@ the final DEF, without the supply mesh).
 the routed netlist against the synthesis of the patched RTL (the self test sees the same
 proof reject the frozen layout), scan shift through all 16 chains (16,047 flops, 1,053 to
 1,069 in the core chains), the four-state run (49 control outputs known after reset) and
-the cell audit (0 removed cells, SLVT 0.29%).
+the cell audit (0 removed cells, SLVT 0.26%).
 
 Sign-off of the ECO configuration
 ---------------------------------
