@@ -418,6 +418,8 @@ sign-off caught 28 of 30 mutants (20 of 20 in the control logic).
        buffers of the tree: 80.6 ps of port register skew at SS against 45.45 ps.
      - medium
      - Open. Letting new registers take only nets without tree buffers moved the ECO's
-       repairs off their aims (runs/eco1.rst, eco1_leaf_only).
+       repairs off their aims (eco1_leaf_only); moving that register alone to an
+       allocator leaf met the skew by the flow's timing but put power 0.05 mW over its
+       aim (eco1_port_try; runs/eco1.rst).
      - clocks check of the ECO configuration
      - Not yet: fails in signoff_record13b.

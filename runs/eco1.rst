@@ -213,8 +213,12 @@ tree, so it is clocked 81 ps before the mean of the port registers at SS. The ru
 (signoff_record13a, new registers on the nearest allocator leaves) had failed the same
 check on clock pin slew at TT instead (66.2 ps at 60 pins). A try that let new registers
 take only nets without tree buffers on them moved the repairs' balance: +2.6 ps on global
-routes, +31.1 ps and hold +7.7 ps at the end, 1.08% SLVT (eco1_leaf_only); it was not kept,
-and the port register skew of 1.3 stays open.
+routes, +31.1 ps and hold +7.7 ps at the end, 1.08% SLVT (eco1_leaf_only). A second try moved
+only that register to the leaf of the nearest allocator register, whose clock arrives with
+the rest (eco1_port_try): setup +33.9 ps, hold +9.2 ps at FF and a worst TT clock pin slew of
+47.9 ps by the flow's timing, but a workload power of 152.45 mW against the aim of 152.4 mW.
+Neither was kept, and the port register skew of 1.3 stays open; its whole sign-off was not
+run.
 
 Every other aim of 1.3 is met by sign-off on that layout: SS setup +33.9 ps at every end
 (aim +31.8 ps), hold +31.0, +19.4 and +8.8 ps at SS, TT and FF (aims +30.3, +17.8, +7.7),
@@ -302,7 +306,8 @@ What failed or was not run
 
 - Port register skew: the register that ends scan chain 0 is clocked 80.6 ps from the
   mean of the port registers at SS (limit 45.45 ps), so the ECO configuration's sign-off
-  fails its clocks check (signoff_record13b). 1.3 is therefore not signed off, and the
+  fails its clocks check (signoff_record13b). Moving that register alone to an allocator
+  leaf mends it by the flow's timing but puts power 0.05 mW over its aim (eco1_port_try). 1.3 is therefore not signed off, and the
   release run from a clean clone was not made.
 - The figures that signoff_record13b wrote to runs/signoff.csv for the ECO configuration
   come from a run that failed; the layout that mends the skew needs its own run.

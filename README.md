@@ -321,8 +321,10 @@ Open:
   credit comes and goes, as in 1.2 (W2).
 - Release 1.3: the ECO layout fails sign-off's clocks check on the port register skew of
   the register that ends scan chain 0 (80.6 ps at SS against 45.45 ps), so 1.3 is not
-  signed off; its workload power (152.38 mW) lies 0.02 mW under its aim; the release run
-  has not been made (runs/eco1.rst, section What failed or was not run).
+  signed off; its workload power (152.38 mW) lies 0.02 mW under its aim, and a try that
+  moves that register to an allocator leaf mends the skew by the flow's timing but reads
+  152.45 mW (eco1_port_try); the release run has not been made (runs/eco1.rst, section
+  What failed or was not run).
 - Two mutants survive: an SRAM clock gate's test enable stuck at 1, which changes no pin in
   functional mode, and the ring node's `holding & done`, which equals `done` in every
   reachable state.
