@@ -297,13 +297,16 @@ Open:
 - Power that only an RTL change can give back is listed in runs/power.rst (section Power
   that only the RTL can recover): about 2.7 mW in free-running registers that hold their
   value through an enable, most of it the route stores of the input units.
-- Open aims, listed here and not in signoff/pending, since a release run counts every
-  pending row as open (as 1.1 did): the three missed aims of 1.2, under keys of the
-  project's own, `clock_latest_sink_aim` (270.3 ps against 245 ps at the latest SS
-  sink; flow/clock_report.tcl on layout_1_2), `workload_power_aim` (151.9 mW against
-  150 mW; signoff_record12) and `hold_cells_aim` (3,581 hold cells against 3,000;
-  scripts/hold_buffers.py on layout_1_2). No sign-off check and no bench item failed on
-  1.2, tb/pending is empty, and no signoff/pending file stands.
+- signoff/pending lists every miss with its figure: the three missed aims of 1.2, under
+  keys of the project's own, `clock_latest_sink_aim` (270.3 ps against 245 ps at the
+  latest SS sink; flow/clock_report.tcl on layout_1_2), `workload_power_aim` (151.9 mW
+  against 150 mW; signoff_record12) and `hold_cells_aim` (3,581 hold cells against 3,000;
+  scripts/hold_buffers.py on layout_1_2), and for 1.3 `trunkfish_rtr_eco1:clocks`, the
+  port register skew of 80.6 ps (signoff_record13b). The lock check passes with the file
+  for both configurations. A release run counts every pending row as open, so before the
+  release run of 1.3 the skew must be mended and the aims of 1.2 moved to this list, as
+  1.1 and 1.2 did. No sign-off check and no bench item failed on 1.2, and tb/pending is
+  empty.
 - Checks with nothing to judge (N/A): `frozen` (no ECO configuration freezes anything),
   `antenna` (ASAP7 has no antenna rules) and `levels` (no hardened block). The DRC deck
   ran on 71 of the die's 351 windows, and 70,526 markers (1.1: 72,190) in 12 rules that
