@@ -96,3 +96,4 @@ ci_clean_clone_16,efcfd05,CI,,,,,,,,.ci/run from a clean clone with HOME empty: 
 signoff_record13b,89a1abe,sign-off,33.9,0,8.8,,0,10828,68885,whole signoff run of the ECO configuration with --record on eco1_cones_final (65 min): SIGNOFF FAIL with 30 passed; clocks fails on port register skew (80.6 ps at SS and 57.1 ps at TT against 45.45 for u_switch_alloc.loss_count[40] which ends scan chain 0 and sits on a clock net that also feeds tree buffers); hold SS TT FF 31.0 19.4 8.8 ps; power 152.38 mW; IR 2.04%; clock slew 48.3 ps; mutants 90% (control 85%); frozen 15525 added 11756 removed 61645 nets; 20 figures written to runs/signoff.csv
 eco1_leaf_only,89a1abe,ECO,31.1,0,7.7,0,0,,68690,try: new registers only on clock nets without tree buffers (working tree after 89a1abe; not kept); global route after repair +2.6 ps; timing ECO stage took SLVT for 5009 cells; after the threshold stage SLVT 1.08%; setup and hold below the aims
 eco1_port_try,8a3c760,ECO,33.9,0,9.2,0,0,,69036,try: as eco1_cones_final with the register that ends scan chain 0 on the leaf of the nearest allocator register (working tree after 8a3c760; not kept); its clock then arrives with the others (flow timing); worst TT clock pin slew 47.9 ps; SLVT 0.28%; workload power 152.45 mW (power check) against the aim of 152.4
+ci_clean_clone_17,4fbf081,CI,,,,,,,,.ci/run from a clean clone with HOME empty: exit 0 in 4 min 31 s; the rule proof by the equivalence checker EQUIVALENT; lock design bench of the ECO configuration pass; lock N/A in the clone

@@ -350,9 +350,8 @@ chains), the floorplan and scan check, the scan shift and four-state reset simul
 the equivalence proof of the placed netlist and the early sign-off of the placed DEF.
 It then proves the timed 1.3 rule equal to the plain one and runs the ECO configuration's
 lock, design and bench checks on the patched sources of 1.3. CI (`.ci/run`) passed from a
-clean clone of commit 747481d with HOME empty in 7 minutes (exit 0, ci_clean_clone_15 in
-runs/runs.csv), as it had from b28af7f and 9b5afd0 (ci_clean_clone_14 and 13); later
-commits change only the documents and the run records.
+clean clone of commit 4fbf081 with HOME empty in 4 min 31 s (exit 0, ci_clean_clone_17 in
+runs/runs.csv), as it had from efcfd05 and 747481d (ci_clean_clone_16 and 15).
 
 | target | what it does |
 |---|---|
