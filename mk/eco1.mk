@@ -55,6 +55,7 @@ ECO1_KEPT_INSTANCE := u_switch_alloc
 ECO1_PATCH_DIR     := $(ECO1)/patch
 ECO1_STAGES        := $(ECO1)/stages
 ECO1_LAYOUT        := $(ECO1)/layout
+ECO1_SLVT          := $(ECO1)/slvt
 ECO1_START          = $(LAYOUT)/final.odb
 # Incremental routing of the patch left overflow that detailed routing could not clear,
 # so every signal net is routed again (runs/eco1.rst).
@@ -84,7 +85,8 @@ $(ECO1_PATCH_DIR)/edits.tcl: scripts/eco_cones.py $$(LAYOUT)/final.v $(ECO1_SYNT
 
 # the layout of 1.3: the patch placed and routed on the 1.2 database and the timing ECO
 # stage of the frozen flow on the result, under build/eco1/stages; then the ECO's
-# threshold budget, which writes the final layout under build/eco1/layout
+# threshold budget under build/eco1/slvt, and the clock leaves of the new port registers,
+# which writes the final layout under build/eco1/layout
 ECO1_ROUTE_INPUTS = flow/settings.tcl $(LAYOUT_TOOL_OPTIONS) flow/eco1.tcl flow/report.tcl $(LAYOUT_SDC)
 
 $(ECO1_STAGES)/4_route.odb: $$(ECO1_START) $(ECO1_PATCH_DIR)/edits.tcl $$(ECO1_ROUTE_INPUTS)
@@ -96,9 +98,13 @@ $(ECO1_STAGES)/4_route.odb: $$(ECO1_START) $(ECO1_PATCH_DIR)/edits.tcl $$(ECO1_R
 $(ECO1_STAGES)/final.odb: $(ECO1_STAGES)/4_route.odb $$(ECO_INPUTS)
 	LAYOUT_DIR=$(ECO1_STAGES) $(PNR) $(ECO1_STAGES)/5_eco.log flow/eco.tcl
 
-$(ECO1_LAYOUT)/final.odb: $(ECO1_STAGES)/final.odb flow/eco1_slvt.tcl flow/settings.tcl flow/report.tcl $(LAYOUT_SDC)
+$(ECO1_SLVT)/final.odb: $(ECO1_STAGES)/final.odb flow/eco1_slvt.tcl flow/settings.tcl flow/report.tcl $(LAYOUT_SDC)
 	@mkdir -p $(@D)
-	LAYOUT_DIR=$(ECO1_LAYOUT) ECO1_STAGE_DIR=$(ECO1_STAGES) $(PNR) $(ECO1_LAYOUT)/6_slvt.log flow/eco1_slvt.tcl
+	LAYOUT_DIR=$(ECO1_SLVT) ECO1_STAGE_DIR=$(ECO1_STAGES) $(PNR) $(ECO1_SLVT)/6_slvt.log flow/eco1_slvt.tcl
+
+$(ECO1_LAYOUT)/final.odb: $(ECO1_SLVT)/final.odb flow/eco1_port.tcl flow/settings.tcl flow/report.tcl $(LAYOUT_SDC)
+	@mkdir -p $(@D)
+	LAYOUT_DIR=$(ECO1_LAYOUT) ECO1_SLVT_DIR=$(ECO1_SLVT) $(PNR) $(ECO1_LAYOUT)/7_port.log flow/eco1_port.tcl
 	cp $(ECO1_STAGES)/scan_chains.txt $(ECO1_LAYOUT)/scan_chains.txt
 
 $(ECO1_LAYOUT)/final.gds: $(ECO1_LAYOUT)/final.odb scripts/merge_gds.py
