@@ -7,10 +7,10 @@ source flow/report.tcl
 # output. Its nearest standing register may hang on a net of the trunk that the input
 # registers share, whose clock comes early, while a register on a port path must be
 # clocked within 5% of the period of the mean arrival of clk at its registers. On the
-# routed layout, each register on a port path whose arrival at SS, TT or FF (midway between
-# early and late) lies further than that limit from the mean takes instead the nearest leaf
-# net (a net of the clock that drives register clock pins alone) whose arrival lies within
-# the aim at every corner. Only the two clock nets change: no cell moves, and the other
+# routed layout, each ungated register on a port path whose arrival at SS, TT or FF (midway
+# between early and late) lies further than that limit from the mean takes instead the
+# nearest ungated leaf net (a net of the clock, behind buffers alone, that drives register
+# clock pins alone) whose arrival lies within the aim at every corner. Only the two clock nets change: no cell moves, and the other
 # wires stay.
 # 5% of the 909 ps period is 45.45 ps; the aim leaves room for the rerouted leaf.
 set eco1_port_limit 45.45
@@ -113,7 +113,41 @@ foreach {name pin} $register_clock_pins {
   }
 }
 
-# leaf nets of clk: clock nets driven by a buffer that feed register clock pins alone
+# the port behind a clock net when buffers alone lie between them, else {}
+set clock_roots [dict create]
+proc clock_root {net} {
+  global clock_roots
+  set start [$net getName]
+  if {[dict exists $clock_roots $start]} {
+    return [dict get $clock_roots $start]
+  }
+  set root {}
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      set root [[lindex [$net getBTerms] 0] getName]
+      break
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set input [[$driver findITerm A] getNet]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net $input
+  }
+  dict set clock_roots $start $root
+  return $root
+}
+
+# leaf nets of clk: clock nets behind buffers alone from the port clk (no clock gate) that
+# feed register clock pins alone
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -133,7 +167,8 @@ foreach net [$block getNets] {
       set leaf 0
     }
   }
-  if {$leaf && $driver ne {} && [string match BUF* [[$driver getMaster] getName]] && [llength $sinks] > 0} {
+  if {$leaf && $driver ne {} && [string match BUF* [[$driver getMaster] getName]] && [llength $sinks] > 0
+      && [clock_root $net] eq "clk"} {
     lappend leaves [list $net [lindex $sinks 0]]
   }
 }
@@ -142,6 +177,9 @@ set moves {}
 foreach inst $misses {
   lassign [$inst getLocation] x y
   set own [[$inst findITerm CLK] getNet]
+  if {[clock_root $own] ne "clk"} {
+    error "eco1_port: [$inst getName] is clocked through a gate, and only an ungated register may change leaf"
+  }
   set distances {}
   foreach entry $leaves {
     lassign $entry net sink
