@@ -417,9 +417,17 @@ sign-off caught 28 of 30 mutants (20 of 20 in the control logic).
        ``scan_out[0]`` and so is a port register, and it took a clock net that also feeds
        buffers of the tree: 80.6 ps of port register skew at SS against 45.45 ps.
      - medium
-     - Open. Letting new registers take only nets without tree buffers moved the ECO's
-       repairs off their aims (eco1_leaf_only); moving that register alone to an
-       allocator leaf met the skew by the flow's timing but put power 0.05 mW over its
-       aim (eco1_port_try; runs/eco1.rst).
-     - clocks check of the ECO configuration
-     - Not yet: fails in signoff_record13b.
+     - A last stage on the routed layout (``flow/eco1_port.tcl``) moves any ungated
+       register of a port path that lies beyond 5% of the period from the mean arrival
+       to the nearest ungated leaf within 30 ps, rerouting only the two clock nets, so
+       the repairs and power of the ECO stand as they were. That register went from
+       80.6 to 6.9 ps (eco1_port_final). Earlier tries: new registers on nets without
+       tree buffers only moved the repairs off their aims (eco1_leaf_only); moving the
+       register before the repairs put power 0.05 mW over its aim (eco1_port_try); the
+       nearest leaf of any kind lay behind a clock gate and the ECO proof rejected it
+       (eco1_port_gated).
+     - clocks check of the ECO configuration; ``make eco1-checks`` (proof of every state
+       point, clock pins included)
+     - Proof passes (37,769 of 37,769); the whole run signoff_record13c on
+       eco1_port_final had passed 26 checks with the clocks check still running when
+       this was written.

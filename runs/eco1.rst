@@ -103,7 +103,32 @@ frozen flow (``flow/eco.tcl``) then repairs the extracted layout under
 as LVT, and each LVT cell as RVT, from the most slack down, and keeps the slower flavour
 where the worst path through it stays at 34 ps or more (585 of 696 SLVT cells went to LVT,
 6,660 of 9,790 LVT cells to RVT). A flavour of a master has its footprint and pins, so no
-cell moves and no wire changes.
+cell moves and no wire changes. That stage writes ``build/eco1/slvt``.
+
+The last stage, ``flow/eco1_port.tcl``, writes the final layout to ``build/eco1/layout``.
+On the routed and extracted layout it finds the register of every port of ``clk`` (the
+start or end of the worst path through the port) and measures each one's clock arrival
+at SS, TT and FF, midway between early and late, against the mean arrival of ``clk`` at its
+registers (the helper that the constraints source). A register further than 5% of the
+period (45.45 ps) from the mean takes the nearest ungated leaf net of the clock (behind
+buffers alone from the port ``clk``, driving register clock pins alone) whose own
+registers lie within 30 ps of the mean at every corner; only the old and the new clock
+net are routed again, and no cell moves. The stage stops if the moved register is still
+beyond 30 ps after routing, or if it sits behind a clock gate. On the final layout one
+register qualified: ``u_switch_alloc.loss_count[40]``, the new register that ends scan
+chain 0 in place of its output inverter and so drives ``scan_out[0]``. It sat on a net of
+the trunk that also feeds tree buffers (``clknet_leaf_15_clk``), 80.6 ps before the mean
+at SS, and moved to the leaf ``clknet_leaf_140_clk`` 10.80 um away: 6.9 ps from the mean
+after routing, SS setup +33.8 ps, FF hold +8.76 ps (+8.85 before), 0 routing violations.
+
+Two earlier forms of the stage were discarded. The first took every register of a port
+path beyond 30 ps and read clock gates as registers: it moved some hundreds of standing
+input registers, which are clocked early on purpose, and stopped on its own check
+(``in_flit[125]`` of ``lc`` still 33.1 ps from the mean after routing). The second acted
+only beyond the limit but took the nearest leaf of any kind, ``_017569__copy5_leaf0``
+2.27 um away, which lies behind a clock gate: the proof of ``make eco1-checks`` rejected
+that netlist (37,768 of 37,769 state points proved; ``u_switch_alloc.loss_count[40]/CLK``
+differs), and its whole sign-off run was stopped. The stage now takes ungated leaves only.
 
 .. list-table:: Allocator loop at SS by run (worst setup; total and failing ends where shown)
    :header-rows: 1

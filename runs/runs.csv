@@ -97,3 +97,6 @@ signoff_record13b,89a1abe,sign-off,33.9,0,8.8,,0,10828,68885,whole signoff run o
 eco1_leaf_only,89a1abe,ECO,31.1,0,7.7,0,0,,68690,try: new registers only on clock nets without tree buffers (working tree after 89a1abe; not kept); global route after repair +2.6 ps; timing ECO stage took SLVT for 5009 cells; after the threshold stage SLVT 1.08%; setup and hold below the aims
 eco1_port_try,8a3c760,ECO,33.9,0,9.2,0,0,,69036,try: as eco1_cones_final with the register that ends scan chain 0 on the leaf of the nearest allocator register (working tree after 8a3c760; not kept); its clock then arrives with the others (flow timing); worst TT clock pin slew 47.9 ps; SLVT 0.28%; workload power 152.45 mW (power check) against the aim of 152.4
 ci_clean_clone_17,4fbf081,CI,,,,,,,,.ci/run from a clean clone with HOME empty: exit 0 in 4 min 31 s; the rule proof by the equivalence checker EQUIVALENT; lock design bench of the ECO configuration pass; lock N/A in the clone
+eco1_port_first,e14e835,ECO,,,,,,,,try of the port stage (flow/eco1_port.tcl) on eco1_cones_final: every register of a port path beyond 30 ps moved and clock gates read as registers; some hundreds of standing input registers moved; the stage stopped on its own check (u_input_lc in_flit[125] 33.1 ps from the mean after routing); discarded
+eco1_port_gated,e14e835,ECO,33.8,0,8.9,0,0,,68885,port stage acting only beyond 45.45 ps: loss_count[40] from 80.6 to 3.8 ps on the nearest leaf _017569__copy5_leaf0 which lies behind a clock gate; the proof of make eco1-checks rejected the netlist (37768 of 37769 points; loss_count[40]/CLK differs); its whole sign-off run stopped; discarded
+eco1_port_final,16fdb30,ECO,33.8,0,8.76,0,0,10827.5,68885,make build: eco1_cones_final and the port stage on ungated leaves only; loss_count[40] (end of scan chain 0) from clknet_leaf_15_clk 80.6 ps off the mean at SS to clknet_leaf_140_clk 10.80 um away 6.9 ps off; two clock nets rerouted; 0 routing violations; all 37769 state points proved; scan shift 16 chains 16047 flops; four-state run and audit pass (SLVT 0.26%)

@@ -29,12 +29,15 @@ two runs on that layout (signoff_record12, every check but the constraint audit,
 signoff_audit12, the constraint audit). Where the power goes, the tries and the figures
 of 1.0, 1.1 and 1.2 are in runs/power.rst.
 
-**Release 1.3 is built but not signed off, and not released.** It changes the
+**Release 1.3 is built but not yet signed off, and not released.** It changes the
 allocator's age guard as a functional ECO on the routed layout of 1.2 (section Release
-1.3). On the ECO layout of commit 89a1abe the whole sign-off run of the ECO configuration
-(signoff_record13b) passed 30 checks and met SS setup (+33.9 ps), hold, power (152.38 mW)
-and the SLVT share (0.26%), but failed the clocks check on the port register skew of one
-new register, the end of scan chain 0 (80.6 ps at SS against 45.45 ps; runs/eco1.rst).
+1.3). The whole sign-off run on the ECO layout of commit 89a1abe (signoff_record13b) failed
+only the clocks check, on the port register skew of the new register that ends scan chain
+0 (80.6 ps at SS against 45.45 ps). Commit 16fdb30 adds a last layout stage that moves that
+register to an ungated leaf of typical latency (6.9 ps from the mean, two clock nets
+rerouted, no cell moved; the proof of all 37,769 state points passes). The whole run
+with `--record` on that layout (signoff_record13c) had passed 26 checks, power, equiv and
+frozen among them, with the clocks check still running when this was written.
 The release of record stays 1.2.
 
 ## Targets and results
