@@ -347,3 +347,11 @@ What failed or was not run
 - Weaknesses W1 (several aged heads at one input) and W2 (``xp``, ``xm`` and ``lc`` with
   a credit that comes and goes, as in 1.2) stay listed in doc/design_review.rst.
 - No signal layer is kept unchanged: every signal net is routed again.
+- Mutants of the ECO configuration that the testbench does not catch (signoff_record13c,
+  which passes the locked limits): beside the two of 1.2 (an SRAM clock gate's test enable
+  stuck at 1, and the ring node's ``holding & done``), four in the new allocator logic,
+  each still needing a better test in ``eco/tb.patch``: survivor 23, ``!aged[i][b]`` stuck
+  at 0 in ``vc_ahead`` (line 132); survivor 91, the configuration reset stuck inactive in
+  the reset of ``aged`` (line 267; a reset in mid-wait with an aged head is not run);
+  survivors 105 and 108, the first-waiting term of ``aged_ahead`` stuck (line 178; the
+  bench never has two aged inputs at one output where the first waiting one loses).
