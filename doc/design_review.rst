@@ -428,6 +428,7 @@ sign-off caught 28 of 30 mutants (20 of 20 in the control logic).
        (eco1_port_gated).
      - clocks check of the ECO configuration; ``make eco1-checks`` (proof of every state
        point, clock pins included)
-     - Proof passes (37,769 of 37,769); the whole run signoff_record13c on
-       eco1_port_final had passed 26 checks with the clocks check still running when
-       this was written.
+     - Proof passes (37,769 of 37,769). The whole run signoff_record13c on
+       eco1_port_final passed every clocks item (port register skew 40.8 ps, limit
+       45.45) and failed clocks only on its stale pending row, which is now removed; a
+       run without the row has not been made.

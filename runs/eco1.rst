@@ -245,7 +245,27 @@ the rest (eco1_port_try): setup +33.9 ps, hold +9.2 ps at FF and a worst TT cloc
 Neither was kept, and the port register skew of 1.3 stays open; its whole sign-off was not
 run.
 
-Every other aim of 1.3 is met by sign-off on that layout: SS setup +33.9 ps at every end
+The port stage (section Layout) then moved that register to an ungated leaf, and
+``signoff run signoff/trunkfish_rtr_eco1.toml -j 8 --record`` on the new final layout
+(eco1_port_final, signoff_record13c, 2 hours, as the constraint audit shared the cores
+with ``make eco1-checks`` at first) read::
+
+    PASS  (the same 30 checks as above)
+    FAIL  clocks       16 of 17 items passed, 6503 s
+            fail pending/*: nothing fails under the pending row trunkfish_rtr_eco1:clocks:
+            remove the row
+    N/A   antenna, levels, record: 20 figures were written to runs/signoff.csv
+    SIGNOFF FAIL trunkfish_rtr_eco1 (not signed off): 30 passed; failed: clocks
+
+Every item of the clocks check passed: the worst port register skew is 40.8 ps (limit
+45.45 ps, 1.2: 39.5 ps, the input registers clocked early on purpose) and the worst clock
+pin slew 48.3 ps. The one failing item is the pending row of the skew, which had nothing
+left to excuse; the row is removed from signoff/pending, and a whole run without it has
+not been made. Its other figures: SS setup +33.9 ps, hold +31.0, +19.4 and +8.75 ps at SS,
+TT and FF, workload power 152.382 mW (clock network 7.95 mW), static drop 2.04%, mutants
+90% (85% in the control logic), frozen 11 of 11.
+
+Every other aim of 1.3 is met by sign-off on the layout of signoff_record13b: SS setup +33.9 ps at every end
 (aim +31.8 ps), hold +31.0, +19.4 and +8.8 ps at SS, TT and FF (aims +30.3, +17.8, +7.7),
 workload power 152.38 mW (aim 152.4 mW; clock network 7.95 mW), static drop 2.04% (1.2:
 2.04%), worst clock pin slew 48.3 ps (limit 60), 90% of the mutants caught (85% in the
@@ -329,13 +349,11 @@ mutants caught (3 proved equivalent), 19 of 20 in the control logic.
 What failed or was not run
 --------------------------
 
-- Port register skew: the register that ends scan chain 0 is clocked 80.6 ps from the
-  mean of the port registers at SS (limit 45.45 ps), so the ECO configuration's sign-off
-  fails its clocks check (signoff_record13b). Moving that register alone to an allocator
-  leaf mends it by the flow's timing but puts power 0.05 mW over its aim (eco1_port_try). 1.3 is therefore not signed off, and the
-  release run from a clean clone was not made.
-- The figures that signoff_record13b wrote to runs/signoff.csv for the ECO configuration
-  come from a run that failed; the layout that mends the skew needs its own run.
+- Port register skew: mended by the port stage (80.6 to 40.8 ps at the worst port
+  register, signoff_record13c). That run read SIGNOFF FAIL only on its stale pending row,
+  since removed; the whole run without it, and the release run from a clean clone, were
+  not made, so 1.3 is not signed off. The figures in runs/signoff.csv come from
+  signoff_record13c.
 - Workload power is 0.02 mW under its aim of 152.4 mW, and the repairs of the ECO stages
   are sensitive to small changes of their start: the clock assignment alone moved the
   final setup from +33.8 to +31.1 ps and SLVT from 0.26% to 1.08% (eco1_leaf_only).

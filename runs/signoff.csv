@@ -29,11 +29,11 @@ trunkfish_rtr_eco1,core_area_um2,31785.6
 trunkfish_rtr_eco1,die_area_um2,33448.9
 trunkfish_rtr_eco1,excepted_endpoints,2344
 trunkfish_rtr_eco1,exceptions,10
-trunkfish_rtr_eco1,hold_slack_ns,0.00884
+trunkfish_rtr_eco1,hold_slack_ns,0.008754
 trunkfish_rtr_eco1,max_delays_ns,10.909
 trunkfish_rtr_eco1,period_ns,0.909
-trunkfish_rtr_eco1,power_mw,152.384
-trunkfish_rtr_eco1,setup_slack_ns,0.033889
+trunkfish_rtr_eco1,power_mw,152.382
+trunkfish_rtr_eco1,setup_slack_ns,0.033888
 trunkfish_rtr_eco1,synth_cells,49370
 trunkfish_rtr_eco1,timed_endpoints,72318
-trunkfish_rtr_eco1,wire_length_um,843605
+trunkfish_rtr_eco1,wire_length_um,843589

@@ -35,9 +35,11 @@ allocator's age guard as a functional ECO on the routed layout of 1.2 (section R
 only the clocks check, on the port register skew of the new register that ends scan chain
 0 (80.6 ps at SS against 45.45 ps). Commit 16fdb30 adds a last layout stage that moves that
 register to an ungated leaf of typical latency (6.9 ps from the mean, two clock nets
-rerouted, no cell moved; the proof of all 37,769 state points passes). The whole run
-with `--record` on that layout (signoff_record13c) had passed 26 checks, power, equiv and
-frozen among them, with the clocks check still running when this was written.
+rerouted, no cell moved; the proof of all 37,769 state points passes). The whole run with
+`--record` on that layout (signoff_record13c) passed 30 checks and every clocks item
+(port register skew 40.8 ps), and read SIGNOFF FAIL only because the pending row of that
+skew had nothing left to excuse; the row is removed, and a run without it is still to be
+made, then the release run.
 The release of record stays 1.2.
 
 ## Targets and results
@@ -102,26 +104,27 @@ equivalence checker prove the patched design equal to the plain form.
 |---|---|---|---|
 | wait of a head with its credit present one cycle in four | at most 15 *N* - 5 = 55 cycles | 12 cycles; the frozen RTL does not grant it in 400 | `make eco1-bench`, `make eco1-bench-frozen` |
 | locked testbench runs | all pass with 1.2's figures | 12 of 12, figures as 1.2 | `make eco1-bench` |
-| design, bench, coverage, mutants of the ECO configuration | pass | pass (100% lines and branches; 90% of mutants, 85% in the control logic) | signoff_record13b |
-| frozen ports, pins, pin order, outline, clock tree, placement, M8, M9, V7, V8 | unchanged but the listed cells | 11 of 11 items pass: 15,525 cells added, 11,756 removed, none resized or moved, 61,645 nets rerouted | signoff_record13b |
-| equivalence of the ECO netlist with the patched RTL | every state point | 37,769 of 37,769 proved against its synthesis; sign-off's equiv and rtl pass | `make eco1-checks`, signoff_record13b |
-| sign-off of the ECO configuration | SIGNOFF PASS | FAIL: 30 checks pass, clocks fails on the port register skew of one new register (80.6 ps at SS against 45.45 ps) | signoff_record13b |
-| SS setup | at least +31.8 ps | +33.9 ps (flow: +33.8 ps) | signoff_record13b |
-| hold at SS, TT and FF | at most 1 ps below 1.2 (+31.3, +18.8, +8.7 ps) | +31.0, +19.4, +8.8 ps | signoff_record13b |
-| workload power | at most 1.2's 151.9 mW plus 0.5 mW | 152.38 mW | signoff_record13b |
-| static IR drop | at most 0.05 points above 1.2 (2.04%) | 2.04% | signoff_record13b |
+| design, bench, coverage, mutants of the ECO configuration | pass | pass (100% lines and branches; 90% of mutants, 85% in the control logic) | signoff_record13c |
+| frozen ports, pins, pin order, outline, clock tree, placement, M8, M9, V7, V8 | unchanged but the listed cells | 11 of 11 items pass: 15,525 cells added, 11,756 removed, none resized or moved, 61,645 nets rerouted (13c: 11 of 11 pass again) | signoff_record13b |
+| equivalence of the ECO netlist with the patched RTL | every state point | 37,769 of 37,769 proved against its synthesis; sign-off's equiv and rtl pass | `make eco1-checks`, signoff_record13c |
+| sign-off of the ECO configuration | SIGNOFF PASS | FAIL: 30 checks pass; clocks passes every item and fails only on its stale pending row, now removed; no run since | signoff_record13c |
+| SS setup | at least +31.8 ps | +33.9 ps (flow: +33.8 ps) | signoff_record13c |
+| hold at SS, TT and FF | at most 1 ps below 1.2 (+31.3, +18.8, +8.7 ps) | +31.0, +19.4, +8.75 ps | signoff_record13c |
+| workload power | at most 1.2's 151.9 mW plus 0.5 mW | 152.38 mW | signoff_record13c |
+| static IR drop | at most 0.05 points above 1.2 (2.04%) | 2.04% | signoff_record13c |
 | SLVT share | at most 1.32% | 0.26% | `make eco1-checks` |
-| port register skew, clock pin slew | within the locked limits (45.45 ps, 60 ps) | 80.6 ps (one register, the end of scan chain 0), 48.3 ps | signoff_record13b |
+| port register skew, clock pin slew | within the locked limits (45.45 ps, 60 ps) | 40.8 ps, 48.3 ps (13b: 80.6 ps at the end of scan chain 0) | signoff_record13c |
 | scan shift, four-state run, removed cells | pass | pass, 16 chains of 16,047 flops; 0 removed cells | `make eco1-checks` |
 
-The figures of 1.3 come from the layout eco1_cones_final, built by make at eight threads
-from commit 89a1abe in the working build, and from the whole sign-off run of the ECO
-configuration with `--record` on it (signoff_record13b), whose figures stand in
-runs/signoff.csv though the run failed. Each run is a row of runs/runs.csv, and
-runs/eco1.rst gives the patch, the layout runs, the loop's paths and a table of 1.2
-against 1.3. Not made: a layout that mends the port register skew, and the release run
-(`make signoff SIGNOFF_FLAGS=--release` from a clean clone, which now builds and judges
-both configurations).
+The figures of 1.3 come from the layout eco1_port_final, built by make at eight threads
+from commit 16fdb30 in the working build, and from the whole sign-off run of the ECO
+configuration with `--record` on it (signoff_record13c), whose figures stand in
+runs/signoff.csv. Each run is a row of runs/runs.csv, and runs/eco1.rst gives the patch,
+the layout runs, the loop's paths and a table of 1.2 against 1.3. Not made: a whole run
+with the pending row removed, and the release run (`make signoff SIGNOFF_FLAGS=--release`
+from a clean clone, which builds and judges both configurations; before it, the three
+aims of 1.2 in signoff/pending move to the open list below). Four mutants of the new
+allocator logic survive the testbench and need better tests (runs/eco1.rst).
 
 The functional patch is built by `scripts/eco_cones.py`: every state point whose function
 moves between the 1.2 database and the flat synthesis of the patched RTL takes its whole
@@ -304,10 +307,9 @@ Open:
   keys of the project's own, `clock_latest_sink_aim` (270.3 ps against 245 ps at the
   latest SS sink; flow/clock_report.tcl on layout_1_2), `workload_power_aim` (151.9 mW
   against 150 mW; signoff_record12) and `hold_cells_aim` (3,581 hold cells against 3,000;
-  scripts/hold_buffers.py on layout_1_2), and for 1.3 `trunkfish_rtr_eco1:clocks`, the
-  port register skew of 80.6 ps (signoff_record13b). The lock check passes with the file
-  for both configurations. A release run counts every pending row as open, so before the
-  release run of 1.3 the skew must be mended and the aims of 1.2 moved to this list, as
+  scripts/hold_buffers.py on layout_1_2). The lock check passes with the file for both
+  configurations. A release run counts every pending row as open, so before the release
+  run of 1.3 the aims of 1.2 must move to this list, as
   1.1 and 1.2 did. No sign-off check and no bench item failed on 1.2, and tb/pending is
   empty.
 - Checks with nothing to judge (N/A): `frozen` (no ECO configuration freezes anything),
@@ -325,12 +327,11 @@ Open:
   - 5 cycles); it is built but not yet signed off or released. Outside that bound stay an input with several aged
   heads (W1) and ``xp``, ``xm`` and ``lc``, where round robin can still pass a head whose
   credit comes and goes, as in 1.2 (W2).
-- Release 1.3: the ECO layout fails sign-off's clocks check on the port register skew of
-  the register that ends scan chain 0 (80.6 ps at SS against 45.45 ps), so 1.3 is not
-  signed off; its workload power (152.38 mW) lies 0.02 mW under its aim, and a try that
-  moves that register to an allocator leaf mends the skew by the flow's timing but reads
-  152.45 mW (eco1_port_try); the release run has not been made (runs/eco1.rst, section
-  What failed or was not run).
+- Release 1.3: the port register skew is mended by the port stage (40.8 ps in
+  signoff_record13c), whose run read SIGNOFF FAIL only on the stale pending row, since
+  removed; a whole run without it and the release run have not been made. Workload power
+  (152.38 mW) lies 0.02 mW under its aim. Four mutants of the new allocator logic survive
+  (runs/eco1.rst, section What failed or was not run).
 - Two mutants survive: an SRAM clock gate's test enable stuck at 1, which changes no pin in
   functional mode, and the ring node's `holding & done`, which equals `done` in every
   reachable state.
