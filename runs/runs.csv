@@ -101,3 +101,4 @@ eco1_port_first,e14e835,ECO,,,,,,,,try of the port stage (flow/eco1_port.tcl) on
 eco1_port_gated,e14e835,ECO,33.8,0,8.9,0,0,,68885,port stage acting only beyond 45.45 ps: loss_count[40] from 80.6 to 3.8 ps on the nearest leaf _017569__copy5_leaf0 which lies behind a clock gate; the proof of make eco1-checks rejected the netlist (37768 of 37769 points; loss_count[40]/CLK differs); its whole sign-off run stopped; discarded
 eco1_port_final,16fdb30,ECO,33.8,0,8.76,0,0,10827.5,68885,make build: eco1_cones_final and the port stage on ungated leaves only; loss_count[40] (end of scan chain 0) from clknet_leaf_15_clk 80.6 ps off the mean at SS to clknet_leaf_140_clk 10.80 um away 6.9 ps off; two clock nets rerouted; 0 routing violations; all 37769 state points proved; scan shift 16 chains 16047 flops; four-state run and audit pass (SLVT 0.26%)
 signoff_record13c,16fdb30,sign-off,33.9,0,8.75,,0,10828,68885,whole signoff run of the ECO configuration with --record on eco1_port_final (2 h; the constraint audit ran 108 min beside make eco1-checks): SIGNOFF FAIL with 30 passed; clocks fails only because nothing fails under its pending row trunkfish_rtr_eco1:clocks (remove the row); every clocks item else passes; port register skew 40.8 ps (limit 45.45); clock slew 48.3 ps; hold SS TT FF 31.0 19.4 8.75 ps; power 152.38 mW; IR 2.04%; mutants 90% (control 85%); frozen 11 of 11; 20 figures written to runs/signoff.csv
+ci_clean_clone_18,bdd4286,CI,,,,,,,,.ci/run from a clean clone with HOME empty: exit 0 in 12 min 16 s; the rule proof by the equivalence checker EQUIVALENT; lock design bench of the ECO configuration pass; lock N/A in the clone
