@@ -122,8 +122,8 @@ configuration with `--record` on it (signoff_record13c), whose figures stand in
 runs/signoff.csv. Each run is a row of runs/runs.csv, and runs/eco1.rst gives the patch,
 the layout runs, the loop's paths and a table of 1.2 against 1.3. Not made: a whole run
 with the pending row removed, and the release run (`make signoff SIGNOFF_FLAGS=--release`
-from a clean clone, which builds and judges both configurations; before it, the three
-aims of 1.2 in signoff/pending move to the open list below). Four mutants of the new
+from a clean clone, which builds and judges both configurations; the three aims of 1.2
+are in the open list below, not in signoff/pending). Four mutants of the new
 allocator logic survive the testbench and need better tests (runs/eco1.rst).
 
 The functional patch is built by `scripts/eco_cones.py`: every state point whose function
@@ -303,15 +303,12 @@ Open:
 - Power that only an RTL change can give back is listed in runs/power.rst (section Power
   that only the RTL can recover): about 2.7 mW in free-running registers that hold their
   value through an enable, most of it the route stores of the input units.
-- signoff/pending lists every miss with its figure: the three missed aims of 1.2, under
-  keys of the project's own, `clock_latest_sink_aim` (270.3 ps against 245 ps at the
-  latest SS sink; flow/clock_report.tcl on layout_1_2), `workload_power_aim` (151.9 mW
-  against 150 mW; signoff_record12) and `hold_cells_aim` (3,581 hold cells against 3,000;
-  scripts/hold_buffers.py on layout_1_2). The lock check passes with the file for both
-  configurations. A release run counts every pending row as open, so before the release
-  run of 1.3 the aims of 1.2 must move to this list, as
-  1.1 and 1.2 did. No sign-off check and no bench item failed on 1.2, and tb/pending is
-  empty.
+- The three missed aims of 1.2 are kept in this list and not in signoff/pending, since a
+  release run counts every pending row as open (1.1 and 1.2 did the same): the latest SS
+  sink, 270.3 ps against 245 ps (flow/clock_report.tcl on layout_1_2); workload power,
+  151.9 mW against 150 mW (signoff_record12); and 3,581 hold cells against 3,000
+  (scripts/hold_buffers.py on layout_1_2). signoff/pending is removed, and no locked limit
+  is missed. No sign-off check and no bench item failed on 1.2, and tb/pending is empty.
 - Checks with nothing to judge (N/A): `frozen` (no ECO configuration freezes anything),
   `antenna` (ASAP7 has no antenna rules) and `levels` (no hardened block). The DRC deck
   ran on 71 of the die's 351 windows, and 70,526 markers (1.1: 72,190) in 12 rules that
