@@ -204,3 +204,9 @@ ECO1_HANDOFF := $(ECO1)/handoff
 eco1-handoff: $(ECO1_LAYOUT)/final.gds
 	rm -rf $(ECO1_HANDOFF)
 	$(MAKE) handoff LAYOUT=$(ECO1_LAYOUT) HANDOFF=$(ECO1_HANDOFF) -o $(ECO1_LAYOUT)/final.odb -o $(ECO1_LAYOUT)/final.gds
+
+# routed layout picture of the ECO, without the supply mesh
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_LAYOUT)/final.odb
+	python3 scripts/layout_picture.py --viewer "$(PICTURE)" --def $(ECO1_LAYOUT)/final.def --routing \
+	  --resolution 0.4 --output runs/layout_eco1.png

@@ -204,10 +204,8 @@ Figures of the final layout (flow's own reports): SS setup +33.8 ps, hold at FF 
 0 slew, capacitance or fanout violations; 68,885 cells and 10,828 um2 of cell area (1.2:
 65,116 and 10,447); SLVT 0.26% of the cells (1.2: 0.76%; the old cones and the shared
 duplicates took 422 of 1.2's 492 SLVT cells with them, and the ECO keeps 111 of its own).
-The routed ECO layout of eco1_cones_final (before the port stage, which changes only two
-clock nets and moves no cell; not drawn again) is drawn in runs/layout_eco1.png
-(``scripts/layout_picture.py`` on
-the final DEF, without the supply mesh).
+The routed ECO layout after the port stage (eco1_port_final) is drawn in
+runs/layout_eco1.png by ``make eco1-picture``, from the final DEF without the supply mesh.
 
 ``make eco1-checks`` on the final layout passed: the proof of all 37,769 state points of
 the routed netlist against the synthesis of the patched RTL (the self test sees the same
