@@ -29,17 +29,11 @@ two runs on that layout (signoff_record12, every check but the constraint audit,
 signoff_audit12, the constraint audit). Where the power goes, the tries and the figures
 of 1.0, 1.1 and 1.2 are in runs/power.rst.
 
-**Release 1.3 is built but not yet signed off, and not released.** It changes the
-allocator's age guard as a functional ECO on the routed layout of 1.2 (section Release
-1.3). The whole sign-off run on the ECO layout of commit 89a1abe (signoff_record13b) failed
-only the clocks check, on the port register skew of the new register that ends scan chain
-0 (80.6 ps at SS against 45.45 ps). Commit 16fdb30 adds a last layout stage that moves that
-register to an ungated leaf of typical latency (6.9 ps from the mean, two clock nets
-rerouted, no cell moved; the proof of all 37,769 state points passes). The whole run with
-`--record` on that layout (signoff_record13c) passed 30 checks and every clocks item
-(port register skew 40.8 ps), and read SIGNOFF FAIL only because the pending row of that
-skew had nothing left to excuse; the row is removed, and a run without it is still to be
-made, then the release run.
+**Release 1.3 is built and signed off in the working build, but not yet released.** It
+changes the allocator's age guard as a functional ECO on the routed layout of 1.2 (section
+Release 1.3). The whole sign-off run of the ECO configuration on the layout rebuilt from
+scratch at commit 284db5d (signoff_pass13) gave SIGNOFF PASS with 32 checks passed; the
+release run from a clean clone is still to be made.
 The release of record stays 1.2.
 
 ## Targets and results
@@ -107,7 +101,7 @@ equivalence checker prove the patched design equal to the plain form.
 | design, bench, coverage, mutants of the ECO configuration | pass | pass (100% lines and branches; 90% of mutants, 85% in the control logic) | signoff_record13c |
 | frozen ports, pins, pin order, outline, clock tree, placement, M8, M9, V7, V8 | unchanged but the listed cells | 11 of 11 items pass: 15,525 cells added, 11,756 removed, none resized or moved, 61,645 nets rerouted (13c: 11 of 11 pass again) | signoff_record13b |
 | equivalence of the ECO netlist with the patched RTL | every state point | 37,769 of 37,769 proved against its synthesis; sign-off's equiv and rtl pass | `make eco1-checks`, signoff_record13c |
-| sign-off of the ECO configuration | SIGNOFF PASS | FAIL: 30 checks pass; clocks passes every item and fails only on its stale pending row, now removed; no run since | signoff_record13c |
+| sign-off of the ECO configuration | SIGNOFF PASS | PASS: 32 checks pass (13c: FAIL only on its stale pending row, since removed) | signoff_pass13 |
 | SS setup | at least +31.8 ps | +33.9 ps (flow: +33.8 ps) | signoff_record13c |
 | hold at SS, TT and FF | at most 1 ps below 1.2 (+31.3, +18.8, +8.7 ps) | +31.0, +19.4, +8.75 ps | signoff_record13c |
 | workload power | at most 1.2's 151.9 mW plus 0.5 mW | 152.38 mW | signoff_record13c |
@@ -120,8 +114,8 @@ The figures of 1.3 come from the layout eco1_port_final, built by make at eight 
 from commit 16fdb30 in the working build, and from the whole sign-off run of the ECO
 configuration with `--record` on it (signoff_record13c), whose figures stand in
 runs/signoff.csv. Each run is a row of runs/runs.csv, and runs/eco1.rst gives the patch,
-the layout runs, the loop's paths and a table of 1.2 against 1.3. Not made: a whole run
-with the pending row removed, and the release run (`make signoff SIGNOFF_FLAGS=--release`
+the layout runs, the loop's paths and a table of 1.2 against 1.3. The whole run without the
+pending row gave SIGNOFF PASS (signoff_pass13). Not made: the release run (`make signoff SIGNOFF_FLAGS=--release`
 from a clean clone, which builds and judges both configurations; the three aims of 1.2
 are in the open list below, not in signoff/pending). Four mutants of the new
 allocator logic survive the testbench and need better tests (runs/eco1.rst).
@@ -324,11 +318,9 @@ Open:
   - 5 cycles); it is built but not yet signed off or released. Outside that bound stay an input with several aged
   heads (W1) and ``xp``, ``xm`` and ``lc``, where round robin can still pass a head whose
   credit comes and goes, as in 1.2 (W2).
-- Release 1.3: the port register skew is mended by the port stage (40.8 ps in
-  signoff_record13c), whose run read SIGNOFF FAIL only on the stale pending row, since
-  removed; a whole run without it and the release run have not been made. Workload power
-  (152.38 mW) lies 0.02 mW under its aim. Four mutants of the new allocator logic survive
-  (runs/eco1.rst, section What failed or was not run).
+- Release 1.3: signed off in the working build (signoff_pass13, SIGNOFF PASS), not yet
+  released. Workload power (152.38 mW) lies 0.02 mW under its aim. Four mutants of the
+  new allocator logic survive (runs/eco1.rst, section What failed or was not run).
 - Two mutants survive: an SRAM clock gate's test enable stuck at 1, which changes no pin in
   functional mode, and the ring node's `holding & done`, which equals `done` in every
   reachable state.
