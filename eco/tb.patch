@@ -1,6 +1,6 @@
 diff -ruN a/tb/rtr_link_models.sv b/tb/rtr_link_models.sv
---- a/tb/rtr_link_models.sv	2026-12-21 23:50:07.888898712 +0000
-+++ b/tb/rtr_link_models.sv	2026-12-21 23:50:07.891430090 +0000
+--- a/tb/rtr_link_models.sv	2026-12-22 20:22:42.633875665 +0000
++++ b/tb/rtr_link_models.sv	2026-12-22 20:22:42.636484526 +0000
 @@ -224,6 +224,11 @@
      int occupied[8];
      int pending[8];
@@ -84,8 +84,8 @@ diff -ruN a/tb/rtr_link_models.sv b/tb/rtr_link_models.sv
        end
  
 diff -ruN a/tb/trunkfish_rtr_tb.sv b/tb/trunkfish_rtr_tb.sv
---- a/tb/trunkfish_rtr_tb.sv	2026-12-21 23:50:07.889150564 +0000
-+++ b/tb/trunkfish_rtr_tb.sv	2026-12-21 23:50:07.891141188 +0000
+--- a/tb/trunkfish_rtr_tb.sv	2026-12-22 20:22:42.634662309 +0000
++++ b/tb/trunkfish_rtr_tb.sv	2026-12-22 20:59:41.330717763 +0000
 @@ -566,6 +566,17 @@
      return pick_destination(here, in_port, out_port, 0, dest_x, dest_y);
    endfunction
@@ -152,7 +152,7 @@ diff -ruN a/tb/trunkfish_rtr_tb.sv b/tb/trunkfish_rtr_tb.sv
        reg_write(addr_limit(out_port, out_vc), 63);
      endtask
  
-@@ -1151,7 +1165,521 @@
+@@ -1151,7 +1165,658 @@
        settle(100, "aged against young request at xp");
      endtask
  
@@ -408,6 +408,164 @@ diff -ruN a/tb/trunkfish_rtr_tb.sv b/tb/trunkfish_rtr_tb.sv
 +      settle(100, "paused ejection VC");
 +    endtask
 +
++    // Two young heads of one input that can request in the same cycle: the neighbours at
++    // outs[0] and outs[1] return the heads' credits together. A lone flit on the VC before
++    // pointer sets the VC pointer, and the head it reaches first is at the pins 5 cycles
++    // after the credits, the other one a cycle later. The heads arrive in the other order.
++    task young_heads_at_input(int in_port, int pointer, int vcs[2], int outs[2], int primer_out);
++      int out_vcs[2];
++      int order[2];
++      int tags[2];
++      longint released;
++      longint credit_cycle[2];
++      if ((vcs[0] - pointer + NUM_VCS) % NUM_VCS < (vcs[1] - pointer + NUM_VCS) % NUM_VCS)
++        order = '{0, 1};
++      else
++        order = '{1, 0};
++      foreach (outs[k]) begin
++        out_vcs[k] = outgoing_vc(in_port, outs[k], vcs[k]);
++        drain_credits(outs[k], in_port, vcs[k], 0);
++      end
++      expect_latency(send_to(in_port, primer_out, (pointer + NUM_VCS - 1) % NUM_VCS, 0), 5);
++      wait_cycles(12);
++
++      tags[order[1]] = send_to(in_port, outs[order[1]], vcs[order[1]], 0, cycle + 2);
++      tags[order[0]] = send_to(in_port, outs[order[0]], vcs[order[0]], 0, cycle + 3);
++      wait_cycles(20);
++      released = cycle;
++      foreach (outs[k])
++        receivers[outs[k]].release_credits(out_vcs[k]);
++      while ((credit_in_at[outs[0]][out_vcs[0]] < released ||
++              credit_in_at[outs[1]][out_vcs[1]] < released) && cycle - released < 20)
++        @(posedge clk);
++      foreach (outs[k])
++        credit_cycle[k] = credit_in_at[outs[k]][out_vcs[k]];
++      if (credit_cycle[0] != credit_cycle[1])
++        fail($sformatf("credits of %s and %s came back in cycles %0d and %0d", port_name(outs[0]),
++                       port_name(outs[1]), credit_cycle[0], credit_cycle[1]));
++
++      wait_departed('{tags[0], tags[1]}, 60, $sformatf("young heads of %s", port_name(in_port)));
++      foreach (order[r])
++        if (departed_cycle.exists(tags[order[r]]) &&
++            departed_cycle[tags[order[r]]] != credit_cycle[0] + 5 + r)
++          fail($sformatf("VC %0d head of %s left %s %0d cycles after the credit, expected %0d",
++                         vcs[order[r]], port_name(in_port), port_name(outs[order[r]]),
++                         departed_cycle[tags[order[r]]] - credit_cycle[0], 5 + r));
++      settle(200, $sformatf("young heads of %s, VC pointer on %0d", port_name(in_port), pointer));
++    endtask
++
++    // An aged head of paused_in, LIMIT 0 on its VC, is the first waiting input at out_port.
++    // The outgoing VC keeps one credit, and primer_in and paused_in age one cycle apart
++    // against a straight stream on the other traffic class, so that the primer spends the
++    // credit in the cycle of the paused head's fourth refusal. The primer's aged grant
++    // leaves the aged pointer just after it.
++    task pause_aged_head(int out_port, int straight_in, int primer_in, int paused_in, int vc,
++                         output int paused_tag);
++      int paused_vc;
++      int stream_vc;
++      int tags[$];
++      longint start;
++      paused_vc = outgoing_vc(paused_in, out_port, vc);
++      stream_vc = vc < 2 ? 2 : 0;
++      if (outgoing_vc(primer_in, out_port, vc) != paused_vc ||
++          outgoing_vc(straight_in, out_port, stream_vc) == paused_vc ||
++          outgoing_vc(straight_in, out_port, stream_vc + 1) == paused_vc)
++        fail($sformatf("paused aged head at %s: VCs do not separate", port_name(out_port)));
++      drain_credits(out_port, primer_in, vc, 1);
++      start = cycle + 2;
++      for (int i = 0; i < 14; i++)
++        cap_latency(send_to(straight_in, out_port, stream_vc + i % 2, 1, start + i), 5);
++      tags.push_back(send_to(primer_in, out_port, vc, 0, start + 2));
++      expect_latency(tags[$], 9);
++      paused_tag = send_to(paused_in, out_port, vc, 0, start + 3);
++      wait_departed(tags, 60, $sformatf("flit of %s with the last credit of %s",
++                                        port_name(primer_in), port_name(out_port)));
++      reg_write(addr_limit(out_port, paused_vc), 0);
++      receivers[out_port].release_credits(paused_vc);
++      wait_cycles(40);
++      if (departed_cycle.exists(paused_tag))
++        fail($sformatf("flit of %s left %s on a paused VC", port_name(paused_in),
++                       port_name(out_port)));
++    endtask
++
++    task resume_aged_head(int out_port, int paused_in, int vc, int paused_tag);
++      reg_write(addr_limit(out_port, outgoing_vc(paused_in, out_port, vc)), 63);
++      wait_departed('{paused_tag}, 60, $sformatf("paused head of %s at %s", port_name(paused_in),
++                                                 port_name(out_port)));
++      settle(200, $sformatf("paused aged head of %s at %s", port_name(paused_in),
++                            port_name(out_port)));
++    endtask
++
++    // Behind a paused first waiting input the output's pointer orders aged requests and
++    // moves past each winner. first_in sends turning heads on VCs 2 and 3 and second_in one
++    // on VC 2, in t and t + 1. The VC 2 heads age in t + 6, and first_in, ahead from the
++    // stream's pointer, wins. Its VC 3 head ages in t + 7, but the pointer now puts
++    // second_in first.
++    task aged_by_output_pointer(int out_port, int straight_in, int primer_in, int paused_in,
++                                int first_in, int second_in);
++      int paused_tag;
++      int tags[$];
++      longint start;
++      pause_aged_head(out_port, straight_in, primer_in, paused_in, 0, paused_tag);
++
++      start = cycle + 2;
++      for (int i = 0; i < 16; i++) begin
++        int tag;
++        tag = send_to(straight_in, out_port, 2 + i % 2, 1, start + i);
++        if (i < 7)
++          expect_latency(tag, 4);
++      end
++      tags.push_back(send_to(first_in, out_port, 2, 0, start + 2));
++      expect_latency(tags[$], 9);
++      tags.push_back(send_to(second_in, out_port, 2, 0, start + 2));
++      expect_latency(tags[$], 10);
++      tags.push_back(send_to(first_in, out_port, 3, 0, start + 3));
++      expect_latency(tags[$], 10);
++      wait_departed(tags, 60, $sformatf("aged heads of %s and %s at %s", port_name(first_in),
++                                        port_name(second_in), port_name(out_port)));
++      resume_aged_head(out_port, paused_in, 0, paused_tag);
++    endtask
++
++    // An aged grant moves the output's pointer too. Behind a paused first waiting input a
++    // straight stream refuses leader_in from cycle t - 1 and first_in and second_in from t.
++    // leader_in ages first and wins in t + 3, and the other two age in t + 4, where the
++    // pointer just after leader_in puts first_in before second_in.
++    // second_in is a straight input, so its flit queues behind one of the same VC that ages
++    // at cross_out and leaves in t - 1. It becomes a head in t and cannot bypass.
++    task aged_after_aged_grant(int out_port, int straight_in, int primer_in, int paused_in,
++                               int leader_in, int first_in, int second_in, int cross_out,
++                               int cross_straight_in);
++      int paused_tag;
++      int out_vc;
++      int tags[$];
++      longint t;
++      out_vc = outgoing_vc(second_in, out_port, 0);
++      if (!straight_pair(second_in, out_port) || outgoing_vc(leader_in, out_port, 0) != out_vc ||
++          outgoing_vc(first_in, out_port, 0) != out_vc)
++        fail($sformatf("aged tie after an aged grant at %s: VCs do not match", port_name(out_port)));
++      pause_aged_head(out_port, straight_in, primer_in, paused_in, 2, paused_tag);
++
++      t = cycle + 12;
++      for (int i = -8; i < 12; i++) begin
++        int tag;
++        tag = send_to(straight_in, out_port, (i + 8) % 2, 1, t + i);
++        if (i < 2)
++          expect_latency(tag, 4);
++        if (i < 3)
++          void'(send_to(cross_straight_in, cross_out, 2 + (i + 8) % 2, 1, t + i));
++      end
++      expect_latency(send_to(second_in, cross_out, 0, 0, t - 7), 9);
++      tags.push_back(send_to(second_in, out_port, 0, 0, t - 6));
++      expect_latency(tags[$], 14);
++      tags.push_back(send_to(leader_in, out_port, 0, 0, t - 3));
++      expect_latency(tags[$], 9);
++      tags.push_back(send_to(first_in, out_port, 0, 0, t - 2));
++      expect_latency(tags[$], 9);
++      wait_departed(tags, 60, $sformatf("aged heads of %s and %s at %s", port_name(first_in),
++                                        port_name(second_in), port_name(out_port)));
++      resume_aged_head(out_port, paused_in, 2, paused_tag);
++    endtask
++
 +    // A VC of xp paused by LIMIT with an aged head for ym holds up no other VC of xp. The
 +    // outgoing VC keeps one credit, and a local flit and the xp head arrive one cycle apart
 +    // against a straight stream from yp. The local flit ages first and spends the credit in
@@ -431,17 +589,7 @@ diff -ruN a/tb/trunkfish_rtr_tb.sv b/tb/trunkfish_rtr_tb.sv
 +        fail("paused sibling: VCs at ym do not separate");
 +
 +      // aged head paused
-+      drain_credits(PORT_YM, PORT_LC, 0, 1);
-+      start = cycle + 2;
-+      for (int i = 0; i < 14; i++)
-+        cap_latency(send_to(PORT_YP, PORT_YM, 2 + i % 2, 1, start + i), 5);
-+      tags.push_back(send_to(PORT_LC, PORT_YM, 0, 0, start + 2));
-+      expect_latency(tags[$], 9);
-+      paused_tag = send_to(PORT_XP, PORT_YM, 0, 0, start + 3);
-+      wait_departed(tags, 60, "local flit with the last credit of ym");
-+      reg_write(addr_limit(PORT_YM, paused_vc), 0);
-+      receivers[PORT_YM].release_credits(paused_vc);
-+      wait_cycles(40);
++      pause_aged_head(PORT_YM, PORT_YP, PORT_LC, PORT_XP, 0, paused_tag);
 +
 +      // steady head beside it
 +      start = cycle + 2;
@@ -507,18 +655,7 @@ diff -ruN a/tb/trunkfish_rtr_tb.sv b/tb/trunkfish_rtr_tb.sv
 +          fail($sformatf("first waiting at %s: streams use other VCs", port_name(out_port)));
 +
 +      // aged head paused
-+      drain_credits(out_port, PORT_LC, 0, 1);
-+      start = cycle + 2;
-+      for (int i = 0; i < 14; i++)
-+        cap_latency(send_to(straight_in, out_port, 2 + i % 2, 1, start + i), 5);
-+      tags.push_back(send_to(PORT_LC, out_port, 0, 0, start + 2));
-+      expect_latency(tags[$], 9);
-+      paused_tag = send_to(PORT_XM, out_port, 0, 0, start + 3);
-+      wait_departed(tags, 60, $sformatf("local flit with the last credit of %s",
-+                                        port_name(out_port)));
-+      reg_write(addr_limit(out_port, paused_vc), 0);
-+      receivers[out_port].release_credits(paused_vc);
-+      wait_cycles(40);
++      pause_aged_head(out_port, straight_in, PORT_LC, PORT_XM, 0, paused_tag);
 +
 +      // streams and the heads of xp
 +      start = cycle + 2;
@@ -674,7 +811,7 @@ diff -ruN a/tb/trunkfish_rtr_tb.sv b/tb/trunkfish_rtr_tb.sv
        int lone_flits;
        place_t here;
        longint start;
-@@ -1248,13 +1776,46 @@
+@@ -1248,13 +1913,55 @@
                if (waiting_in != out_port && !straight_pair(waiting_in, out_port))
                  age_guard(out_port, stream_in, waiting_in);
        aged_at_plain_output();
@@ -725,10 +862,19 @@ diff -ruN a/tb/trunkfish_rtr_tb.sv b/tb/trunkfish_rtr_tb.sv
 +      paused_first_waiting(PORT_YP, PORT_YM, 1);
 +      plain_output_wait(3, head_wait);
 +      $display("FIGURE plain_output_wait_cycles %0d", head_wait);
++
++      // age guard: young heads of one input, aged ties behind a paused first waiting input
++      young_heads_at_input(PORT_YP, 0, '{0, 3}, '{PORT_XM, PORT_LC}, PORT_EM);
++      young_heads_at_input(PORT_YP, 2, '{0, 3}, '{PORT_XM, PORT_LC}, PORT_EM);
++      young_heads_at_input(PORT_XM, 1, '{2, 1}, '{PORT_YP, PORT_LC}, PORT_YM);
++      aged_by_output_pointer(PORT_YP, PORT_YM, PORT_EM, PORT_LC, PORT_XP, PORT_XM);
++      aged_by_output_pointer(PORT_YM, PORT_YP, PORT_EM, PORT_LC, PORT_XP, PORT_XM);
++      aged_after_aged_grant(PORT_EP, PORT_XM, PORT_YP, PORT_YM, PORT_LC, PORT_XP, PORT_EM,
++                            PORT_YM, PORT_YP);
        check_counters();
      endtask
  
-@@ -1507,6 +2068,28 @@
+@@ -1507,6 +2214,28 @@
        wait_cycles(300);
        // cleared and set again as fast as the ring allows, with flits held behind a stalled
        // neighbour and flits on the links; only flits that meet the restart are discarded
@@ -757,7 +903,7 @@ diff -ruN a/tb/trunkfish_rtr_tb.sv b/tb/trunkfish_rtr_tb.sv
        receivers[PORT_YP].stalled = 1;
        receivers[PORT_EM].stalled = 1;
        wait_cycles(40);
-@@ -1525,6 +2108,7 @@
+@@ -1525,6 +2254,7 @@
          if (held == 0 || board.discarded == discarded_before)
            fail("the configured bit was cleared without flits held and in flight");
        end
