@@ -3,8 +3,8 @@ trunkfish_rtr design review
 
 The plan was reviewed twice by working concrete cases through it. Rows R1 to R14 come
 from the first review and S1 to S6 from the second, and the plan was changed for each of
-them. Rows L1 to L8 are faults that the protocol models, the testbench and the layout runs
-found later, each of which changed the plan or the specification or stays listed as a
+them. Rows L1 to L9 are faults that the protocol models, the testbench, the mutant runs and
+the layout runs found later, each of which changed the plan or the specification or stays listed as a
 weakness. The age guard of release 1.3, which closes L5, was reviewed in the same way:
 rows T1 to T6 come from the review of its first version, which was then revised, and rows
 U1 onwards from the review of the revised rule.
@@ -13,7 +13,8 @@ The last column names what exists for the row: a testbench run by its plusargs (
 bench`` runs all twelve), a target of ``make model``, or a run record by title and
 section. It says yes where that run exists in the repository and passes. All twelve
 testbench runs pass, with 100% of lines and branches covered, and the mutant runs of
-sign-off caught 28 of 30 mutants (20 of 20 in the control logic).
+sign-off caught 28 of 30 mutants (20 of 20 in the control logic) on 1.2, and 28 of 30
+(19 of 20) of the ECO configuration's draw on 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -285,6 +286,26 @@ sign-off caught 28 of 30 mutants (20 of 20 in the control logic).
      - The stacks are held to five rows of cuts.
      - drc check of the sign-off run on the routed layout
      - Whole sign-off of the final layout, yes (0 markers outside the stock rules).
+   * - L9
+     - Ring node: a word taken in the last ring cycle in which the node sees the core
+       reset flag is aborted in that cycle, and in the next one the node both sends it
+       with status 2 and raises its request, since the request's condition lacks the word's
+       done flag. The core carries out the access that the master was told had no
+       effect, and the node keeps its owned flag with no word held, so the handshake of
+       the next word can take that stale access's acknowledge and status. Seen on the ring
+       node of every release (1.0 to 1.3) in a scratch run of writes across core resets,
+       17 to 18 of 192 writes came back with status 2 and still took effect. Found by
+       working through the mutant that holds ``holding`` at 1 in ``holding & done``, which
+       the runs of 1.0 took to equal ``done`` in every reachable state.
+     - high
+     - None yet. Raising the request only while the held word is not done (``& ~done`` in
+       ``raise``) ends both effects in the scratch run, and a bounded proof there shows
+       that ``done`` with ``owned`` then implies ``holding``. The fix changes the ring node
+       of the frozen design, so it needs its own ECO and release.
+     - a testbench run of accesses across core resets that checks that a word returned
+       with status 2 had no effect
+     - Not yet: the ring runs of the testbench never place a word in that cycle, and the
+       mutant stays a survivor.
    * - T1
      - First 1.3 rule, at ``lc``: input ``yp`` holds an aged VC 0 head and streams VC 1,
        ``ym`` streams VC 0, and the endpoint frees VC 0 one cycle in three. When ``yp``

@@ -382,11 +382,22 @@ What failed or was not run
 - Weaknesses W1 (several aged heads at one input) and W2 (``xp``, ``xm`` and ``lc`` with
   a credit that comes and goes, as in 1.2) stay listed in doc/design_review.rst.
 - No signal layer is kept unchanged: every signal net is routed again.
-- Mutants of the ECO configuration that the testbench does not catch (signoff_record13c,
-  which passes the locked limits): beside the two of 1.2 (an SRAM clock gate's test enable
-  stuck at 1, and the ring node's ``holding & done``), four in the new allocator logic,
-  each still needing a better test in ``eco/tb.patch``: survivor 23, ``!aged[i][b]`` stuck
-  at 0 in ``vc_ahead`` (line 132); survivor 91, the configuration reset stuck inactive in
-  the reset of ``aged`` (line 267; a reset in mid-wait with an aged head is not run);
-  survivors 105 and 108, the first-waiting term of ``aged_ahead`` stuck (line 178; the
-  bench never has two aged inputs at one output where the first waiting one loses).
+- Mutants of the ECO configuration: the testbench of signoff_record13c caught 27 of 30
+  and 17 of 20 in the control logic. ``eco/tb.patch`` then gained checks in
+  ``test=latency`` for three survivors of the new allocator logic: two young heads of one
+  input whose credits return in one cycle must leave in the order of the VC pointer
+  (survivor 23, ``!aged[i][b]`` in ``vc_ahead``), and behind a paused first waiting
+  input, two aged inputs at ``yp``, ``ym`` and ``ep`` must be granted in the order of the
+  output's aged pointer, which moves past each aged winner (survivors 105 and 108, the
+  first-waiting term of ``aged_ahead``). With them the sign-off's design, bench, coverage
+  and mutant checks pass with 28 of 30 and 19 of 20 caught (signoff_tb4), every bench
+  figure unchanged. Three survive. Survivor 91 (the configuration reset held inactive in
+  the reset of ``aged``) changes no output: the same reset clears every head route, so
+  no head requests in the cycle after the first reset edge, and the allocator reads the
+  loss counts and aged flags only with a head request, which clears them at the next
+  edge; a k-induction proof of the allocator against the mutant passed in a scratch run,
+  where survivor 23 gave a counterexample. Survivor 8 (an SRAM clock gate's test enable
+  held at 1) changes only a write clock while the write enable is low, which the SRAM
+  model ignores. Survivor 27 (``holding`` held at 1 in the ring node's ``holding &
+  done``) is not equivalent: it exposes the fault L9 of doc/design_review.rst, which
+  1.0 to 1.3 all carry, and no test of it can pass on the frozen ring node.

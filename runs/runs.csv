@@ -103,3 +103,5 @@ eco1_port_final,16fdb30,ECO,33.8,0,8.76,0,0,10827.5,68885,make build: eco1_cones
 signoff_record13c,16fdb30,sign-off,33.9,0,8.75,,0,10828,68885,whole signoff run of the ECO configuration with --record on eco1_port_final (2 h; the constraint audit ran 108 min beside make eco1-checks): SIGNOFF FAIL with 30 passed; clocks fails only because nothing fails under its pending row trunkfish_rtr_eco1:clocks (remove the row); every clocks item else passes; port register skew 40.8 ps (limit 45.45); clock slew 48.3 ps; hold SS TT FF 31.0 19.4 8.75 ps; power 152.38 mW; IR 2.04%; mutants 90% (control 85%); frozen 11 of 11; 20 figures written to runs/signoff.csv
 ci_clean_clone_18,bdd4286,CI,,,,,,,,.ci/run from a clean clone with HOME empty: exit 0 in 12 min 16 s; the rule proof by the equivalence checker EQUIVALENT; lock design bench of the ECO configuration pass; lock N/A in the clone
 signoff_pass13,284db5d,sign-off,33.9,0,8.75,,0,10828,68885,whole signoff run of the ECO configuration without --record on eco1_port_final rebuilt from scratch in the working build (56 min): SIGNOFF PASS with 32 passed; N/A antenna levels; clocks 16 of 16 (port register skew 40.8 ps; clock slew 48.3 ps); hold SS TT FF 31.0 19.4 8.75 ps; power 152.382 mW; IR 2.04%; mutants 90% (control 85%); frozen 11 of 11; goals 11 of 11; record 22 of 22; frozen table rebuilt equal to the committed one
+signoff_tb4,f263eb8,sign-off,,,,,,,,signoff --only design bench coverage mutants of the ECO configuration with eco/tb.patch checking the VC pointer order of two young heads and the aged pointer order of two aged inputs behind a paused first waiting input: all pass; 100% lines and branches; mutants 28 of 30 and 19 of 20 (before 27 of 30 and 17 of 20); survivors 8 (SRAM gate test enable; no output changes) 27 (ring node holding & done; fault L9) 91 (reset of aged; no output changes); every bench figure unchanged
+signoff_gatesim4,f263eb8,sign-off,,,,,,,,signoff --only gatesim of the ECO configuration with the new testbench checks on the ECO netlist: 24 of 24 pass

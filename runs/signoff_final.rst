@@ -44,7 +44,8 @@ SRAMs. The IR drop rose with both the power and the fewer cuts, and stays under 
 
 Other figures: coverage 100% of lines and branches; mutants 28 of 30 and 20 of 20 (the
 survivors are an SRAM clock gate's test enable, which changes no pin in functional mode,
-and the ring node's ``holding & done``, which equals ``done`` in every reachable state);
+and the ring node's ``holding & done``, which was taken to equal ``done`` in every
+reachable state, wrongly: see row L9 of the design review);
 wire length 803 mm on M2 to M7; DRC ran on 71 of the 351 windows of the die.
 
 Not run

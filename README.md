@@ -98,7 +98,7 @@ equivalence checker prove the patched design equal to the plain form.
 |---|---|---|---|
 | wait of a head with its credit present one cycle in four | at most 15 *N* - 5 = 55 cycles | 12 cycles; the frozen RTL does not grant it in 400 | `make eco1-bench`, `make eco1-bench-frozen` |
 | locked testbench runs | all pass with 1.2's figures | 12 of 12, figures as 1.2 | `make eco1-bench` |
-| design, bench, coverage, mutants of the ECO configuration | pass | pass (100% lines and branches; 90% of mutants, 85% in the control logic) | signoff_record13c |
+| design, bench, coverage, mutants of the ECO configuration | pass | pass (100% lines and branches; 28 of 30 mutants, 19 of 20 in the control logic) | signoff_tb4 |
 | frozen ports, pins, pin order, outline, clock tree, placement, M8, M9, V7, V8 | unchanged but the listed cells | 11 of 11 items pass: 15,525 cells added, 11,756 removed, none resized or moved, 61,645 nets rerouted (13c: 11 of 11 pass again) | signoff_record13b |
 | equivalence of the ECO netlist with the patched RTL | every state point | 37,769 of 37,769 proved against its synthesis; sign-off's equiv and rtl pass | `make eco1-checks`, signoff_record13c |
 | sign-off of the ECO configuration | SIGNOFF PASS | PASS: 32 checks pass (13c: FAIL only on its stale pending row, since removed) | signoff_pass13 |
@@ -117,8 +117,8 @@ runs/signoff.csv. Each run is a row of runs/runs.csv, and runs/eco1.rst gives th
 the layout runs, the loop's paths and a table of 1.2 against 1.3. The whole run without the
 pending row gave SIGNOFF PASS (signoff_pass13). Not made: the release run (`make signoff SIGNOFF_FLAGS=--release`
 from a clean clone, which builds and judges both configurations; the three aims of 1.2
-are in the open list below, not in signoff/pending). Four mutants of the new
-allocator logic survive the testbench and need better tests (runs/eco1.rst).
+are in the open list below, not in signoff/pending). Three mutants survive the testbench of
+the ECO configuration (runs/eco1.rst); one of them shows the ring node fault L9.
 
 The functional patch is built by `scripts/eco_cones.py`: every state point whose function
 moves between the 1.2 database and the flat synthesis of the patched RTL takes its whole
@@ -319,11 +319,18 @@ Open:
   heads (W1) and ``xp``, ``xm`` and ``lc``, where round robin can still pass a head whose
   credit comes and goes, as in 1.2 (W2).
 - Release 1.3: signed off in the working build (signoff_pass13, SIGNOFF PASS), not yet
-  released. Workload power (152.38 mW) lies 0.02 mW under its aim. Four mutants of the
-  new allocator logic survive (runs/eco1.rst, section What failed or was not run).
-- Two mutants survive: an SRAM clock gate's test enable stuck at 1, which changes no pin in
-  functional mode, and the ring node's `holding & done`, which equals `done` in every
-  reachable state.
+  released. Workload power (152.38 mW) lies 0.02 mW under its aim. Three mutants of
+  its draw survive (runs/eco1.rst, section What failed or was not run).
+- Ring node fault L9 (doc/design_review.rst), in every release from 1.0 to 1.3: a word
+  taken in the last ring cycle in which the node sees the core reset flag comes back
+  with status 2 (no effect), yet the node still raises the request and the core carries
+  out the access; the node then keeps a stale owned flag, so the next word's handshake
+  can take that access's acknowledge and status. No testbench run places a word in that
+  cycle. A one-term fix (the request raised only while the held word is not done) needs
+  its own ECO and release.
+- Two mutants of the base draw survive: an SRAM clock gate's test enable stuck at 1,
+  which changes no pin in functional mode, and the ring node's `holding & done`, which
+  shows fault L9 (it was taken to equal `done` in every reachable state, wrongly).
 - The design is flat, so the flat timing across a hierarchy does not apply.
 
 The size limit of the locked limits, `cells = 94000`, is a ceiling: twice the planned
