@@ -304,8 +304,13 @@ sign-off caught 28 of 30 mutants (20 of 20 in the control logic) on 1.2, and 28 
        of the frozen design, so it needs its own ECO and release.
      - a testbench run of accesses across core resets that checks that a word returned
        with status 2 had no effect
-     - Not yet: the ring runs of the testbench never place a word in that cycle, and the
-       mutant stays a survivor.
+     - No, a listed miss: ``make ring-abort-probe`` adds ``+test=ring_abort`` to a copy of
+       the testbench (tests/ring_abort_probe.patch) and sends writes at every ring cycle
+       from the start of a core reset to 14 past its end. On the frozen node it stops at
+       its first case that misses, a write sent 2 ring cycles after the end of a 5-cycle
+       reset that came back with status 2 and took effect. On a copy of the node with the
+       fix (``make ring-abort-probe-fixed``) all 192 writes hold, 156 done and 36 refused.
+       The bench runs never place a word in that cycle, and the mutant stays a survivor.
    * - T1
      - First 1.3 rule, at ``lc``: input ``yp`` holds an aged VC 0 head and streams VC 1,
        ``ym`` streams VC 0, and the endpoint frees VC 0 one cycle in three. When ``yp``

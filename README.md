@@ -325,9 +325,11 @@ Open:
   taken in the last ring cycle in which the node sees the core reset flag comes back
   with status 2 (no effect), yet the node still raises the request and the core carries
   out the access; the node then keeps a stale owned flag, so the next word's handshake
-  can take that access's acknowledge and status. No testbench run places a word in that
-  cycle. A one-term fix (the request raised only while the held word is not done) needs
-  its own ECO and release.
+  can take that access's acknowledge and status. No bench run places a word in that
+  cycle. The probe `make ring-abort-probe` does and fails on the frozen node, as a listed
+  miss kept out of the bench and of CI; `make ring-abort-probe-fixed` passes on a copy
+  with the fix. A one-term fix (the request raised only while the held word is not done)
+  needs its own ECO and release.
 - Two mutants of the base draw survive: an SRAM clock gate's test enable stuck at 1,
   which changes no pin in functional mode, and the ring node's `holding & done`, which
   shows fault L9 (it was taken to equal `done` in every reachable state, wrongly).
@@ -369,6 +371,7 @@ runs/runs.csv), as it had from 4fbf081 and efcfd05 (ci_clean_clone_17 and 16).
 | `make eco1-src eco1-bench eco1-bench-frozen` | the patched sources of 1.3 under build/eco1/src, and the testbench on the patched and on the frozen RTL |
 | `make eco1-patch eco1 eco1-gds eco1-checks` | the functional ECO of 1.3 on the routed layout of 1.2: the proved patch, the layout, its GDS, and the own checks of its netlist (scan shift, four-state run, audit, proof against the patched RTL) |
 | `make eco1-rule-equiv eco1-rule-equiv-selftest eco1-frozen eco1-handoff` | the proof that the timed 1.3 rule equals the plain one and its self test on a wrong form, the frozen table of the ECO layout for sign-off, and the hand-off views of the ECO layout under build/eco1/handoff |
+| `make ring-abort-probe ring-abort-probe-fixed` | the probe of fault L9 (tests/ring_abort_probe.patch, a run added to a copy of the testbench under build/probe): on the frozen RTL, where it fails, and on a copy of the ring node with the fix, where it passes; neither is part of the bench or of CI |
 | `make signoff-eco1` | the ECO of 1.3 from the 1.2 database to its sign-off run (part of `make signoff`) |
 
 The project needs the sign-off command `signoff` (the sign-off of record) and the tools
