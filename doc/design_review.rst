@@ -292,9 +292,8 @@ sign-off caught 28 of 30 mutants (20 of 20 in the control logic) on 1.2, and 28 
        with status 2 and raises its request, since the request's condition lacks the word's
        done flag. The core carries out the access that the master was told had no
        effect, and the node keeps its owned flag with no word held, so the handshake of
-       the next word can take that stale access's acknowledge and status. Seen on the ring
-       node of every release (1.0 to 1.3) in a scratch run of writes across core resets,
-       17 to 18 of 192 writes came back with status 2 and still took effect. Found by
+       the next word can take that stale access's acknowledge and status. The ring node is
+       the same in every release (1.0 to 1.3). Found by
        working through the mutant that holds ``holding`` at 1 in ``holding & done``, which
        the runs of 1.0 took to equal ``done`` in every reachable state.
      - high

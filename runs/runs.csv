@@ -105,3 +105,4 @@ ci_clean_clone_18,bdd4286,CI,,,,,,,,.ci/run from a clean clone with HOME empty: 
 signoff_pass13,284db5d,sign-off,33.9,0,8.75,,0,10828,68885,whole signoff run of the ECO configuration without --record on eco1_port_final rebuilt from scratch in the working build (56 min): SIGNOFF PASS with 32 passed; N/A antenna levels; clocks 16 of 16 (port register skew 40.8 ps; clock slew 48.3 ps); hold SS TT FF 31.0 19.4 8.75 ps; power 152.382 mW; IR 2.04%; mutants 90% (control 85%); frozen 11 of 11; goals 11 of 11; record 22 of 22; frozen table rebuilt equal to the committed one
 signoff_tb4,f263eb8,sign-off,,,,,,,,signoff --only design bench coverage mutants of the ECO configuration with eco/tb.patch checking the VC pointer order of two young heads and the aged pointer order of two aged inputs behind a paused first waiting input: all pass; 100% lines and branches; mutants 28 of 30 and 19 of 20 (before 27 of 30 and 17 of 20); survivors 8 (SRAM gate test enable; no output changes) 27 (ring node holding & done; fault L9) 91 (reset of aged; no output changes); every bench figure unchanged
 signoff_gatesim4,f263eb8,sign-off,,,,,,,,signoff --only gatesim of the ECO configuration with the new testbench checks on the ECO netlist: 24 of 24 pass
+ring_abort_probe,d1d6711,function,,,,,,,,make ring-abort-probe (listed miss): on the frozen RTL the run +test=ring_abort fails at its first case (a COORD write sent 2 ring cycles after the end of a 5-cycle core reset came back with status 2 and took effect; fault L9); make ring-abort-probe-fixed on a copy of the ring node with raise gated by ~done passes all 192 writes (156 done and 36 refused) in 3.5 s
