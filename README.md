@@ -19,22 +19,18 @@ The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers i
 [doc/design_review.rst](doc/design_review.rst), the protocol models in
 [doc/models.rst](doc/models.rst), and the run records in [runs/](runs/).
 
-**Status: released as 1.2 (the clock tree's power given back) and signed off.** The whole
-sign-off run in release mode from a clean clone beside the locked folder (`release_1_2`,
-runs/release_1_2.rst) gave SIGNOFF PASS with 31 checks passed at SS, TT and FF in both
-modes, the lock among them, the record compared (20 of 20) and nothing open. Releases 1.0 and 1.1 stay signed off
-(`release_1_0`, `release_1_1`) and buildable. The layout of 1.2 is built by the flow of
-commit c774f6c from the frozen RTL (commit cd81129); its sign-off record was renewed by
-two runs on that layout (signoff_record12, every check but the constraint audit, and
-signoff_audit12, the constraint audit). Where the power goes, the tries and the figures
-of 1.0, 1.1 and 1.2 are in runs/power.rst.
-
-**Release 1.3 is built and signed off in the working build, but not yet released.** It
-changes the allocator's age guard as a functional ECO on the routed layout of 1.2 (section
-Release 1.3). The whole sign-off run of the ECO configuration on the layout rebuilt from
-scratch at commit 284db5d (signoff_pass13) gave SIGNOFF PASS with 32 checks passed; the
-release run from a clean clone is still to be made.
-The release of record stays 1.2.
+**Status: released as 1.3 (the age guard's wait bound, a functional ECO on the routed
+layout of 1.2) and signed off.** One `make signoff SIGNOFF_FLAGS=--release` from a clean
+clone of commit 986917f with an empty build folder beside the locked folder
+(`release_1_3`, runs/release_1_3.rst) built 1.2 and the ECO and gave SIGNOFF PASS for both
+configurations in release mode: the base configuration with 31 checks passed and record
+20 of 20, the ECO configuration with 32 checks passed, frozen 11 of 11 and record 22 of
+22, the lock judged and nothing open. Releases 1.0, 1.1 and 1.2 stay signed off
+(`release_1_0`, `release_1_1`, `release_1_2`) and buildable. The layout of 1.2 is built
+by the flow of commit c774f6c from the frozen RTL (commit cd81129), and the ECO of 1.3
+patches that layout (section Release 1.3). Where the power goes, the tries and the
+figures of 1.0, 1.1 and 1.2 are in runs/power.rst. The ring node of every release carries
+the fault L9 of the design review, which is open (section Closed and open).
 
 ## Targets and results
 
@@ -75,7 +71,7 @@ the SRAM's Liberty view is typical only.
 | scan chains | 16, no domain crossed | 16 chains, 15,956 flops, shift simulation passes | the same | the same | `make gatesim`, layout_1_2 |
 | four-state reset | no control output unknown | 49 control outputs known after reset | the same | the same | `make gatesim`, layout_1_2 |
 
-## Release 1.3 (functional ECO, open)
+## Release 1.3
 
 Release 1.3 bounds the wait of a buffered head whose credit comes and goes (design review
 L5), which 1.0 to 1.2 do not. Each head counts its own refusals through cycles without
@@ -101,7 +97,7 @@ equivalence checker prove the patched design equal to the plain form.
 | design, bench, coverage, mutants of the ECO configuration | pass | pass (100% lines and branches; 28 of 30 mutants, 19 of 20 in the control logic) | signoff_tb4 |
 | frozen ports, pins, pin order, outline, clock tree, placement, M8, M9, V7, V8 | unchanged but the listed cells | 11 of 11 items pass: 15,525 cells added, 11,756 removed, none resized or moved, 61,645 nets rerouted (13c: 11 of 11 pass again) | signoff_record13b |
 | equivalence of the ECO netlist with the patched RTL | every state point | 37,769 of 37,769 proved against its synthesis; sign-off's equiv and rtl pass | `make eco1-checks`, signoff_record13c |
-| sign-off of the ECO configuration | SIGNOFF PASS | PASS: 32 checks pass (13c: FAIL only on its stale pending row, since removed) | signoff_pass13 |
+| sign-off of the ECO configuration | SIGNOFF PASS in release mode | PASS: 32 checks pass, the lock judged, record 22 of 22 (13c: FAIL only on its stale pending row, since removed) | release_1_3, signoff_pass13 |
 | SS setup | at least +31.8 ps | +33.9 ps (flow: +33.8 ps) | signoff_record13c |
 | hold at SS, TT and FF | at most 1 ps below 1.2 (+31.3, +18.8, +8.7 ps) | +31.0, +19.4, +8.75 ps | signoff_record13c |
 | workload power | at most 1.2's 151.9 mW plus 0.5 mW | 152.38 mW | signoff_record13c |
@@ -113,12 +109,23 @@ equivalence checker prove the patched design equal to the plain form.
 The figures of 1.3 come from the layout eco1_port_final, built by make at eight threads
 from commit 16fdb30 in the working build, and from the whole sign-off run of the ECO
 configuration with `--record` on it (signoff_record13c), whose figures stand in
-runs/signoff.csv. Each run is a row of runs/runs.csv, and runs/eco1.rst gives the patch,
+runs/signoff.csv. The release run `release_1_3` (runs/release_1_3.rst) rebuilt that layout
+byte for byte from a clean clone of 986917f and read every figure again (record 22 of
+22). Each run is a row of runs/runs.csv, and runs/eco1.rst gives the patch,
 the layout runs, the loop's paths and a table of 1.2 against 1.3. The whole run without the
-pending row gave SIGNOFF PASS (signoff_pass13). Not made: the release run (`make signoff SIGNOFF_FLAGS=--release`
-from a clean clone, which builds and judges both configurations; the three aims of 1.2
-are in the open list below, not in signoff/pending). Three mutants survive the testbench of
+pending row gave SIGNOFF PASS (signoff_pass13), and so did both release runs of
+`release_1_3`; the three aims of 1.2 are in the open list below, not in signoff/pending. Three mutants survive the testbench of
 the ECO configuration (runs/eco1.rst); one of them shows the ring node fault L9.
+
+Version 1.3 is the ECO layout built from commit 986917f, signed off by the release run
+`release_1_3`: `make signoff SIGNOFF_FLAGS=--release` in a clean clone with an empty build
+folder, placed beside the locked folder, which builds 1.2, signs it off, builds the ECO
+and signs it off (runs/release_1_3.rst). Later commits change none of the inputs of either
+layout. The hand-off views of 1.3 come from `make eco1-handoff` under build/eco1/handoff,
+the same set of files as for 1.2 (section Release 1.2), and equal those of the working
+build. For the die, 1.3 changes nothing at the ports: pins, pin order, outline, clock
+tree and port budgets are those of 1.2, and the timing views differ only by the
+allocator's new logic inside.
 
 The functional patch is built by `scripts/eco_cones.py`: every state point whose function
 moves between the 1.2 database and the flat synthesis of the patched RTL takes its whole
@@ -239,6 +246,13 @@ SLVT 1.32%).
 
 Closed:
 
+- Release 1.3 (runs/release_1_3.rst): the age guard bounds the wait of a buffered head
+  whose credit is present at least once in every *N* cycles to 15 *N* - 5 cycles at
+  ``yp``, ``ym``, ``ep`` and ``em`` (L5 of the design review), as a functional ECO on the
+  routed layout of 1.2 with the frozen design unchanged. The head with its credit present
+  one cycle in four waits 12 cycles (bound 55), every locked testbench run keeps 1.2's
+  figures, the ECO netlist is proved equal to the patched RTL, and both configurations
+  passed sign-off in release mode.
 - The router is built at full size (NUM_VCS = 4, chosen by the sizing in
   runs/synthesis_sizing.rst), routed to GDS on the restricted libraries and signed off in
   release mode as 1.0 (runs/release_1_0.rst), 1.1 (runs/release_1_1.rst) and 1.2
@@ -314,13 +328,11 @@ Open:
   placed DEF for sdc, constrained and exceptions.
 - Known weaknesses, listed in doc/design_review.rst: in 1.0 to 1.2 the age guard bounds a
   buffered head's wait only while its credit stays present (L5, found by the input
-  pipeline model). The patch of 1.3 bounds it at ``yp``, ``ym``, ``ep`` and ``em`` (15 *N*
-  - 5 cycles); it is built but not yet signed off or released. Outside that bound stay an input with several aged
-  heads (W1) and ``xp``, ``xm`` and ``lc``, where round robin can still pass a head whose
+  pipeline model); 1.3 bounds it at ``yp``, ``ym``, ``ep`` and ``em`` (see Closed). Outside
+  that bound stay an input with several aged heads (W1) and ``xp``, ``xm`` and ``lc``, where round robin can still pass a head whose
   credit comes and goes, as in 1.2 (W2).
-- Release 1.3: signed off in the working build (signoff_pass13, SIGNOFF PASS), not yet
-  released. Workload power (152.38 mW) lies 0.02 mW under its aim. Three mutants of
-  its draw survive (runs/eco1.rst, section What failed or was not run).
+- Release 1.3: workload power (152.38 mW) lies 0.02 mW under its aim of 152.4 mW. Three
+  mutants of its draw survive (runs/eco1.rst, section What failed or was not run).
 - Ring node fault L9 (doc/design_review.rst), in every release from 1.0 to 1.3: a word
   taken in the last ring cycle in which the node sees the core reset flag comes back
   with status 2 (no effect), yet the node still raises the request and the core carries
@@ -373,6 +385,7 @@ runs/runs.csv), as it had from 4fbf081 and efcfd05 (ci_clean_clone_17 and 16).
 | `make eco1-rule-equiv eco1-rule-equiv-selftest eco1-frozen eco1-handoff` | the proof that the timed 1.3 rule equals the plain one and its self test on a wrong form, the frozen table of the ECO layout for sign-off, and the hand-off views of the ECO layout under build/eco1/handoff |
 | `make ring-abort-probe ring-abort-probe-fixed` | the probe of fault L9 (tests/ring_abort_probe.patch, a run added to a copy of the testbench under build/probe): on the frozen RTL, where it fails, and on a copy of the ring node with the fix, where it passes; neither is part of the bench or of CI |
 | `make signoff-eco1` | the ECO of 1.3 from the 1.2 database to its sign-off run (part of `make signoff`) |
+| `make eco1-picture` | the picture of the routed ECO layout, runs/layout_eco1.png |
 
 The project needs the sign-off command `signoff` (the sign-off of record) and the tools
 listed with their versions in [tools/README.rst](tools/README.rst), which also holds
