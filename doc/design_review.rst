@@ -455,5 +455,5 @@ sign-off caught 28 of 30 mutants (20 of 20 in the control logic) on 1.2, and 28 
        point, clock pins included)
      - Proof passes (37,769 of 37,769). The whole run signoff_record13c on
        eco1_port_final passed every clocks item (port register skew 40.8 ps, limit
-       45.45) and failed clocks only on its stale pending row, which is now removed; a
-       run without the row has not been made.
+       45.45) and failed clocks only on its stale pending row, since removed. The run
+       without the row passed (signoff_pass13), as did the release run (release_1_3).

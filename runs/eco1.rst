@@ -8,8 +8,10 @@ adds the testbench cases of the new rule, and ``make eco1-src`` applies both to 
 under ``build/eco1/src``. The layout runs below were made in the working build, the
 earlier ones on the flow of commits 1725d18 to bab9733 and the later ones on that of
 69ce73f to 282c430; figures are the layout tool's own unless a sign-off run is named.
-The final layout is ``eco1_cones_final`` in runs/runs.csv, built by make at eight threads
-from commit 89a1abe.
+The final layout is ``eco1_port_final`` in runs/runs.csv, ``eco1_cones_final`` of commit
+89a1abe with the port stage of 16fdb30, built by make at eight threads. The release run of
+commit 986917f rebuilt it byte for byte from a clean clone and signed it off in release
+mode (release_1_3, in the release record of 1.3).
 
 The rule went through three versions. The first (one age count per input, an aged VC that
 the input's round started at, a held pointer at ``xp``, ``xm`` and ``lc``) failed the first

@@ -124,8 +124,8 @@ and signs it off (runs/release_1_3.rst). Later commits change none of the inputs
 layout. The hand-off views of 1.3 come from `make eco1-handoff` under build/eco1/handoff,
 the same set of files as for 1.2 (section Release 1.2), and equal those of the working
 build. For the die, 1.3 changes nothing at the ports: pins, pin order, outline, clock
-tree and port budgets are those of 1.2, and the timing views differ only by the
-allocator's new logic inside.
+tree and port budgets are those of 1.2, and the timing views are written anew from the
+ECO layout.
 
 The functional patch is built by `scripts/eco_cones.py`: every state point whose function
 moves between the 1.2 database and the flat synthesis of the patched RTL takes its whole
