@@ -255,7 +255,8 @@ sign-off caught 28 of 30 mutants (20 of 20 in the control logic) on 1.2, and 28 
        weakness.
      - a head whose credit is present one cycle in four, with another VC of its input
        streaming to its output and a competitor aged (``intermittent_credit``, in
-       ``test=latency`` of the patched testbench), held to 40 cycles
+       ``test=latency`` of the patched testbench), held to the bound of 15 *N* - 5 = 55
+       cycles with *N* = 4 and expected at 12
      - ``make eco1-bench``, yes: 12 cycles. On the frozen RTL the head is not granted in
        400 cycles (``make eco1-bench-frozen``, runs/eco1.rst). ``make model``
        (``input_pipeline_credit_pattern`` fails on the 1.2 rule, the
