@@ -110,3 +110,4 @@ release_1_3,986917f,sign-off,33.9,0,8.75,0,0,10828,68885,make signoff SIGNOFF_FL
 handoff_1_3,986917f,hand-off,,,,,,,,make eco1-handoff in the release clone: abstract check 4 of 4; timing views equal to flat timing at every port; LEF Liberty netlist audit and checks equal to the working build's; SPEF differs in its date line; GDS equal by KLayout's layout comparison
 ci_clean_clone_19,7425369,CI,,,,,,,,.ci/run from a clean clone with HOME empty: exit 0 in 7 min 8 s; ci-function ci-flow and ci-eco1 pass (the rule proof by the equivalence checker EQUIVALENT; lock design bench of the ECO configuration pass with the new testbench checks); lock N/A in the clone
 lock_pending_13,be38f05,sign-off,,,,,,,,signoff run --only lock of both configurations beside the locked folder with signoff/pending holding the three missed aims of 1.2 the ring node fault L9 and the undecided rule proof self test under keys of the project's own: lock 3 of 3 and 2 of 2 passed; signoff lock LOCK PASS (0 pending rows off the locked list); the release run release_1_3 ran without the file
+ci_clean_clone_20,519288a,CI,,,,,,,,.ci/run from a clean clone with HOME empty and signoff/pending holding the misses: exit 0 in 6 min 56 s; ci-function ci-flow and ci-eco1 pass; lock N/A in the clone

@@ -369,8 +369,8 @@ chains), the floorplan and scan check, the scan shift and four-state reset simul
 the equivalence proof of the placed netlist and the early sign-off of the placed DEF.
 It then proves the timed 1.3 rule equal to the plain one and runs the ECO configuration's
 lock, design and bench checks on the patched sources of 1.3. CI (`.ci/run`) passed from a
-clean clone of commit 7425369 with HOME empty in 7 min 8 s (exit 0, ci_clean_clone_19 in
-runs/runs.csv), as it had from bdd4286 and 4fbf081 (ci_clean_clone_18 and 17).
+clean clone of commit 519288a with HOME empty in 6 min 56 s (exit 0, ci_clean_clone_20 in
+runs/runs.csv), as it had from 7425369 and bdd4286 (ci_clean_clone_19 and 18).
 
 | target | what it does |
 |---|---|
