@@ -322,11 +322,13 @@ Open:
   made at 986917f without it) and written again after it, as for 1.1 and 1.2; the lock
   check passes with it for both configurations (lock_pending_13). No sign-off check and
   no bench item fails on 1.2 or 1.3, and tb/pending is empty.
-- Checks with nothing to judge (N/A): `frozen` (no ECO configuration freezes anything),
-  `antenna` (ASAP7 has no antenna rules) and `levels` (no hardened block). The DRC deck
-  ran on 71 of the die's 351 windows, and 70,526 markers (1.1: 72,190) in 12 rules that
-  stock blocks also break were not judged. The SRAMs have no layout and were taken as
-  their LEF pins.
+- Checks with nothing to judge (N/A): `frozen` in the base configuration (it freezes
+  nothing; the ECO configuration judges it, 11 of 11), `antenna` (ASAP7 has no antenna
+  rules) and `levels` (no hardened block). The DRC deck ran on 71 of the die's 351
+  windows, and the markers in rules that stock blocks also break were not judged: 70,526
+  in 12 rules on 1.2 (1.1: 72,190), 73,056 in 13 rules on 1.3 (release_1_3). The SRAMs
+  have no layout and were taken as their LEF pins. CI leaves out the layout checks of the
+  ECO configuration, which run in `make signoff`.
 - The constraint audit takes most of a whole run (57 minutes in signoff_audit12, 70
   minutes in release_1_1, 2 hours 13 minutes in release_1_0), since it times each of the
   3,899 ports in turn. CI leaves those four checks out and relies on the early run of the
