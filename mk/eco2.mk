@@ -36,3 +36,55 @@ ECO2_SYNTH_DIR := $(ECO2)/synth
 
 eco2-synth: eco2-src $$(REMOVED_CELLS)
 	$(MAKE) synth SYNTH_DIR=$(ECO2_SYNTH_DIR) RTL_LIST=$(ECO2_RTL_LIST)
+
+ifeq ($(origin SYNTH_DIR),undefined)
+$(ECO2_SYNTH_DIR)/$(TOP).v: $(ECO2_SRC)/.applied $$(REMOVED_CELLS) $(SYNTH_SCRIPT)
+	$(MAKE) synth SYNTH_DIR=$(ECO2_SYNTH_DIR) RTL_LIST=$(ECO2_RTL_LIST)
+endif
+
+# the patch: one net of the routed 1.3 netlist takes the value that the synthesis of the
+# 1.4 RTL gives it, built from standing nets, and every state point that reads the ring
+# node is proved equal to that synthesis
+ECO2_PATCH_DIR := $(ECO2)/patch
+ECO2_START      = $(ECO1_LAYOUT)/final.odb
+ECO2_LAYOUT    := $(ECO2)/layout
+
+$(ECO2_PATCH_DIR)/edits.tcl: scripts/eco_rectify.py scripts/eco_cones.py $$(ECO1_LAYOUT)/final.odb $(ECO2_SYNTH_DIR)/$(TOP).v
+	@mkdir -p $(@D)
+	python3 scripts/eco_rectify.py --database-netlist $(ECO1_LAYOUT)/final.v --new-netlist $(ECO2_SYNTH_DIR)/$(TOP).v \
+	  --liberty '$(LIB_DIR)/*_SS_*.lib' --liberty $(MACRO_LIB) --scope u_ring_node. --max-cells 4 \
+	  --work $(@D)/proofs --proof-jobs $(THREADS) --tcl $@.tmp --report $(@D)/report.json
+	mv $@.tmp $@
+
+# the layout of 1.4: the patch placed in free sites and only its nets routed, on the 1.3
+# database
+ECO2_LAYOUT_INPUTS = flow/settings.tcl $(LAYOUT_TOOL_OPTIONS) flow/eco2.tcl flow/report.tcl $(LAYOUT_SDC)
+
+$(ECO2_LAYOUT)/final.odb: $$(ECO2_START) $(ECO2_PATCH_DIR)/edits.tcl $$(ECO2_LAYOUT_INPUTS)
+	@mkdir -p $(@D)
+	LAYOUT_DIR=$(ECO2_LAYOUT) ECO2_START=$(ECO2_START) ECO2_PATCH=$(ECO2_PATCH_DIR)/edits.tcl \
+	  $(PNR) $(ECO2_LAYOUT)/eco2.log flow/eco2.tcl
+	cp $(ECO1_LAYOUT)/scan_chains.txt $(ECO2_LAYOUT)/scan_chains.txt
+
+$(ECO2_LAYOUT)/final.gds: $(ECO2_LAYOUT)/final.odb scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO2_LAYOUT)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEF)) \
+	  $(addprefix --gds ,$(CELL_GDS)) --allow-empty '$(GDS_ALLOW_EMPTY)' --output $@
+
+.PHONY: eco2-patch eco2 eco2-gds
+eco2-patch: $(ECO2_PATCH_DIR)/edits.tcl
+eco2: $(ECO2_LAYOUT)/final.odb
+eco2-gds: $(ECO2_LAYOUT)/final.gds
+
+# the frozen table of the 1.4 configuration: the patch's nets are routed on M1 to M3, so
+# every layer above them is kept
+ECO2_FROZEN_KEEP   := ports pins pin_order outline clock_tree placement logic netlist
+ECO2_FROZEN_LAYERS := M4 M5 M6 M7 M8 M9 V3 V4 V5 V6 V7 V8
+
+.PHONY: eco2-frozen
+eco2-frozen: $(ECO2_LAYOUT)/frozen.toml
+
+$(ECO2_LAYOUT)/frozen.toml: $(ECO2_LAYOUT)/final.odb scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py --start-def $(ECO1_LAYOUT)/final.def --final-def $(ECO2_LAYOUT)/final.def \
+	  --start $(ECO1_LAYOUT)/final.def --keep $(ECO2_FROZEN_KEEP) --layers $(ECO2_FROZEN_LAYERS) \
+	  --patch-report $(ECO2_PATCH_DIR)/report.json --output $@

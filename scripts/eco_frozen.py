@@ -3,9 +3,12 @@
 
 The exceptions are the start cells that the ECO removed (the dead logic of the old allocator
 and one scan output inverter) and the registers that it added, which join the clock tree.
+With a patch report of a small ECO, they are the patch's cells, the standing cells rewired
+to them and the registers whose next state the patch changes.
 """
 
 import argparse
+import json
 import re
 import sys
 
@@ -39,6 +42,8 @@ def main():
     parser.add_argument("--start", required=True, help="the start as the configuration names it")
     parser.add_argument("--keep", nargs="+", required=True)
     parser.add_argument("--layers", nargs="+", required=True)
+    parser.add_argument("--patch-report", help="report of scripts/eco_rectify.py, whose cells, rewired "
+                        "cells and registers behind the patch are excepted too")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
@@ -57,13 +62,29 @@ def main():
         "layers = [" + ", ".join(toml_string(item) for item in arguments.layers) + "]",
         "except = [",
     ]
-    lines += [f"  {toml_string(name)}," for name in removed + added_registers]
-    lines += [
-        "]",
-        'reason = "the allocator\'s old logic that the patch left without loads is removed, '
-        f'{len(removed)} cells; {len(added_registers)} new registers of the age guard join the clock '
-        'tree and the scan chains"',
-    ]
+    if arguments.patch_report:
+        report = json.load(open(arguments.patch_report))
+        cells = sorted(name for cell, name, pins in report["cells"])
+        rewired = sorted({inst for inst, pin, net in report["moved_pins"]})
+        registers = report["registers_behind"]
+        missing = [name for name in cells if name not in final]
+        if missing or removed or added_registers:
+            sys.exit(f"eco_frozen: the patch's cells {missing} are not in the final DEF, or cells were "
+                     f"removed ({len(removed)}) or registers added ({len(added_registers)})")
+        lines += [f"  {toml_string(name)}," for name in cells + rewired + registers]
+        lines += [
+            "]",
+            f'reason = "the patch adds {len(cells)} cell and rewires {len(rewired)} standing input to it, '
+            f'which changes the next state of the {len(registers)} ring node registers behind it"',
+        ]
+    else:
+        lines += [f"  {toml_string(name)}," for name in removed + added_registers]
+        lines += [
+            "]",
+            'reason = "the allocator\'s old logic that the patch left without loads is removed, '
+            f'{len(removed)} cells; {len(added_registers)} new registers of the age guard join the clock '
+            'tree and the scan chains"',
+        ]
     open(arguments.output, "w").write("\n".join(lines) + "\n")
     print(f"eco_frozen: {len(removed)} removed cells and {len(added_registers)} added registers excepted")
 

@@ -1,0 +1,99 @@
+{
+  "top": "trunkfish_rtr",
+  "files": [
+    "build/eco2/src/rtl/rtr_pkg.sv",
+    "build/eco2/src/rtl/rtr_sync2.sv",
+    "build/eco2/src/rtl/rtr_clock_gate.sv",
+    "build/eco2/src/rtl/rtr_sram_2p_64x64.sv",
+    "build/eco2/src/rtl/rtr_ring_node.sv",
+    "build/eco2/src/rtl/rtr_config.sv",
+    "build/eco2/src/rtl/rtr_vc_buffer.sv",
+    "build/eco2/src/rtl/rtr_input_port.sv",
+    "build/eco2/src/rtl/rtr_local_input.sv",
+    "build/eco2/src/rtl/rtr_switch_alloc.sv",
+    "build/eco2/src/rtl/rtr_crossbar.sv",
+    "build/eco2/src/rtl/rtr_output_port.sv",
+    "build/eco2/src/rtl/trunkfish_rtr.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": [
+    {
+      "port": "rst_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "trunkfish_rtr_tb",
+    "files": [
+      "build/eco2/src/tb/models/fakeregfile_64x64.sv",
+      "build/eco2/src/tb/rtr_ref_model.sv",
+      "build/eco2/src/tb/rtr_link_models.sv",
+      "build/eco2/src/tb/rtr_scoreboard.sv",
+      "build/eco2/src/tb/rtr_ring_master.sv",
+      "build/eco2/src/tb/trunkfish_rtr_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/route_vectors.txt"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=core_reset",
+      "+test=link_restart",
+      "+test=ring",
+      "+test=ring_reset",
+      "+test=errors",
+      "+test=routing",
+      "+test=credit_loop",
+      "+test=vcs",
+      "+test=random +seed=2",
+      "+test=ring_abort"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/eco2/src/tb/rtr_ref_model.sv",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_port_gbps_min",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "doc/plan.rst",
+      "doc/interface.rst"
+    ]
+  }
+}
