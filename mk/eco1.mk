@@ -205,8 +205,7 @@ eco1-handoff: $(ECO1_LAYOUT)/final.gds
 	rm -rf $(ECO1_HANDOFF)
 	$(MAKE) handoff LAYOUT=$(ECO1_LAYOUT) HANDOFF=$(ECO1_HANDOFF) -o $(ECO1_LAYOUT)/final.odb -o $(ECO1_LAYOUT)/final.gds
 
-# routed layout picture of the ECO, without the supply mesh
+# picture of the ECO layout: placement by unit, the macros and the patch over the 1.2 layout
 .PHONY: eco1-picture
 eco1-picture: $(ECO1_LAYOUT)/final.odb
-	python3 scripts/layout_picture.py --viewer "$(PICTURE)" --def $(ECO1_LAYOUT)/final.def --routing \
-	  --resolution 0.4 --output runs/layout_eco1.png
+	$(call eco_picture,$(LAYOUT)/final.def,$(ECO1_LAYOUT)/final.def,runs/layout_eco1.png,trunkfish_rtr 1.3 ECO on the 1.2 layout)
