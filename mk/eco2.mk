@@ -88,3 +88,36 @@ $(ECO2_LAYOUT)/frozen.toml: $(ECO2_LAYOUT)/final.odb scripts/eco_frozen.py
 	python3 scripts/eco_frozen.py --start-def $(ECO1_LAYOUT)/final.def --final-def $(ECO2_LAYOUT)/final.def \
 	  --start $(ECO1_LAYOUT)/final.def --keep $(ECO2_FROZEN_KEEP) --layers $(ECO2_FROZEN_LAYERS) \
 	  --patch-report $(ECO2_PATCH_DIR)/report.json --output $@
+
+# the project's own checks of the 1.4 netlist: scan shift through every chain, four-state
+# run, cell audit, and a proof of every state point against the synthesis of the 1.4 RTL,
+# which must reject the 1.3 netlist
+ECO2_PROVE = python3 scripts/eco_prove.py --reference $(ECO2_SYNTH_DIR)/$(TOP).v \
+	--liberty '$(LIB_DIR)/*_SS_*.lib' --liberty $(MACRO_LIB) --jobs $(THREADS)
+
+.PHONY: eco2-checks eco2-prove eco2-prove-selftest
+eco2-checks: $(ECO2_LAYOUT)/final.odb eco2-prove-selftest eco2-prove
+	$(MAKE) scan-sim NETLIST=$(ECO2_LAYOUT)/final.v CHAINS=$(ECO2_LAYOUT)/scan_chains.txt SCAN_SIM=$(ECO2)/scan_sim
+	$(MAKE) xprop-sim NETLIST=$(ECO2_LAYOUT)/final.v XPROP_SIM=$(ECO2)/xprop_sim
+	$(MAKE) audit AUDIT_NETLIST=$(ECO2_LAYOUT)/final.v
+
+eco2-prove: $(ECO2_LAYOUT)/final.odb
+	$(ECO2_PROVE) --netlist $(ECO2_LAYOUT)/final.v --work $(ECO2)/prove/work --report $(ECO2)/prove/report.txt
+
+eco2-prove-selftest: $$(ECO1_LAYOUT)/final.odb $(ECO2_SYNTH_DIR)/$(TOP).v
+	! $(ECO2_PROVE) --netlist $(ECO1_LAYOUT)/final.v --work $(ECO2)/prove_selftest/work \
+	  --report $(ECO2)/prove_selftest/report.txt > $(ECO2)/prove_selftest.log
+	grep -q "^result      FAIL" $(ECO2)/prove_selftest/report.txt
+	grep -q "^differ      [1-9]" $(ECO2)/prove_selftest/report.txt
+
+# hand-off views of the 1.4 layout, written afresh each time
+ECO2_HANDOFF := $(ECO2)/handoff
+
+.PHONY: eco2-handoff eco2-picture
+eco2-handoff: $(ECO2_LAYOUT)/final.gds
+	rm -rf $(ECO2_HANDOFF)
+	$(MAKE) handoff LAYOUT=$(ECO2_LAYOUT) HANDOFF=$(ECO2_HANDOFF) -o $(ECO2_LAYOUT)/final.odb -o $(ECO2_LAYOUT)/final.gds
+
+# picture of the 1.4 layout: the patch over the 1.3 layout, with a zoom on its cells
+eco2-picture: $(ECO2_LAYOUT)/final.odb
+	$(call eco_picture,$(ECO1_LAYOUT)/final.def,$(ECO2_LAYOUT)/final.def,runs/layout_eco2.png,trunkfish_rtr 1.4 ECO on the 1.3 layout)
