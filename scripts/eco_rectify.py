@@ -32,6 +32,16 @@ GATES = [
     ("NOR2x1_ASAP7_75t_R", lambda a, b, mask: ~(a | b) & mask),
 ]
 
+# three-input gates, tried with the replaced net on their first input
+GATES3 = [
+    ("AND3x1_ASAP7_75t_R", lambda a, b, c, mask: a & b & c),
+    ("OR3x1_ASAP7_75t_R", lambda a, b, c, mask: a | b | c),
+]
+
+# scan twin of each register that synthesis gives
+SCAN_TWIN = {"DFFHQNx1_ASAP7_75t_R": "SDFHx1_ASAP7_75t_R", "DFFHQNx2_ASAP7_75t_R": "SDFHx2_ASAP7_75t_R",
+             "DFFHQNx3_ASAP7_75t_R": "SDFHx3_ASAP7_75t_R"}
+
 
 def compile_cells(netlist):
     functions = {}
@@ -162,10 +172,26 @@ def main():
     new_values = simulate(new, leaf_value, mask)
     old_points = state_values(old, old_values)
     new_points = state_values(new, new_values)
-    missing = sorted(set(new_points) ^ set(old_points))
+
+    # registers that only the new netlist has join the patch; their outputs are leaves of
+    # the simulation, so the database is given them by name
+    old_registers = {rtl_name(name) for name in old.instances if old.is_state(name)}
+    new_registers = {}
+    for name in sorted(new.instances):
+        if new.is_state(name) and rtl_name(name) not in old_registers:
+            cell, pins = new.instances[name]
+            if cell not in SCAN_TWIN or set(pins) != {"CLK", "D", "QN"}:
+                sys.exit(f"eco_rectify: new register {name} is a {cell}, which has no scan twin here")
+            output = f"{arguments.prefix}r{len(new_registers)}_qn"
+            new_registers[name] = output
+            old_values[output] = new_values[pins["QN"]]
+    if new_registers:
+        print(f"eco_rectify: {len(new_registers)} registers are new: {sorted(new_registers)}")
+    missing = sorted(key for key in set(new_points) ^ set(old_points)
+                     if not any(key[0] == rtl_name(name) for name in new_registers))
     if missing:
         sys.exit(f"eco_rectify: {len(missing)} state points are in one netlist only, such as {missing[:3]}")
-    changed = sorted(key for key in new_points if old_points[key] != new_points[key])
+    changed = sorted(key for key in new_points if key in old_points and old_points[key] != new_points[key])
     if not changed:
         sys.exit("eco_rectify: no state point moves")
     for key in changed:
@@ -262,6 +288,9 @@ def main():
                 cut[new_net] = reusable[value]
                 return
             driver = new.drivers.get(new_net)
+            if driver is not None and driver[0] in new_registers:
+                cut[new_net] = new_registers[driver[0]]
+                return
             if driver is None or new.is_state(driver[0]):
                 cut[new_net] = None
                 return
@@ -292,8 +321,9 @@ def main():
         if inst is not None and old.is_state(inst):
             cell, pins = old.instances[inst]
             near.update(other for pin, other in pins.items() if pin == "QN")
+    near.update(new_registers.values())
 
-    def gate_plan(value, tainted):
+    def gate_plan(value, tainted, net):
         usable = sorted(n for n in near if n in old_values and n not in tainted and not n.startswith("clknet")
                         and telling(old_values[n]))
         found = []
@@ -304,11 +334,18 @@ def main():
                 for second in usable[position + 1:]:
                     if combine(old_values[first], old_values[second], mask) == value:
                         found.append((cell, first, second))
+        for cell, combine in GATES3:
+            if cell not in liberty:
+                continue
+            for position, second in enumerate(usable):
+                for third in usable[position + 1:]:
+                    if combine(old_values[net], old_values[second], old_values[third], mask) == value:
+                        found.append((cell, net, second, third))
         return found
 
     options = []
     for net, value, source, tainted in right:
-        for rank, gate in enumerate(gate_plan(value, tainted)):
+        for rank, gate in enumerate(gate_plan(value, tainted, net)):
             options.append((1, len(old.loads.get(net, [])), net, source, [], {}, tainted, gate, rank))
         cost, copies, cut, unresolved = plan(net, source, tainted)
         if unresolved:
@@ -321,11 +358,16 @@ def main():
 
     # A gate matches on the patterns alone, so its output is proved equal to the new
     # netlist's net before it is taken; the first option that is proved wins.
+    def gate_pins(gate, output):
+        return {**dict(zip("ABC", gate[1:])), "Y": output}
+
     def gate_proved(option):
         cost, load_count, net, source, copies, cut, tainted, gate, rank = option
         trial = Patch(old, arguments.prefix)
+        for name, register_output in new_registers.items():
+            trial.registers.append((SCAN_TWIN[new.instances[name][0]], name, {"QN": register_output}))
         output = trial.new_net(("gate", net), "trial_gate_y")
-        trial.cells.append((gate[0], "trial_gate", {"A": gate[1], "B": gate[2], "Y": output}))
+        trial.cells.append((gate[0], "trial_gate", gate_pins(gate, output)))
         return prover.equal(trial.apply(), output, new, source[0], source[1]) is True
 
     chosen = None
@@ -337,20 +379,34 @@ def main():
         sys.exit("eco_rectify: no option is proved")
     cost, load_count, net, source, copies, cut, tainted, gate, rank = chosen
     if gate:
-        print(f"eco_rectify: net {net} ({load_count} loads) takes {gate[0]} of {gate[1]} and {gate[2]}; "
+        print(f"eco_rectify: net {net} ({load_count} loads) takes {gate[0]} of {', '.join(gate[1:])}; "
               f"{len(options)} options")
     else:
         print(f"eco_rectify: net {net} ({load_count} loads) takes {source[0]} of the new netlist"
               f"{' inverted' if source[1] else ''}, {cost} new cells; {len(options)} options")
+
+    # the data input of each new register, built the same way
+    register_inputs = {}
+    for name in new_registers:
+        input_cost, input_copies, input_cut, unresolved = plan(None, (new.instances[name][1]["D"], False), set())
+        if unresolved:
+            sys.exit(f"eco_rectify: the data input of {name} can't be built from database nets")
+        register_inputs[name] = new.instances[name][1]["D"]
+        copies = copies + [inst for inst in input_copies if inst not in copies]
+        cut = {**input_cut, **cut}
+        cost += input_cost + 1
     if cost > arguments.max_cells:
         sys.exit(f"eco_rectify: the patch takes {cost} cells, more than {arguments.max_cells}")
     for new_net, where in sorted(cut.items()):
-        if isinstance(where, str) and prover.equal(new, new_net, old, where) is not True:
+        if isinstance(where, str) and where not in new_registers.values() and \
+                prover.equal(new, new_net, old, where) is not True:
             sys.exit(f"eco_rectify: {where} is not proved equal to {new_net} of the new netlist")
 
     # the edits
     patch = Patch(old, arguments.prefix)
     net_of = {new_net: where for new_net, where in cut.items() if isinstance(where, str)}
+    for name, register_output in new_registers.items():
+        net_of[new.instances[name][1]["QN"]] = patch.new_net(("register", name), register_output)
     for inst in copies:
         cell, pins = new.instances[inst]
         connections = {}
@@ -362,9 +418,24 @@ def main():
             if connections[pin] is None:
                 connections[pin] = net_of[other]
         patch.cells.append((cell, f"{arguments.prefix}g{len(patch.cells)}", connections))
+    # each new register on the clock leaf of the standing register that feeds it most
+    for name, register_output in new_registers.items():
+        cell, pins = new.instances[name]
+        votes = collections.Counter()
+        cells, leaves = new.cone(pins["D"], {})
+        for leaf in leaves:
+            if leaf[0] == "state" and new.instances[leaf[1]][1].get("CLK") == pins["CLK"]:
+                for standing in sorted(n for n in old.instances if rtl_name(n) == rtl_name(leaf[1])):
+                    votes[standing] += 1
+        if not votes:
+            sys.exit(f"eco_rectify: no standing register of the same clock feeds {name}")
+        reference = sorted(votes.items(), key=lambda item: (-item[1], item[0]))[0][0]
+        patch.registers.append((SCAN_TWIN[cell], name, {"QN": register_output, "D": net_of[pins["D"]],
+                                                         "CLK": old.instances[reference][1]["CLK"]}))
+        patch.clock_peers[name] = [reference]
     if gate:
         result_net = patch.new_net(("gate", net), f"{arguments.prefix}n0")
-        patch.cells.append((gate[0], f"{arguments.prefix}g0", {"A": gate[1], "B": gate[2], "Y": result_net}))
+        patch.cells.append((gate[0], f"{arguments.prefix}g{len(patch.cells)}", gate_pins(gate, result_net)))
     else:
         result_net = net_of[source[0]]
     if source[1] and not gate:
@@ -405,7 +476,9 @@ def main():
             if any(leaf[0] == "state" and any(rtl_name(leaf[1]).startswith(prefix) for prefix in arguments.scope)
                    for leaf in leaves):
                 scoped.add(key)
-    to_prove = sorted(points | set(changed) | scoped)
+    added_points = {key for key in new_point_nets if any(key[0] == rtl_name(name) for name in new_registers)
+                    and key[1] == "D"}
+    to_prove = sorted(points | set(changed) | scoped | added_points)
     patched_points_net = {}
     for owner, pin, point_net in patched.state_points():
         patched_points_net.setdefault(("port", pin) if owner == "port" else (rtl_name(owner), pin), []).append(point_net)
@@ -433,9 +506,11 @@ def main():
         "moved_pins": [[inst, pin, target] for inst, pin, target in patch.moves],
         "proved_points": len(to_prove),
         "registers_behind": sorted({owner for owner, pin in points if owner != "port"}),
+        "registers": [[cell, name, pins] for cell, name, pins in patch.registers],
     }
     json.dump(report, open(arguments.report, "w"), indent=1)
-    print(f"eco_rectify: {len(patch.cells)} cells added, {len(patch.moves)} pins moved")
+    print(f"eco_rectify: {len(patch.cells)} cells and {len(patch.registers)} registers added, "
+          f"{len(patch.moves)} pins moved")
 
 
 if __name__ == "__main__":
