@@ -794,10 +794,10 @@ Core reset
   The core clears the flag when it sees the acknowledge, and the node lowers the
   acknowledge when it sees the flag low. The core carries out only a request that it
   has seen low after the flag cleared.
-* An access that the node begins after the first reset edge ends with status 2, and so
-  does one in progress at that edge unless the node had already seen its acknowledge
-  (status 1, with the access carried out before the reset). An access that reaches the
-  node 12 ring cycles or more after the core reset ends is carried out normally.
+* A ring word that the node holds while it sees the flag ends with status 2, and so does
+  an access in progress at the first reset edge unless the node had already seen its
+  acknowledge (see Ring words around a reset). An access that reaches the node 12 ring
+  cycles or more after the core reset ends is carried out normally.
 
 Ring reset
 ~~~~~~~~~~
@@ -806,6 +806,63 @@ Ring reset
   ``ring_out_valid`` is 0. A handshake in progress runs to its end, so a write whose
   request was up may take effect. The master sees no word come back and may retry.
 * Flits, credits, configuration and counters are not affected.
+
+When ``ring_rst_n`` is sampled low at ring edges *p* to *q*, the node is reset at edges
+*p* + 2 to *q* + 2. A word that it has sent by edge *p* + 1 comes back normally.
+
+Ring words around a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reset flag and its acknowledge, like the request and its acknowledge, each cross
+through two flip-flops of the receiving clock. When ``rst_n`` is sampled low at edges *a*
+to *b*, the core sets the flag at edge *a* + 2. The node sees it from the second
+``ring_clk`` edge after that, ring edge *s*, and raises its flag acknowledge there. The
+core clears the flag at the third ``clk`` edge after *s*, or at edge *b* + 3 if that is
+later, and the node sees it low from the second ring edge after the clear, ring edge *f*.
+The node therefore sees the flag in ring cycles *s* to *f* - 1, which are two at least. A
+level that changes at the receiving edge itself may be taken at that edge or at the next.
+
+A word on ``ring_in`` in ring cycle *r* is taken at edge *r* + 1, so the node first holds
+it in ring cycle *h* = *r* + 1. The table gives the outcome by *h*.
+
+.. list-table:: Ring word addressed to the node around a reset
+   :header-rows: 1
+   :widths: 30 32 38
+
+   * - case
+     - returned
+     - access
+   * - *h* before *s*, the core reset starting while the node holds the word
+     - status 1 and the read data from before the reset when the node saw the
+       acknowledge before ring edge *s*, else status 2
+     - With status 1 it was carried out before edge *a* + 2, and with status 2 it may
+       have been. The reset returns the register to its reset value in both cases.
+   * - *h* from *s* to *f* - 2, the node sees the flag
+     - status 2
+     - not carried out
+   * - *h* = *f* - 1, the last ring cycle in which the node sees the flag
+     - status 2
+     - not carried out
+   * - *h* = *f*, the first ring cycle after it
+     - status 1 or 3, as without a reset
+     - carried out
+   * - ring reset alone, the node still holding the word at edge *p* + 2
+     - nothing
+     - carried out when its request was up, else not
+   * - core reset alone while the node holds the word
+     - as for *h* before *s*
+     - as for *h* before *s*
+   * - core reset and ring reset together while the node holds the word
+     - nothing
+     - carried out at most before edge *a* + 2, and then undone by the reset
+
+A read returned with status 2 carries data 0. The next word after any of these gets the
+status and read data of its own access.
+
+Releases 1.0 to 1.3 differ in the case *h* = *f* - 1. The word came back with status 2,
+yet the node raised its request as it sent the word, and the core carried out the access
+afterwards. The node then gave that access's acknowledge, status and read data to the next
+word, whose own access was not carried out (trunkfish_rtr design review, L9).
 
 First cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~

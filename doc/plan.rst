@@ -466,6 +466,50 @@ ring cycle after its flag acknowledge falls, because a core reset within two ``c
 cycles of that fall could otherwise be cleared by the stale acknowledge before the node
 saw it.
 
+The node keeps three flags for the word addressed to it. ``holding`` is set when it takes
+the word and cleared when the word leaves. ``owned`` is set when it raises the request for
+the word, and ``done`` when the word has its status, from the acknowledge or from an abort
+on the flag. The request is raised for a held word that is neither owned nor done, once
+the previous handshake has ended and while the node does not see the flag. A done word
+leaves in the first ring cycle in which no word passes, and that clears all three flags.
+The ring reset clears them too, but the request and the releasing flag that waits for the
+acknowledge to fall follow the handshake and the core reset flag only, so a cut-off
+handshake runs to its end and the next word raises no request until it has.
+
+.. list-table:: Ring node flags for a word around a reset (cases of the interface
+   document, section Ring words around a reset)
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - case
+     - ``holding``
+     - ``owned`` and the request
+   * - taken before the node sees the flag
+     - set until the word leaves with status 1 or 2
+     - set with the request, which the flag drops unless the acknowledge came first,
+       and cleared when the word leaves
+   * - taken while the node sees the flag, its last ring cycle included
+     - set until the aborted word leaves with status 2
+     - never set, and no request
+   * - taken in the first ring cycle without the flag or later
+     - set until the word leaves
+     - set with the request, cleared when the word leaves
+   * - ring reset alone while the word is held
+     - cleared, the word is lost
+     - cleared, while a request that is up stays up until it is acknowledged
+   * - core and ring reset together while the word is held
+     - cleared by the ring reset, the word is lost
+     - cleared by the ring reset, and the flag drops the request
+
+Releases 1.0 to 1.3 raised the request for a held word without looking at ``done``. A word
+taken in the last ring cycle in which the node saw the flag was aborted there, and in the
+next ring cycle the node both sent it with status 2 and raised its request. The core
+carried out the access, and ``owned`` stayed set with no word held, so that access's
+acknowledge completed the next word, which came back with the stale status and read data
+while its own access was never made. An aborted word that passing words kept in the node
+past the flag met the same fault. Release 1.4 raises the request only for a word that is
+not done (trunkfish_rtr design review, L9).
+
 Resets
 ------
 
