@@ -833,8 +833,9 @@ it in ring cycle *h* = *r* + 1. The table gives the outcome by *h*.
      - returned
      - access
    * - *h* before *s*, the core reset starting while the node holds the word
-     - status 1 and the read data from before the reset when the node saw the
-       acknowledge before ring edge *s*, else status 2
+     - status 1 and the read data from before the reset when the core carried out the
+       access before edge *a* + 2 and the node saw the acknowledge before ring edge *s*,
+       else status 2
      - With status 1 it was carried out before edge *a* + 2, and with status 2 it may
        have been. The reset returns the register to its reset value in both cases.
    * - *h* from *s* to *f* - 2, the node sees the flag
@@ -848,7 +849,9 @@ it in ring cycle *h* = *r* + 1. The table gives the outcome by *h*.
      - carried out
    * - ring reset alone, the node still holding the word at edge *p* + 2
      - nothing
-     - carried out when its request was up, else not
+     - carried out when its request was up by edge *p* + 2, else not. The request goes
+       up at the ring edge after the node takes the word, or once the previous handshake
+       has ended.
    * - core reset alone while the node holds the word
      - as for *h* before *s*
      - as for *h* before *s*

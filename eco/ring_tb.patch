@@ -1,0 +1,353 @@
+--- a/tb/bench_runs.json
++++ b/tb/bench_runs.json
+@@ -18,6 +18,7 @@
+     "+test=link_restart",
+     "+test=ring",
+     "+test=ring_reset",
++    "+test=ring_abort",
+     "+test=errors",
+     "+test=routing",
+     "+test=credit_loop",
+--- a/tb/trunkfish_rtr_tb.sv
++++ b/tb/trunkfish_rtr_tb.sv
+@@ -697,6 +697,99 @@
+   int outcome_done;
+   int outcome_refused;
+ 
++  // Ring edges s and f of the last core reset, the node seeing the flag in ring cycles s to
++  // f - 1, worked out from the pins and the two flip-flops of each crossing. A window is not
++  // exact when a level changed at an edge of the clock that takes it.
++  longint flag_from = -1;
++  longint flag_until = -1;
++  bit flag_window_known = 0;
++  bit flag_window_exact = 0;
++  realtime clk_edge_at = 0;
++  realtime ring_edge_at = 0;
++
++  always @(posedge clk)
++    clk_edge_at = $realtime;
++
++  always @(posedge ring_clk)
++    ring_edge_at = $realtime;
++
++  function automatic bit same_time(realtime first, realtime second);
++    return first - second < 0.0005 && second - first < 0.0005;
++  endfunction
++
++  function automatic bit on_clk_edge(realtime at);
++    return same_time(at, clk_edge_at) || same_time(at, clk_edge_at + period_ns);
++  endfunction
++
++  function automatic bit on_ring_edge(realtime at);
++    return same_time(at, ring_edge_at) || same_time(at, ring_edge_at + ring_period_ns);
++  endfunction
++
++  // edge a takes rst_n low and the flag rises at a + 2; the core clears it at the third clk
++  // edge after s or at b + 3, whichever is later
++  always @(negedge rst_n) begin
++    bit exact;
++    flag_window_known = 0;
++    repeat (3) @(posedge clk);
++    exact = !on_ring_edge($realtime);
++    repeat (2) @(posedge ring_clk);
++    flag_from = ring.ring_cycle + 1;
++    exact &= !on_clk_edge($realtime);
++    repeat (3) @(posedge clk);
++    while (!rst_n || cycle + 1 < reset_rise + 3)
++      @(posedge clk);
++    exact &= !on_ring_edge($realtime);
++    repeat (2) @(posedge ring_clk);
++    flag_until = ring.ring_cycle + 1;
++    flag_window_exact = exact;
++    flag_window_known = 1;
++  end
++
++  // a word first held in ring cycle h against that window
++  typedef enum int {
++    HELD_BEFORE_FLAG,
++    HELD_IN_FLAG,
++    HELD_IN_LAST_FLAG_CYCLE,
++    HELD_FIRST_AFTER_FLAG,
++    HELD_LATER,
++    HELD_UNSURE
++  } held_case_e;
++
++  function automatic held_case_e held_case(longint held);
++    if (!flag_window_exact)
++      return HELD_UNSURE;
++    if (held < flag_from)
++      return HELD_BEFORE_FLAG;
++    if (held < flag_until - 1)
++      return HELD_IN_FLAG;
++    if (held == flag_until - 1)
++      return HELD_IN_LAST_FLAG_CYCLE;
++    if (held == flag_until)
++      return HELD_FIRST_AFTER_FLAG;
++    return HELD_LATER;
++  endfunction
++
++  function automatic string held_case_name(held_case_e kind);
++    case (kind)
++      HELD_BEFORE_FLAG: return "first held before s";
++      HELD_IN_FLAG: return "first held in s to f - 2";
++      HELD_IN_LAST_FLAG_CYCLE: return "first held in f - 1";
++      HELD_FIRST_AFTER_FLAG: return "first held in f";
++      HELD_LATER: return "first held after f";
++      default: return "window not exact";
++    endcase
++  endfunction
++
++  function automatic string access_name(bit write);
++    if (write)
++      return "write";
++    return "read";
++  endfunction
++
++  int held_seen[2][HELD_UNSURE + 1];
++  int reset_status_seen[2][4];
++  int ring_reset_lost[2];
++
+   // route vectors
+   function automatic int port_code(string name);
+     for (int p = 0; p < NUM_PORTS; p++)
+@@ -2686,6 +2779,224 @@
+       check_counters();
+     endtask
+ 
++    // the word sent right after another one gets its own access
++    task next_read(int address, string what);
++      int status;
++      logic [31:0] data;
++      ring_complete(0, address, 0, status, data);
++      if (status != STATUS_DONE || data !== registers.read(address))
++        fail($sformatf("read of %h right after %s returned %h with status %0d, expected %h with status 1",
++                       address, what, data, status, registers.read(address)));
++    endtask
++
++    task next_write(int address, logic [31:0] value, string what);
++      int status;
++      logic [31:0] data;
++      ring_complete(1, address, value, status, data);
++      if (status != STATUS_DONE)
++        fail($sformatf("write of %h to %h right after %s returned status %0d", value, address, what,
++                       status));
++      else
++        registers.write(address, value);
++    endtask
++
++    // the register holds what the replies say
++    task read_back(int address, string what);
++      int status;
++      logic [31:0] data;
++      ring_complete(0, address, 0, status, data);
++      if (status != STATUS_DONE || data !== registers.read(address))
++        fail($sformatf("register %h reads %h (status %0d) after %s, expected %h", address, data,
++                       status, what, registers.read(address)));
++    endtask
++
++    // One word sent step ring cycles after the ring cycle in which a core reset of length
++    // cycles starts. A write of COORD is followed at once by a read of ID, and a read of a
++    // LIMIT by a write of SIZE. Then the register written is read back.
++    task word_across_reset(bit write, int length, int step, output held_case_e kind);
++      int status;
++      int expected;
++      logic [31:0] data;
++      logic [31:0] value;
++      string what;
++      value = {18'd0, 6'(length), 2'd0, 6'(step)};
++      @(posedge ring_clk);
++      @(posedge clk);
++      core_reset_left = length;
++      wait (!rst_n);
++      if (write)
++        ring_access(1, ADDR_COORD, value, status, data, ring.ring_cycle + step);
++      else
++        ring_access(0, addr_limit(PORT_EM, 2), 0, status, data, ring.ring_cycle + step);
++      wait (flag_window_known);
++      kind = held_case(ring.sent_cycle + 1);
++      what = $sformatf("a %s sent %0d ring cycles into a %0d-cycle core reset (%s, h - f = %0d)",
++                       access_name(write), step, length, held_case_name(kind),
++                       ring.sent_cycle + 1 - flag_until);
++
++      // status by the case, and the read data
++      case (kind)
++        HELD_BEFORE_FLAG, HELD_IN_FLAG, HELD_IN_LAST_FLAG_CYCLE: expected = STATUS_CORE_RESET;
++        HELD_FIRST_AFTER_FLAG, HELD_LATER: expected = STATUS_DONE;
++        default: expected = (status == STATUS_CORE_RESET) ? STATUS_CORE_RESET : STATUS_DONE;
++      endcase
++      if (status != expected)
++        fail($sformatf("%s returned status %0d, expected %0d", what, status, expected));
++      if (status == STATUS_DONE && write)
++        registers.write(ADDR_COORD, value);
++      if (status == STATUS_DONE && !write && data !== registers.read(addr_limit(PORT_EM, 2)))
++        fail($sformatf("%s returned %h, expected %h", what, data, registers.read(addr_limit(PORT_EM, 2))));
++
++      // the next word at once, then whether the access took effect
++      if (write) begin
++        next_read(ADDR_ID, what);
++        read_back(ADDR_COORD, what);
++      end else begin
++        next_write(ADDR_SIZE, {18'd0, 6'(step), 2'd0, 6'(length)}, what);
++        read_back(ADDR_SIZE, what);
++      end
++    endtask
++
++    // A core reset of 6 cycles that starts offset cycles after a word went out. The register
++    // is back at its reset value afterwards, and a read that completed returns the value from
++    // before the reset.
++    task core_reset_in_word(bit write, int offset);
++      int status;
++      logic [31:0] data;
++      string what;
++      reg_write(ADDR_COORD, 32'h0a15);
++      fork
++        ring_access(write, ADDR_COORD, 32'h0b2a, status, data);
++        begin
++          wait (ring_in_valid);
++          wait_cycles(offset);
++          @(posedge clk);
++          core_reset_left = 6;
++          wait (!rst_n);
++          wait (rst_n);
++        end
++      join
++      what = $sformatf("a %s with a core reset %0d cycles into it", access_name(write), offset);
++      if (status != STATUS_DONE && status != STATUS_CORE_RESET)
++        fail($sformatf("%s returned status %0d", what, status));
++      else
++        reset_status_seen[write][status]++;
++      if (status == STATUS_DONE && !write && data != 32'h0a15)
++        fail($sformatf("%s returned %h as good data, expected the value before the reset", what,
++                       data));
++      next_read(ADDR_ID, what);
++      read_back(ADDR_COORD, what);
++    endtask
++
++    // A ring reset of 2 ring cycles that starts offset ring cycles after a word went out, alone
++    // or with a core reset of 6 cycles. A lost write may have taken effect unless the core
++    // reset came too.
++    task ring_reset_in_word(bit write, int offset, bit with_core_reset);
++      ring_word_t reply;
++      int latency;
++      bit lost;
++      int status;
++      logic [31:0] data;
++      string what;
++      reg_write(ADDR_COORD, 32'h0a15);
++      fork
++        ring.transfer(make_word(0, write, ADDR_COORD, 32'h0b2a), 0, reply, latency, lost);
++        begin
++          wait (ring_in_valid);
++          wait_ring_cycles(offset);
++          ring.pulse_reset(2);
++          wait (!ring_rst_n);
++          if (with_core_reset) begin
++            @(posedge clk);
++            core_reset_left = 6;
++            wait (!rst_n);
++          end
++          wait (rst_n && ring_rst_n);
++        end
++      join
++      what = $sformatf("a %s with a ring reset%s %0d ring cycles into it", access_name(write),
++                       with_core_reset ? " and a core reset" : "", offset);
++      if (lost) begin
++        ring_reset_lost[with_core_reset]++;
++      end else if (with_core_reset) begin
++        if (reply.status != STATUS_DONE && reply.status != STATUS_CORE_RESET)
++          fail($sformatf("%s came back as %h", what, reply));
++      end else if (reply.status != STATUS_DONE || (!write && reply.data != 32'h0a15)) begin
++        fail($sformatf("%s came back as %h", what, reply));
++      end else if (write) begin
++        registers.write(ADDR_COORD, 32'h0b2a);
++      end
++
++      // the first word after the ring reset
++      ring_access(0, ADDR_ID, 0, status, data, ring.reset_released + 2);
++      if (status == STATUS_CORE_RESET && with_core_reset)
++        next_read(ADDR_ID, what);
++      else if (status != STATUS_DONE || data !== registers.id_value())
++        fail($sformatf("first read of ID after %s returned %h with status %0d", what, data, status));
++
++      // a lost write cut off by the ring reset alone may have been carried out
++      if (lost && write && !with_core_reset) begin
++        reg_read(ADDR_COORD, data);
++        if (data != 32'h0a15 && data != 32'h0b2a)
++          fail($sformatf("COORD reads %h after %s", data, what));
++        registers.write(ADDR_COORD, data);
++      end
++      read_back(ADDR_COORD, what);
++    endtask
++
++    // ring words at every ring cycle around a core reset, and resets in mid-word
++    task test_ring_abort();
++      held_case_e kind;
++      links_fast();
++      power_up();
++
++      // Sweep from the ring cycle in which the reset starts to the second ring cycle after f.
++      // Lengths of 5 to 27 cycles in steps of 2 end the reset in each of the 11 core cycles of
++      // a ring cycle, and the two longest ones keep the flag up for several ring cycles after
++      // the node has seen it.
++      for (int write = 0; write < 2; write++)
++        for (int length = 5; length <= 65; length += (length < 27) ? 2 : 19) begin
++          kind = HELD_BEFORE_FLAG;
++          for (int step = 0; kind != HELD_LATER && step < 30; step++) begin
++            word_across_reset(write == 1, length, step, kind);
++            held_seen[write][kind]++;
++          end
++        end
++      for (int write = 0; write < 2; write++) begin
++        note($sformatf("%ss around the end of a core reset: %0d %s, %0d %s, %0d %s, %0d %s, %0d %s, %0d %s",
++                       access_name(write),
++                       held_seen[write][HELD_BEFORE_FLAG], held_case_name(HELD_BEFORE_FLAG),
++                       held_seen[write][HELD_IN_FLAG], held_case_name(HELD_IN_FLAG),
++                       held_seen[write][HELD_IN_LAST_FLAG_CYCLE], held_case_name(HELD_IN_LAST_FLAG_CYCLE),
++                       held_seen[write][HELD_FIRST_AFTER_FLAG], held_case_name(HELD_FIRST_AFTER_FLAG),
++                       held_seen[write][HELD_LATER], held_case_name(HELD_LATER),
++                       held_seen[write][HELD_UNSURE], held_case_name(HELD_UNSURE)));
++        for (int k = HELD_BEFORE_FLAG; k <= HELD_FIRST_AFTER_FLAG; k++)
++          if (held_seen[write][k] == 0)
++            fail($sformatf("no %s was %s", access_name(write), held_case_name(held_case_e'(k))));
++      end
++
++      // core reset alone in mid-word
++      for (int write = 0; write < 2; write++) begin
++        for (int offset = 0; offset < 64; offset += 4)
++          core_reset_in_word(write == 1, offset);
++        note($sformatf("%ss with a core reset in mid-word: %0d done, %0d refused",
++                       access_name(write), reset_status_seen[write][STATUS_DONE],
++                       reset_status_seen[write][STATUS_CORE_RESET]));
++        if (reset_status_seen[write][STATUS_DONE] == 0 || reset_status_seen[write][STATUS_CORE_RESET] == 0)
++          fail("the core resets in mid-word did not meet both outcomes");
++      end
++
++      // ring reset alone, and both resets, in mid-word
++      for (int both = 0; both < 2; both++) begin
++        for (int write = 0; write < 2; write++)
++          for (int offset = 0; offset < 8; offset++)
++            ring_reset_in_word(write == 1, offset, both == 1);
++        if (ring_reset_lost[both] == 0)
++          fail("no word was lost to a ring reset");
++      end
++    endtask
++
+     // error injection: each drop kind counted, credits checked afterwards
+     task fill_and_overflow(int in_port, int vc, int out_port, bit bad_too);
+       int count;
+@@ -3025,6 +3336,7 @@
+         "link_restart": test_link_restart();
+         "ring": test_ring();
+         "ring_reset": test_ring_reset();
++        "ring_abort": test_ring_abort();
+         "errors": test_errors();
+         "routing": test_routing();
+         "credit_loop": test_credit_loop();
+@@ -3050,6 +3362,7 @@
+     case (test_name)
+       "ring": watchdog_us = 120;
+       "ring_reset": watchdog_us = 80;
++      "ring_abort": watchdog_us = 120;
+       default: watchdog_us = 40;
+     endcase
+     void'($value$plusargs("watchdog_us=%d", watchdog_us));
