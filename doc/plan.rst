@@ -568,8 +568,12 @@ so scan needs no reset bypass.
 The wide registers (input, bypass, crossbar input, output and the local buffer) are
 gated by their valid or write enable through ``rtr_clock_gate``, with the test enable
 tied to ``scan_en`` so that every gated register shifts. The SRAMs are outside the
-chains. Their clock gates are open during shift, so their contents are undefined after
-a scan load and the queues start from reset.
+chains. Each SRAM has a clock gate on each port, enabled by the port's read or write
+enable (the input stage's choice of a buffered head, a flit taken into the buffer), and
+its test enable is tied to ``scan_en`` as well. In ``func`` a port's clock pulses only at
+the ``clk`` edges at which the port reads or writes, so the SRAMs of an idle input see no
+clock edge. In ``shift`` both port clocks of every SRAM pulse at every ``clk`` edge, so
+the contents are undefined after a scan load and the queues start from reset.
 
 Restricted library
 ------------------

@@ -1,16 +1,102 @@
 --- a/tb/bench_runs.json
 +++ b/tb/bench_runs.json
-@@ -18,6 +18,7 @@
+@@ -18,6 +18,8 @@
      "+test=link_restart",
      "+test=ring",
      "+test=ring_reset",
 +    "+test=ring_abort",
++    "+test=sram_clock",
      "+test=errors",
      "+test=routing",
      "+test=credit_loop",
+--- a/tb/models/fakeregfile_64x64.sv
++++ b/tb/models/fakeregfile_64x64.sv
+@@ -1,3 +1,40 @@
++// clock edges at each macro port, by the port's enable
++package rtr_sram_activity_pkg;
++
++  string names[$];
++  int unsigned read_edges[$];
++  int unsigned write_edges[$];
++  int unsigned idle_read_edges[$];
++  int unsigned idle_write_edges[$];
++
++  function automatic int add(string name);
++    names.push_back(name);
++    read_edges.push_back(0);
++    write_edges.push_back(0);
++    idle_read_edges.push_back(0);
++    idle_write_edges.push_back(0);
++    return names.size() - 1;
++  endfunction
++
++  function automatic void clear();
++    foreach (names[i]) begin
++      read_edges[i] = 0;
++      write_edges[i] = 0;
++      idle_read_edges[i] = 0;
++      idle_write_edges[i] = 0;
++    end
++  endfunction
++
++  function automatic int unsigned idle_total();
++    int unsigned total;
++    total = 0;
++    foreach (names[i])
++      total += idle_read_edges[i] + idle_write_edges[i];
++    return total;
++  endfunction
++
++endpackage
++
+ module fakeregfile_64x64 (
+   input  logic        rclk,
+   input  logic        wclk,
+@@ -11,6 +48,24 @@
+ );
+ 
+   logic [63:0] memory [64];
++  int activity;
++
++  initial activity = rtr_sram_activity_pkg::add($sformatf("%m"));
++
++  // edges for the testbench
++  always @(posedge wclk) begin
++    if (wen_in === 1'b1)
++      rtr_sram_activity_pkg::write_edges[activity]++;
++    else
++      rtr_sram_activity_pkg::idle_write_edges[activity]++;
++  end
++
++  always @(posedge rclk) begin
++    if (ren_in === 1'b1)
++      rtr_sram_activity_pkg::read_edges[activity]++;
++    else
++      rtr_sram_activity_pkg::idle_read_edges[activity]++;
++  end
+ 
+   // write port
+   always @(posedge wclk) begin
 --- a/tb/trunkfish_rtr_tb.sv
 +++ b/tb/trunkfish_rtr_tb.sv
-@@ -697,6 +697,99 @@
+@@ -57,6 +57,7 @@
+   logic [63:0]    ring_in_data;
+   logic           ring_out_valid;
+   logic [63:0]    ring_out_data;
++  logic           scan_en = 1'b0;
+   logic [15:0]    scan_out;
+ 
+   assign tx_route[PORT_LC] = 3'd0;
+@@ -66,7 +67,7 @@
+     .ring_clk           (ring_clk),
+     .rst_n              (rst_n),
+     .ring_rst_n         (ring_rst_n),
+-    .scan_en            (1'b0),
++    .scan_en            (scan_en),
+     .scan_in            (16'd0),
+     .scan_out           (scan_out),
+     .rx_xp_valid        (rx_valid[PORT_XP]),
+@@ -697,6 +698,99 @@
    int outcome_done;
    int outcome_refused;
  
@@ -110,7 +196,15 @@
    // route vectors
    function automatic int port_code(string name);
      for (int p = 0; p < NUM_PORTS; p++)
-@@ -2686,6 +2779,224 @@
+@@ -930,6 +1024,7 @@
+       ring.judge = 1;
+       wait (rst_n && ring_rst_n);
+       wait_ring_cycles(3);
++      rtr_sram_activity_pkg::clear();
+     endtask
+ 
+     task core_reset(int cycles);
+@@ -2686,6 +2781,312 @@
        check_counters();
      endtask
  
@@ -332,18 +426,107 @@
 +      end
 +    endtask
 +
++    // macros whose ports were clocked, and whether every edge came with the port's enable
++    task check_sram_edges(string what, int clocked_expected, int edges_expected);
++      int clocked;
++      clocked = 0;
++      foreach (rtr_sram_activity_pkg::names[i]) begin
++        int unsigned reads;
++        int unsigned writes;
++        reads = rtr_sram_activity_pkg::read_edges[i] + rtr_sram_activity_pkg::idle_read_edges[i];
++        writes = rtr_sram_activity_pkg::write_edges[i] + rtr_sram_activity_pkg::idle_write_edges[i];
++        if (reads + writes != 0)
++          clocked++;
++        if (edges_expected >= 0 && (reads != edges_expected || writes != edges_expected))
++          fail($sformatf("%s: %s had %0d read and %0d write clock edges, expected %0d each", what,
++                         rtr_sram_activity_pkg::names[i], reads, writes, edges_expected));
++        if (edges_expected < 0 && rtr_sram_activity_pkg::idle_read_edges[i] +
++            rtr_sram_activity_pkg::idle_write_edges[i] != 0)
++          fail($sformatf("%s: %s had %0d read and %0d write clock edges with the port's enable low",
++                         what, rtr_sram_activity_pkg::names[i],
++                         rtr_sram_activity_pkg::idle_read_edges[i],
++                         rtr_sram_activity_pkg::idle_write_edges[i]));
++      end
++      if (clocked_expected >= 0 && clocked != clocked_expected)
++        fail($sformatf("%s: %0d macros clocked, expected %0d", what, clocked, clocked_expected));
++    endtask
++
++    // In func an SRAM port clock pulses only at edges at which the port reads or writes, and in
++    // shift at every clk edge. A scan load leaves the router to be reset.
++    task test_sram_clock();
++      int slices;
++      int macros;
++      int written;
++      longint arrived;
++      links_fast();
++      power_up();
++      configure(make_place(3, 3, 8, 8));
++      slices = $bits(rx_flit[0]) / 64;
++      macros = slices * PORT_LC;
++      if (rtr_sram_activity_pkg::names.size() != macros)
++        fail($sformatf("%0d SRAM macros, expected %0d", rtr_sram_activity_pkg::names.size(), macros));
++
++      // idle
++      rtr_sram_activity_pkg::clear();
++      wait_cycles(200);
++      check_sram_edges("idle router", 0, 0);
++
++      // flits on ep alone, straight ones that may bypass and turning ones that never do
++      rtr_sram_activity_pkg::clear();
++      arrived = rx_count[PORT_EP];
++      for (int i = 0; i < 24; i++) begin
++        void'(send_to(PORT_EP, PORT_EM, i % NUM_VCS, 1));
++        void'(send_to(PORT_EP, PORT_YP, i % NUM_VCS, 1));
++      end
++      settle(600, "flits on ep");
++      written = int'(rx_count[PORT_EP] - arrived);
++      check_sram_edges("flits on ep alone", slices, -1);
++      foreach (rtr_sram_activity_pkg::names[i])
++        if (rtr_sram_activity_pkg::write_edges[i] + rtr_sram_activity_pkg::read_edges[i] != 0) begin
++          if (rtr_sram_activity_pkg::write_edges[i] != written)
++            fail($sformatf("%s written %0d times for %0d flits", rtr_sram_activity_pkg::names[i],
++                           rtr_sram_activity_pkg::write_edges[i], written));
++          if (rtr_sram_activity_pkg::read_edges[i] < 24)
++            fail($sformatf("%s read %0d times for 24 turning flits", rtr_sram_activity_pkg::names[i],
++                           rtr_sram_activity_pkg::read_edges[i]));
++        end
++      check_counters();
++
++      // scan shift: the outputs mean nothing until the router is reset again
++      judge = 0;
++      ring.judge = 0;
++      @(posedge clk);
++      scan_en = 1'b1;
++      @(negedge clk);
++      rtr_sram_activity_pkg::clear();
++      repeat (50) @(posedge clk);
++      scan_en = 1'b0;
++      @(negedge clk);
++      check_sram_edges("scan shift of 50 cycles", macros, 50);
++
++      // the queues start from reset
++      power_up();
++      configure(make_place(3, 3, 8, 8));
++      for (int p = 0; p < PORT_LC; p++)
++        for (int v = 0; v < NUM_VCS; v++)
++          void'(send_to(p, (p + 2) % PORT_LC, v, 1));
++      settle(600, "flits after the scan shift");
++      check_counters();
++    endtask
++
      // error injection: each drop kind counted, credits checked afterwards
      task fill_and_overflow(int in_port, int vc, int out_port, bit bad_too);
        int count;
-@@ -3025,6 +3336,7 @@
+@@ -3025,6 +3426,8 @@
          "link_restart": test_link_restart();
          "ring": test_ring();
          "ring_reset": test_ring_reset();
 +        "ring_abort": test_ring_abort();
++        "sram_clock": test_sram_clock();
          "errors": test_errors();
          "routing": test_routing();
          "credit_loop": test_credit_loop();
-@@ -3050,6 +3362,7 @@
+@@ -3050,6 +3453,7 @@
      case (test_name)
        "ring": watchdog_us = 120;
        "ring_reset": watchdog_us = 80;
@@ -351,3 +534,14 @@
        default: watchdog_us = 40;
      endcase
      void'($value$plusargs("watchdog_us=%d", watchdog_us));
+@@ -3080,6 +3484,10 @@
+     foreach (vector_of_tag[tag])
+       if (!vectors[vector_of_tag[tag]].drop && !departed_latency.exists(tag))
+         fail($sformatf("flit of vector line %0d never left", vectors[vector_of_tag[tag]].line));
++    // in func an SRAM port clock never pulses with the port's enable low
++    if (rtr_sram_activity_pkg::idle_total() != 0 && scan_en === 1'b0)
++      fail($sformatf("%0d SRAM clock edges came with the port's enable low",
++                     rtr_sram_activity_pkg::idle_total()));
+     total = error_total();
+     $display("cycles %0d, flits delivered %0d, discarded %0d, dropped %0d", cycle,
+              board.delivered, board.discarded, board.dropped_bad + board.dropped_full);
