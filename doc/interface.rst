@@ -832,7 +832,7 @@ it in ring cycle *h* = *r* + 1. The table gives the outcome by *h*.
    * - case
      - returned
      - access
-   * - *h* before *s*, the core reset starting while the node holds the word
+   * - *h* before *s*, the word taken before the core reset or in its first ring cycles
      - status 1 and the read data from before the reset when the core carried out the
        access before edge *a* + 2 and the node saw the acknowledge before ring edge *s*,
        else status 2
@@ -844,7 +844,7 @@ it in ring cycle *h* = *r* + 1. The table gives the outcome by *h*.
    * - *h* = *f* - 1, the last ring cycle in which the node sees the flag
      - status 2
      - not carried out
-   * - *h* = *f*, the first ring cycle after it
+   * - *h* = *f*, the first ring cycle after it, or later
      - status 1 or 3, as without a reset
      - carried out
    * - ring reset alone, the node still holding the word at edge *p* + 2
