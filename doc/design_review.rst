@@ -298,19 +298,18 @@ sign-off caught 28 of 30 mutants (20 of 20 in the control logic) on 1.2, and 28 
        working through the mutant that holds ``holding`` at 1 in ``holding & done``, which
        the runs of 1.0 took to equal ``done`` in every reachable state.
      - high
-     - None yet. Raising the request only while the held word is not done (``& ~done`` in
-       ``raise``) ends both effects in the scratch run, and a bounded proof there shows
-       that ``done`` with ``owned`` then implies ``holding``. The fix changes the ring node
-       of the frozen design, so it needs its own ECO and release.
-     - a testbench run of accesses across core resets that checks that a word returned
-       with status 2 had no effect
-     - No, a listed miss: ``make ring-abort-probe`` adds ``+test=ring_abort`` to a copy of
-       the testbench (tests/ring_abort_probe.patch) and sends writes at every ring cycle
-       from the start of a core reset to 14 past its end. On the frozen node it stops at
-       its first case that misses, a write sent 2 ring cycles after the end of a 5-cycle
-       reset that came back with status 2 and took effect. On a copy of the node with the
-       fix (``make ring-abort-probe-fixed``) all 192 writes hold, 156 done and 36 refused.
-       The bench runs never place a word in that cycle, and the mutant stays a survivor.
+     - Release 1.4 raises the request only while the held word is not done (``& ~done``
+       in the raise term of the ring node), so ``done`` with ``owned`` implies
+       ``holding``. Releases 1.0 to 1.3 keep the fault.
+     - writes at every ring cycle from the start of a core reset to 14 past its end,
+       each returned with status 2 checked to have had no effect (``+test=ring_abort`` of
+       the 1.4 testbench), and a bounded proof that ``done`` with ``owned`` implies
+       ``holding`` (``make ring-node-proof``)
+     - Not yet: neither has run on the 1.4 sources. The probe that preceded them (``make
+       ring-abort-probe``, tests/ring_abort_probe.patch) stops on the frozen node at a
+       write sent 2 ring cycles after the end of a 5-cycle reset that came back with
+       status 2 and took effect, and on a copy of the node with the fix (``make
+       ring-abort-probe-fixed``) all 192 writes hold, 156 done and 36 refused.
    * - T1
      - First 1.3 rule, at ``lc``: input ``yp`` holds an aged VC 0 head and streams VC 1,
        ``ym`` streams VC 0, and the endpoint frees VC 0 one cycle in three. When ``yp``
@@ -458,3 +457,100 @@ sign-off caught 28 of 30 mutants (20 of 20 in the control logic) on 1.2, and 28 
        eco1_port_final passed every clocks item (port register skew 40.8 ps, limit
        45.45) and failed clocks only on its stale pending row, since removed. The run
        without the row passed (signoff_pass13), as did the release run (release_1_3).
+
+The ring node fix of release 1.4 was reviewed in the same way, given the requirements,
+the plan and the fix, and rows N1 to N6 come from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 22 18 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - exists
+   * - N1
+     - A second short core reset whose flag the core sets just before ring edge *f* of
+       the first reset is cleared as soon as it ends by the first flag's acknowledge,
+       still high in the core's synchronizer, and the core arms again. The node's first
+       stage has taken the new flag at edge *f*. A write held from edge *f* raises its
+       request at *f* + 1, where the node sees the flag and returns the word with status
+       2, while the armed core carries out the write after the reset and the register
+       keeps it. The interface document says that the reset undoes such a write.
+       Releases 1.0 to 1.3 behave the same.
+     - medium
+     - None yet, it needs another change of the ring node. Raising the request no earlier
+       than the second ring cycle after the flag acknowledge falls (a register of the
+       synchronized flag in the raise term) aborts such a word before its request, and
+       ends the case in the scratch run. The interface document must say so, or allow
+       status 2 with the write in effect after two close core resets.
+     - two core resets, the second 0 to 44 cycles after the first and 1 or 5 cycles long,
+       with a write at each ring cycle around them, each write returned with status 2
+       checked to have had no effect
+     - None yet. The scratch run on the 1.4 node found 6 such writes in 2,025 cases at
+       four clock phases, and none with the change above. It is not kept in the
+       repository.
+   * - N2
+     - The interface's table of the first cycle after a reset gives status 2 for a ring
+       word after a core reset. After a reset longer than about two ring cycles the flag
+       clears at edge *b* + 3, and a write in the first ring cycle that begins after
+       ``rst_n`` rises is then held from edge *f*. It comes back with status 1 and is
+       carried out unless that ring cycle begins within about three ``clk`` cycles of the
+       rise, in 9 of 12 resets of 100 to 111 cycles. The testbench checks the row only
+       after a 10-cycle reset, where status 2 holds.
+     - medium
+     - The row should give the outcome by *h* as the table of ring words around a reset
+       does, so that either status is allowed in the first ring cycle after a long core
+       reset.
+     - a write in the first ring cycle after core resets of 100 to 111 cycles
+     - None yet. Scratch run, not kept.
+   * - N3
+     - The same table says that a ring word in the first cycle after a ring reset is
+       handled normally. The node is reset at edges *p* + 2 to *q* + 2, so a word in ring
+       cycle *q* or *q* + 1, while ``ring_rst_n`` is already high at the pin, is lost and
+       never comes back.
+     - low
+     - The interface document should state that words in ring cycles *q* and *q* + 1 are
+       lost and that the first cycle after a ring reset is *q* + 2.
+     - a write in ring cycles *q*, *q* + 1 and *q* + 2 of a ring reset
+     - ``test=ring_reset`` sends its first access in cycle *q* + 2 only. The scratch run
+       lost the writes in *q* and *q* + 1 and completed the one in *q* + 2 with status 1.
+   * - N4
+     - For a ring reset alone the table of ring words around a reset says that the word
+       is carried out when its request was up, else not. A write in ring cycle *p* is
+       taken at edge *p* + 1 and its request rises at edge *p* + 2, the node's first reset
+       edge, so the word is lost and the write is carried out although no request was up
+       while the node held it.
+     - low
+     - The row should say that the access is carried out when its request is raised by
+       edge *p* + 2.
+     - a write at each ring cycle from *p* - 1 to *p* + 8, with the register read in
+       cycle *q* + 2
+     - ``test=ring_reset`` accepts either value of the counter. The scratch run carried
+       out the write in cycle *p* and lost the one in *p* + 1.
+   * - N5
+     - The row of a word held before *s* gives status 1 when the node saw the
+       acknowledge before edge *s*, else status 2. A word for an unlisted address whose
+       acknowledge came before *s* returns status 3, as for *h* = *s* - 4 and *s* - 5 in
+       the scratch run.
+     - low
+     - The row should give status 1 or 3.
+     - a write to an unlisted address at each ring cycle before *s*
+     - None yet. Scratch run, not kept.
+   * - N6
+     - Neither document says what the ring does in scan shift or after a load, although
+       chain 15 holds the ring node. While ``scan_en`` is 1, ``ring_out_valid`` carries
+       chain data. A load that leaves ``holding`` set, followed by a core reset alone,
+       which the Resets section allows, sends a status 2 word on ``ring_out`` that no
+       master sent. The request and releasing flags are cleared only by the core reset
+       flag, so a ring reset alone after a load can leave a loaded request up for the
+       core to carry out.
+     - low
+     - The plan should state that a scan load is followed by both resets as at power-up,
+       and that the ring master sends no word and ignores ``ring_out`` while ``scan_en``
+       is 1 or either reset is applied.
+     - a load that leaves ``holding`` set, then a core reset alone
+     - None yet. The scratch run forced ``holding`` in place of a load and saw one word
+       come back with none sent.
