@@ -2,6 +2,7 @@ source flow/settings.tcl
 source flow/report.tcl
 
 set start_odb $::env(ECO2_START)
+set start_chains $::env(ECO2_START_CHAINS)
 set patch_script $::env(ECO2_PATCH)
 # the ring clock's paths keep nanoseconds of slack, so this only guards the patch
 set eco2_setup_margin 100
@@ -66,36 +67,166 @@ foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
 source $patch_script
+
+# scan of the new registers
+# Each new register joins the chain of the register whose clock leaf it shares, right
+# after it, and takes that register's scan enable net. Every flop ahead of it in the chain
+# then sees one more inversion on the way to the scan output.
+set chains [dict create]
+set input [open $start_chains r]
+while {[gets $input line] >= 0} {
+  if {[string match "#*" $line]} {
+    continue
+  }
+  lassign $line chain position name domain inverted
+  dict lappend chains $chain [list [string map {\\\[ \[ \\\] \]} $name] $domain $inverted]
+}
+close $input
+foreach inst $eco_new_registers {
+  set name [$inst getName]
+  set peer_name [lindex [dict get $eco_clock_peers $name] 0]
+  set peer [$block findInst $peer_name]
+  set found 0
+  dict for {chain members} $chains {
+    set index [lsearch -exact -index 0 $members $peer_name]
+    if {$index < 0} {
+      continue
+    }
+    if {$index == [llength $members] - 1} {
+      error "eco2: $peer_name ends chain $chain, which this stage does not extend"
+    }
+    set next [$block findInst [lindex $members $index+1 0]]
+    set peer_output [[$peer findITerm QN] getNet]
+    if {[[$next findITerm SI] getNet] ne $peer_output} {
+      error "eco2: [$next getName] does not follow $peer_name in chain $chain"
+    }
+    [$next findITerm SI] disconnect
+    [$next findITerm SI] connect [[$inst findITerm QN] getNet]
+    [$inst findITerm SI] connect $peer_output
+    [$inst findITerm SE] disconnect
+    [$inst findITerm SE] connect [[$peer findITerm SE] getNet]
+    set updated {}
+    for {set i 0} {$i <= $index} {incr i} {
+      lassign [lindex $members $i] member domain inverted
+      lappend updated [list $member $domain [expr {1 - $inverted}]]
+    }
+    lassign [lindex $members $index+1] member domain inverted
+    lappend updated [list $name $domain [expr {1 - $inverted}]]
+    lappend updated {*}[lrange $members $index+1 end]
+    dict set chains $chain $updated
+    set found 1
+    puts "eco2: $name joins chain $chain after $peer_name"
+    break
+  }
+  if {!$found} {
+    error "eco2: $peer_name is in no scan chain"
+  }
+}
+set output [open $layout_dir/scan_chains.txt w]
+puts $output "# chain position instance domain inverted_at_scan_out"
+dict for {chain members} $chains {
+  set position 0
+  foreach member $members {
+    lassign $member name domain inverted
+    puts $output "$chain $position [string map {\[ \\\[ \] \\\]} $name] $domain $inverted"
+    incr position
+  }
+}
+close $output
+
+set eco_new_cells [concat $eco_new_cells $eco_new_registers]
 set patch_nets [changed_nets $block $before]
 puts "eco2: [llength $eco_new_cells] cells added; nets touched: [join $patch_nets {, }]"
 
 # placement of the new cells
-# Each new cell starts at the mean place of the pins it connects to, and detailed
-# placement moves it to the nearest free sites with every standing cell locked.
-foreach inst $eco_new_cells {
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      if {[$other getInst] eq $inst} {
+# Each new cell starts at the mean place of the standing cells on its nets of up to 32
+# pins, and of the new cells placed before it; a second pass settles cells that read each
+# other. Detailed placement then moves them to the nearest free sites with every standing
+# cell locked.
+set placed_new [dict create]
+for {set pass 0} {$pass < 2} {incr pass} {
+  foreach inst $eco_new_cells {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} {
         continue
       }
-      lassign [[$other getInst] getLocation] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      incr count
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} {
+          continue
+        }
+        if {[lsearch -exact $eco_new_cells $neighbour] >= 0 && ![dict exists $placed_new [$neighbour getName]]} {
+          continue
+        }
+        lassign [$neighbour getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      error "eco2: [$inst getName] has no placed neighbour"
+    }
+    $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+    $inst setPlacementStatus PLACED
+    dict set placed_new [$inst getName] 1
+  }
+}
+
+# The ring node sits among dense logic, where the router made room for a new register by
+# moving the wires of ten neighbouring nets. Each new cell therefore goes to the point
+# within eco2_search um of its start whose window of eco2_window um meets the fewest
+# standing cells (counted by the half-micron bins that they cover), the nearest such point
+# first.
+set eco2_search 8.0
+set eco2_window 4.0
+set bin [expr {$units / 2}]
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $eco_new_cells $inst] >= 0 || [regexp {^(TAPCELL|FILLER)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set bx [expr {[$box xMin] / $bin}]} {$bx <= ([$box xMax] - 1) / $bin} {incr bx} {
+    for {set by [expr {[$box yMin] / $bin}]} {$by <= ([$box yMax] - 1) / $bin} {incr by} {
+      dict incr occupied "$bx,$by"
     }
   }
-  if {$count == 0} {
-    error "eco2: [$inst getName] has no placed neighbour"
+}
+foreach inst $eco_new_cells {
+  lassign [$inst getLocation] start_x start_y
+  set reach [expr {int($eco2_search * $units / $bin)}]
+  set half [expr {int($eco2_window * $units / $bin / 2)}]
+  set best {}
+  for {set dx -$reach} {$dx <= $reach} {incr dx} {
+    for {set dy -$reach} {$dy <= $reach} {incr dy} {
+      set distance [expr {hypot($dx, $dy)}]
+      if {$distance > $reach} {
+        continue
+      }
+      set cx [expr {$start_x / $bin + $dx}]
+      set cy [expr {$start_y / $bin + $dy}]
+      set used 0
+      for {set wx [expr {$cx - $half}]} {$wx < $cx + $half} {incr wx} {
+        for {set wy [expr {$cy - $half}]} {$wy < $cy + $half} {incr wy} {
+          if {[dict exists $occupied "$wx,$wy"]} {
+            incr used [dict get $occupied "$wx,$wy"]
+          }
+        }
+      }
+      if {$best eq "" || $used < [lindex $best 0] || ($used == [lindex $best 0] && $distance < [lindex $best 1])} {
+        set best [list $used $distance $cx $cy]
+      }
+    }
   }
-  $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
-  $inst setPlacementStatus PLACED
+  lassign $best used distance cx cy
+  $inst setLocation [expr {$cx * $bin}] [expr {$cy * $bin}]
+  puts [format "eco2: %s starts %.1f um from its neighbours' mean, where its window meets %d cells" \
+    [$inst getName] [expr {$distance * $bin / double($units)}] $used]
 }
 set locked {}
 foreach inst [$block getInsts] {

@@ -43,8 +43,8 @@ $(ECO2_SYNTH_DIR)/$(TOP).v: $(ECO2_SRC)/.applied $$(REMOVED_CELLS) $(SYNTH_SCRIP
 endif
 
 # the patch: one net of the routed 1.3 netlist takes the value that the synthesis of the
-# 1.4 RTL gives it, built from standing nets, and every state point that reads the ring
-# node is proved equal to that synthesis
+# 1.4 RTL needs there, built from standing nets and the new register, and every state
+# point that reads the ring node is proved equal to that synthesis
 ECO2_PATCH_DIR := $(ECO2)/patch
 ECO2_START      = $(ECO1_LAYOUT)/final.odb
 ECO2_LAYOUT    := $(ECO2)/layout
@@ -62,9 +62,8 @@ ECO2_LAYOUT_INPUTS = flow/settings.tcl $(LAYOUT_TOOL_OPTIONS) flow/eco2.tcl flow
 
 $(ECO2_LAYOUT)/final.odb: $$(ECO2_START) $(ECO2_PATCH_DIR)/edits.tcl $$(ECO2_LAYOUT_INPUTS)
 	@mkdir -p $(@D)
-	LAYOUT_DIR=$(ECO2_LAYOUT) ECO2_START=$(ECO2_START) ECO2_PATCH=$(ECO2_PATCH_DIR)/edits.tcl \
-	  $(PNR) $(ECO2_LAYOUT)/eco2.log flow/eco2.tcl
-	cp $(ECO1_LAYOUT)/scan_chains.txt $(ECO2_LAYOUT)/scan_chains.txt
+	LAYOUT_DIR=$(ECO2_LAYOUT) ECO2_START=$(ECO2_START) ECO2_START_CHAINS=$(ECO1_LAYOUT)/scan_chains.txt \
+	  ECO2_PATCH=$(ECO2_PATCH_DIR)/edits.tcl $(PNR) $(ECO2_LAYOUT)/eco2.log flow/eco2.tcl
 
 $(ECO2_LAYOUT)/final.gds: $(ECO2_LAYOUT)/final.odb scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO2_LAYOUT)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
