@@ -154,11 +154,8 @@ eco1-prove-selftest: $$(LAYOUT)/final.odb
 # The allocator of eco/rtl.patch is the plain form of the rule (eco/rtl_plain.patch,
 # which the design reviews and the protocol model read) written for depth. The
 # equivalence checker proves the synthesis of the patched RTL equal to the RTL with the
-# plain form, and must reject the synthesis of the timed form with a young vc put ahead of
-# an aged one.
+# plain form.
 ECO1_PLAIN_SRC  := $(ECO1)/plain_src
-ECO1_MUTANT_SRC := $(ECO1)/mutant_src
-ECO1_MUTATION   := s/: (!aged\[i\]\[b\] \& comes_before/: (!aged[i][b] | comes_before/
 
 $(ECO1_PLAIN_SRC)/.applied: eco/rtl_plain.patch rtl/files.f $(wildcard rtl/*.sv)
 	rm -rf $(ECO1_PLAIN_SRC) && mkdir -p $(ECO1_PLAIN_SRC)
@@ -167,20 +164,15 @@ $(ECO1_PLAIN_SRC)/.applied: eco/rtl_plain.patch rtl/files.f $(wildcard rtl/*.sv)
 	sed 's|^rtl/|$(ECO1_PLAIN_SRC)/rtl/|' rtl/files.f > $(ECO1_PLAIN_SRC)/files.f
 	touch $@
 
-$(ECO1_MUTANT_SRC)/.applied: eco/rtl.patch rtl/files.f $(wildcard rtl/*.sv)
-	rm -rf $(ECO1_MUTANT_SRC) && mkdir -p $(ECO1_MUTANT_SRC)
-	cp -r rtl $(ECO1_MUTANT_SRC)/
-	patch -p1 --quiet --no-backup-if-mismatch -d $(ECO1_MUTANT_SRC) < eco/rtl.patch
-	grep -q ': (!aged\[i\]\[b\] & comes_before' $(ECO1_MUTANT_SRC)/rtl/rtr_switch_alloc.sv
-	sed -i '$(ECO1_MUTATION)' $(ECO1_MUTANT_SRC)/rtl/rtr_switch_alloc.sv
-	! grep -q ': (!aged\[i\]\[b\] & comes_before' $(ECO1_MUTANT_SRC)/rtl/rtr_switch_alloc.sv
-	sed 's|^rtl/|$(ECO1_MUTANT_SRC)/rtl/|' rtl/files.f > $(ECO1_MUTANT_SRC)/files.f
-	touch $@
-
 ECO1_RULE_EQUIV = $(MAKE) equiv RTL_LIST=$(ECO1_PLAIN_SRC)/files.f
 
-# The checker takes about nine minutes to give up on the wrong form (no relation between
-# the registers found), so CI runs the proof alone and the sign-off target both.
+# The checker refutes no wrong form of the rule. With a young vc put ahead of an aged one,
+# or with young vcs served against the vc pointer, it ends undecided after about nine
+# minutes (no relation between the registers found, exit 2): its job names no reset, and
+# an order differs only while heads are buffered, which takes a configuration through the
+# ring. The self test therefore has sby refute the second wrong form against the plain
+# form, on the allocator miter of mk/proof.mk, and passes only on a counterexample trace
+# in which the outputs differ.
 .PHONY: eco1-rule-equiv eco1-rule-equiv-selftest
 eco1-rule-equiv: lib $(ECO1_PLAIN_SRC)/.applied $(ECO1_SRC)/.applied
 	$(MAKE) eco1-synth
@@ -189,12 +181,8 @@ eco1-rule-equiv: lib $(ECO1_PLAIN_SRC)/.applied $(ECO1_SRC)/.applied
 	grep -q '"verdict": *"EQUIVALENT"' $$(realpath $(ECO1)/rule_equiv)/result.json
 	grep 'Verdict' $(ECO1)/rule_equiv.log | tail -1
 
-eco1-rule-equiv-selftest: lib $(ECO1_PLAIN_SRC)/.applied $(ECO1_MUTANT_SRC)/.applied
-	$(MAKE) synth SYNTH_DIR=$(ECO1)/rule_mutant_synth RTL_LIST=$(ECO1_MUTANT_SRC)/files.f
-	! $(ECO1_RULE_EQUIV) EQUIV_NETLIST=$(ECO1)/rule_mutant_synth/$(TOP).v \
-	  EQUIV_HINTS=$(ECO1)/rule_mutant_synth/stages EQUIV_DIR=$(ECO1)/rule_equiv_selftest > $(ECO1)/rule_equiv_selftest.log 2>&1
-	! grep -q '"verdict": *"EQUIVALENT"' $$(realpath $(ECO1)/rule_equiv_selftest)/result.json
-	grep 'Verdict' $(ECO1)/rule_equiv_selftest.log | tail -1
+eco1-rule-equiv-selftest: $(ECO1_PLAIN_SRC)/.applied $$(FORMAL_ALLOC)/young_order.sv
+	@$(call sby_run,alloc_mutant,rule_wrong) && $(call sby_refuted,alloc_mutant,rule_wrong,outputs_equal)
 
 # hand-off views of the ECO layout: the frozen flow's hand-off rules pointed at it, with the
 # final layout taken as built, so the views are written afresh each time
