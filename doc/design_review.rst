@@ -401,8 +401,9 @@ sign-off caught 28 of 30 mutants (20 of 20 in the control logic) on 1.2, and 28 
        form stays as eco/rtl_plain.patch, which the reviews and the model read.
      - proof that the two forms are equal (``make eco1-rule-equiv``), with a self test on
        a wrong order (``make eco1-rule-equiv-selftest``); loop paths of the ECO layout at SS
-     - runs/eco1.rst, yes: EQUIVALENT by the equivalence checker; the wrong order is not
-       proved (inconclusive, exit 2).
+     - runs/eco1.rst, yes: EQUIVALENT by the equivalence checker, which ends undecided
+       on a wrong order (inconclusive, exit 2); SymbiYosys refutes a wrong order on the
+       allocator and proves the two forms equal there.
    * - U4
      - The plan pointed to design review rows that did not yet exist, and its scan chain
        figures described only the frozen netlist.

@@ -29,12 +29,21 @@ only on registered state (their aged flags and the VC pointer), so the VC choice
 matrix arbiter over the requests with that order worked out ahead, as deep as 1.2's round
 robin; the aged terms of the output order are grouped the same way. ``make
 eco1-rule-equiv`` has the equivalence checker prove the synthesis of the patched RTL
-equal to the RTL with the plain form (EQUIVALENT, its certificate accepted, in 7 s), and
-``make eco1-rule-equiv-selftest`` sees it reject the synthesis of the timed form with a
-young VC put ahead of an aged one (INCONCLUSIVE after about nine minutes: no relation
-between the registers found, exit 2). A first proof with the open synthesis tool's
-equivalence commands (1,742 of 1,742 points, the same wrong form refused at 56) was
-replaced by these runs, since the equivalence checker serves this step. The twelve testbench runs give the same figures on both forms.
+equal to the RTL with the plain form (EQUIVALENT, its certificate accepted, in 7 s). A
+first proof with the open synthesis tool's equivalence commands (1,742 of 1,742 points,
+the wrong form of 1.3 refused at 56) was replaced by this run, since the equivalence
+checker serves this step. The twelve testbench runs give the same figures on both forms.
+
+The equivalence checker was not seen to reject a wrong form. In the release run of 1.3,
+``make eco1-rule-equiv-selftest`` gave it the synthesis of the timed form with a young
+VC put ahead of an aged one, and it ended INCONCLUSIVE after about nine minutes (no
+relation between the registers found, exit 2), which that self test accepted. A form
+that serves young VCs against the VC pointer ended the same way after 568 s. An order
+differs only while heads are buffered, which takes a configuration through the ring, and
+the checker's job names no reset. The self test now checks that second wrong form with
+SymbiYosys instead, on a miter of the plain allocator and the wrong one from reset, and
+passes only on a counterexample (Formal proofs of the ring node and the allocator,
+section Self test of the rule proof).
 
 The patch
 ---------
@@ -376,8 +385,9 @@ What failed or was not run
 - Workload power is 0.02 mW under its aim of 152.4 mW, and the repairs of the ECO stages
   are sensitive to small changes of their start: the clock assignment alone moved the
   final setup from +33.8 to +31.1 ps and SLVT from 0.26% to 1.08% (eco1_leaf_only).
-- The self test of the rule proof ends with the equivalence checker undecided
-  (inconclusive, exit 2), not with a counterexample.
+- The equivalence checker is not seen to reject a wrong form of the rule: it ends
+  undecided (inconclusive, exit 2) on both wrong forms tried. The self test of the rule
+  proof takes its counterexample from SymbiYosys on the allocator alone.
 - The protocol model (doc/models.rst) holds the first and the revised 1.3 rule with one
   competing input and two VCs: the first fails, the revised one passes its targets, and
   the model cannot check the bound's count over several inputs.
@@ -397,9 +407,10 @@ What failed or was not run
   the reset of ``aged``) changes no output: the same reset clears every head route, so
   no head requests in the cycle after the first reset edge, and the allocator reads the
   loss counts and aged flags only with a head request, which clears them at the next
-  edge; a k-induction proof of the allocator against the mutant passed in a scratch run,
-  where survivor 23 gave a counterexample. Survivor 8 (an SRAM clock gate's test enable
-  held at 1) changes only a write clock while the write enable is low, which the SRAM
-  model ignores. Survivor 27 (``holding`` held at 1 in the ring node's ``holding &
-  done``) is not equivalent: it exposes the fault L9 of doc/design_review.rst, which
-  1.0 to 1.3 all carry, and no test of it can pass on the frozen ring node.
+  edge. ``make alloc-mutant-proof`` proves this by k-induction on the allocator (Formal
+  proofs of the ring node and the allocator, section Allocator mutant 91). Survivor 8
+  (an SRAM clock gate's test enable held at 1) changes only a write clock while the
+  write enable is low, which the SRAM model ignores. Survivor 27 (``holding`` held at 1
+  in the ring node's ``holding & done``) is not equivalent: it exposes the fault L9 of
+  doc/design_review.rst, which 1.0 to 1.3 all carry, and no test of it can pass on the
+  frozen ring node.

@@ -111,3 +111,7 @@ handoff_1_3,986917f,hand-off,,,,,,,,make eco1-handoff in the release clone: abst
 ci_clean_clone_19,7425369,CI,,,,,,,,.ci/run from a clean clone with HOME empty: exit 0 in 7 min 8 s; ci-function ci-flow and ci-eco1 pass (the rule proof by the equivalence checker EQUIVALENT; lock design bench of the ECO configuration pass with the new testbench checks); lock N/A in the clone
 lock_pending_13,be38f05,sign-off,,,,,,,,signoff run --only lock of both configurations beside the locked folder with signoff/pending holding the three missed aims of 1.2 the ring node fault L9 and the undecided rule proof self test under keys of the project's own: lock 3 of 3 and 2 of 2 passed; signoff lock LOCK PASS (0 pending rows off the locked list); the release run release_1_3 ran without the file
 ci_clean_clone_20,519288a,CI,,,,,,,,.ci/run from a clean clone with HOME empty and signoff/pending holding the misses: exit 0 in 6 min 56 s; ci-function ci-flow and ci-eco1 pass; lock N/A in the clone
+rule_selftest_young,131b6d6,equivalence,,,,,,,,the old eco1-rule-equiv-selftest with a wrong form that serves young VCs against the VC pointer: synthesis then the equivalence checker against the plain form; INCONCLUSIVE exit 2 (no relation between the registers found; 1613 points differ; no run reaches a difference) after 568 s of make; the old self test passed on it
+equiv_mutant91,131b6d6,equivalence,,,,,,,,make synth of the 1.3 RTL with allocator mutant 91 then make equiv against the 1.3 RTL by hand: INCONCLUSIVE exit 2 after 591 s of the checker; 3 points differ (two refusal count bits and the aged flag of head EM VC 0); no run reaches a difference
+formal_proofs_1,5edec72,formal,,,,,,,,make ring-node-proof PASS under 1 s; ring-node-proof-selftest FAIL as expected (owned_holding step 4 and done_owned_holding step 5) under 1 s; alloc-mutant-proof PASS 69 s; alloc-mutant-proof-selftest FAIL as expected (outputs_equal step 2) 59 s; alloc-rule-proof PASS 70 s; eco1-rule-equiv-selftest FAIL as expected (outputs_equal step 2) 61 s; every proof by k-induction closed at its first step
+lock_pending_formal,5edec72,sign-off,,,,,,,,signoff run --only lock of both configurations with the rule_proof_selftest row taken off signoff/pending: lock 3 of 3 and 2 of 2 passed

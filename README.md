@@ -316,12 +316,14 @@ Open:
   name no sign-off check: the three missed aims of 1.2, the latest SS sink (270.3 ps
   against 245 ps; flow/clock_report.tcl on layout_1_2), workload power (151.9 mW against
   150 mW; signoff_record12) and hold cells (3,581 against 3,000; scripts/hold_buffers.py
-  on layout_1_2); the ring node fault L9 (`ring_abort_probe`); and the self test of the
-  rule proof, which ends undecided (`rule_proof_selftest`). A release run counts every
+  on layout_1_2); and the ring node fault L9 (`ring_abort_probe`). The self test of the
+  rule proof, which ended undecided on the equivalence checker, now ends on a
+  counterexample from SymbiYosys, so its row was taken off. A release run counts every
   pending row as open, so the file was removed for the release run of 1.3 (release_1_3,
   made at 986917f without it) and written again after it, as for 1.1 and 1.2; the lock
-  check passes with it for both configurations (lock_pending_13). No sign-off check and
-  no bench item fails on 1.2 or 1.3, and tb/pending is empty.
+  check passes with it for both configurations (lock_pending_13, and lock_pending_formal
+  without that row). No sign-off check and no bench item fails on 1.2 or 1.3, and
+  tb/pending is empty.
 - Checks with nothing to judge (N/A): `frozen` in the base configuration (it freezes
   nothing; the ECO configuration judges it, 11 of 11), `antenna` (ASAP7 has no antenna
   rules) and `levels` (no hardened block). The DRC deck ran on 71 of the die's 351
@@ -389,7 +391,9 @@ runs/runs.csv), as it had from 7425369 and bdd4286 (ci_clean_clone_19 and 18).
 | `make signoff` | every stage to GDS, the project's own checks, the views, then the whole sign-off run of the base configuration, then `make signoff-eco1`; `SIGNOFF_FLAGS=--release` makes both release runs |
 | `make eco1-src eco1-bench eco1-bench-frozen` | the patched sources of 1.3 under build/eco1/src, and the testbench on the patched and on the frozen RTL |
 | `make eco1-patch eco1 eco1-gds eco1-checks` | the functional ECO of 1.3 on the routed layout of 1.2: the proved patch, the layout, its GDS, and the own checks of its netlist (scan shift, four-state run, audit, proof against the patched RTL) |
-| `make eco1-rule-equiv eco1-rule-equiv-selftest eco1-frozen eco1-handoff` | the proof that the timed 1.3 rule equals the plain one and its self test on a wrong form, the frozen table of the ECO layout for sign-off, and the hand-off views of the ECO layout under build/eco1/handoff |
+| `make eco1-rule-equiv eco1-rule-equiv-selftest eco1-frozen eco1-handoff` | the proof that the timed 1.3 rule equals the plain one and its self test on a wrong form (a counterexample from SymbiYosys on the allocator), the frozen table of the ECO layout for sign-off, and the hand-off views of the ECO layout under build/eco1/handoff |
+| `make ring-node-proof ring-node-proof-selftest` | the k-induction proof that the 1.4 ring node sets `owned` only while it holds a word, and its self test, which must find fault L9 on the frozen node (outside CI) |
+| `make alloc-mutant-proof alloc-mutant-proof-selftest alloc-rule-proof` | the k-induction proofs that 1.3 allocator mutant 91 changes no output and that the timed rule equals the plain one, each on a miter of two allocators from reset, and the self test on a wrong young order (outside CI) |
 | `make ring-abort-probe ring-abort-probe-fixed` | the probe of fault L9 (tests/ring_abort_probe.patch, a run added to a copy of the testbench under build/probe): on the frozen RTL, where it fails, and on a copy of the ring node with the fix, where it passes; neither is part of the bench or of CI |
 | `make signoff-eco1` | the ECO of 1.3 from the 1.2 database to its sign-off run (part of `make signoff`) |
 | `make eco1-picture` | the picture of the routed ECO layout, runs/layout_eco1.png |
