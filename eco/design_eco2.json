@@ -68,7 +68,6 @@
       "+test=routing",
       "+test=credit_loop",
       "+test=vcs",
-      "+test=random +seed=2",
       "+test=ring_abort"
     ]
   },

@@ -4,9 +4,6 @@ source flow/report.tcl
 set start_odb $::env(ECO2_START)
 set start_chains $::env(ECO2_START_CHAINS)
 set patch_script $::env(ECO2_PATCH)
-# the ring clock's paths keep nanoseconds of slack, so this only guards the patch
-set eco2_setup_margin 100
-set eco2_hold_margin 20
 
 read_corner_libraries 1
 read_db $start_odb
@@ -177,56 +174,127 @@ for {set pass 0} {$pass < 2} {incr pass} {
   }
 }
 
-# The ring node sits among dense logic, where the router made room for a new register by
-# moving the wires of ten neighbouring nets. Each new cell therefore goes to the point
-# within eco2_search um of its start whose window of eco2_window um meets the fewest
-# standing cells (counted by the half-micron bins that they cover), the nearest such point
-# first.
-set eco2_search 8.0
-set eco2_window 4.0
-set bin [expr {$units / 2}]
-set occupied [dict create]
+# sites for the new cells
+# The new cells go into free sites whose footprint no standing wire on M1 or M2 crosses,
+# because the patch's nets are routed around every standing wire and a wire over a new
+# cell hems its pins in. Of such sites within eco2_search um of a cell's start, the
+# nearest is taken. Sites are those of the rows, one site wide and one row high.
+set eco2_search 10.0
+set search [expr {round($eco2_search * $units)}]
+set site_step [expr {round($site_width * $units)}]
+set low_layers {M1 M2}
+proc site_key {x y} {
+  return "[expr {$x / $::site_step}],[expr {$y / $::row_step}]"
+}
+set row_step [[lindex [$block getRows] 0] getSite]
+set row_step [$row_step getHeight]
+set centre_x 0
+set centre_y 0
+foreach inst $eco_new_cells {
+  lassign [$inst getLocation] x y
+  incr centre_x $x
+  incr centre_y $y
+}
+set centre_x [expr {$centre_x / [llength $eco_new_cells]}]
+set centre_y [expr {$centre_y / [llength $eco_new_cells]}]
+set area_x0 [expr {$centre_x - $search - 5 * $units}]
+set area_x1 [expr {$centre_x + $search + 5 * $units}]
+set area_y0 [expr {$centre_y - $search - 5 * $units}]
+set area_y1 [expr {$centre_y + $search + 5 * $units}]
+
+# taken sites: standing cells, and standing wires on the low layers
+set taken [dict create]
+proc take {x0 y0 x1 y1} {
+  for {set x [expr {$x0 - $x0 % $::site_step}]} {$x < $x1} {incr x $::site_step} {
+    for {set y [expr {$y0 - $y0 % $::row_step}]} {$y < $y1} {incr y $::row_step} {
+      dict set ::taken [site_key $x $y] 1
+    }
+  }
+}
 foreach inst [$block getInsts] {
-  if {[lsearch -exact $eco_new_cells $inst] >= 0 || [regexp {^(TAPCELL|FILLER)} [[$inst getMaster] getName]]} {
+  if {[lsearch -exact $eco_new_cells $inst] >= 0} {
     continue
   }
   set box [$inst getBBox]
-  for {set bx [expr {[$box xMin] / $bin}]} {$bx <= ([$box xMax] - 1) / $bin} {incr bx} {
-    for {set by [expr {[$box yMin] / $bin}]} {$by <= ([$box yMax] - 1) / $bin} {incr by} {
-      dict incr occupied "$bx,$by"
+  if {[$box xMax] < $area_x0 || [$box xMin] > $area_x1 || [$box yMax] < $area_y0 || [$box yMin] > $area_y1} {
+    continue
+  }
+  take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+set itr [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [lsearch -exact $patch_nets [$net getName]] >= 0} {
+    continue
+  }
+  $itr begin $wire
+  while {[$itr next $shape]} {
+    if {[$shape xMax] < $area_x0 || [$shape xMin] > $area_x1 || [$shape yMax] < $area_y0 || [$shape yMin] > $area_y1} {
+      continue
     }
+    if {[$shape isVia]} {
+      set layers [lmap box [[$shape getTechVia] getBoxes] {[$box getTechLayer] getName}]
+    } else {
+      set layers [list [[$shape getTechLayer] getName]]
+    }
+    foreach layer $layers {
+      if {[lsearch -exact $low_layers $layer] >= 0} {
+        take [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+        break
+      }
+    }
+  }
+}
+
+# the nearest free, uncrossed sites, in the row's orientation
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $area_y0 && [$box yMax] <= $area_y1} {
+    lappend rows $row
   }
 }
 foreach inst $eco_new_cells {
   lassign [$inst getLocation] start_x start_y
-  set reach [expr {int($eco2_search * $units / $bin)}]
-  set half [expr {int($eco2_window * $units / $bin / 2)}]
+  set width [[$inst getMaster] getWidth]
   set best {}
-  for {set dx -$reach} {$dx <= $reach} {incr dx} {
-    for {set dy -$reach} {$dy <= $reach} {incr dy} {
-      set distance [expr {hypot($dx, $dy)}]
-      if {$distance > $reach} {
+  foreach row $rows {
+    set box [$row getBBox]
+    set y [$box yMin]
+    if {abs($y - $start_y) > $search} {
+      continue
+    }
+    for {set x [expr {$start_x - $search - ($start_x - $search - [$box xMin]) % $site_step}]} \
+        {$x <= $start_x + $search && $x + $width <= [$box xMax]} {incr x $site_step} {
+      if {$x < [$box xMin]} {
         continue
       }
-      set cx [expr {$start_x / $bin + $dx}]
-      set cy [expr {$start_y / $bin + $dy}]
-      set used 0
-      for {set wx [expr {$cx - $half}]} {$wx < $cx + $half} {incr wx} {
-        for {set wy [expr {$cy - $half}]} {$wy < $cy + $half} {incr wy} {
-          if {[dict exists $occupied "$wx,$wy"]} {
-            incr used [dict get $occupied "$wx,$wy"]
-          }
+      set distance [expr {hypot($x - $start_x, $y - $start_y)}]
+      if {$distance > $search || ($best ne "" && $distance >= [lindex $best 0])} {
+        continue
+      }
+      set free 1
+      for {set site $x} {$site < $x + $width} {incr site $site_step} {
+        if {[dict exists $taken [site_key $site $y]]} {
+          set free 0
+          break
         }
       }
-      if {$best eq "" || $used < [lindex $best 0] || ($used == [lindex $best 0] && $distance < [lindex $best 1])} {
-        set best [list $used $distance $cx $cy]
+      if {$free} {
+        set best [list $distance $x $y [$row getOrient]]
       }
     }
   }
-  lassign $best used distance cx cy
-  $inst setLocation [expr {$cx * $bin}] [expr {$cy * $bin}]
-  puts [format "eco2: %s starts %.1f um from its neighbours' mean, where its window meets %d cells" \
-    [$inst getName] [expr {$distance * $bin / double($units)}] $used]
+  if {$best eq ""} {
+    error "eco2: no free site that no low wire crosses within $eco2_search um of [$inst getName]"
+  }
+  lassign $best distance x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  take $x $y [expr {$x + $width}] [expr {$y + $row_step}]
+  puts [format "eco2: %s goes %.2f um from its neighbours' mean, to a site that no M1 or M2 wire crosses" \
+    [$inst getName] [expr {$distance / double($units)}]]
 }
 set locked {}
 foreach inst [$block getInsts] {
@@ -242,41 +310,6 @@ foreach inst $eco_new_cells {
     [expr {double($x) / $units}] [expr {double($y) / $units}]]
 }
 
-# timing of the patch
-# Only the patch's cells and nets may change: every standing cell and every other net is
-# left untouched, so that a repair could act on the patch alone.
-foreach inst [$block getInsts] {
-  if {[dict exists $standing [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [lsearch -exact $patch_nets [$net getName]] < 0} {
-    $net setDoNotTouch 1
-  }
-}
-global_route -start_incremental
-foreach name $patch_nets {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental -congestion_report_file $layout_dir/eco2_congestion.rpt
-estimate_parasitics -global_routing
-set patch_pins [get_pins -of_objects [get_cells [lmap inst $eco_new_cells {$inst getName}]]]
-report_checks -through $patch_pins -path_delay max -corner ss -digits 1 -fields {slew cap} \
-  > $layout_dir/eco2_global_setup.rpt
-report_checks -through $patch_pins -path_delay min -corner ff -digits 1 > $layout_dir/eco2_global_hold.rpt
-
-# detailed route of the patch's nets
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $layout_dir/eco2_route_drc.rpt -verbose 1
-filler_placement $filler_cells
-global_connect
-check_placement -verbose -report_file_name $layout_dir/eco2_check_placement.rpt
-
 # every standing cell where and as it was
 set moved 0
 dict for {name entry} $standing {
@@ -291,53 +324,19 @@ dict for {name entry} $standing {
 if {$moved} {
   error "eco2: $moved standing cells moved or changed"
 }
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
-}
-foreach net [$block getNets] {
-  $net setDoNotTouch 0
-}
 
-# timing through the patch on the routed nets
-extract_for_timing $layout_dir/eco2_route.spef
-foreach {corner delay} {ss max tt max ff min ss min tt min} {
-  report_checks -through $patch_pins -path_delay $delay -corner $corner -digits 1 -fields {slew cap} \
-    >> $layout_dir/eco2_patch_paths.rpt
-}
-foreach {delay margin} [list max $eco2_setup_margin min $eco2_hold_margin] {
-  foreach corner {ss tt ff} {
-    set path [lindex [find_timing_paths -through $patch_pins -path_delay $delay -corner $corner] 0]
-    if {$path eq ""} {
-      error "eco2: no $delay path through the patch at $corner"
-    }
-    set slack [get_property $path slack]
-    puts [format "eco2: worst %s slack through the patch at %s %.1f ps" $delay $corner $slack]
-    if {$slack < $margin} {
-      error "eco2: $delay slack through the patch at $corner is below $margin ps"
-    }
+# the patch's nets lose their wires, for the routing stage
+foreach name $patch_nets {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
 }
-
-drt::check_drc -output_file $layout_dir/final_drc.rpt
-write_db $layout_dir/final.odb
-write_def $layout_dir/final.def
-write_verilog -remove_cells $filler_cells $layout_dir/final.v
-
-# final reports
-report_path_groups $layout_dir/final_timing.rpt {ss ff}
-report_design_figures $layout_dir/final_figures.rpt
-report_clock_latency -digits 1 > $layout_dir/final_clock.rpt
-foreach corner {ss ff} {
-  report_clock_skew -corner $corner -digits 1 >> $layout_dir/final_clock.rpt
-  report_clock_skew -hold -corner $corner -digits 1 >> $layout_dir/final_clock.rpt
-}
-report_checks -group_path_count 3 -path_delay max -fields {slew cap fanout} -digits 1 \
-  > $layout_dir/final_paths_max.rpt
-report_checks -group_path_count 3 -path_delay min -digits 1 > $layout_dir/final_paths_min.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $layout_dir/final_limits.rpt
-
-# static IR of the routed grid
-foreach {layer resistance} $supply_layer_resistance {
-  set_layer_rc -layer $layer -resistance $resistance
-}
-report_static_ir $layout_dir/final_ir
+set output [open $layout_dir/patch_nets.txt w]
+puts $output [join $patch_nets \n]
+close $output
+set output [open $layout_dir/patch_cells.txt w]
+puts $output [join [lmap inst $eco_new_cells {$inst getName}] \n]
+close $output
+write_db $layout_dir/1_place.odb
+write_def $layout_dir/1_place.def

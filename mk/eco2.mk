@@ -56,14 +56,24 @@ $(ECO2_PATCH_DIR)/edits.tcl: scripts/eco_rectify.py scripts/eco_cones.py $$(ECO1
 	  --work $(@D)/proofs --proof-jobs $(THREADS) --tcl $@.tmp --report $(@D)/report.json
 	mv $@.tmp $@
 
-# the layout of 1.4: the patch placed in free sites and only its nets routed, on the 1.3
-# database
-ECO2_LAYOUT_INPUTS = flow/settings.tcl $(LAYOUT_TOOL_OPTIONS) flow/eco2.tcl flow/report.tcl $(LAYOUT_SDC)
+# the layout of 1.4 on the 1.3 database: the patch placed in free sites that no low wire
+# crosses, its nets routed in a session that holds every other net as fixed wiring and
+# taken into the placed DEF alone, then fill, checks and reports
+ECO2_LAYOUT_INPUTS = flow/settings.tcl $(LAYOUT_TOOL_OPTIONS) flow/report.tcl $(LAYOUT_SDC)
 
-$(ECO2_LAYOUT)/final.odb: $$(ECO2_START) $(ECO2_PATCH_DIR)/edits.tcl $$(ECO2_LAYOUT_INPUTS)
+$(ECO2_LAYOUT)/1_place.odb: $$(ECO2_START) $(ECO2_PATCH_DIR)/edits.tcl flow/eco2.tcl $$(ECO2_LAYOUT_INPUTS)
 	@mkdir -p $(@D)
 	LAYOUT_DIR=$(ECO2_LAYOUT) ECO2_START=$(ECO2_START) ECO2_START_CHAINS=$(ECO1_LAYOUT)/scan_chains.txt \
-	  ECO2_PATCH=$(ECO2_PATCH_DIR)/edits.tcl $(PNR) $(ECO2_LAYOUT)/eco2.log flow/eco2.tcl
+	  ECO2_PATCH=$(ECO2_PATCH_DIR)/edits.tcl $(PNR) $(ECO2_LAYOUT)/1_place.log flow/eco2.tcl
+
+$(ECO2_LAYOUT)/2_route.def: $(ECO2_LAYOUT)/1_place.odb flow/eco2_route.tcl scripts/def_splice.py $$(ECO2_LAYOUT_INPUTS)
+	LAYOUT_DIR=$(ECO2_LAYOUT) $(PNR) $(ECO2_LAYOUT)/2_route.log flow/eco2_route.tcl
+	! grep -q 'violation type' $(ECO2_LAYOUT)/2_route_drc.rpt
+	python3 scripts/def_splice.py --placed $(ECO2_LAYOUT)/1_place.def --routed $(ECO2_LAYOUT)/2_route_scratch.def \
+	  --nets $(ECO2_LAYOUT)/patch_nets.txt --output $@
+
+$(ECO2_LAYOUT)/final.odb: $(ECO2_LAYOUT)/2_route.def flow/eco2_final.tcl $$(ECO2_LAYOUT_INPUTS)
+	LAYOUT_DIR=$(ECO2_LAYOUT) $(PNR) $(ECO2_LAYOUT)/3_final.log flow/eco2_final.tcl
 
 $(ECO2_LAYOUT)/final.gds: $(ECO2_LAYOUT)/final.odb scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO2_LAYOUT)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -75,10 +85,10 @@ eco2-patch: $(ECO2_PATCH_DIR)/edits.tcl
 eco2: $(ECO2_LAYOUT)/final.odb
 eco2-gds: $(ECO2_LAYOUT)/final.gds
 
-# the frozen table of the 1.4 configuration: the patch's nets are routed on M1 to M3, so
-# every layer above them is kept
+# the frozen table of the 1.4 configuration: the patch's nets are routed on M1 to M5 (the
+# ring clock leaf that the new register joins reaches M5), so every layer above is kept
 ECO2_FROZEN_KEEP   := ports pins pin_order outline clock_tree placement logic netlist
-ECO2_FROZEN_LAYERS := M4 M5 M6 M7 M8 M9 V3 V4 V5 V6 V7 V8
+ECO2_FROZEN_LAYERS := M6 M7 M8 M9 V5 V6 V7 V8
 
 .PHONY: eco2-frozen
 eco2-frozen: $(ECO2_LAYOUT)/frozen.toml
@@ -86,7 +96,7 @@ eco2-frozen: $(ECO2_LAYOUT)/frozen.toml
 $(ECO2_LAYOUT)/frozen.toml: $(ECO2_LAYOUT)/final.odb scripts/eco_frozen.py
 	python3 scripts/eco_frozen.py --start-def $(ECO1_LAYOUT)/final.def --final-def $(ECO2_LAYOUT)/final.def \
 	  --start $(ECO1_LAYOUT)/final.def --keep $(ECO2_FROZEN_KEEP) --layers $(ECO2_FROZEN_LAYERS) \
-	  --patch-report $(ECO2_PATCH_DIR)/report.json --output $@
+	  --patch-report $(ECO2_PATCH_DIR)/report.json --final-chains $(ECO2_LAYOUT)/scan_chains.txt --output $@
 
 # the project's own checks of the 1.4 netlist: scan shift through every chain, four-state
 # run, cell audit, and a proof of every state point against the synthesis of the 1.4 RTL,

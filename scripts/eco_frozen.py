@@ -44,6 +44,7 @@ def main():
     parser.add_argument("--layers", nargs="+", required=True)
     parser.add_argument("--patch-report", help="report of scripts/eco_rectify.py, whose cells, rewired "
                         "cells and registers behind the patch are excepted too")
+    parser.add_argument("--final-chains", help="scan chain list of the final layout")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
@@ -65,17 +66,32 @@ def main():
     if arguments.patch_report:
         report = json.load(open(arguments.patch_report))
         cells = sorted(name for cell, name, pins in report["cells"])
-        rewired = sorted({inst for inst, pin, net in report["moved_pins"]})
+        new_registers = sorted(name.replace("\\", "") for cell, name, pins in report["registers"])
+        rewired = {inst for inst, pin, net in report["moved_pins"]}
+        # the flop after each new register in its scan chain takes its scan input from it
+        if arguments.final_chains:
+            chains = {}
+            for line in open(arguments.final_chains):
+                if line.startswith("#"):
+                    continue
+                chain, position, name = line.split()[:3]
+                chains.setdefault(chain, []).append(name.replace("\\", ""))
+            for members in chains.values():
+                for index, name in enumerate(members[:-1]):
+                    if name in new_registers:
+                        rewired.add(members[index + 1])
+        rewired = sorted(rewired)
         registers = report["registers_behind"]
-        missing = [name for name in cells if name not in final]
-        if missing or removed or added_registers:
+        missing = [name for name in cells + new_registers if name not in final]
+        if missing or removed or added_registers != new_registers:
             sys.exit(f"eco_frozen: the patch's cells {missing} are not in the final DEF, or cells were "
-                     f"removed ({len(removed)}) or registers added ({len(added_registers)})")
-        lines += [f"  {toml_string(name)}," for name in cells + rewired + registers]
+                     f"removed ({len(removed)}), or the added registers {added_registers} are not the patch's")
+        lines += [f"  {toml_string(name)}," for name in cells + new_registers + rewired + registers]
         lines += [
             "]",
-            f'reason = "the patch adds {len(cells)} cell and rewires {len(rewired)} standing input to it, '
-            f'which changes the next state of the {len(registers)} ring node registers behind it"',
+            f'reason = "the patch adds {len(cells)} gate and {len(new_registers)} register, which joins the '
+            f'ring clock tree and scan chain 15, and rewires {len(rewired)} standing inputs; the next state '
+            f'of the {len(registers)} ring node registers behind the gate changes with the fix"',
         ]
     else:
         lines += [f"  {toml_string(name)}," for name in removed + added_registers]

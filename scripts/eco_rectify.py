@@ -130,6 +130,7 @@ def main():
     parser.add_argument("--check-seeds", type=int, nargs="+", default=[2, 3])
     parser.add_argument("--prefix", default="eco2_")
     parser.add_argument("--max-cells", type=int, default=8, help="most new cells that the patch may take")
+    parser.add_argument("--options", type=int, default=8, help="most options checked and proved")
     parser.add_argument("--work", required=True, help="folder for the proofs' files")
     parser.add_argument("--proof-seconds", type=float, default=120)
     parser.add_argument("--proof-jobs", type=int, default=4)
@@ -243,25 +244,35 @@ def main():
     functions = compile_cells(old)
     expected = {key: next(iter(values)) for key, values in new_points.items() if len(values) == 1}
     right = []
+    required_of = {}
     for net in candidates:
         cells, points, tainted = fanout(old, net)
         if not set(changed) <= points:
             continue
         for value, source in sorted(fresh.items(), key=lambda item: (item[1][0], item[1][1])):
             result = resimulate(old, functions, cells, old_values, net, value, mask)
-            good = True
-            for key in points:
-                for point_net in point_nets[key]:
-                    if result.get(point_net, old_values[point_net]) != expected.get(key):
-                        good = False
-                        break
-                if not good:
-                    break
+            good = all(result.get(point_net, old_values[point_net]) == expected.get(key)
+                       for key in points for point_net in point_nets[key])
             if good:
                 right.append((net, value, source, tainted))
-    if not right:
+
+        # the value that the net must take pattern by pattern: where only one of its two
+        # values gives every point behind it the new value, that one is required
+        feasible = []
+        for constant in (mask, 0):
+            result = resimulate(old, functions, cells, old_values, net, constant, mask)
+            ok = mask
+            for key in points:
+                for point_net in point_nets[key]:
+                    ok &= ~(result.get(point_net, old_values[point_net]) ^ expected[key]) & mask
+            feasible.append(ok)
+        ones, zeros = feasible
+        if ones | zeros == mask:
+            required_of[net] = (ones & ~zeros, ones ^ zeros, tainted)
+    print(f"eco_rectify: {len(right)} pairs of net and value of the new netlist take the change, "
+          f"and {len(required_of)} nets can take it by a value of their own")
+    if not right and not required_of:
         sys.exit("eco_rectify: no single database net takes the change")
-    print(f"eco_rectify: {len(right)} pairs of net and value take the change")
 
     # cost of each: cells copied from the new netlist, cut at database nets of equal value
     # outside the replaced net's fan-out
@@ -323,7 +334,7 @@ def main():
             near.update(other for pin, other in pins.items() if pin == "QN")
     near.update(new_registers.values())
 
-    def gate_plan(value, tainted, net):
+    def gate_plan(net, required, care, tainted):
         usable = sorted(n for n in near if n in old_values and n not in tainted and not n.startswith("clknet")
                         and telling(old_values[n]))
         found = []
@@ -332,181 +343,167 @@ def main():
                 continue
             for position, first in enumerate(usable):
                 for second in usable[position + 1:]:
-                    if combine(old_values[first], old_values[second], mask) == value:
+                    if (combine(old_values[first], old_values[second], mask) ^ required) & care == 0:
                         found.append((cell, first, second))
         for cell, combine in GATES3:
             if cell not in liberty:
                 continue
             for position, second in enumerate(usable):
                 for third in usable[position + 1:]:
-                    if combine(old_values[net], old_values[second], old_values[third], mask) == value:
+                    if (combine(old_values[net], old_values[second], old_values[third], mask) ^ required) & care == 0:
                         found.append((cell, net, second, third))
         return found
 
+    # options: one gate, or the new netlist's own logic copied, cut at database nets
     options = []
-    for net, value, source, tainted in right:
-        for rank, gate in enumerate(gate_plan(value, tainted, net)):
-            options.append((1, len(old.loads.get(net, [])), net, source, [], {}, tainted, gate, rank))
+    for net, (required, care, tainted) in sorted(required_of.items()):
+        for rank, gate in enumerate(gate_plan(net, required, care, tainted)):
+            options.append((1, len(old.loads.get(net, [])), net, rank, gate, None, [], {}))
+    for rank, (net, value, source, tainted) in enumerate(right):
         cost, copies, cut, unresolved = plan(net, source, tainted)
-        if unresolved:
-            continue
-        options.append((cost, len(old.loads.get(net, [])), net, source, copies, cut, tainted, None, 0))
+        if not unresolved:
+            options.append((cost, len(old.loads.get(net, [])), net, rank, None, source, copies, cut))
     if not options:
-        sys.exit("eco_rectify: no pair can be built from database nets")
-    options.sort(key=lambda option: (option[0], option[1], option[2], option[8]))
-    prover = Prover(arguments.work, arguments.proof_seconds)
+        sys.exit("eco_rectify: no option can be built from database nets")
+    options.sort(key=lambda option: option[:4])
+    print(f"eco_rectify: {len(options)} options, the cheapest of {options[0][0]} cells")
 
-    # A gate matches on the patterns alone, so its output is proved equal to the new
-    # netlist's net before it is taken; the first option that is proved wins.
-    def gate_pins(gate, output):
-        return {**dict(zip("ABC", gate[1:])), "Y": output}
-
-    def gate_proved(option):
-        cost, load_count, net, source, copies, cut, tainted, gate, rank = option
-        trial = Patch(old, arguments.prefix)
-        for name, register_output in new_registers.items():
-            trial.registers.append((SCAN_TWIN[new.instances[name][0]], name, {"QN": register_output}))
-        output = trial.new_net(("gate", net), "trial_gate_y")
-        trial.cells.append((gate[0], "trial_gate", gate_pins(gate, output)))
-        return prover.equal(trial.apply(), output, new, source[0], source[1]) is True
-
-    chosen = None
-    for option in options:
-        if option[7] is None or gate_proved(option):
-            chosen = option
-            break
-    if chosen is None:
-        sys.exit("eco_rectify: no option is proved")
-    cost, load_count, net, source, copies, cut, tainted, gate, rank = chosen
-    if gate:
-        print(f"eco_rectify: net {net} ({load_count} loads) takes {gate[0]} of {', '.join(gate[1:])}; "
-              f"{len(options)} options")
-    else:
-        print(f"eco_rectify: net {net} ({load_count} loads) takes {source[0]} of the new netlist"
-              f"{' inverted' if source[1] else ''}, {cost} new cells; {len(options)} options")
-
-    # the data input of each new register, built the same way
-    register_inputs = {}
+    # the data input of each new register, built from database nets too
+    register_cost = 0
+    register_copies = []
+    register_cut = {}
     for name in new_registers:
         input_cost, input_copies, input_cut, unresolved = plan(None, (new.instances[name][1]["D"], False), set())
         if unresolved:
             sys.exit(f"eco_rectify: the data input of {name} can't be built from database nets")
-        register_inputs[name] = new.instances[name][1]["D"]
-        copies = copies + [inst for inst in input_copies if inst not in copies]
-        cut = {**input_cut, **cut}
-        cost += input_cost + 1
-    if cost > arguments.max_cells:
-        sys.exit(f"eco_rectify: the patch takes {cost} cells, more than {arguments.max_cells}")
-    for new_net, where in sorted(cut.items()):
+        register_copies += [inst for inst in input_copies if inst not in register_copies]
+        register_cut.update(input_cut)
+        register_cost += input_cost + 1
+    prover = Prover(arguments.work, arguments.proof_seconds)
+    for new_net, where in sorted(register_cut.items()):
         if isinstance(where, str) and where not in new_registers.values() and \
                 prover.equal(new, new_net, old, where) is not True:
             sys.exit(f"eco_rectify: {where} is not proved equal to {new_net} of the new netlist")
 
-    # the edits
-    patch = Patch(old, arguments.prefix)
-    net_of = {new_net: where for new_net, where in cut.items() if isinstance(where, str)}
-    for name, register_output in new_registers.items():
-        net_of[new.instances[name][1]["QN"]] = patch.new_net(("register", name), register_output)
-    for inst in copies:
-        cell, pins = new.instances[inst]
-        connections = {}
-        for pin, other in pins.items():
-            if new.direction(cell, pin) == "output":
-                net_of.setdefault(other, patch.new_net(("copy", other)))
-            connections[pin] = net_of[other] if other in net_of else None
-        for pin, other in pins.items():
-            if connections[pin] is None:
-                connections[pin] = net_of[other]
-        patch.cells.append((cell, f"{arguments.prefix}g{len(patch.cells)}", connections))
-    # each new register on the clock leaf of the standing register that feeds it most
-    for name, register_output in new_registers.items():
-        cell, pins = new.instances[name]
-        votes = collections.Counter()
-        cells, leaves = new.cone(pins["D"], {})
-        for leaf in leaves:
-            if leaf[0] == "state" and new.instances[leaf[1]][1].get("CLK") == pins["CLK"]:
-                for standing in sorted(n for n in old.instances if rtl_name(n) == rtl_name(leaf[1])):
-                    votes[standing] += 1
-        if not votes:
-            sys.exit(f"eco_rectify: no standing register of the same clock feeds {name}")
-        reference = sorted(votes.items(), key=lambda item: (-item[1], item[0]))[0][0]
-        patch.registers.append((SCAN_TWIN[cell], name, {"QN": register_output, "D": net_of[pins["D"]],
-                                                         "CLK": old.instances[reference][1]["CLK"]}))
-        patch.clock_peers[name] = [reference]
-    if gate:
-        result_net = patch.new_net(("gate", net), f"{arguments.prefix}n0")
-        patch.cells.append((gate[0], f"{arguments.prefix}g{len(patch.cells)}", gate_pins(gate, result_net)))
-    else:
-        result_net = net_of[source[0]]
-    if source[1] and not gate:
-        output = patch.new_net(("inverter", result_net), f"{arguments.prefix}i0_y")
-        patch.cells.append(("INVx1_ASAP7_75t_R", f"{arguments.prefix}i0", {"A": result_net, "Y": output}))
-        result_net = output
-    if net in old.outputs:
-        sys.exit(f"eco_rectify: net {net} is an output port")
-    patch_cells = {name for cell, name, pins in patch.cells}
-    for inst, pin in old.loads.get(net, []):
-        patch.moves.append((inst, pin, result_net))
-    # a copied cell that reads the replaced net keeps reading it
-    for cell, name, pins in patch.cells:
-        assert name in patch_cells
+    def build_patch(option):
+        cost, load_count, net, rank, gate, source, copies, cut = option
+        patch = Patch(old, arguments.prefix)
+        net_of = {new_net: where for new_net, where in {**register_cut, **cut}.items() if isinstance(where, str)}
+        for name, register_output in new_registers.items():
+            net_of[new.instances[name][1]["QN"]] = patch.new_net(("register", name), register_output)
+        for inst in register_copies + [inst for inst in copies if inst not in register_copies]:
+            cell, pins = new.instances[inst]
+            for pin, other in pins.items():
+                if new.direction(cell, pin) == "output":
+                    net_of.setdefault(other, patch.new_net(("copy", other)))
+            connections = {pin: net_of[other] for pin, other in pins.items()}
+            patch.cells.append((cell, f"{arguments.prefix}g{len(patch.cells)}", connections))
 
-    # check by simulation on other patterns, then proof of every point behind the net
-    patched = patch.apply()
-    for seed in arguments.check_seeds:
-        check_leaf = leaves_of(seed)
-        patched_points = state_values(patched, simulate(patched, check_leaf, mask))
-        new_check = state_values(new, simulate(new, check_leaf, mask))
-        differ = sorted(key for key in new_check if patched_points.get(key) != new_check[key])
+        # each new register on the clock leaf of the standing register that feeds it most
+        for name, register_output in new_registers.items():
+            cell, pins = new.instances[name]
+            votes = collections.Counter()
+            cells, leaves = new.cone(pins["D"], {})
+            for leaf in leaves:
+                if leaf[0] == "state" and new.instances[leaf[1]][1].get("CLK") == pins["CLK"]:
+                    for standing in sorted(n for n in old.instances if rtl_name(n) == rtl_name(leaf[1])):
+                        votes[standing] += 1
+            if not votes:
+                sys.exit(f"eco_rectify: no standing register of the same clock feeds {name}")
+            reference = sorted(votes.items(), key=lambda item: (-item[1], item[0]))[0][0]
+            patch.registers.append((SCAN_TWIN[cell], name, {"QN": register_output, "D": net_of[pins["D"]],
+                                                             "CLK": old.instances[reference][1]["CLK"]}))
+            patch.clock_peers[name] = [reference]
+
+        if gate:
+            result_net = patch.new_net(("gate", net), f"{arguments.prefix}n{len(patch.nets)}")
+            patch.cells.append((gate[0], f"{arguments.prefix}g{len(patch.cells)}",
+                                {**dict(zip("ABC", gate[1:])), "Y": result_net}))
+        else:
+            result_net = net_of[source[0]]
+            if source[1]:
+                output = patch.new_net(("inverter", result_net), f"{arguments.prefix}i0_y")
+                patch.cells.append(("INVx1_ASAP7_75t_R", f"{arguments.prefix}i0", {"A": result_net, "Y": output}))
+                result_net = output
+        if net in old.outputs:
+            sys.exit(f"eco_rectify: net {net} is an output port")
+        for inst, pin in old.loads.get(net, []):
+            patch.moves.append((inst, pin, result_net))
+        return patch, result_net, cost + register_cost
+
+    # Options are taken cheapest first. Each is checked on other patterns and then proved
+    # on every state point behind it and every point that reads the scope; the first that
+    # is proved wins.
+    chosen = None
+    for option in options[:arguments.options]:
+        patch, result_net, cost = build_patch(option)
+        if cost > arguments.max_cells:
+            print(f"eco_rectify: the next option takes {cost} cells, more than {arguments.max_cells}")
+            break
+        patched = patch.apply()
+        differ = []
+        for seed in arguments.check_seeds:
+            check_leaf = leaves_of(seed)
+            patched_points = state_values(patched, simulate(patched, check_leaf, mask))
+            new_check = state_values(new, simulate(new, check_leaf, mask))
+            differ += sorted(key for key in new_check if patched_points.get(key) != new_check[key])
         if differ:
-            sys.exit(f"eco_rectify: {len(differ)} state points differ on seed {seed}, such as {differ[:3]}")
-    cells, points, tainted = fanout(patched, result_net)
-    scoped = set()
-    for netlist in (patched, new):
-        cone_memo = {}
-        for owner, pin, point_net in netlist.state_points():
-            if owner == "port" and pin.startswith("scan_out"):
-                continue
-            if owner != "port" and netlist.instances[owner][0].startswith("SDF") and pin in ("SI", "SE"):
-                continue
-            key = ("port", pin) if owner == "port" else (rtl_name(owner), pin)
-            if key not in new_point_nets:
-                continue
-            cells, leaves = netlist.cone(point_net, cone_memo)
-            if any(leaf[0] == "state" and any(rtl_name(leaf[1]).startswith(prefix) for prefix in arguments.scope)
-                   for leaf in leaves):
-                scoped.add(key)
-    added_points = {key for key in new_point_nets if any(key[0] == rtl_name(name) for name in new_registers)
-                    and key[1] == "D"}
-    to_prove = sorted(points | set(changed) | scoped | added_points)
-    patched_points_net = {}
-    for owner, pin, point_net in patched.state_points():
-        patched_points_net.setdefault(("port", pin) if owner == "port" else (rtl_name(owner), pin), []).append(point_net)
-    eco_cones.PROOF_CONTEXT.update(prover=prover, patched=patched, new=new, nets=patched_points_net,
-                                   flat=new_point_nets)
-    with multiprocessing.get_context("fork").Pool(arguments.proof_jobs) as pool:
-        results = pool.map(eco_cones.prove_point, to_prove, chunksize=4)
-    unproved = [key for key, result in zip(to_prove, results) if not result]
-    print(f"eco_rectify: {len(to_prove) - len(unproved)} of {len(to_prove)} state points behind the patch "
-          f"proved equal to the new netlist")
-    if unproved:
-        sys.exit(f"eco_rectify: {len(unproved)} state points are not proved, such as {unproved[:3]}")
+            print(f"eco_rectify: option on {option[2]} ({option[4] or option[5][0]}): {len(differ)} state points "
+                  f"differ on other patterns, such as {differ[:2]}")
+            continue
+        cells, points, tainted = fanout(patched, result_net)
+        scoped = set()
+        for netlist in (patched, new):
+            cone_memo = {}
+            for owner, pin, point_net in netlist.state_points():
+                if owner == "port" and pin.startswith("scan_out"):
+                    continue
+                if owner != "port" and netlist.instances[owner][0].startswith("SDF") and pin in ("SI", "SE"):
+                    continue
+                key = ("port", pin) if owner == "port" else (rtl_name(owner), pin)
+                if key not in new_point_nets:
+                    continue
+                cells, leaves = netlist.cone(point_net, cone_memo)
+                if any(leaf[0] == "state" and any(rtl_name(leaf[1]).startswith(prefix) for prefix in arguments.scope)
+                       for leaf in leaves):
+                    scoped.add(key)
+        added_points = {key for key in new_point_nets if key[1] == "D"
+                        and any(key[0] == rtl_name(name) for name in new_registers)}
+        to_prove = sorted(points | set(changed) | scoped | added_points)
+        patched_points_net = {}
+        for owner, pin, point_net in patched.state_points():
+            patched_points_net.setdefault(("port", pin) if owner == "port" else (rtl_name(owner), pin),
+                                          []).append(point_net)
+        eco_cones.PROOF_CONTEXT.update(prover=prover, patched=patched, new=new, nets=patched_points_net,
+                                       flat=new_point_nets)
+        with multiprocessing.get_context("fork").Pool(arguments.proof_jobs) as pool:
+            results = pool.map(eco_cones.prove_point, to_prove, chunksize=4)
+        unproved = [key for key, result in zip(to_prove, results) if not result]
+        print(f"eco_rectify: option on {option[2]}: {len(to_prove) - len(unproved)} of {len(to_prove)} state "
+              f"points behind the patch proved equal to the new netlist")
+        if not unproved:
+            chosen = option
+            break
+    if chosen is None:
+        sys.exit("eco_rectify: no option is proved")
+    cost, load_count, net, rank, gate, source, copies, cut = chosen
 
     patch.write_tcl(arguments.tcl, "scan_en")
     report = {
         "moving_points": [f"{owner}/{pin}" for owner, pin in changed],
         "candidate_nets": len(candidates),
-        "right_pairs": len(right),
+        "options": len(options),
         "replaced_net": net,
         "replaced_net_loads": load_count,
-        "new_netlist_net": source[0],
-        "inverted": source[1],
+        "gate": list(gate) if gate else None,
+        "new_netlist_net": source[0] if source else None,
         "cells": [[cell, name, pins] for cell, name, pins in patch.cells],
-        "reused_nets": {new_net: where for new_net, where in sorted(cut.items()) if isinstance(where, str)},
+        "registers": [[cell, name, pins] for cell, name, pins in patch.registers],
+        "reused_nets": {new_net: where for new_net, where in sorted({**register_cut, **cut}.items())
+                        if isinstance(where, str)},
         "moved_pins": [[inst, pin, target] for inst, pin, target in patch.moves],
         "proved_points": len(to_prove),
         "registers_behind": sorted({owner for owner, pin in points if owner != "port"}),
-        "registers": [[cell, name, pins] for cell, name, pins in patch.registers],
     }
     json.dump(report, open(arguments.report, "w"), indent=1)
     print(f"eco_rectify: {len(patch.cells)} cells and {len(patch.registers)} registers added, "

@@ -100,12 +100,14 @@ max = 152.4
 figure = "ir_drop_pct"
 max = 2.05
 
-# size of the ECO by its plan (runs/eco2.rst): one AND gate in free sites, no standing cell
-# removed, resized or moved, and the three nets whose pins change routed again (the
-# request's old raise term, the done flag's output and the gate's output)
+# size of the ECO by its plan (runs/eco2.rst): one AND gate and one register in free
+# sites, no standing cell removed, resized or moved, and the eight nets whose pins change
+# routed again (the old raise term, the done flag, the synchronized core reset flag, the
+# gate's output, the register's output, the ring clock leaf, the scan enable net and the
+# scan input that the register takes)
 [[goal]]
 figure = "cells_added"
-max = 1
+max = 2
 
 [[goal]]
 figure = "cells_removed"
@@ -121,7 +123,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3
+max = 8
 
 # the frozen table, written by scripts/eco_frozen.py from the start and final DEF
 [[rebuilt]]
