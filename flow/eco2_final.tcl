@@ -18,7 +18,11 @@ set block [ord::get_db_block]
 set patch_cells [split [string trim [read [open $layout_dir/patch_cells.txt]]] \n]
 
 # fill
+# A database read from DEF has no global connection rules, so the supply pins of the fill
+# and of the patch are tied by the grid's own rules again.
 filler_placement $filler_cells
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose -report_file_name $layout_dir/eco2_check_placement.rpt
 
