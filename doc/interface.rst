@@ -707,10 +707,10 @@ The node passes an access to the core domain by a four-phase request and acknowl
 through two-stage synchronizers. Address, write flag and data are held stable while the
 request is up. The core carries out the access at one ``clk`` edge. A write stores its
 data at that edge, and a read returns the value that the register held before it. The
-node raises a request only while it sees the acknowledge low, and never at the ring
-edge at which its flag acknowledge falls. With ``ring_clk`` at least three ``clk``
-periods long, this keeps a stale acknowledge in the core's synchronizer from clearing a
-new flag while a request is up.
+node raises a request only while it sees the acknowledge low, and only in a ring cycle
+in which it sees the core reset flag low and saw it low in the ring cycle before. After a
+core reset the first request therefore goes up at ring edge *f* + 2 at the earliest (see
+Ring words around a reset).
 
 Register map
 ~~~~~~~~~~~~
@@ -781,6 +781,12 @@ Resets
 Each domain has its own reset, retimed by two flip-flops of its own clock, and either
 can be applied alone.
 
+A scan load must be followed by both resets, as at power-up, because it can leave the
+ring node holding a word or with a request up. The master sends no word and ignores
+``ring_out`` while ``scan_en`` is 1 and until both resets have ended, ring cycle *q* + 2 of
+the ring reset (see Ring reset). While ``scan_en`` is 1, ``ring_out_valid`` carries chain
+data.
+
 Core reset
 ~~~~~~~~~~
 
@@ -808,7 +814,10 @@ Ring reset
 * Flits, credits, configuration and counters are not affected.
 
 When ``ring_rst_n`` is sampled low at ring edges *p* to *q*, the node is reset at edges
-*p* + 2 to *q* + 2. A word that it has sent by edge *p* + 1 comes back normally.
+*p* + 2 to *q* + 2. A word that it has sent by edge *p* + 1 comes back normally. A word on
+``ring_in`` in ring cycles *p* + 1 to *q* + 1 is lost, those in ring cycles *q* and *q* + 1
+included, although ``ring_rst_n`` is high at the pin by then. The first ring cycle after a
+ring reset is *q* + 2, and the master may send again from there.
 
 Ring words around a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -818,9 +827,11 @@ through two flip-flops of the receiving clock. When ``rst_n`` is sampled low at 
 to *b*, the core sets the flag at edge *a* + 2. The node sees it from the second
 ``ring_clk`` edge after that, ring edge *s*, and raises its flag acknowledge there. The
 core clears the flag at the third ``clk`` edge after *s*, or at edge *b* + 3 if that is
-later, and the node sees it low from the second ring edge after the clear, ring edge *f*.
-The node therefore sees the flag in ring cycles *s* to *f* - 1, which are two at least. A
-level that changes at the receiving edge itself may be taken at that edge or at the next.
+later, and the node sees it low from the second ring edge after the clear, ring edge *f*,
+where its acknowledge falls. The node therefore sees the flag in ring cycles *s* to
+*f* - 1, which are two at least. It raises no request in ring cycle *f*, so the request
+of a word that it first holds there goes up at ring edge *f* + 2 at the earliest. A level
+that changes at the receiving edge itself may be taken at that edge or at the next.
 
 A word on ``ring_in`` in ring cycle *r* is taken at edge *r* + 1, so the node first holds
 it in ring cycle *h* = *r* + 1. The table gives the outcome by *h*.
@@ -833,25 +844,30 @@ it in ring cycle *h* = *r* + 1. The table gives the outcome by *h*.
      - returned
      - access
    * - *h* before *s*, the word taken before the core reset or in its first ring cycles
-     - status 1 and the read data from before the reset when the core carried out the
-       access before edge *a* + 2 and the node saw the acknowledge before ring edge *s*,
-       else status 2
-     - With status 1 it was carried out before edge *a* + 2, and with status 2 it may
-       have been. The reset returns the register to its reset value in both cases.
+     - status 1, or 3 for an unlisted address, and the read data from before the reset
+       when the core carried out the access before edge *a* + 2 and the node saw the
+       acknowledge before ring edge *s*, else status 2
+     - With status 1 or 3 it was carried out before edge *a* + 2, and with status 2 it
+       may have been. The reset returns the register to its reset value in every case.
    * - *h* from *s* to *f* - 2, the node sees the flag
      - status 2
      - not carried out
    * - *h* = *f* - 1, the last ring cycle in which the node sees the flag
      - status 2
      - not carried out
-   * - *h* = *f*, the first ring cycle after it, or later
+   * - *h* = *f* or *f* + 1, the node seeing the flag of a second core reset in ring
+       cycle *f* + 1
+     - status 2
+     - not carried out
+   * - *h* = *f*, the first ring cycle after it, or later, in every other case
      - status 1 or 3, as without a reset
      - carried out
    * - ring reset alone, the node still holding the word at edge *p* + 2
      - nothing
-     - carried out when its request was up by edge *p* + 2, else not. The request goes
-       up at the ring edge after the node takes the word, or once the previous handshake
-       has ended.
+     - carried out when its request went up at edge *p* + 2 or earlier, else not. The
+       request goes up at the ring edge after the node takes the word, or once the
+       previous handshake has ended, and at edge *f* + 2 at the earliest after a core
+       reset.
    * - core reset alone while the node holds the word
      - as for *h* before *s*
      - as for *h* before *s*
@@ -862,10 +878,28 @@ it in ring cycle *h* = *r* + 1. The table gives the outcome by *h*.
 A read returned with status 2 carries data 0. The next word after any of these gets the
 status and read data of its own access.
 
-Releases 1.0 to 1.3 differ in the case *h* = *f* - 1. The word came back with status 2,
-yet the node raised its request as it sent the word, and the core carried out the access
-afterwards. The node then gave that access's acknowledge, status and read data to the next
-word, whose own access was not carried out (trunkfish_rtr design review, L9).
+A second core reset can start while the core still sees the flag acknowledge of the
+first, which it does up to the second ``clk`` edge after ring edge *f*. If the flag is
+still up from the first reset, the two make one flag that the core clears at edge *b* + 3
+of the second. If the core has already cleared it, the stale acknowledge clears the new
+flag at edge *b* + 3 of the second reset, so the flag is up for the length of that reset
+and one core cycle more, two core cycles for a reset of one cycle, and the core is armed
+again right after it. The node misses such a flag, or sees it in ring cycle *f* + 1 alone
+when it is up at ring edge *f*, or, when it is up at ring edge *f* - 1, sees the flag for
+one ring cycle longer, so that *f* comes one ring cycle later. Every register is back at
+its reset value after the second reset. A write returned with status 2 has no effect,
+and one returned with status 1 was carried out after both resets unless the node took it
+before edge *a* of the first, in which case the first reset undid it.
+
+Releases 1.0 to 1.3 differ in two cases. For *h* = *f* - 1 the word came back with status
+2, yet the node raised its request as it sent the word, and the core carried out the
+access afterwards. The node then gave that access's acknowledge, status and read data to
+the next word, whose own access was not carried out (trunkfish_rtr design review, L9).
+Release 1.4 raises no request for a word that is done. For *h* = *f* the node raised the
+request in ring cycle *f*. When it saw the flag of a second core reset in ring cycle
+*f* + 1, it aborted the word and returned status 2, while the core, armed again after that
+reset, carried out the access, so a write took effect (trunkfish_rtr design review, N1).
+Release 1.4 raises no request in ring cycle *f*.
 
 First cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -888,9 +922,17 @@ First cycle after a reset
      - taken normally
    * - core
      - ring word addressed to the node
-     - status 2
+     - by the ring cycle *h* in which the node first holds it (see Ring words around a
+       reset): status 2 for *h* before *f*, and as without a reset from *f*. After a core
+       reset longer than about two ring cycles the flag clears at edge *b* + 3, so a word
+       sent in the first ring cycle that begins after ``rst_n`` rises is held from *f* and
+       returns with status 1 or 3, unless that ring cycle begins within about three
+       ``clk`` cycles of the rise.
    * - ring
-     - ring word
+     - ring word in ring cycle *q* or *q* + 1, after ``ring_rst_n`` has risen at the pin
+     - lost, because the node is reset at edges up to *q* + 2
+   * - ring
+     - ring word in ring cycle *q* + 2, the first cycle after the ring reset
      - handled normally, as if no reset had happened
 
 Requests that meet

@@ -461,16 +461,27 @@ the acknowledge. The node never looks at the core reset itself, so a core reset 
 than a ``ring_clk`` period is still seen. The core acts only on a request that it has
 seen low after the flag cleared, so a request left up across a core reset is never
 carried out after it. The core's read data register is not reset, so a read in flight
-never returns a reset value as good data. The node raises a request no earlier than the
-ring cycle after its flag acknowledge falls, because a core reset within two ``clk``
-cycles of that fall could otherwise be cleared by the stale acknowledge before the node
-saw it.
+never returns a reset value as good data.
+
+The node's flag acknowledge falls at the ring edge *f* at which the node stops seeing the
+flag, and the core still sees the acknowledge high up to the second ``clk`` edge after
+*f*. A second core reset that starts in this time is cleared by the stale acknowledge as
+soon as it ends, so its flag is up only for the length of the reset and one core cycle
+more, two core cycles for a reset of one cycle, and the core is armed again right after
+it. The node can see such a flag in ring cycle *f* + 1 and in no later one, because
+``ring_clk`` is at least three ``clk`` periods long. The node therefore raises a request
+only in a ring cycle in which it sees the flag low and saw it low in the ring cycle
+before, which it keeps in a register of the synchronized flag (``flag_previous``), so no
+request is raised in ring cycle *f*. A request raised there would be up in *f* + 1, where
+the node would abort the word with status 2 while the armed core carried out the access
+after the second reset.
 
 The node keeps three flags for the word addressed to it. ``holding`` is set when it takes
 the word and cleared when the word leaves. ``owned`` is set when it raises the request for
 the word, and ``done`` when the word has its status, from the acknowledge or from an abort
 on the flag. The request is raised for a held word that is neither owned nor done, once
-the previous handshake has ended and while the node does not see the flag. A done word
+the previous handshake has ended and while the node has not seen the flag in this ring
+cycle or the one before. A done word
 leaves in the first ring cycle in which no word passes, and that clears all three flags.
 The ring reset clears them too, but the request and the releasing flag that waits for the
 acknowledge to fall follow the handshake and the core reset flag only, so a cut-off
@@ -491,7 +502,12 @@ handshake runs to its end and the next word raises no request until it has.
    * - taken while the node sees the flag, its last ring cycle included
      - set until the aborted word leaves with status 2
      - never set, and no request
-   * - taken in the first ring cycle without the flag or later
+   * - taken in the first ring cycle without the flag
+     - set until the word leaves
+     - set with the request in the next ring cycle, cleared when the word leaves. If the
+       node sees the flag of a second core reset in that ring cycle, never set, no request,
+       and the word leaves aborted with status 2.
+   * - taken later
      - set until the word leaves
      - set with the request, cleared when the word leaves
    * - ring reset alone while the word is held
@@ -510,6 +526,12 @@ while its own access was never made. An aborted word that passing words kept in 
 past the flag met the same fault. Release 1.4 raises the request only for a word that is
 not done (trunkfish_rtr design review, L9).
 
+Releases 1.0 to 1.3 also raised the request in the first ring cycle without the flag. When
+a second core reset that the stale acknowledge cleared reached the node in the next ring
+cycle, the node aborted the word and sent it with status 2, while the core, armed again,
+carried out the access after that reset, so a write took effect. Release 1.4 raises no
+request in that ring cycle (trunkfish_rtr design review, N1).
+
 Resets
 ------
 
@@ -518,6 +540,14 @@ Each clock domain has its own reset and either may be applied alone.
 At power-up both resets must be asserted and held for at least three ``ring_clk``
 cycles. The four-state simulation of the netlist showed that from an unknown start a
 shorter reset leaves CONTROL.configured unknown.
+
+A scan load leaves every flip-flop, those of the ring node included, in any state, so it
+is followed by both resets as at power-up. Neither reset alone is enough. A core reset
+alone would let a loaded held word leave on ``ring_out`` with status 2 although no master
+sent it, and a ring reset alone would leave a loaded request up for the core to carry
+out, because the request and its releasing flag are cleared only by the core reset flag.
+The ring master sends no word and ignores ``ring_out`` during shift and until both resets
+have ended, and while ``scan_en`` is 1 ``ring_out_valid`` carries chain data.
 
 A core reset discards every flit held in the router and returns every core register to
 its reset value. The die applies the same reset to its own link layers and local
