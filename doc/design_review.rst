@@ -554,3 +554,70 @@ the plan and the fix, and rows N1 to N6 come from that review.
      - a load that leaves ``holding`` set, then a core reset alone
      - None yet. The scratch run forced ``holding`` in place of a load and saw one word
        come back with none sent.
+
+The final ring node fix of release 1.4, which adds the register ``flag_previous``, was
+reviewed in the same way, given the requirements, the plan and the fix, and rows P1 to P3
+come from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 22 18 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - exists
+   * - P1
+     - A second core reset of one cycle that the stale flag acknowledge clears holds the
+       flag for one core cycle, not two. The core sets the flag at edge *a* + 2 and clears
+       it at edge *b* + 3, so the flag is up for exactly the length of the reset. The plan
+       (Register ring) and the interface document (Ring words around a reset) give the
+       length of the reset and one core cycle more, and the comment on ``flag_previous``
+       gives a core cycle or two, which holds only for resets of one or two cycles.
+     - low
+     - None in the RTL, since a shorter flag only narrows the window that
+       ``flag_previous`` covers. Both documents should give the length of the second
+       reset.
+     - second core resets of 1 to 5 cycles cleared by the stale acknowledge, with the
+       flag's length counted in core cycles
+     - Scratch run of the ring node and the configuration block at four clock phases,
+       not kept in the repository. Every such flag was up for exactly the length of its
+       reset.
+   * - P2
+     - A second core reset that starts while the core still sees the stale acknowledge
+       and ends after the acknowledge has fallen is not cleared at edge *b* + 3. The core
+       holds the flag for a whole handshake (14 to 16 core cycles), and the node sees it
+       from ring cycle *f* + 1 for two ring cycles. This happened with a first reset of
+       one cycle and a second of 3 cycles starting 41 ``clk`` cycles after it, at each
+       of the four clock phases run. The plan says that the node sees such a flag in
+       ring cycle *f* + 1 and in no later one, and the interface document says that the
+       stale acknowledge clears it at edge *b* + 3 and that the node sees it in *f* + 1
+       alone. The outcome is still as specified. Words first held in *f* and *f* + 1 came
+       back with status 2 and no effect, and one held in *f* + 2 did as well, as for *h*
+       from *s* to *f* - 2 of the second reset.
+     - low
+     - None in the RTL, because the node raises no request in *f* and aborts a held word
+       in *f* + 1 for any flag that it sees there. The text should say that the stale
+       acknowledge clears the new flag only when the core still sees it at edge *b* + 2,
+       and that otherwise the second reset is an ordinary one that the node sees from
+       *f* + 1.
+     - two core resets, the first of 1, 5 or 40 cycles and the second of 1 to 5 cycles
+       starting 2 to 90 cycles after it, with a write in each of 15 ring cycles around
+       them and a read after each
+     - Scratch run, not kept: 67,380 cases at four clock phases, 1,080 of them with such
+       a flag (second resets of 3 to 5 cycles). No write returned with status 2 took
+       effect, every write returned with status 1 stood unless a later reset that the
+       node saw undid it, and every read after a case returned the register with status
+       1.
+   * - P3
+     - The 1.4 node adds ``flag_previous``, a ``ring_clk`` flip-flop, which the 1.4
+       layout stage puts into chain 15 after the ring register that shares its clock
+       leaf. Chain 15 then holds 161 flip-flops, while the plan (Test and clock gating)
+       gives the ring chain as 160 and no chain figures for release 1.4.
+     - low
+     - The plan should give the chains of the 1.4 netlist once its layout has run, as it
+       does for 1.3 (U4).
+     - chain list of the 1.4 layout and the scan shift simulation of its netlist
+     - Not yet. The 1.4 layout did not run in this review.
