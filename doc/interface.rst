@@ -881,10 +881,11 @@ status and read data of its own access.
 A second core reset can start while the core still sees the flag acknowledge of the
 first, which it does up to the second ``clk`` edge after ring edge *f*. If the flag is
 still up from the first reset, the two make one flag that the core clears at edge *b* + 3
-of the second. If the core has already cleared it, the stale acknowledge clears the new
-flag at edge *b* + 3 of the second reset, so the flag is up for the length of that reset
-and one core cycle more, two core cycles for a reset of one cycle, and the core is armed
-again right after it. The node misses such a flag, or sees it in ring cycle *f* + 1 alone
+of the second. If the core has already cleared it and still sees the acknowledge at edge
+*b* + 2 of the second reset, the stale acknowledge clears the new flag at edge *b* + 3, so
+the flag is up for exactly the length of that reset, and the core is armed again right
+after it. If the acknowledge has fallen by then, the flag stays up for a whole handshake,
+and the node sees the second reset as an ordinary one from ring cycle *f* + 1. The node misses such a flag, or sees it in ring cycle *f* + 1 alone
 when it is up at ring edge *f*, or, when it is up at ring edge *f* - 1, sees the flag for
 one ring cycle longer, so that *f* comes one ring cycle later. Every register is back at
 its reset value after the second reset. A write returned with status 2 has no effect,

@@ -465,11 +465,13 @@ never returns a reset value as good data.
 
 The node's flag acknowledge falls at the ring edge *f* at which the node stops seeing the
 flag, and the core still sees the acknowledge high up to the second ``clk`` edge after
-*f*. A second core reset that starts in this time is cleared by the stale acknowledge as
-soon as it ends, so its flag is up only for the length of the reset and one core cycle
-more, two core cycles for a reset of one cycle, and the core is armed again right after
-it. The node can see such a flag in ring cycle *f* + 1 and in no later one, because
-``ring_clk`` is at least three ``clk`` periods long. The node therefore raises a request
+*f*. A second core reset that starts in this time, and ends while the core still sees the
+acknowledge, has its flag cleared by the stale acknowledge as soon as it ends, so the flag
+is up for exactly the length of that reset, which can be one core cycle, and the core is
+armed again right after it. The node can see such a flag in ring cycle *f* + 1 and in no
+later one, because ``ring_clk`` is at least three ``clk`` periods long. A second reset
+that lasts until the acknowledge has fallen keeps its flag up for a whole handshake, and
+the node sees it from ring cycle *f* + 1 like any core reset. The node therefore raises a request
 only in a ring cycle in which it sees the flag low and saw it low in the ring cycle
 before, which it keeps in a register of the synchronized flag (``flag_previous``), so no
 request is raised in ring cycle *f*. A request raised there would be up in *f* + 1, where
@@ -592,8 +594,11 @@ netlist has 15 core chains of 1,053 or 1,054 flip-flops and a ring chain of 160 
 placement of the synthesized router, section Checks of the stages), so a load takes
 10.5 us at 100 MHz. The ECO of release 1.3 puts its 91 new registers into the core chains
 in pairs beside the nearest chain flip-flop, which gives chains of 1,053 to 1,075
-flip-flops and a load of 10.75 us (Functional ECO of release 1.3). Resets are synchronous,
-so scan needs no reset bypass.
+flip-flops and a load of 10.75 us (Functional ECO of release 1.3). The ECO of release 1.4
+puts its one new register (``flag_previous``) into chain 15 right after the register whose
+clock leaf it shares, the second stage of the flag synchronizer, which gives a ring chain
+of 161 flip-flops (ECO of release 1.4). Resets are synchronous, so scan needs no reset
+bypass.
 
 The wide registers (input, bypass, crossbar input, output and the local buffer) are
 gated by their valid or write enable through ``rtr_clock_gate``, with the test enable

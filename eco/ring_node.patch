@@ -13,9 +13,9 @@
    assign core_reset_flag_acknowledge = flag_sync;
  
 +  // A core reset that starts while the core still sees the acknowledge of the last one
-+  // raises its flag for a core cycle or two, which the node can see one ring cycle after
-+  // the last flag fell. No request is raised in that cycle, so the node never aborts a
-+  // word whose request the core may already carry out.
++  // can raise its flag for as little as one core cycle, which the node can see one ring
++  // cycle after the last flag fell. No request is raised in that cycle, so the node never
++  // aborts a word whose request the core may already carry out.
 +  always_ff @(posedge ring_clk) begin
 +    flag_previous <= flag_sync;
 +  end
