@@ -79,7 +79,23 @@
    always @(posedge wclk) begin
 --- a/tb/trunkfish_rtr_tb.sv
 +++ b/tb/trunkfish_rtr_tb.sv
-@@ -57,6 +57,7 @@
+@@ -26,10 +26,14 @@
+     end
+   end
+ 
++  // a test can lengthen one low phase of ring_clk to move the ring edges against clk
++  real ring_delay_ns = 0.0;
++
+   initial begin
+     #(0.3);
+     forever begin
+-      #(ring_period_ns / 2.0) ring_clk = 1'b1;
++      #(ring_period_ns / 2.0 + ring_delay_ns) ring_clk = 1'b1;
++      ring_delay_ns = 0.0;
+       #(ring_period_ns / 2.0) ring_clk = 1'b0;
+     end
+   end
+@@ -57,6 +61,7 @@
    logic [63:0]    ring_in_data;
    logic           ring_out_valid;
    logic [63:0]    ring_out_data;
@@ -87,7 +103,7 @@
    logic [15:0]    scan_out;
  
    assign tx_route[PORT_LC] = 3'd0;
-@@ -66,7 +67,7 @@
+@@ -66,7 +71,7 @@
      .ring_clk           (ring_clk),
      .rst_n              (rst_n),
      .ring_rst_n         (ring_rst_n),
@@ -96,7 +112,18 @@
      .scan_in            (16'd0),
      .scan_out           (scan_out),
      .rx_xp_valid        (rx_valid[PORT_XP]),
-@@ -697,6 +698,99 @@
+@@ -465,7 +470,9 @@
+       if (rst_n && reset_rise >= 0 && since_release >= RESTART_HOLD + 2 && tx_restart[p])
+         fail($sformatf("tx restart of %s still high %0d cycles after the reset", port_name(p),
+                        since_release));
+-      if (rst_n && reset_rise >= 0 && since_release <= RESTART_HOLD) begin
++      // the restarts rise in the third cycle of a reset, after a reset of one or two
++      // cycles has ended
++      if (rst_n && reset_rise >= 0 && since_release <= RESTART_HOLD && cycle >= reset_fall + 3) begin
+         if (!tx_restart[p])
+           fail($sformatf("tx restart of %s fell %0d cycles after the reset", port_name(p),
+                          since_release));
+@@ -697,6 +704,101 @@
    int outcome_done;
    int outcome_refused;
  
@@ -192,11 +219,13 @@
 +  int held_seen[2][HELD_UNSURE + 1];
 +  int reset_status_seen[2][4];
 +  int ring_reset_lost[2];
++  int second_flag_seen[2][2];
++  int second_flag_missed[2][2];
 +
    // route vectors
    function automatic int port_code(string name);
      for (int p = 0; p < NUM_PORTS; p++)
-@@ -930,6 +1024,7 @@
+@@ -930,6 +1032,7 @@
        ring.judge = 1;
        wait (rst_n && ring_rst_n);
        wait_ring_cycles(3);
@@ -204,7 +233,7 @@
      endtask
  
      task core_reset(int cycles);
-@@ -2686,6 +2781,312 @@
+@@ -2686,6 +2789,429 @@
        check_counters();
      endtask
  
@@ -373,9 +402,106 @@
 +      read_back(ADDR_COORD, what);
 +    endtask
 +
++    // Lengthen one low phase of ring_clk so that its edges come fraction of a clk period after
++    // a clk edge. The two clocks drift by 1 ps per ring cycle only, so the phase holds for a
++    // case.
++    task ring_phase(real fraction);
++      real late;
++      @(posedge ring_clk);
++      late = $realtime + ring_period_ns - clk_edge_at;
++      late -= period_ns * $floor(late / period_ns);
++      ring_delay_ns = fraction * period_ns - late;
++      if (ring_delay_ns < 0.0)
++        ring_delay_ns += period_ns;
++      @(posedge ring_clk);
++      @(negedge ring_clk);
++    endtask
++
++    // Two core resets of length cycles, the first at the clk edge after ring edge start, the
++    // second gap cycles after the first. One word goes out in ring cycle start + step, a write
++    // of a value of its own to COORD or a read of COORD. A write returned with status 2 must
++    // have had no effect, and one returned with status 1 must have taken effect unless the
++    // node took it before the first reset, which undid it.
++    task word_across_two_resets(bit write, int length, int gap, int step, real phase);
++      longint start;
++      longint held;
++      longint first_from;
++      longint first_until;
++      realtime first_at;
++      realtime taken_at;
++      logic [31:0] value;
++      logic [31:0] previous;
++      logic [31:0] data;
++      int status;
++      bit early;
++      string what;
++
++      wait (flag_window_known);
++      value = {18'd0, 6'(gap), 2'd0, 6'(step + 8)};
++      previous = registers.read(ADDR_COORD);
++      ring_phase(phase);
++      start = ring.ring_cycle + 1 + ((step < 0) ? -step : 0);
++      fork
++        ring_access(write, ADDR_COORD, value, status, data, start + step);
++        begin
++          do
++            @(posedge ring_clk);
++          while (!ring_in_valid);
++          taken_at = $realtime;
++        end
++        begin
++          wait (ring.ring_cycle == start);
++          @(posedge clk);
++          core_reset_left = length;
++          @(posedge clk);
++          first_at = $realtime;
++          repeat (gap - 1) @(posedge clk);
++          core_reset_left = length;
++          wait (!rst_n);
++          wait (rst_n);
++        end
++        begin
++          @(negedge rst_n);
++          #(0.1);
++          wait (flag_window_known);
++          first_from = flag_from;
++          first_until = flag_until;
++        end
++      join
++      held = ring.sent_cycle + 1;
++      early = taken_at < first_at;
++      what = $sformatf("a %s sent %0d ring cycles after the first of two %0d-cycle core resets %0d cycles apart (phase %0.2f, h - f = %0d)",
++                       access_name(write), step, length, gap, phase, held - first_until);
++
++      // status by the first reset's flag window
++      if (status != STATUS_DONE && status != STATUS_CORE_RESET) begin
++        fail($sformatf("%s returned status %0d", what, status));
++        return;
++      end
++      if (held >= first_from && held < first_until && status != STATUS_CORE_RESET)
++        fail($sformatf("%s returned status %0d while the node saw the flag", what, status));
++      if (held == first_until) begin
++        if (status == STATUS_CORE_RESET)
++          second_flag_seen[write][length > 1]++;
++        else
++          second_flag_missed[write][length > 1]++;
++      end
++
++      // effect
++      if (write) begin
++        if (status == STATUS_DONE && !early)
++          registers.write(ADDR_COORD, value);
++        read_back(ADDR_COORD, $sformatf("%s, returned with status %0d", what, status));
++      end else if (status == STATUS_DONE && data !== (early ? previous : registers.read(ADDR_COORD))) begin
++        fail($sformatf("%s returned %h, expected %h", what, data,
++                       early ? previous : registers.read(ADDR_COORD)));
++      end
++    endtask
++
 +    // ring words at every ring cycle around a core reset, and resets in mid-word
 +    task test_ring_abort();
 +      held_case_e kind;
++      real phases[3] = '{0.15, 0.45, 0.75};
 +      links_fast();
 +      power_up();
 +
@@ -424,6 +550,26 @@
 +        if (ring_reset_lost[both] == 0)
 +          fail("no word was lost to a ring reset");
 +      end
++
++      // A second core reset from the ring cycle in which the node sees the first flag to
++      // a few cycles after its acknowledge falls at f. Every gap is run for the writes first
++      // held in f and f + 1, every fourth gap for the other writes and every eighth for reads.
++      foreach (phases[i])
++        for (int length = 1; length <= 5; length += 4)
++          for (int step = -3; step <= 5; step++)
++            for (int gap = 20; gap <= 44; gap += (step == 3 || step == 4) ? 1 : 4) begin
++              word_across_two_resets(1, length, gap, step, phases[i]);
++              if (gap % 8 == 4)
++                word_across_two_resets(0, length, gap, step, phases[i]);
++            end
++      for (int write = 0; write < 2; write++)
++        for (int longer = 0; longer < 2; longer++) begin
++          note($sformatf("%ss first held in f around two %0d-cycle core resets: %0d aborted by the second flag, %0d done",
++                         access_name(write), longer ? 5 : 1, second_flag_seen[write][longer],
++                         second_flag_missed[write][longer]));
++          if (write && (second_flag_seen[write][longer] == 0 || second_flag_missed[write][longer] == 0))
++            fail("the second core resets did not meet both outcomes for a write first held in f");
++        end
 +    endtask
 +
 +    // macros whose ports were clocked, and whether every edge came with the port's enable
@@ -517,7 +663,7 @@
      // error injection: each drop kind counted, credits checked afterwards
      task fill_and_overflow(int in_port, int vc, int out_port, bit bad_too);
        int count;
-@@ -3025,6 +3426,8 @@
+@@ -3025,6 +3551,8 @@
          "link_restart": test_link_restart();
          "ring": test_ring();
          "ring_reset": test_ring_reset();
@@ -526,15 +672,15 @@
          "errors": test_errors();
          "routing": test_routing();
          "credit_loop": test_credit_loop();
-@@ -3050,6 +3453,7 @@
+@@ -3050,6 +3578,7 @@
      case (test_name)
        "ring": watchdog_us = 120;
        "ring_reset": watchdog_us = 80;
-+      "ring_abort": watchdog_us = 120;
++      "ring_abort": watchdog_us = 400;
        default: watchdog_us = 40;
      endcase
      void'($value$plusargs("watchdog_us=%d", watchdog_us));
-@@ -3080,6 +3484,10 @@
+@@ -3080,6 +3609,10 @@
      foreach (vector_of_tag[tag])
        if (!vectors[vector_of_tag[tag]].drop && !departed_latency.exists(tag))
          fail($sformatf("flit of vector line %0d never left", vectors[vector_of_tag[tag]].line));
