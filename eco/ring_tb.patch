@@ -1,11 +1,10 @@
 --- a/tb/bench_runs.json
 +++ b/tb/bench_runs.json
-@@ -18,6 +18,8 @@
+@@ -18,6 +18,7 @@
      "+test=link_restart",
      "+test=ring",
      "+test=ring_reset",
 +    "+test=ring_abort",
-+    "+test=sram_clock",
      "+test=errors",
      "+test=routing",
      "+test=credit_loop",
@@ -233,7 +232,16 @@
      endtask
  
      task core_reset(int cycles);
-@@ -2686,6 +2789,429 @@
+@@ -2167,6 +2270,8 @@
+       end
+       check_full_credit();
+       check_counters();
++
++      sram_clocks();
+     endtask
+ 
+     // the neighbours restart alone in mid-traffic, in both directions
+@@ -2686,6 +2791,426 @@
        check_counters();
      endtask
  
@@ -599,14 +607,11 @@
 +
 +    // In func an SRAM port clock pulses only at edges at which the port reads or writes, and in
 +    // shift at every clk edge. A scan load leaves the router to be reset.
-+    task test_sram_clock();
++    task sram_clocks();
 +      int slices;
 +      int macros;
 +      int written;
 +      longint arrived;
-+      links_fast();
-+      power_up();
-+      configure(make_place(3, 3, 8, 8));
 +      slices = $bits(rx_flit[0]) / 64;
 +      macros = slices * PORT_LC;
 +      if (rtr_sram_activity_pkg::names.size() != macros)
@@ -663,16 +668,15 @@
      // error injection: each drop kind counted, credits checked afterwards
      task fill_and_overflow(int in_port, int vc, int out_port, bit bad_too);
        int count;
-@@ -3025,6 +3551,8 @@
+@@ -3025,6 +3550,7 @@
          "link_restart": test_link_restart();
          "ring": test_ring();
          "ring_reset": test_ring_reset();
 +        "ring_abort": test_ring_abort();
-+        "sram_clock": test_sram_clock();
          "errors": test_errors();
          "routing": test_routing();
          "credit_loop": test_credit_loop();
-@@ -3050,6 +3578,7 @@
+@@ -3050,6 +3576,7 @@
      case (test_name)
        "ring": watchdog_us = 120;
        "ring_reset": watchdog_us = 80;
@@ -680,7 +684,7 @@
        default: watchdog_us = 40;
      endcase
      void'($value$plusargs("watchdog_us=%d", watchdog_us));
-@@ -3080,6 +3609,10 @@
+@@ -3080,6 +3607,10 @@
      foreach (vector_of_tag[tag])
        if (!vectors[vector_of_tag[tag]].drop && !departed_latency.exists(tag))
          fail($sformatf("flit of vector line %0d never left", vectors[vector_of_tag[tag]].line));

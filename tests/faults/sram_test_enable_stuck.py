@@ -1,6 +1,6 @@
 # deliberate test bug: the test enable of the SRAM write clock gate of slice 1 of input
 # ep is held at 1, so that gate passes every clk edge in func (with --all, both gates of
-# every SRAM). The bench on the changed copy must fail its sram_clock run.
+# every SRAM). The bench on the changed copy must fail its core_reset run.
 import argparse
 import pathlib
 import re
