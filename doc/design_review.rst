@@ -300,16 +300,23 @@ sign-off caught 28 of 30 mutants (20 of 20 in the control logic) on 1.2, and 28 
      - high
      - Release 1.4 raises the request only while the held word is not done (``& ~done``
        in the raise term of the ring node), so ``done`` with ``owned`` implies
-       ``holding``. Releases 1.0 to 1.3 keep the fault.
-     - writes at every ring cycle from the start of a core reset to 14 past its end,
-       each returned with status 2 checked to have had no effect (``+test=ring_abort`` of
-       the 1.4 testbench), and a bounded proof that ``done`` with ``owned`` implies
-       ``holding`` (``make ring-node-proof``)
-     - Not yet: neither has run on the 1.4 sources. The probe that preceded them (``make
-       ring-abort-probe``, tests/ring_abort_probe.patch) stops on the frozen node at a
-       write sent 2 ring cycles after the end of a 5-cycle reset that came back with
-       status 2 and took effect, and on a copy of the node with the fix (``make
-       ring-abort-probe-fixed``) all 192 writes hold, 156 done and 36 refused.
+       ``holding``. Releases 1.0 to 1.3 keep the fault. The interface document, section
+       Ring words around a reset, states the case and how 1.0 to 1.3 differ.
+     - ``test=ring_abort`` of the 1.4 testbench: a read and a write at every ring cycle
+       from the start of core resets of 5 to 27, 46 and 65 cycles to the first ring cycle
+       after *f*, each judged by *h* against the flag window that the bench works out from
+       the pins, each status 2 write read back with no effect and the next word checked
+       to get its own status and data, and a bounded proof that ``done`` with ``owned``
+       implies ``holding`` (``make ring-node-proof``)
+     - ``make eco2-bench``, yes: ``test=ring_abort`` passes on the 1.4 RTL (14 words of
+       each kind first held in *f* - 1) and fails on the 1.3 RTL (``make
+       eco2-bench-eco1``) with 13 status 2 writes in effect, 14 reads after such a write
+       given its stale data and 14 writes after an aborted read not carried out, before it
+       stops at 41 errors. No ``ring-node-proof`` target exists, so the proof has not
+       run. The probe that preceded the run (``make ring-abort-probe``,
+       tests/ring_abort_probe.patch) stops on the frozen node at a write sent 2 ring
+       cycles after the end of a 5-cycle reset that came back with status 2 and took
+       effect.
    * - T1
      - First 1.3 rule, at ``lc``: input ``yp`` holds an aged VC 0 head and streams VC 1,
        ``ym`` streams VC 0, and the endpoint frees VC 0 one cycle in three. When ``yp``
@@ -481,17 +488,26 @@ the plan and the fix, and rows N1 to N6 come from that review.
        keeps it. The interface document says that the reset undoes such a write.
        Releases 1.0 to 1.3 behave the same.
      - medium
-     - None yet, it needs another change of the ring node. Raising the request no earlier
-       than the second ring cycle after the flag acknowledge falls (a register of the
-       synchronized flag in the raise term) aborts such a word before its request, and
-       ends the case in the scratch run. The interface document must say so, or allow
-       status 2 with the write in effect after two close core resets.
-     - two core resets, the second 0 to 44 cycles after the first and 1 or 5 cycles long,
-       with a write at each ring cycle around them, each write returned with status 2
-       checked to have had no effect
-     - None yet. The scratch run on the 1.4 node found 6 such writes in 2,025 cases at
-       four clock phases, and none with the change above. It is not kept in the
-       repository.
+     - Release 1.4 raises no request in ring cycle *f*: the raise term of the ring node
+       takes ``~flag_previous``, a register of the synchronized flag, so a request is
+       raised only in a ring cycle after one in which the node saw the flag low. A word
+       held in *f* or *f* + 1 is aborted before any request when the second flag reaches
+       the node in *f* + 1, and is otherwise carried out after both resets. The plan
+       (Register ring) gives the reason, and the interface document (Handshake, Ring words
+       around a reset) states the two close resets and how 1.0 to 1.3 differ.
+     - ``test=ring_abort``: two core resets of 1 or 5 cycles, the second 20 to 44 cycles
+       after the first, at three ring clock phases (0.15, 0.45 and 0.75 of a ``clk``
+       period after a ``clk`` edge), with a write from 3 ring cycles before the first
+       reset to 5 after it (every gap for the words first held in *f* and *f* + 1, every
+       fourth otherwise) and a read at every eighth gap, 594 writes and 216 reads. A
+       status 2 write must read back at the reset value, and a status 1 write that the
+       node took after the first reset must read back in effect. The run must see writes
+       held in *f* both aborted by the second flag and done.
+     - Yes. On the 1.4 RTL it passes, with 57 writes held in *f* aborted by the second
+       flag and 93 done. On a copy of the 1.4 RTL without ``& ~flag_previous`` it fails
+       with 9 writes returned with status 2 and in effect (1-cycle resets 40 cycles apart,
+       5-cycle resets 36 and 37 apart, at each phase). It fails on the 1.3 RTL too, where
+       fault L9 stops it before this part.
    * - N2
      - The interface's table of the first cycle after a reset gives status 2 for a ring
        word after a core reset. After a reset longer than about two ring cycles the flag
@@ -501,22 +517,28 @@ the plan and the fix, and rows N1 to N6 come from that review.
        rise, in 9 of 12 resets of 100 to 111 cycles. The testbench checks the row only
        after a 10-cycle reset, where status 2 holds.
      - medium
-     - The row should give the outcome by *h* as the table of ring words around a reset
-       does, so that either status is allowed in the first ring cycle after a long core
-       reset.
+     - The row of the core reset in the interface's table of the first cycle after a
+       reset now gives the outcome by *h*: status 2 before *f*, as without a reset from
+       *f*, so either status can occur in the first ring cycle after a long core reset.
      - a write in the first ring cycle after core resets of 100 to 111 cycles
-     - None yet. Scratch run, not kept.
+     - Partly. ``test=ring_abort`` judges every word by *h*, through the first ring cycle
+       after *f*, for resets of 5 to 27, 46 and 65 cycles, and passes on the 1.4 RTL. No
+       run sweeps resets of 100 to 111 cycles, and the row of the first cycle is not
+       checked on its own.
    * - N3
      - The same table says that a ring word in the first cycle after a ring reset is
        handled normally. The node is reset at edges *p* + 2 to *q* + 2, so a word in ring
        cycle *q* or *q* + 1, while ``ring_rst_n`` is already high at the pin, is lost and
        never comes back.
      - low
-     - The interface document should state that words in ring cycles *q* and *q* + 1 are
-       lost and that the first cycle after a ring reset is *q* + 2.
+     - The interface document (Ring reset, and the table of the first cycle after a
+       reset) states that words on ``ring_in`` in ring cycles *p* + 1 to *q* + 1 are lost,
+       *q* and *q* + 1 included, and that the master may send again from *q* + 2, the
+       first cycle after a ring reset.
      - a write in ring cycles *q*, *q* + 1 and *q* + 2 of a ring reset
-     - ``test=ring_reset`` sends its first access in cycle *q* + 2 only. The scratch run
-       lost the writes in *q* and *q* + 1 and completed the one in *q* + 2 with status 1.
+     - Not yet for *q* and *q* + 1. ``test=ring_reset`` and ``test=ring_abort`` send their
+       first access after a ring reset in cycle *q* + 2, which is handled normally on the
+       1.4 RTL. No run sends a word in *q* or *q* + 1.
    * - N4
      - For a ring reset alone the table of ring words around a reset says that the word
        is carried out when its request was up, else not. A write in ring cycle *p* is
@@ -524,21 +546,24 @@ the plan and the fix, and rows N1 to N6 come from that review.
        edge, so the word is lost and the write is carried out although no request was up
        while the node held it.
      - low
-     - The row should say that the access is carried out when its request is raised by
-       edge *p* + 2.
+     - The row of a ring reset alone in the table of ring words around a reset says that
+       the access is carried out when its request went up at edge *p* + 2 or earlier, and
+       that the request goes up at edge *f* + 2 at the earliest after a core reset.
      - a write at each ring cycle from *p* - 1 to *p* + 8, with the register read in
        cycle *q* + 2
-     - ``test=ring_reset`` accepts either value of the counter. The scratch run carried
-       out the write in cycle *p* and lost the one in *p* + 1.
+     - Not yet as a rule. ``test=ring_reset`` and ``test=ring_abort`` (ring resets of 2
+       ring cycles at 8 offsets into a word) accept either value of a write lost to a ring
+       reset alone.
    * - N5
      - The row of a word held before *s* gives status 1 when the node saw the
        acknowledge before edge *s*, else status 2. A word for an unlisted address whose
        acknowledge came before *s* returns status 3, as for *h* = *s* - 4 and *s* - 5 in
        the scratch run.
      - low
-     - The row should give status 1 or 3.
+     - The row of a word first held before *s* now gives status 1, or 3 for an unlisted
+       address, when the node saw the acknowledge before *s*.
      - a write to an unlisted address at each ring cycle before *s*
-     - None yet. Scratch run, not kept.
+     - Not yet. The sweeps of ``test=ring_abort`` use listed addresses only.
    * - N6
      - Neither document says what the ring does in scan shift or after a load, although
        chain 15 holds the ring node. While ``scan_en`` is 1, ``ring_out_valid`` carries
@@ -548,9 +573,12 @@ the plan and the fix, and rows N1 to N6 come from that review.
        flag, so a ring reset alone after a load can leave a loaded request up for the
        core to carry out.
      - low
-     - The plan should state that a scan load is followed by both resets as at power-up,
-       and that the ring master sends no word and ignores ``ring_out`` while ``scan_en``
-       is 1 or either reset is applied.
+     - The plan (Resets) and the interface document (Resets) state that a scan load is
+       followed by both resets as at power-up, why neither alone is enough, and that the
+       master sends no word and ignores ``ring_out`` during shift and until both resets
+       have ended.
      - a load that leaves ``holding`` set, then a core reset alone
-     - None yet. The scratch run forced ``holding`` in place of a load and saw one word
-       come back with none sent.
+     - Not yet. The RTL has no chains, so no bench run can load the node, and the bench
+       may not force it. ``test=core_reset`` shifts for 50 cycles with the master silent
+       and ``ring_out`` not judged, then applies both resets and configures the router by
+       the ring, and passes on the 1.4 RTL.
