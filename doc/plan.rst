@@ -481,11 +481,11 @@ the word and cleared when the word leaves. ``owned`` is set when it raises the r
 the word, and ``done`` when the word has its status, from the acknowledge or from an abort
 on the flag. The request is raised for a held word that is neither owned nor done, once
 the previous handshake has ended and while the node has not seen the flag in this ring
-cycle or the one before. A done word
-leaves in the first ring cycle in which no word passes, and that clears all three flags.
-The ring reset clears them too, but the request and the releasing flag that waits for the
-acknowledge to fall follow the handshake and the core reset flag only, so a cut-off
-handshake runs to its end and the next word raises no request until it has.
+cycle or the one before. A done word leaves in the first ring cycle in which no word
+passes, and that clears all three flags. The ring reset clears them too, but the request
+and the releasing flag that waits for the acknowledge to fall follow the handshake and
+the core reset flag only, so a cut-off handshake runs to its end and the next word raises
+no request until it has.
 
 .. list-table:: Ring node flags for a word around a reset (cases of the interface
    document, section Ring words around a reset)
