@@ -55,7 +55,7 @@
       "tests/cases/route_vectors.txt"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 20,
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=latency",
