@@ -312,8 +312,10 @@ sign-off caught 28 of 30 mutants (20 of 20 in the control logic) on 1.2, and 28 
        each kind first held in *f* - 1) and fails on the 1.3 RTL (``make
        eco2-bench-eco1``) with 13 status 2 writes in effect, 14 reads after such a write
        given its stale data and 14 writes after an aborted read not carried out, before it
-       stops at 41 errors. No ``ring-node-proof`` target exists, so the proof has not
-       run. The probe that preceded the run (``make ring-abort-probe``,
+       stops at 41 errors. ``make ring-node-proof`` proves by k-induction that
+       ``owned``, and so ``done`` with ``owned``, implies ``holding`` on the 1.4 node, and
+       ``make ring-node-proof-selftest`` finds the counterexample on the frozen node at
+       step 5 (Formal proofs of trunkfish_rtr). The probe that preceded the run (``make ring-abort-probe``,
        tests/ring_abort_probe.patch) stops on the frozen node at a write sent 2 ring
        cycles after the end of a 5-cycle reset that came back with status 2 and took
        effect.
