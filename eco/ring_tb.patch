@@ -76,6 +76,56 @@
  
    // write port
    always @(posedge wclk) begin
+--- a/tb/rtr_ring_master.sv
++++ b/tb/rtr_ring_master.sv
+@@ -27,6 +27,7 @@
+   bit done = 0;
+   bit timed_out = 0;
+   bit abandoned = 0;
++  bit request_lost = 0;
+   longint sent_cycle = 0;
+   longint abandon_at = 0;
+   ring_word_t reply_word;
+@@ -99,6 +100,13 @@
+       busy = 1;
+       sent_cycle = ring_cycle;
+       abandon_at = 0;
++
++      // a word that must be lost is not waited for, so anything that comes back is unexpected
++      if (request_lost) begin
++        busy = 0;
++        abandoned = 1;
++        done = 1;
++      end
+     end
+   end
+ 
+@@ -114,6 +122,7 @@
+     done = 0;
+     timed_out = 0;
+     abandoned = 0;
++    request_lost = 0;
+     request = 1;
+     wait (done);
+     reply = reply_word;
+@@ -121,4 +130,17 @@
+     lost = timed_out || abandoned;
+   endtask
+ 
++  // one word that the node must lose; returns once it is sent
++  task automatic send_lost(input ring_word_t word, input longint not_before);
++    request_word = word;
++    request_not_before = not_before;
++    done = 0;
++    timed_out = 0;
++    abandoned = 0;
++    request_lost = 1;
++    request = 1;
++    wait (done);
++    request_lost = 0;
++  endtask
++
+ endmodule
 --- a/tb/trunkfish_rtr_tb.sv
 +++ b/tb/trunkfish_rtr_tb.sv
 @@ -26,10 +26,14 @@
@@ -122,7 +172,7 @@
          if (!tx_restart[p])
            fail($sformatf("tx restart of %s fell %0d cycles after the reset", port_name(p),
                           since_release));
-@@ -697,6 +704,101 @@
+@@ -697,6 +704,102 @@
    int outcome_done;
    int outcome_refused;
  
@@ -220,11 +270,12 @@
 +  int ring_reset_lost[2];
 +  int second_flag_seen[2][2];
 +  int second_flag_missed[2][2];
++  int unlisted_raced[2][4];
 +
    // route vectors
    function automatic int port_code(string name);
      for (int p = 0; p < NUM_PORTS; p++)
-@@ -930,6 +1032,7 @@
+@@ -930,6 +1033,7 @@
        ring.judge = 1;
        wait (rst_n && ring_rst_n);
        wait_ring_cycles(3);
@@ -232,7 +283,7 @@
      endtask
  
      task core_reset(int cycles);
-@@ -2167,6 +2270,8 @@
+@@ -2167,6 +2271,8 @@
        end
        check_full_credit();
        check_counters();
@@ -241,7 +292,7 @@
      endtask
  
      // the neighbours restart alone in mid-traffic, in both directions
-@@ -2686,6 +2791,426 @@
+@@ -2686,6 +2792,574 @@
        check_counters();
      endtask
  
@@ -506,6 +557,132 @@
 +      end
 +    endtask
 +
++    // Writes in ring cycles q, q + 1 and q + 2 of a ring reset, to COORD, SIZE and a counter.
++    // The first two must be lost and never come back, and the third completes. A reset of one
++    // ring cycle has q = p, so the node takes the word in q before its first reset edge and
++    // raises the request at p + 2, and that write stands.
++    task words_after_ring_reset(int length);
++      int status;
++      logic [31:0] data;
++      longint last;
++      string what;
++      what = $sformatf("writes in ring cycles q to q + 2 of a %0d-cycle ring reset", length);
++      wait_ring_cycles(12);
++      ring.pulse_reset(length);
++      wait (!ring_rst_n);
++      last = ring.reset_started + length;
++      ring.send_lost(make_word(0, 1, ADDR_COORD, 32'(16'h0300 + length)), last);
++      ring.send_lost(make_word(0, 1, ADDR_SIZE, 32'(16'h0300 + length)), last + 1);
++      ring_access(1, addr_drop_full(PORT_XM), 32'(16'h3300 + length), status, data, last + 2);
++      if (ring.reset_released != last || ring.sent_cycle != last + 2)
++        fail($sformatf("%s: reset released in %0d and third write sent in %0d, expected %0d and %0d",
++                       what, ring.reset_released, ring.sent_cycle, last, last + 2));
++      if (status != STATUS_DONE)
++        fail($sformatf("%s: third write returned status %0d", what, status));
++      else
++        registers.write(addr_drop_full(PORT_XM), 32'(16'h3300 + length));
++      if (length == 1)
++        registers.write(ADDR_COORD, 32'(16'h0300 + length));
++
++      // no reply to the lost words, well past the hold bound
++      wait_ring_cycles(40);
++      read_back(ADDR_COORD, what);
++      read_back(ADDR_SIZE, what);
++      read_back(addr_drop_full(PORT_XM), what);
++    endtask
++
++    // A write of COORD in ring cycle p + offset of a ring reset of 8 ring cycles, so that q is
++    // p + 7, and COORD read in q + 2. The idle node takes a word in cycle r at edge r + 1 and
++    // raises its request at r + 2, so the write must stand exactly for offsets up to 0.
++    task write_into_ring_reset(int offset);
++      int status;
++      logic [31:0] data;
++      logic [31:0] value;
++      longint first;
++      string what;
++      reg_write(ADDR_COORD, 32'(16'h0100 + offset + 2));
++      value = 32'(16'h0200 + offset + 2);
++      what = $sformatf("a write in ring cycle p %s %0d of an 8-cycle ring reset",
++                       (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset);
++
++      // the previous handshake has ended
++      wait_ring_cycles(12);
++      @(posedge ring_clk);
++      ring.pulse_reset(8);
++      if (offset < 0) begin
++        ring.send_lost(make_word(0, 1, ADDR_COORD, value), 0);
++      end else begin
++        wait (!ring_rst_n);
++        ring.send_lost(make_word(0, 1, ADDR_COORD, value), ring.reset_started + 1 + offset);
++      end
++      wait (ring_rst_n);
++      first = ring.reset_started + 1;
++      if (ring.sent_cycle != first + offset || ring.reset_released != first + 7)
++        fail($sformatf("%s: sent in %0d with p %0d and q %0d", what, ring.sent_cycle, first,
++                       ring.reset_released));
++
++      ring_access(0, ADDR_COORD, 0, status, data, ring.reset_released + 2);
++      if (offset <= 0)
++        registers.write(ADDR_COORD, value);
++      if (ring.sent_cycle != ring.reset_released + 2)
++        fail($sformatf("%s: read sent in q + %0d", what, ring.sent_cycle - ring.reset_released));
++      if (status != STATUS_DONE || data !== registers.read(ADDR_COORD))
++        fail($sformatf("%s: COORD reads %h with status %0d in q + 2, expected %h", what, data,
++                       status, registers.read(ADDR_COORD)));
++    endtask
++
++    // A word to an unlisted address sent lead ring cycles before a core reset of 6 cycles.
++    task unlisted_before_flag(bit write, int lead);
++      int status;
++      logic [31:0] data;
++      longint held;
++      longint reset_ring_cycle;
++      held_case_e kind;
++      string what;
++      fork
++        ring_access(write, 'h0004, 32'h3f3f, status, data);
++        begin
++          wait (ring_in_valid);
++          wait_ring_cycles(lead);
++          @(posedge clk);
++          core_reset_left = 6;
++          wait (!rst_n);
++          reset_ring_cycle = ring.ring_cycle;
++          wait (rst_n);
++        end
++      join
++      wait (flag_window_known);
++      held = ring.sent_cycle + 1;
++      kind = held_case(held);
++      what = $sformatf("a %s of 0004 sent %0d ring cycles before a core reset (%s, h - s = %0d, back in s + %0d)",
++                       access_name(write), lead, held_case_name(kind), held - flag_from,
++                       ring.reply_cycle - flag_from);
++
++      // Before s the status depends on how fast the core answers, so only the cycles that
++      // decide it are judged. The acknowledge of a request raised at edge h + 1 is seen at
++      // edge h + 3 at the earliest, and the node sees the flag from edge s.
++      if (status != STATUS_CORE_RESET && status != STATUS_BAD_ADDRESS)
++        fail($sformatf("%s returned status %0d", what, status));
++      else
++        case (kind)
++          HELD_BEFORE_FLAG:
++            if (held + 3 >= flag_from && status != STATUS_CORE_RESET)
++              fail($sformatf("%s returned status %0d, expected 2", what, status));
++            else if (ring.reply_cycle < flag_from && status != STATUS_BAD_ADDRESS)
++              fail($sformatf("%s returned status %0d, expected 3", what, status));
++            else if (ring.reply_cycle >= reset_ring_cycle)
++              unlisted_raced[write][status]++;
++          HELD_IN_FLAG, HELD_IN_LAST_FLAG_CYCLE:
++            if (status != STATUS_CORE_RESET)
++              fail($sformatf("%s returned status %0d, expected 2", what, status));
++          HELD_FIRST_AFTER_FLAG, HELD_LATER:
++            if (status != STATUS_BAD_ADDRESS)
++              fail($sformatf("%s returned status %0d, expected 3", what, status));
++          default: ;
++        endcase
++      next_read(ADDR_ID, what);
++    endtask
++
 +    // ring words at every ring cycle around a core reset, and resets in mid-word
 +    task test_ring_abort();
 +      held_case_e kind;
@@ -557,6 +734,28 @@
 +            ring_reset_in_word(write == 1, offset, both == 1);
 +        if (ring_reset_lost[both] == 0)
 +          fail("no word was lost to a ring reset");
++      end
++
++      // words in q and q + 1 of a ring reset, and writes on both sides of p
++      for (int length = 1; length <= 2; length++)
++        words_after_ring_reset(length);
++      for (int offset = -1; offset <= 8; offset++)
++        write_into_ring_reset(offset);
++
++      // unlisted address before s, at two ring clock phases
++      for (int phase = 0; phase < 2; phase++) begin
++        ring_phase(phase ? 0.65 : 0.15);
++        for (int write = 0; write < 2; write++)
++          for (int lead = 0; lead < 12; lead++)
++            unlisted_before_flag(write == 1, lead);
++      end
++      for (int write = 0; write < 2; write++) begin
++        note($sformatf("unlisted %ss first held before s and back after the core reset began: %0d with status 3, %0d with status 2",
++                       access_name(write), unlisted_raced[write][STATUS_BAD_ADDRESS],
++                       unlisted_raced[write][STATUS_CORE_RESET]));
++        if (unlisted_raced[write][STATUS_BAD_ADDRESS] == 0)
++          fail($sformatf("no unlisted %s held before s came back with status 3 after the core reset began",
++                         access_name(write)));
 +      end
 +
 +      // A second core reset from the ring cycle in which the node sees the first flag to
@@ -668,7 +867,7 @@
      // error injection: each drop kind counted, credits checked afterwards
      task fill_and_overflow(int in_port, int vc, int out_port, bit bad_too);
        int count;
-@@ -3025,6 +3550,7 @@
+@@ -3025,6 +3699,7 @@
          "link_restart": test_link_restart();
          "ring": test_ring();
          "ring_reset": test_ring_reset();
@@ -676,7 +875,7 @@
          "errors": test_errors();
          "routing": test_routing();
          "credit_loop": test_credit_loop();
-@@ -3050,6 +3576,7 @@
+@@ -3050,6 +3725,7 @@
      case (test_name)
        "ring": watchdog_us = 120;
        "ring_reset": watchdog_us = 80;
@@ -684,7 +883,7 @@
        default: watchdog_us = 40;
      endcase
      void'($value$plusargs("watchdog_us=%d", watchdog_us));
-@@ -3080,6 +3607,10 @@
+@@ -3080,6 +3756,10 @@
      foreach (vector_of_tag[tag])
        if (!vectors[vector_of_tag[tag]].drop && !departed_latency.exists(tag))
          fail($sformatf("flit of vector line %0d never left", vectors[vector_of_tag[tag]].line));
