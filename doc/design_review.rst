@@ -538,10 +538,19 @@ the plan and the fix, and rows N1 to N6 come from that review.
        reset) states that words on ``ring_in`` in ring cycles *p* + 1 to *q* + 1 are lost,
        *q* and *q* + 1 included, and that the master may send again from *q* + 2, the
        first cycle after a ring reset.
-     - a write in ring cycles *q*, *q* + 1 and *q* + 2 of a ring reset
-     - Not yet for *q* and *q* + 1. ``test=ring_reset`` and ``test=ring_abort`` send their
-       first access after a ring reset in cycle *q* + 2, which is handled normally on the
-       1.4 RTL. No run sends a word in *q* or *q* + 1.
+     - ``test=ring_abort``: ring resets of 1 and 2 ring cycles, each followed by writes of
+       COORD, SIZE and DROP_FULL of ``xm`` in ring cycles *q*, *q* + 1 and *q* + 2. The
+       third write must return status 1 in ring cycle *q* + 2 or later and nothing else
+       may come back within 40 ring cycles after it. The three registers are then read
+       back.
+     - Yes. The run passes on the 1.4 RTL. On a copy of the 1.4 RTL whose node takes a
+       word while its reset is on (``accept`` ahead of the ring reset of ``holding``), it
+       fails because the write in *q* of the reset of 2 ring cycles takes effect, and the
+       write in *q* + 1 of a reset of 8 ring cycles comes back. The words in *q* and *q* + 1 are lost and have no effect after the reset of
+       2 ring cycles. After a reset of one ring cycle, *q* equals *p*, so the node takes
+       the word in *q* at edge *p* + 1 and raises its request at edge *p* + 2. By the row
+       of a ring reset alone that write is carried out, and the run expects it to stand.
+       The interface document says only that this word is lost.
    * - N4
      - For a ring reset alone the table of ring words around a reset says that the word
        is carried out when its request was up, else not. A write in ring cycle *p* is
@@ -554,9 +563,17 @@ the plan and the fix, and rows N1 to N6 come from that review.
        that the request goes up at edge *f* + 2 at the earliest after a core reset.
      - a write at each ring cycle from *p* - 1 to *p* + 8, with the register read in
        cycle *q* + 2
-     - Not yet as a rule. ``test=ring_reset`` and ``test=ring_abort`` (ring resets of 2
-       ring cycles at 8 offsets into a word) accept either value of a write lost to a ring
-       reset alone.
+     - ``test=ring_abort``: ring resets of 8 ring cycles (*q* = *p* + 7), each with one
+       write of COORD in a ring cycle from *p* - 1 to *p* + 8 and COORD read in *q* + 2.
+       The idle node takes a word in ring cycle *r* at edge *r* + 1 and raises its
+       request at edge *r* + 2, so the text decides every offset. The writes in *p* - 1
+       and *p* must stand, the later ones must have no effect, and no reply may come back
+       for any of them.
+     - Yes. The run passes on the 1.4 RTL. On a copy of the 1.4 RTL that raises no
+       request while the node's reset is on, it fails at *p*, where COORD keeps its old
+       value. On the copy that takes a word while its reset is on, it fails at *p* + 1 to
+       *p* + 7. The older sweeps of ring resets of 2 ring cycles at 8 offsets into a word
+       in ``test=ring_reset`` and ``test=ring_abort`` still accept either value.
    * - N5
      - The row of a word held before *s* gives status 1 when the node saw the
        acknowledge before edge *s*, else status 2. A word for an unlisted address whose
@@ -565,8 +582,18 @@ the plan and the fix, and rows N1 to N6 come from that review.
      - low
      - The row of a word first held before *s* now gives status 1, or 3 for an unlisted
        address, when the node saw the acknowledge before *s*.
-     - a write to an unlisted address at each ring cycle before *s*
-     - Not yet. The sweeps of ``test=ring_abort`` use listed addresses only.
+     - ``test=ring_abort``: a read and a write of the unlisted address 0x0004 sent 0 to 11
+       ring cycles before a core reset of 6 cycles, at two ring clock phases (0.15 and
+       0.65 of a ``clk`` period after a ``clk`` edge), 48 words judged by *h*. Every word
+       held before *s* must return status 2 or 3 with read data 0. The acknowledge of a
+       request raised at edge *h* + 1 is seen at edge *h* + 3 at the earliest, so *h*
+       from *s* - 3 must give status 2, and a word back before *s* must give status 3.
+       From *s* - 4 down, the text leaves the status to the core's response time when the
+       word comes back from *s* on. The run must see status 3 there at least once.
+     - Yes. The run passes on the 1.4 RTL. Of the words held before *s* that came back
+       after the core reset began, 8 reads and 8 writes returned status 3 and 6 of each
+       returned status 2. A copy of the testbench that expects status 2 from *s* - 5 fails
+       on the words held in *s* - 4 and *s* - 5 that returned status 3.
    * - N6
      - Neither document says what the ring does in scan shift or after a load, although
        chain 15 holds the ring node. While ``scan_en`` is 1, ``ring_out_valid`` carries
