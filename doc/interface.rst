@@ -816,8 +816,12 @@ Ring reset
 When ``ring_rst_n`` is sampled low at ring edges *p* to *q*, the node is reset at edges
 *p* + 2 to *q* + 2. A word that it has sent by edge *p* + 1 comes back normally. A word on
 ``ring_in`` in ring cycles *p* + 1 to *q* + 1 is lost, those in ring cycles *q* and *q* + 1
-included, although ``ring_rst_n`` is high at the pin by then. The first ring cycle after a
-ring reset is *q* + 2, and the master may send again from there.
+included, although ``ring_rst_n`` is high at the pin by then. A lost write is still
+carried out when its request went up by edge *p* + 2. The idle node takes a word in ring
+cycle *r* at edge *r* + 1 and raises its request at *r* + 2, so a write in ring cycle *p*
+takes effect, also when *q* = *p* (a ring reset of one ring cycle, where that write is in
+cycle *q*). The first ring cycle after a ring reset is *q* + 2, and the master may send
+again from there.
 
 Ring words around a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
