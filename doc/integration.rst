@@ -343,15 +343,29 @@ hop count of a word is the number of routers it passes before the one it address
 the first router on the ring is hop 0. A word that comes back with status 0 found no
 router. A word lost to a ring reset does not come back, so the master needs a time-out.
 Each router holds an addressed word for at most 12 ``ring_clk`` cycles and passes any
-other word in one.
+other word in one. From release 1.4 on, a word first held in the ring cycle in which the
+node stops seeing a core reset flag is held one ring cycle longer, because the node
+raises no request in that cycle.
+
+Release 1.4 changes what the ring returns around a core reset, and nothing at the pins.
+In releases 1.0 to 1.3 a word taken in the last ring cycle in which the node sees the
+core's reset flag came back with status 2 although the core carried out the access, and
+the next word could come back with that access's status and read data. A second core
+reset that started while the core still saw the flag acknowledge of the first could also
+abort a word that the core then carried out. In 1.4 a word returned with status 2
+never takes effect, and every word returns its own status and data (interface document,
+section Ring words around a reset). Software that retried on status 2 keeps working
+unchanged; software that read a register back after a status 2 write to learn whether
+it took effect no longer needs to.
 
 Scan
 ----
 
 ``scan_en`` at 1 selects shift, with both clocks at 100 MHz. ``scan_in[i]`` feeds chain
 *i* on the west edge and ``scan_out[i]`` ends it on the east edge. Chains 0 to 14 hold
-1,053 or 1,054 core flip-flops each and shift on ``clk``. Chain 15 holds the 160 ring
-flip-flops and shifts on ``ring_clk``. Every port has 40% of the period each way in
+1,053 or 1,054 core flip-flops each (1,053 to 1,075 from release 1.3 on) and shift on ``clk``. Chain 15 holds the ring
+flip-flops, 160 up to release 1.3 and 161 from release 1.4 on, and shifts on
+``ring_clk``. Every port has 40% of the period each way in
 shift. The SRAMs are not scanned, and their contents are undefined after a shift.
 
 Timing at the die
