@@ -22,12 +22,13 @@ ci-eco1: eco1-src
 	$(MAKE) eco1-rule-equiv
 	signoff run $(ECO1_SIGNOFF_CONFIG) --only $(CI_ECO1_FUNCTION) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_ci_eco1
 
-# the ring node fix of release 1.4: its configuration's lock, design and bench checks on
-# its sources, with the ring node's proofs
+# the ring node fix of release 1.4: the ring node's proof and its self test, and the
+# configuration's lock, design and bench checks on its sources
 ECO2_SIGNOFF_CONFIG := signoff/$(TOP)_eco2.toml
 CI_ECO2_FUNCTION    ?= lock,design,bench
 
 ci-eco2: eco2-src
+	$(MAKE) ring-node-proof ring-node-proof-selftest
 	signoff run $(ECO2_SIGNOFF_CONFIG) --only $(CI_ECO2_FUNCTION) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_ci_eco2
 
 ci-function: lib
@@ -74,6 +75,8 @@ signoff-eco1: lib audit-selftest
 
 .PHONY: signoff-eco2
 signoff-eco2: lib audit-selftest
+	$(MAKE) ring-node-proof ring-node-proof-selftest
+	$(MAKE) alloc-mutant-proof alloc-mutant-proof-selftest alloc-rule-proof
 	$(MAKE) eco2-gds eco2-frozen
 	$(MAKE) eco2-checks
 	signoff run $(ECO2_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS)
