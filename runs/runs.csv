@@ -115,3 +115,12 @@ rule_selftest_young,131b6d6,equivalence,,,,,,,,the old eco1-rule-equiv-selftest 
 equiv_mutant91,131b6d6,equivalence,,,,,,,,make synth of the 1.3 RTL with allocator mutant 91 then make equiv against the 1.3 RTL by hand: INCONCLUSIVE exit 2 after 591 s of the checker; 3 points differ (two refusal count bits and the aged flag of head EM VC 0); no run reaches a difference
 formal_proofs_1,5edec72,formal,,,,,,,,make ring-node-proof PASS under 1 s; ring-node-proof-selftest FAIL as expected (owned_holding step 4 and done_owned_holding step 5) under 1 s; alloc-mutant-proof PASS 69 s; alloc-mutant-proof-selftest FAIL as expected (outputs_equal step 2) 59 s; alloc-rule-proof PASS 70 s; eco1-rule-equiv-selftest FAIL as expected (outputs_equal step 2) 61 s; every proof by k-induction closed at its first step
 lock_pending_formal,5edec72,sign-off,,,,,,,,signoff run --only lock of both configurations with the rule_proof_selftest row taken off signoff/pending: lock 3 of 3 and 2 of 2 passed
+eco2_first,1a71b09,ECO layout,9408.8,0,92.3,,0,,,1.4 ECO with the ~done term alone on eco1_port_final (working build): one AND2 beside the ring node by scripts/eco_rectify.py; ordinary incremental route: 3 nets routed again on M1 to M3 and no other; slacks through the patch at SS setup and FF hold (ps); the design review of this form then found N1
+eco2_neighbours,43f1647,ECO layout,9396.0,0,26.1,,0,,,1.4 ECO with flag_previous (AND3 and SDFHx1) at their neighbours' mean with an ordinary incremental route (the stage of 43f1647 without its search for empty sites): 21 violations in the first pass and 10 neighbouring nets moved to clear them (18 nets routed again; up to M7)
+eco2_emptiest,43f1647,ECO layout,9357.9,0,28.0,,0,,,the same with the new cells at the emptiest point of an 8 um search: 13 violations in the first pass; 3 neighbouring nets moved (11 nets routed again) and the patch's nets grew onto M6
+eco2_held_mean,2bbdf98,ECO layout,,,,,1,,,every other net held as special wiring in a routing session read from the placed DEF; new cells at their neighbours' mean: one short left on M2 where standing M2 wires over the new register hemmed its pins in
+eco2_final,2f4b8f5,ECO layout,9389.4,0,26.2,,0,10828,68887,nets held as special wiring; new cells in the nearest sites that no standing M1 or M2 wire crosses (0.7 and 1.8 um from their neighbours' mean): 0 violations after two passes; only the 8 patch nets routed again (M1 to M5); rebuilt byte for byte from the final sources at 9705542
+eco2_part3,2f4b8f5,sign-off,33.9,0,8.75,,0,10828,68887,signoff run --only logic timing layout goals on eco2_final: 20 checks passed (goals failed only on the bench figures that the run leaves out); frozen 17 of 17 (cells added 2; removed resized moved 0; nets rerouted 8); hold SS TT FF 31.0 19.4 8.75 ps; power 152.383 mW; IR 2.041%; port register skew 40.8 ps; clock slew 48.3 ps
+ci_clean_clone_21,b243e90,CI,,,,,,,,.ci/run from a clean clone with HOME empty: exit 0 in 6 min 30 s; ci-function ci-flow ci-eco1 and ci-eco2 pass (ring node proof and its self test; lock design bench of the 1.4 configuration); lock N/A in the clone
+clone_build_14,b243e90,ECO layout,,,,,,,,make eco2-gds eco2-frozen in a clean clone with an empty build folder at four threads (27 min 11 s; exit 0): the 1.2 final DEF; the 1.3 final DEF; the 1.4 synthesis netlist final DEF netlist scan chains and frozen table equal byte for byte to the working build's; the frozen table equal to the committed one
+signoff_record14,b243e90,sign-off,33.9,0,8.75,,0,10828,68887,whole signoff run of the 1.4 configuration with --record on eco2_final rebuilt by make in the working build (60 min): SIGNOFF PASS with 31 passed; N/A antenna levels record (20 figures written); lock 2 of 2; frozen 17 of 17 (cells added 2; removed resized moved 0; nets rerouted 8); goals 16 of 16; clocks 16 of 16 (port register skew 40.8 ps; clock slew 48.3 ps); hold SS TT FF 31.0 19.4 8.75 ps; power 152.383 mW; IR 2.041%; mutants 30 of 30 with 3 proved equivalent and 19 of 20 (91 survives); coverage 100%; gatesim 24 of 24; drc 0 with 73056 stock-rule markers not judged; faults 3 of 3

@@ -19,18 +19,20 @@ The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers i
 [doc/design_review.rst](doc/design_review.rst), the protocol models in
 [doc/models.rst](doc/models.rst), and the run records in [runs/](runs/).
 
-**Status: released as 1.3 (the age guard's wait bound, a functional ECO on the routed
-layout of 1.2) and signed off.** One `make signoff SIGNOFF_FLAGS=--release` from a clean
-clone of commit 986917f with an empty build folder beside the locked folder
-(`release_1_3`, runs/release_1_3.rst) built 1.2 and the ECO and gave SIGNOFF PASS for both
-configurations in release mode: the base configuration with 31 checks passed and record
-20 of 20, the ECO configuration with 32 checks passed, frozen 11 of 11 and record 22 of
-22, the lock judged and nothing open. Releases 1.0, 1.1 and 1.2 stay signed off
-(`release_1_0`, `release_1_1`, `release_1_2`) and buildable. The layout of 1.2 is built
-by the flow of commit c774f6c from the frozen RTL (commit cd81129), and the ECO of 1.3
-patches that layout (section Release 1.3). Where the power goes, the tries and the
-figures of 1.0, 1.1 and 1.2 are in runs/power.rst. The ring node of every release carries
-the fault L9 of the design review, which is open (section Closed and open).
+**Status: released as 1.3 and signed off. Release 1.4, the ring node fix, is built and
+signed off in the working build, but its release run has not been made, so 1.4 is not
+released.** Release 1.3 (the age guard's wait bound, a functional ECO on the routed layout
+of 1.2) was signed off by one `make signoff SIGNOFF_FLAGS=--release` from a clean clone of
+commit 986917f with an empty build folder beside the locked folder (`release_1_3`,
+runs/release_1_3.rst): SIGNOFF PASS for the base configuration (31 checks passed, record
+20 of 20) and for the ECO configuration (32 checks passed, frozen 11 of 11, record 22 of
+22), the lock judged and nothing open. Releases 1.0, 1.1 and 1.2 stay signed off
+(`release_1_0`, `release_1_1`, `release_1_2`) and buildable. The layout of 1.2 is built by
+the flow of commit c774f6c from the frozen RTL (commit cd81129), the ECO of 1.3 patches
+that layout, and the ECO of 1.4 patches the layout of 1.3 (sections Release 1.4 and 1.3).
+The ring node of 1.0 to 1.3 carries the faults L9 and N1 of the design review, which 1.4
+closes. Where the power goes, the tries and the figures of 1.0, 1.1 and 1.2 are in
+runs/power.rst.
 
 ## Targets and results
 
@@ -70,6 +72,57 @@ the SRAM's Liberty view is typical only.
 | mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | 28 of 30 and 20 of 20 | 28 of 30 and 20 of 20 | signoff_record12 |
 | scan chains | 16, no domain crossed | 16 chains, 15,956 flops, shift simulation passes | the same | the same | `make gatesim`, layout_1_2 |
 | four-state reset | no control output unknown | 49 control outputs known after reset | the same | the same | `make gatesim`, layout_1_2 |
+
+## Release 1.4
+
+Release 1.4 fixes the register ring node, whose handshake with the core could return
+status 2 (no effect) for an access that the core carried out (design review L9, and N1
+from the review of the fix). The node now raises no request for a word that is done, and
+none in the ring cycle after its synchronized core reset flag falls, which takes one new
+register (``flag_previous``). doc/plan.rst (Register ring) and doc/interface.rst (Ring
+words around a reset) state what every ring word returns around a core reset and a ring
+reset, and how 1.0 to 1.3 differ. Two design reviews of the fix (rows N1 to N6 and P1 to
+P3 of doc/design_review.rst) led to the register and to text fixes; the second found no
+fault in the RTL.
+
+The frozen design, the 1.3 patches, the 1.3 configuration and its stages are unchanged,
+and `make` still builds the 1.2 layout and the 1.3 ECO byte for byte. The change is
+`eco/ring_node.patch` and `eco/ring_tb.patch`, applied on top of the 1.3 patches to a copy
+under build/eco2/src, and the configuration `signoff/trunkfish_rtr_eco2.toml`, which
+includes the locked limits unchanged and adds a frozen table and 1.4's goals. The ECO is a
+late ECO of the smallest footprint on the routed 1.3 database (`eco1_port_final`): one
+AND3 gate and one scan flip-flop in free sites beside the ring node, every standing cell
+where and as it was, and only the eight nets whose pins change routed again, in a session
+that holds every other net as fixed wiring (runs/eco2.rst).
+
+| target | aim of 1.4 | measured | run |
+|---|---|---|---|
+| ring words around a core reset and a ring reset | as the interface document states | `test=ring_abort` passes on 1.4 (9.6 s); fails on 1.3 (41 errors, the L9 cases) and on a copy with the `~done` term alone (9 writes of two close core resets returned with status 2 yet in effect, N1) | `make eco2-bench`, `make eco2-bench-eco1`; the copy by hand |
+| ring node invariant | `owned` (and `done` with `owned`) implies `holding` | proved by k-induction on 1.4; counterexample at step 5 on 1.0 to 1.3 | `make ring-node-proof ring-node-proof-selftest` |
+| locked and 1.3 testbench runs | all pass with 1.3's figures | 13 of 13 runs pass, figures as 1.3 (281.63 Gb/s, 4 and 5 cycles, 12 cycles aged wait) | `make eco2-bench` |
+| design, bench, coverage, mutants of the 1.4 configuration | pass | pass: 100% of lines and branches; 30 of 30 mutants caught, 8 among them, and 3 more proved equivalent, 27 among them; 19 of 20 in the control logic, with 91 surviving (proved equivalent by `make alloc-mutant-proof`) | signoff_record14 |
+| cells added, removed, resized, moved; nets rerouted | by the plan: 2, 0, 0, 0, 8 | 2, 0, 0, 0, 8 | signoff_record14 |
+| frozen ports, pins, pin order, outline, clock tree, placement, logic, netlist; M6 to M9, V5 to V8 | unchanged but the patch and the 35 registers behind it | 17 of 17 items pass | signoff_record14 |
+| equivalence of the 1.4 netlist with the 1.4 RTL | every state point | 37,771 of 37,771 proved against its synthesis, and the 1.3 netlist refused (35 differ); sign-off's equiv and rtl pass | `make eco2-checks`, signoff_record14 |
+| SS setup | at least +32.9 ps (1.3: +33.9) | +33.9 ps | signoff_record14 |
+| hold at SS, TT and FF | at most 1 ps below 1.3 (+31.0, +19.4, +8.75 ps) | +31.0, +19.4, +8.75 ps | signoff_record14 |
+| workload power | at most 152.4 mW | 152.38 mW | signoff_record14 |
+| static IR drop | at most 0.01 points above 1.3's 2.04% | 2.04% | signoff_record14 |
+| SLVT cells added, SLVT share | none, at most 25% | none (the patch is RVT); 0.26% | runs/eco2.rst, `make eco2-checks` |
+| port register skew, clock pin slew | within the locked limits (45.45 ps, 60 ps) | 40.8 ps, 48.3 ps | signoff_record14 |
+| crossings, scan shift, four-state run, removed cells | pass | crossings pass; 16 chains of 16,048 flops (ring chain 161); 49 control outputs known after reset; 0 removed cells | signoff_record14, `make eco2-checks` |
+| sign-off of the 1.4 configuration | SIGNOFF PASS in release mode | SIGNOFF PASS (31 passed, lock judged, record written) in the working build; release run not made yet | signoff_record14 |
+
+The figures of 1.4 come from the layout built by make from commit b243e90 in the
+working build and from the whole sign-off run of the 1.4 configuration with `--record` on
+it (signoff_record14), whose figures stand in runs/signoff.csv; every other figure of the
+timing, power and drop equals 1.3's, since the patch touches only the ring clock's paths,
+whose slack is nanoseconds. A clean clone of b243e90 rebuilt the 1.2, 1.3 and 1.4 layouts byte for
+byte in 27 minutes (clone_build_14). Each run is a row of runs/runs.csv, and runs/eco2.rst gives the
+patch, the layout tries, the frozen table and a table of 1.3 against 1.4. The layout
+picture with the patch marked is runs/layout_eco2.png. For the die, 1.4 changes what the
+ring returns around a core reset and nothing at the pins (doc/integration.rst, Register
+ring); its hand-off views are written by `make eco2-handoff`.
 
 ## Release 1.3
 
@@ -247,6 +300,16 @@ SLVT 1.32%).
 
 Closed:
 
+- Release 1.4's ECO (runs/eco2.rst), signed off in the working build (signoff_record14)
+  but not released: the ring node returns status 2 only for a word whose access the core
+  does not carry out, and every word its own status and data, around core resets, ring
+  resets and two close core resets (L9 and N1 of the design review, with the text
+  findings N2 to N6 and P1 to P3). Two cells and eight nets on the routed 1.3 layout,
+  every 1.3 figure of timing, power and drop kept, and the 1.4 netlist proved equal to
+  its RTL. The self test of 1.3's rule proof passes only on a counterexample (from
+  SymbiYosys, since the equivalence checker ends undecided on every wrong form tried), and
+  mutant 91 of 1.3 is proved equivalent (`make alloc-mutant-proof`, Formal proofs of the
+  ring node and the allocator).
 - Release 1.3 (runs/release_1_3.rst): the age guard bounds the wait of a buffered head
   whose credit is present at least once in every *N* cycles to 15 *N* - 5 cycles at
   ``yp``, ``ym``, ``ep`` and ``em`` (L5 of the design review), as a functional ECO on the
@@ -312,25 +375,24 @@ Open:
 - Power that only an RTL change can give back is listed in runs/power.rst (section Power
   that only the RTL can recover): about 2.7 mW in free-running registers that hold their
   value through an enable, most of it the route stores of the input units.
-- signoff/pending lists every miss with its figure, under keys of the project's own that
-  name no sign-off check: the three missed aims of 1.2, the latest SS sink (270.3 ps
-  against 245 ps; flow/clock_report.tcl on layout_1_2), workload power (151.9 mW against
-  150 mW; signoff_record12) and hold cells (3,581 against 3,000; scripts/hold_buffers.py
-  on layout_1_2); and the ring node fault L9 (`ring_abort_probe`). The self test of the
-  rule proof, which ended undecided on the equivalence checker, now ends on a
-  counterexample from SymbiYosys, so its row was taken off. A release run counts every
-  pending row as open, so the file was removed for the release run of 1.3 (release_1_3,
-  made at 986917f without it) and written again after it, as for 1.1 and 1.2; the lock
-  check passes with it for both configurations (lock_pending_13, and lock_pending_formal
-  without that row). No sign-off check and no bench item fails on 1.2 or 1.3, and
-  tb/pending is empty.
+- Release 1.4 has no release run yet. It must be made as for 1.3, from a clean clone
+  with an empty build folder beside the locked folder, by `make signoff
+  SIGNOFF_FLAGS=--release`, which builds 1.2, 1.3 and 1.4 and runs the three
+  configurations (about three hours). Until then the released version is 1.3, whose ring
+  node keeps L9 and N1.
+- signoff/pending is gone: the three rows of 1.2's missed aims record that release, not
+  targets of the design (they stay in the table above and in runs/power.rst), and the
+  ring node fault L9 is closed by 1.4. No miss is open, no sign-off check and no bench
+  item fails on 1.2, 1.3 or 1.4, and tb/pending is empty. The probe of L9 (`make
+  ring-abort-probe`) still fails on the frozen ring node of 1.0 to 1.3, as a listed miss
+  of those releases kept out of the bench and of CI.
 - Checks with nothing to judge (N/A): `frozen` in the base configuration (it freezes
   nothing; the ECO configuration judges it, 11 of 11), `antenna` (ASAP7 has no antenna
   rules) and `levels` (no hardened block). The DRC deck ran on 71 of the die's 351
   windows, and the markers in rules that stock blocks also break were not judged: 70,526
   in 12 rules on 1.2 (1.1: 72,190), 73,056 in 13 rules on 1.3 (release_1_3). The SRAMs
   have no layout and were taken as their LEF pins. CI leaves out the layout checks of the
-  ECO configuration, which run in `make signoff`.
+  1.3 and 1.4 configurations, which run in `make signoff`.
 - The constraint audit takes most of a whole run (57 minutes in signoff_audit12, 70
   minutes in release_1_1, 2 hours 13 minutes in release_1_0), since it times each of the
   3,899 ports in turn. CI leaves those four checks out and relies on the early run of the
@@ -342,18 +404,19 @@ Open:
   credit comes and goes, as in 1.2 (W2).
 - Release 1.3: workload power (152.38 mW) lies 0.02 mW under its aim of 152.4 mW. Three
   mutants of its draw survive (runs/eco1.rst, section What failed or was not run).
-- Ring node fault L9 (doc/design_review.rst), in every release from 1.0 to 1.3: a word
-  taken in the last ring cycle in which the node sees the core reset flag comes back
-  with status 2 (no effect), yet the node still raises the request and the core carries
-  out the access; the node then keeps a stale owned flag, so the next word's handshake
-  can take that access's acknowledge and status. No bench run places a word in that
-  cycle. The probe `make ring-abort-probe` does and fails on the frozen node, as a listed
-  miss kept out of the bench and of CI; `make ring-abort-probe-fixed` passes on a copy
-  with the fix. A one-term fix (the request raised only while the held word is not done)
-  needs its own ECO and release.
-- Two mutants of the base draw survive: an SRAM clock gate's test enable stuck at 1,
-  which changes no pin in functional mode, and the ring node's `holding & done`, which
-  shows fault L9 (it was taken to equal `done` in every reachable state, wrongly).
+- Ring node faults L9 and N1 (doc/design_review.rst) stay in releases 1.0 to 1.3: a word
+  taken in the last ring cycle in which the node sees the core reset flag comes back with
+  status 2 although the core carries out the access, and the next word can take that
+  access's status and data (L9); a word raised in the ring cycle after the flag falls can
+  be aborted by the short flag of a second core reset while the core carries it out (N1).
+  1.4 closes both (see Closed).
+- Mutant 91 of the control draw (the reset of the allocator's aged flags held inactive)
+  survives the sign-off's mutant check of 1.3 and 1.4, which cannot prove it equivalent;
+  `make alloc-mutant-proof` proves it equivalent by k-induction on the allocator, and its
+  self test refutes a wrong order. Mutant 8 (an SRAM clock gate's test enable held at 1)
+  is caught in 1.4 by the check of every run that each SRAM clock edge comes with its
+  port enable, and mutant 27 (the ring node's `holding & done`) is proved equivalent on
+  1.4, since `done` now implies `holding`.
 - The design is flat, so the flat timing across a hierarchy does not apply.
 
 The size limit of the locked limits, `cells = 94000`, is a ceiling: twice the planned
@@ -371,10 +434,12 @@ It runs the sign-off command's lock, design, bench and mutant checks beside the 
 through global placement (restricted libraries, synthesis, floorplan, placement with scan
 chains), the floorplan and scan check, the scan shift and four-state reset simulations,
 the equivalence proof of the placed netlist and the early sign-off of the placed DEF.
-It then proves the timed 1.3 rule equal to the plain one and runs the ECO configuration's
-lock, design and bench checks on the patched sources of 1.3. CI (`.ci/run`) passed from a
-clean clone of commit 519288a with HOME empty in 6 min 56 s (exit 0, ci_clean_clone_20 in
-runs/runs.csv), as it had from 7425369 and bdd4286 (ci_clean_clone_19 and 18).
+It then proves the timed 1.3 rule equal to the plain one and runs the 1.3 configuration's
+lock, design and bench checks on the patched sources of 1.3, and proves the 1.4 ring node
+invariant (with its self test on the frozen node) and runs the 1.4 configuration's lock,
+design and bench checks on the sources of 1.4. CI (`.ci/run`) passed from a clean clone of
+commit b243e90 with HOME empty in 6 min 30 s (exit 0, ci_clean_clone_21 in runs/runs.csv),
+as it had from 519288a and 7425369 (ci_clean_clone_20 and 19).
 
 | target | what it does |
 |---|---|
@@ -388,7 +453,7 @@ runs/runs.csv), as it had from 7425369 and bdd4286 (ci_clean_clone_19 and 18).
 | `make model` | the Murphi protocol models (outside CI; needs the rumur package) |
 | `make views` | fresh copies of the generated pin order and bump list, which the sign-off compares with the committed ones |
 | `make floorplan-picture` | the README's floorplan picture from the routed DEF |
-| `make signoff` | every stage to GDS, the project's own checks, the views, then the whole sign-off run of the base configuration, then `make signoff-eco1`; `SIGNOFF_FLAGS=--release` makes both release runs |
+| `make signoff` | every stage to GDS, the project's own checks, the views, then the whole sign-off run of the base configuration, then `make signoff-eco1` and `make signoff-eco2`; `SIGNOFF_FLAGS=--release` makes the three release runs |
 | `make eco1-src eco1-bench eco1-bench-frozen` | the patched sources of 1.3 under build/eco1/src, and the testbench on the patched and on the frozen RTL |
 | `make eco1-patch eco1 eco1-gds eco1-checks` | the functional ECO of 1.3 on the routed layout of 1.2: the proved patch, the layout, its GDS, and the own checks of its netlist (scan shift, four-state run, audit, proof against the patched RTL) |
 | `make eco1-rule-equiv eco1-rule-equiv-selftest eco1-frozen eco1-handoff` | the proof that the timed 1.3 rule equals the plain one and its self test on a wrong form (a counterexample from SymbiYosys on the allocator), the frozen table of the ECO layout for sign-off, and the hand-off views of the ECO layout under build/eco1/handoff |
@@ -396,7 +461,12 @@ runs/runs.csv), as it had from 7425369 and bdd4286 (ci_clean_clone_19 and 18).
 | `make alloc-mutant-proof alloc-mutant-proof-selftest alloc-rule-proof` | the k-induction proofs that 1.3 allocator mutant 91 changes no output and that the timed rule equals the plain one, each on a miter of two allocators from reset, and the self test on a wrong young order (outside CI) |
 | `make ring-abort-probe ring-abort-probe-fixed` | the probe of fault L9 (tests/ring_abort_probe.patch, a run added to a copy of the testbench under build/probe): on the frozen RTL, where it fails, and on a copy of the ring node with the fix, where it passes; neither is part of the bench or of CI |
 | `make signoff-eco1` | the ECO of 1.3 from the 1.2 database to its sign-off run (part of `make signoff`) |
-| `make eco1-picture` | the picture of the routed ECO layout, runs/layout_eco1.png |
+| `make eco1-picture` | the picture of the 1.3 layout by unit with the SRAMs and the patch's cells over the 1.2 layout, runs/layout_eco1.png |
+| `make eco2-src eco2-bench eco2-bench-eco1` | the sources of 1.4 under build/eco2/src, and the 1.4 testbench on the 1.4 and on the 1.3 RTL (where `test=ring_abort` fails) |
+| `make eco2-patch eco2 eco2-gds eco2-frozen eco2-checks eco2-handoff eco2-picture` | the ECO of 1.4 on the routed 1.3 layout: the proved patch, the layout, its GDS, the frozen table, the own checks of its netlist (scan shift, four-state run, audit, proof against the 1.4 RTL and its self test on the 1.3 netlist), the hand-off views under build/eco2/handoff, and runs/layout_eco2.png |
+| `make ring-node-proof ring-node-proof-selftest` | the ring node invariant proved on the 1.4 node, and refuted on the frozen node (under a second each) |
+| `make alloc-mutant-proof alloc-mutant-proof-selftest alloc-rule-proof` | the allocator with mutant 91 proved equal to 1.3's, refuted for a wrong order, and the timed 1.3 rule proved equal to the plain one (about a minute each) |
+| `make signoff-eco2` | the ECO of 1.4 from the 1.3 database to its sign-off run, with the proofs (part of `make signoff`) |
 
 The project needs the sign-off command `signoff` (the sign-off of record) and the tools
 listed with their versions in [tools/README.rst](tools/README.rst), which also holds
