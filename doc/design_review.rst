@@ -13,8 +13,9 @@ The last column names what exists for the row: a testbench run by its plusargs (
 bench`` runs all twelve), a target of ``make model``, or a run record by title and
 section. It says yes where that run exists in the repository and passes. All twelve
 testbench runs pass, with 100% of lines and branches covered, and the mutant runs of
-sign-off caught 28 of 30 mutants (20 of 20 in the control logic) on 1.2, and 28 of 30
-(19 of 20) of the ECO configuration's draw on 1.3.
+sign-off caught 28 of 30 mutants (20 of 20 in the control logic) on 1.2, 28 of 30
+(19 of 20) of the ECO configuration's draw on 1.3, and 30 of 30 (19 of 20) of the 1.4
+configuration's draw, which proved 3 more equivalent.
 
 .. list-table::
    :header-rows: 1

@@ -127,6 +127,10 @@ The ring clock leaf that the register joins is routed again whole, with its non-
 rule, and reaches M5; the other seven nets stay on M1 to M4. So the frozen table keeps M6
 to M9 and V5 to V8.
 
+``runs/layout_eco2.png`` (``make eco2-picture``) draws the 1.4 layout by unit with the
+SRAMs, rings the two patch cells and shows them in a zoom, and ``runs/layout_eco1.png``
+draws the 1.3 layout the same way with its 15,525 patch cells over the 1.2 layout.
+
 A metal-only change was not open: the block holds no spare cells, and both changes need a
 cell (the gate) and a register. A later metal-only ECO would need spare gates and spare
 flip-flops placed with the tree and scan in mind before the first routing.
@@ -143,9 +147,88 @@ term and the synchronizer's first stage, whose scan input now comes from the reg
 and the 35 registers whose next state the fix changes under except, and the layers M6,
 M7, M8, M9, V5, V6, V7 and V8.
 
-FIGURES OF THE RECORD RUN
+The whole run of the configuration with ``--record`` on the layout built by make from
+commit b243e90 (signoff_record14, 60 minutes) gave SIGNOFF PASS: 31 checks passed, the
+lock judged, and antenna, levels and record N/A (the record's 20 figures were written to
+runs/signoff.csv). The frozen check's lines::
+
+    PASS  frozen       17 of 17 items passed
+            note: clock_tree: frozen.except allows 1 changes
+            note: logic: frozen.except allows 37 changes
+            note: netlist: frozen.except allows 4 changes
+    figures: cells_added=2 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=8
+
+.. list-table:: 1.3 against 1.4
+   :header-rows: 1
+
+   * - figure
+     - 1.3 (signoff_record13c, release_1_3)
+     - 1.4 (signoff_record14)
+   * - SS setup
+     - +33.9 ps
+     - +33.9 ps
+   * - hold at SS, TT and FF
+     - +31.0, +19.4, +8.75 ps
+     - +31.0, +19.4, +8.75 ps
+   * - workload power, of it the clock network
+     - 152.38 mW, 7.95 mW
+     - 152.38 mW, 7.95 mW
+   * - static IR drop
+     - 2.04%
+     - 2.04%
+   * - port register skew (clk, SS), clock pin slew (TT)
+     - 40.8 ps, 48.3 ps
+     - 40.8 ps, 48.3 ps
+   * - placed cells, cell area
+     - 68,885, 10,827.5 um2
+     - 68,887, 10,828.0 um2
+   * - registers, ring chain
+     - 16,047, 160
+     - 16,048, 161
+   * - wire length, vias
+     - 843,589 um, 878,520
+     - 843,607 um, 878,580
+   * - cells added, removed, resized, moved; nets rerouted
+     - 15,525, 11,756, 0, 0; 61,645
+     - 2, 0, 0, 0; 8
+   * - mutants caught, all and control logic
+     - 28 of 30, 19 of 20 (signoff_tb4)
+     - 30 of 30 (3 more proved equivalent), 19 of 20
+   * - ring words around a core reset (``test=ring_abort``)
+     - fails, 41 errors
+     - passes
+
+The patch's paths are the ring clock's, with 9.4 ns of setup slack at SS and 26 ps of hold
+slack at FF through the new cells (the stage's own timing), so every figure of the core
+clock is 1.3's. The mutant draw of the 1.4 configuration catches mutant 8 (an SRAM clock
+gate's test enable held at 1), since every bench run now checks that each SRAM clock edge
+comes with its port enable, and proves mutant 27 (``holding`` held at 1 in ``holding &
+done``) equivalent, since ``done`` now implies ``holding``. Mutant 91 (the reset of the
+allocator's aged flags held inactive) survives the draw as in 1.3, and ``make
+alloc-mutant-proof`` proves it equivalent.
+
+The project's own checks of the 1.4 netlist (``make eco2-checks``) pass: 37,771 of 37,771
+state points proved equal to the synthesis of the 1.4 RTL, the 1.3 netlist refused by the
+same proof (35 points differ), scan shift through all 16 chains of 16,048 flip-flops, the
+four-state run with 49 control outputs known after reset, and the cell audit (0 removed
+cells, SLVT 0.26%). ``make ring-node-proof`` proves the node's invariant on 1.4, and its
+self test refutes the frozen node.
 
 What failed or was not run
 --------------------------
 
-OPEN ITEMS
+- Release 1.4 has no release run yet: the whole run above was made in the working build,
+  not from a clean clone in release mode. A clean clone of b243e90 rebuilt the 1.2, 1.3
+  and 1.4 layouts byte for byte (clone_build_14).
+- Mutant 91 of the control draw survives the sign-off's mutant check; its equivalence
+  rests on the project's own proof.
+- The equivalence checker is still not seen to reject a wrong form of the 1.3 rule; the
+  self test of the rule proof takes its counterexample from SymbiYosys.
+- The patch's nets reach M5, because the ring clock leaf that the new register joins is
+  routed again whole, so M4 and M5 are not in the frozen table.
+- The routing session holds the other nets by shapes read from their wires; a via is
+  placed at the centre of its bounding box. The final layout takes only the patch's nets
+  from that session, and its routing and DRC checks pass, but the held shapes themselves
+  were not compared with the original wires.
+- The DRC deck's markers in rules that stock blocks also break were not judged (73,056,
+  as for 1.3). The SRAMs were taken as their LEF pins.
