@@ -58,7 +58,8 @@ equal to the flat synthesis by a miter and the equivalence checker's SAT solver.
    * - item
      - figure
    * - state points whose value moves
-     - 35 (``owned``, ``access_request``, ``access_write``, ``access_address``, ``access_write_data``)
+     - 35: ``owned``, ``access_request``, ``access_write``, the 16 bits of
+       ``access_address`` and the 16 bits of ``access_write_data`` that synthesis keeps
    * - net that takes the change, and its loads
      - ``_025249_``, the old raise term (the output of an AND5), one load
    * - new cells
