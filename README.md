@@ -99,7 +99,7 @@ that holds every other net as fixed wiring (runs/eco2.rst).
 |---|---|---|---|
 | ring words around a core reset and a ring reset | as the interface document states | `test=ring_abort` passes on 1.4 (9.6 s); fails on 1.3 (41 errors, the L9 cases) and on a copy with the `~done` term alone (9 writes of two close core resets returned with status 2 yet in effect, N1) | `make eco2-bench`, `make eco2-bench-eco1`; the copy by hand |
 | ring node invariant | `owned` (and `done` with `owned`) implies `holding` | proved by k-induction on 1.4; counterexample at step 5 on 1.0 to 1.3 | `make ring-node-proof ring-node-proof-selftest` |
-| locked and 1.3 testbench runs | all pass with 1.3's figures | 13 of 13 runs pass, figures as 1.3 (281.63 Gb/s, 4 and 5 cycles, 12 cycles aged wait) | `make eco2-bench` |
+| locked and 1.3 testbench runs | all pass with 1.3's figures | 13 of 13 runs pass, figures as 1.3 (281.63 Gb/s, 4 and 5 cycles, 12 cycles aged wait); the sign-off list holds 12 of them, its limit, and leaves out `random seed=2` | `make eco2-bench` |
 | design, bench, coverage, mutants of the 1.4 configuration | pass | pass: 100% of lines and branches; 30 of 30 mutants caught, 8 among them, and 3 more proved equivalent, 27 among them; 19 of 20 in the control logic, with 91 surviving (proved equivalent by `make alloc-mutant-proof`) | signoff_record14 |
 | cells added, removed, resized, moved; nets rerouted | by the plan: 2, 0, 0, 0, 8 | 2, 0, 0, 0, 8 | signoff_record14 |
 | frozen ports, pins, pin order, outline, clock tree, placement, logic, netlist; M6 to M9, V5 to V8 | unchanged but the patch and the 35 registers behind it | 17 of 17 items pass | signoff_record14 |
