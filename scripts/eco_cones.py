@@ -307,11 +307,18 @@ def simulate(netlist, leaf_value, mask):
     return values
 
 
+# the SAT solver's command line, which the make include of the equivalence checker
+# exports; it reads a DIMACS file and exits 10 or 20
+SAT_COMMAND = os.environ.get("ECO_SAT_COMMAND", "").split()
+
+
 class Prover:
     """Proves two nets equal over their cones by a miter and the SAT solver of the equivalence
     checker. Register outputs and inputs of the same name are the same variable on both sides."""
 
     def __init__(self, folder, budget):
+        if not SAT_COMMAND:
+            sys.exit("eco_cones: ECO_SAT_COMMAND is not set, so no proof can run")
         self.folder = folder
         self.budget = budget
         self.tables = {}
@@ -385,7 +392,7 @@ class Prover:
                 handle.write(" ".join(map(str, clause)) + " 0\n")
         self.calls += 1
         try:
-            result = subprocess.run(["eqcheck", "sat", path, path + ".lrat"], capture_output=True,
+            result = subprocess.run(SAT_COMMAND + [path, path + ".lrat"], capture_output=True,
                                     timeout=self.budget)
         except subprocess.TimeoutExpired:
             self.undecided += 1
