@@ -1,6 +1,9 @@
 # equivalence with eqcheck, against a reference that gatesyn writes from the RTL
 
 EQCHECK       ?= eqcheck
+
+# the SAT solver of the checker, which the ECO scripts' proofs call on a DIMACS file
+export ECO_SAT_COMMAND := $(EQCHECK) sat
 EQUIV_CLOCKS  := clk ring_clk
 EQUIV_CONFIG   = $(EQUIV_REAL)/job.yaml
 
