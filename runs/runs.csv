@@ -126,3 +126,5 @@ clone_build_14,b243e90,ECO layout,,,,,,,,make eco2-gds eco2-frozen in a clean cl
 signoff_record14,b243e90,sign-off,33.9,0,8.75,,0,10828,68887,whole signoff run of the 1.4 configuration with --record on eco2_final rebuilt by make in the working build (60 min): SIGNOFF PASS with 31 passed; N/A antenna levels record (20 figures written); lock 2 of 2; frozen 17 of 17 (cells added 2; removed resized moved 0; nets rerouted 8); goals 16 of 16; clocks 16 of 16 (port register skew 40.8 ps; clock slew 48.3 ps); hold SS TT FF 31.0 19.4 8.75 ps; power 152.383 mW; IR 2.041%; mutants 30 of 30 with 3 proved equivalent and 19 of 20 (91 survives); coverage 100%; gatesim 24 of 24; drc 0 with 73056 stock-rule markers not judged; faults 3 of 3
 handoff_14_work,28eb246,hand-off,,,,,,,,make eco2-handoff on eco2_final in the working build: abstract check 4 of 4; timing views against flat timing pass at SS TT FF (output arcs within 0.8 ps with the cell derates); flat port timing equal to 1.3's at every port at SS and FF; LEF equal to 1.3's but for the order of its pins; SDC and pin order equal to 1.3's; Liberty differs in its tables' order and area (16331.761 against 16331.309 um2); audit 0 removed cells and SLVT 0.26%
 ci_clean_clone_22,28eb246,CI,,,,,,,,.ci/run from a clean clone with HOME empty: exit 0 in 8 min 14 s; ci-function ci-flow ci-eco1 and ci-eco2 pass (ring node proof and its self test; lock design bench of the 1.4 configuration with the N3 to N5 cases); lock N/A in the clone
+lock_14,1593657,sign-off,,,,,,,,signoff lock LOCK PASS (0 of 12 locked files changed; no pending rows) and signoff run --only lock of the base 1.3 and 1.4 configurations beside the locked folder without signoff/pending: 3 of 3 and 2 of 2 and 2 of 2 passed
+patch_recheck_14,a92bdf9,ECO patch,,,,,,,,the 1.3 and 1.4 patch scripts run again with the SAT solver's command line taken from the make include: build/eco1/patch/edits.tcl and build/eco2/patch/edits.tcl equal byte for byte to the earlier ones (22 min at four threads)
