@@ -220,7 +220,9 @@ What failed or was not run
 
 - Release 1.4 has no release run yet: the whole run above was made in the working build,
   not from a clean clone in release mode. A clean clone of b243e90 rebuilt the 1.2, 1.3
-  and 1.4 layouts byte for byte (clone_build_14).
+  and 1.4 layouts byte for byte (clone_build_14), and ``make signoff-eco2`` in a clean
+  clone of 97dd358 beside the locked folder gave SIGNOFF PASS with 32 checks passed and
+  record 22 of 22, not in release mode (signoff_clone14).
 - Mutant 91 of the control draw survives the sign-off's mutant check; its equivalence
   rests on the project's own proof.
 - The equivalence checker is still not seen to reject a wrong form of the 1.3 rule; the

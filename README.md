@@ -118,7 +118,10 @@ working build and from the whole sign-off run of the 1.4 configuration with `--r
 it (signoff_record14), whose figures stand in runs/signoff.csv; every other figure of the
 timing, power and drop equals 1.3's, since the patch touches only the ring clock's paths,
 whose slack is nanoseconds. A clean clone of b243e90 rebuilt the 1.2, 1.3 and 1.4 layouts byte for
-byte in 27 minutes (clone_build_14). Each run is a row of runs/runs.csv, and runs/eco2.rst gives the
+byte in 27 minutes (clone_build_14), and `make signoff-eco2` in a clean clone of 97dd358
+beside the locked folder, not in release mode, built them again and gave SIGNOFF PASS for
+the 1.4 configuration with 32 checks passed and record 22 of 22 (signoff_clone14, 1 h 30
+min). Each run is a row of runs/runs.csv, and runs/eco2.rst gives the
 patch, the layout tries, the frozen table and a table of 1.3 against 1.4. The layout
 picture with the patch marked is runs/layout_eco2.png. For the die, 1.4 changes what the
 ring returns around a core reset and nothing at the pins (doc/integration.rst, Register
