@@ -159,6 +159,18 @@ runs/signoff.csv). The frozen check's lines::
             note: netlist: frozen.except allows 4 changes
     figures: cells_added=2 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=8
 
+Lines of the two whole runs (signoff_record14 in the working build, signoff_clone14 from
+a clean clone)::
+
+    PASS  mutants      2 of 2 items passed
+            note: survivor 91 (control): rtr_switch_alloc.sv:267: u_config.reset_n stuck at 1 in '!reset_n', in the logic of u_switch_alloc.aged
+    PASS  clocks       16 of 16 items passed
+    PASS  goals        16 of 16 items passed
+    SIGNOFF PASS trunkfish_rtr_eco2: 31 passed; not applicable: antenna, levels, record
+    ...
+    PASS  record       22 of 22 items passed
+    SIGNOFF PASS trunkfish_rtr_eco2: 32 passed; not applicable: antenna, levels
+
 .. list-table:: 1.3 against 1.4
    :header-rows: 1
 

@@ -170,8 +170,8 @@ byte for byte from a clean clone of 986917f and read every figure again (record 
 22). Each run is a row of runs/runs.csv, and runs/eco1.rst gives the patch,
 the layout runs, the loop's paths and a table of 1.2 against 1.3. The whole run without the
 pending row gave SIGNOFF PASS (signoff_pass13), and so did both release runs of
-`release_1_3`, made with no signoff/pending; the misses are listed in signoff/pending again
-after it (section Closed and open). Three mutants survive the testbench of
+`release_1_3`, made with no signoff/pending; the misses were listed in signoff/pending
+again after it, and the file is gone since the work of 1.4 (section Closed and open). Three mutants survive the testbench of
 the ECO configuration (runs/eco1.rst); one of them shows the ring node fault L9.
 
 Version 1.3 is the ECO layout built from commit 986917f, signed off by the release run
@@ -387,14 +387,19 @@ Open:
   targets of the design (they stay in the table above and in runs/power.rst), and the
   ring node fault L9 is closed by 1.4. No miss is open, no sign-off check and no bench
   item fails on 1.2, 1.3 or 1.4, and tb/pending is empty. The probe of L9 (`make
-  ring-abort-probe`) still fails on the frozen ring node of 1.0 to 1.3, as a listed miss
-  of those releases kept out of the bench and of CI.
+  ring-abort-probe`) still fails on the frozen ring node of 1.0 to 1.3 (a COORD write sent
+  2 ring cycles after the end of a 5-cycle core reset comes back with status 2 and takes
+  effect; ring_abort_probe), as does `test=ring_abort` on the 1.3 RTL (41 errors). They
+  are listed misses of those releases, whose RTL is frozen, kept out of the bench and of
+  CI, and not pending rows of 1.4, which carries the fix.
 - Checks with nothing to judge (N/A): `frozen` in the base configuration (it freezes
   nothing; the ECO configuration judges it, 11 of 11), `antenna` (ASAP7 has no antenna
   rules) and `levels` (no hardened block). The DRC deck ran on 71 of the die's 351
   windows, and the markers in rules that stock blocks also break were not judged: 70,526
-  in 12 rules on 1.2 (1.1: 72,190), 73,056 in 13 rules on 1.3 (release_1_3). The SRAMs
-  have no layout and were taken as their LEF pins. CI leaves out the layout checks of the
+  in 12 rules on 1.2 (1.1: 72,190), 73,056 in 13 rules on 1.3 (release_1_3) and on 1.4
+  (signoff_record14). In the 1.4 configuration `antenna` and `levels` are N/A as well,
+  and `record` was N/A in signoff_record14, which wrote the record, and passed 22 of 22
+  in signoff_clone14. The SRAMs have no layout and were taken as their LEF pins. CI leaves out the layout checks of the
   1.3 and 1.4 configurations, which run in `make signoff`.
 - The constraint audit takes most of a whole run (57 minutes in signoff_audit12, 70
   minutes in release_1_1, 2 hours 13 minutes in release_1_0), since it times each of the
