@@ -129,3 +129,4 @@ ci_clean_clone_22,28eb246,CI,,,,,,,,.ci/run from a clean clone with HOME empty: 
 lock_14,1593657,sign-off,,,,,,,,signoff lock LOCK PASS (0 of 12 locked files changed; no pending rows) and signoff run --only lock of the base 1.3 and 1.4 configurations beside the locked folder without signoff/pending: 3 of 3 and 2 of 2 and 2 of 2 passed
 patch_recheck_14,a92bdf9,ECO patch,,,,,,,,the 1.3 and 1.4 patch scripts run again with the SAT solver's command line taken from the make include: build/eco1/patch/edits.tcl and build/eco2/patch/edits.tcl equal byte for byte to the earlier ones (22 min at four threads)
 signoff_clone14,97dd358,sign-off,33.9,0,8.75,,0,10828,68887,make signoff-eco2 in a clean clone beside the locked folder with an empty build folder (1 h 30 min; exit 0; not release mode): ring node and allocator proofs with their self tests; 1.2 1.3 and 1.4 layouts built (1.4 final DEF equal to the working build's); eco2-checks pass; whole run of the 1.4 configuration SIGNOFF PASS with 32 passed (lock judged; frozen 17 of 17; goals 16 of 16; record 22 of 22; N/A antenna levels)
+ci_clean_clone_23,e0b4ddc,CI,,,,,,,,.ci/run from a clean clone with HOME empty after the SAT solver's command line moved into the make include: exit 0 in 8 min 27 s; ci-function ci-flow ci-eco1 and ci-eco2 pass; every FAIL line in the log is a self test's expected failure; lock N/A in the clone

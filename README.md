@@ -446,8 +446,8 @@ It then proves the timed 1.3 rule equal to the plain one and runs the 1.3 config
 lock, design and bench checks on the patched sources of 1.3, and proves the 1.4 ring node
 invariant (with its self test on the frozen node) and runs the 1.4 configuration's lock,
 design and bench checks on the sources of 1.4. CI (`.ci/run`) passed from a clean clone of
-commit 28eb246 with HOME empty in 8 min 14 s (exit 0, ci_clean_clone_22 in runs/runs.csv),
-as it had from b243e90 and 519288a (ci_clean_clone_21 and 20).
+commit e0b4ddc with HOME empty in 8 min 27 s (exit 0, ci_clean_clone_23 in runs/runs.csv),
+as it had from 28eb246 and b243e90 (ci_clean_clone_22 and 21).
 
 | target | what it does |
 |---|---|
