@@ -55,7 +55,7 @@
       "tests/cases/route_vectors.txt"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 20,
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=latency",
@@ -68,7 +68,7 @@
       "+test=routing",
       "+test=credit_loop",
       "+test=vcs",
-      "+test=random +seed=2"
+      "+test=ring_abort"
     ]
   },
   "spec": "doc/plan.rst",

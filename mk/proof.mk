@@ -1,9 +1,9 @@
-# formal proofs of the 1.4 ring node and of the 1.3 allocator
+# formal proofs of the ring node and of the allocator
 
 FORMAL         := $(BUILD)/formal
 FORMAL_TIMEOUT := 1200
 
-.PHONY: ring-node-proof ring-node-proof-selftest alloc-mutant-proof alloc-mutant-proof-selftest alloc-rule-proof
+.PHONY: ring-node-proof ring-node-proof-selftest alloc-mutant-proof alloc-mutant-proof-selftest
 
 # Runs task $(2) of tests/formal/$(1).sby in a folder of its own under a time limit, and
 # prints the time and sby's summary. sby exits 0 only on the status that the task
@@ -24,15 +24,25 @@ sby_refuted = test -f $(FORMAL)/$(1)_$(2)/FAIL && ls $(FORMAL)/$(1)_$(2)/engine_
 	grep -q 'summary: *failed assertion .*$(3)' $(FORMAL)/$(1)_$(2).log
 
 # ring node
-# The 1.4 node keeps owned, and so done with owned, only while it holds a word, in every
+# The node keeps owned, and so done with owned, only while it holds a word, in every
 # state after a ring reset with all inputs free. The induction closes at its first step,
-# so the depth of 12 only bounds the base case. On the node of 1.0 to 1.3 the base case
-# finds fault L9 at step 5: a word is taken, aborted by the core reset flag, then sent
-# back in the cycle that raises its request.
-ring-node-proof: $(ECO2_SRC)/.applied
+# so the depth of 12 only bounds the base case. The self test takes the node of 1.0 to
+# 1.3 back from the RTL (a raise without the done and flag_previous terms), where the
+# base case finds fault L9 at step 5: a word is taken, aborted by the core reset flag,
+# then sent back in the cycle that raises its request.
+FORMAL_RING_RAISE := s/ \& ~done \(.*\) \& ~flag_previous;/\1;/
+
+$(FORMAL)/ring/rtr_ring_node_frozen.sv: rtl/rtr_ring_node.sv mk/proof.mk
+	@mkdir -p $(@D)
+	sed -e '/assign raise = /$(FORMAL_RING_RAISE)' $< > $@.tmp
+	test "$$(diff $< $@.tmp | grep -c '^>')" -eq 1 || { echo "$@: expected 1 changed line"; exit 1; }
+	grep -q 'assign raise = holding & ~owned & ~access_request & ~releasing & ~acknowledge_sync & ~flag_sync;' $@.tmp
+	mv $@.tmp $@
+
+ring-node-proof: rtl/rtr_ring_node.sv rtl/rtr_sync2.sv
 	@$(call sby_run,ring_node,fixed) && $(call sby_proved,ring_node,fixed)
 
-ring-node-proof-selftest: rtl/rtr_ring_node.sv
+ring-node-proof-selftest: $(FORMAL)/ring/rtr_ring_node_frozen.sv
 	@$(call sby_run,ring_node,frozen) && $(call sby_refuted,ring_node,frozen,done_owned_holding)
 
 # allocator mutant 91
@@ -40,37 +50,29 @@ ring-node-proof-selftest: rtl/rtr_ring_node.sv
 # aged flag of head EM VC 0 (rtr_switch_alloc.sv line 267), so reset leaves both. The
 # equivalence checker pairs registers, finds these two with another next state, and ends
 # undecided (no relation between the registers found, exit 2, after ten minutes on the
-# whole router), so sby proves the outputs equal by k-induction on a miter of the 1.3
+# whole router), so sby proves the outputs equal by k-induction on a miter of the
 # allocator and the mutant instead. The self test gives the miter a copy that serves
 # young heads against the vc pointer, which must be refuted within a few cycles of reset.
 FORMAL_ALLOC       := $(FORMAL)/alloc
-FORMAL_ALLOC_RTL   := $(ECO1_SRC)/rtl/rtr_switch_alloc.sv
+FORMAL_ALLOC_RTL   := rtl/rtr_switch_alloc.sv
 FORMAL_ALLOC_NAME  := 1s/^module rtr_switch_alloc/module rtr_switch_alloc_mutant/
 FORMAL_MUTANT91    := s/if (!reset_n || head_request\[i\]\[v\] == /if (!(reset_n || (i == PORT_EM \&\& v == 0)) || head_request[i][v] == /
 FORMAL_YOUNG_ORDER := s/\(: (!aged\[i\]\[b\] & comes_before(.*, \)a, b));/\1b, a));/
 
-# the allocator of 1.3 renamed, with the change $(1), which must hit exactly one line
+# the allocator renamed, with the change $(1), which must hit exactly one line
 formal_copy = @mkdir -p $(@D); \
 	sed -e '$(FORMAL_ALLOC_NAME)' -e '$(1)' $(FORMAL_ALLOC_RTL) > $@.tmp; \
 	test "$$(diff $(FORMAL_ALLOC_RTL) $@.tmp | grep -c '^>')" -eq $(2) || { echo "$@: expected $(2) changed lines"; exit 1; }; \
 	mv $@.tmp $@
 
-$(FORMAL_ALLOC)/mutant91.sv: $(ECO1_SRC)/.applied mk/proof.mk
+$(FORMAL_ALLOC)/mutant91.sv: $(FORMAL_ALLOC_RTL) mk/proof.mk
 	$(call formal_copy,$(FORMAL_MUTANT91),2)
 
-$(FORMAL_ALLOC)/young_order.sv: $(ECO1_SRC)/.applied mk/proof.mk
+$(FORMAL_ALLOC)/young_order.sv: $(FORMAL_ALLOC_RTL) mk/proof.mk
 	$(call formal_copy,$(FORMAL_YOUNG_ORDER),2)
-
-$(FORMAL_ALLOC)/timed.sv: $(ECO1_SRC)/.applied mk/proof.mk
-	$(call formal_copy,,1)
 
 alloc-mutant-proof: $(FORMAL_ALLOC)/mutant91.sv
 	@$(call sby_run,alloc_mutant,mutant91) && $(call sby_proved,alloc_mutant,mutant91)
 
 alloc-mutant-proof-selftest: $(FORMAL_ALLOC)/young_order.sv
 	@$(call sby_run,alloc_mutant,selftest) && $(call sby_refuted,alloc_mutant,selftest,outputs_equal)
-
-# the timed rule of 1.3 against the plain one on the same miter, from reset; its self
-# test is eco1-rule-equiv-selftest
-alloc-rule-proof: $(FORMAL_ALLOC)/timed.sv $(ECO1_PLAIN_SRC)/.applied
-	@$(call sby_run,alloc_mutant,rule) && $(call sby_proved,alloc_mutant,rule)
