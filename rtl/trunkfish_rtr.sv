@@ -172,6 +172,14 @@ module trunkfish_rtr #(
   logic [NUM_PORTS-1:0] credit_over;
 
   // route constants
+  logic [COORD_WIDTH-1:0] next_x_plus1;
+  logic [COORD_WIDTH-1:0] next_x_minus1;
+  logic [COORD_WIDTH-1:0] next_x_plus2;
+  logic [COORD_WIDTH-1:0] next_x_minus2;
+  logic [COORD_WIDTH-1:0] next_y_plus1;
+  logic [COORD_WIDTH-1:0] next_y_minus1;
+  logic [COORD_WIDTH-1:0] centre_x;
+  logic [COORD_WIDTH-1:0] centre_y;
   logic [COORD_WIDTH-1:0] x_plus1;
   logic [COORD_WIDTH-1:0] x_minus1;
   logic [COORD_WIDTH-1:0] x_plus2;
@@ -291,43 +299,53 @@ module trunkfish_rtr #(
   );
 
   // route constants
-  // Two register stages take the neighbour coordinates and their thresholds off the flit
-  // paths. They follow a configuration write two cycles later.
+  // Every constant is registered once from the configuration registers, so that all of them
+  // change at the same edge after a COORD or SIZE write. A route or VC computed in any cycle
+  // then uses either the old or the new position, never parts of both.
+  assign next_x_plus1 = coord_plus1(own_x, size_x_m1);
+  assign next_x_minus1 = coord_minus1(own_x, size_x_m1);
+  assign next_x_plus2 = coord_plus1(next_x_plus1, size_x_m1);
+  assign next_x_minus2 = coord_minus1(next_x_minus1, size_x_m1);
+  assign next_y_plus1 = coord_plus1(own_y, size_y_m1);
+  assign next_y_minus1 = coord_minus1(own_y, size_y_m1);
+
   always_ff @(posedge clk) begin
-    x_plus1 <= coord_plus1(own_x, size_x_m1);
-    x_minus1 <= coord_minus1(own_x, size_x_m1);
-    x_plus2 <= coord_plus1(coord_plus1(own_x, size_x_m1), size_x_m1);
-    x_minus2 <= coord_minus1(coord_minus1(own_x, size_x_m1), size_x_m1);
-    y_plus1 <= coord_plus1(own_y, size_y_m1);
-    y_minus1 <= coord_minus1(own_y, size_y_m1);
+    centre_x <= own_x;
+    centre_y <= own_y;
+    x_size_odd <= !size_x_m1[0];
+    x_plus1 <= next_x_plus1;
+    x_minus1 <= next_x_minus1;
+    x_plus2 <= next_x_plus2;
+    x_minus2 <= next_x_minus2;
+    y_plus1 <= next_y_plus1;
+    y_minus1 <= next_y_minus1;
   end
 
   always_ff @(posedge clk) begin
-    wrap[PORT_XP] <= x_plus1 < own_x;
-    wrap[PORT_XM] <= x_minus1 > own_x;
-    wrap[PORT_YP] <= y_plus1 < own_y;
-    wrap[PORT_YM] <= y_minus1 > own_y;
-    wrap[PORT_EP] <= x_plus2 < own_x;
-    wrap[PORT_EM] <= x_minus2 > own_x;
+    wrap[PORT_XP] <= next_x_plus1 < own_x;
+    wrap[PORT_XM] <= next_x_minus1 > own_x;
+    wrap[PORT_YP] <= next_y_plus1 < own_y;
+    wrap[PORT_YM] <= next_y_minus1 > own_y;
+    wrap[PORT_EP] <= next_x_plus2 < own_x;
+    wrap[PORT_EM] <= next_x_minus2 > own_x;
     x_thresholds[X_OWN] <= centre_thresholds(own_x, size_x_m1);
-    x_thresholds[X_PLUS1] <= centre_thresholds(x_plus1, size_x_m1);
-    x_thresholds[X_MINUS1] <= centre_thresholds(x_minus1, size_x_m1);
-    x_thresholds[X_PLUS2] <= centre_thresholds(x_plus2, size_x_m1);
-    x_thresholds[X_MINUS2] <= centre_thresholds(x_minus2, size_x_m1);
+    x_thresholds[X_PLUS1] <= centre_thresholds(next_x_plus1, size_x_m1);
+    x_thresholds[X_MINUS1] <= centre_thresholds(next_x_minus1, size_x_m1);
+    x_thresholds[X_PLUS2] <= centre_thresholds(next_x_plus2, size_x_m1);
+    x_thresholds[X_MINUS2] <= centre_thresholds(next_x_minus2, size_x_m1);
     y_thresholds[Y_OWN] <= centre_thresholds(own_y, size_y_m1);
-    y_thresholds[Y_PLUS1] <= centre_thresholds(y_plus1, size_y_m1);
-    y_thresholds[Y_MINUS1] <= centre_thresholds(y_minus1, size_y_m1);
+    y_thresholds[Y_PLUS1] <= centre_thresholds(next_y_plus1, size_y_m1);
+    y_thresholds[Y_MINUS1] <= centre_thresholds(next_y_minus1, size_y_m1);
   end
 
-  assign x_centre[X_OWN] = {x_thresholds[X_OWN], own_x};
+  assign x_centre[X_OWN] = {x_thresholds[X_OWN], centre_x};
   assign x_centre[X_PLUS1] = {x_thresholds[X_PLUS1], x_plus1};
   assign x_centre[X_MINUS1] = {x_thresholds[X_MINUS1], x_minus1};
   assign x_centre[X_PLUS2] = {x_thresholds[X_PLUS2], x_plus2};
   assign x_centre[X_MINUS2] = {x_thresholds[X_MINUS2], x_minus2};
-  assign y_centre[Y_OWN] = {y_thresholds[Y_OWN], own_y};
+  assign y_centre[Y_OWN] = {y_thresholds[Y_OWN], centre_y};
   assign y_centre[Y_PLUS1] = {y_thresholds[Y_PLUS1], y_plus1};
   assign y_centre[Y_MINUS1] = {y_thresholds[Y_MINUS1], y_minus1};
-  assign x_size_odd = !size_x_m1[0];
 
   // network inputs
   rtr_input_port #(.NUM_VCS(NUM_VCS), .PORT(PORT_XP)) u_input_xp (
