@@ -7,9 +7,6 @@ create_clock -name ring_clk -period $shift_period [get_ports ring_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# scan chains shifting: the scan enable is held high for the whole mode
-set_case_analysis 1 [get_ports scan_en]
-
 # port electrical
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -27,7 +24,9 @@ set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 set port_budget [expr {0.4 * $shift_period}]
 
-# core ports: links, credits, local port, core reset and chains 0 to 14
+# core ports: links, credits, local port, core reset, scan enable and chains 0 to 14
+# scan_en is left free here, so that its tree is timed to every scan flop and clock gate
+# test enable as it switches between shift and capture.
 set core_inputs [get_ports {rx_* inj_* crd_in_* rst_n scan_en}]
 set core_outputs [get_ports {tx_* ej_* crd_out_*}]
 for {set chain 0} {$chain < 15} {incr chain} {

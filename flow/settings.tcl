@@ -98,8 +98,8 @@ proc read_constraints {sdc} {
 
 # The functional constraints hold scan_en at 0. From the clock tree on it is left
 # free, so that the shift paths from each flop to the next one's scan input get
-# hold repair and scan_en is buffered as a signal. Its setup is left to the shift
-# mode and its 10 ns period, since in functional mode it never switches.
+# hold repair and scan_en is buffered as a signal. Its setup at the core clock is
+# false, because it switches only in test, where the shift mode times it at 10 ns.
 proc read_flow_constraints {sdc} {
   read_constraints $sdc
   unset_case_analysis [get_ports scan_en]
