@@ -54,12 +54,12 @@ reason = "the ring node's request and the core's acknowledge, and the core reset
 scheme = "qualified"
 from = ["u_config.access_read_data", "u_config.access_status"]
 to = ["u_ring_node.word_data", "u_ring_node.word_status"]
-reason = "read data and status are written before the acknowledge rises and held while it is up; the node takes them when its synchronized acknowledge rises"
+reason = "the core loads read data and status at the edge at which it raises the acknowledge and holds them while it is up; the node reads them only after its two-stage synchronizer has taken the acknowledge"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.access_address", "u_ring_node.access_write", "u_ring_node.access_write_data"]
-reason = "address, write flag and data are loaded before the request rises and held while it is up; the core uses them when its synchronized request rises"
+reason = "the node loads address, write flag and data at the edge at which it raises the request and holds them while it is up; the core reads them only after its two-stage synchronizer has taken the request"
 
 # the bump sources are generated into signoff/trunkfish_rtr.bumps.toml
 [power]
