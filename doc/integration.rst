@@ -249,7 +249,7 @@ specification, section Restart).
    * - cycle
      - at the pins
    * - *a* to *b*
-     - ``rst_n`` is 0
+     - ``rst_n`` is sampled 0 at edges *a* to *b*
    * - *b* + 2
      - first cycle after the reset. Every valid output is 0 and every restart output 1.
        Flits arriving now are discarded and credits ignored.

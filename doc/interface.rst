@@ -458,8 +458,9 @@ taken in three classes, highest first:
 
 Among aged requests, the first waiting input (see Age guard) goes first. Otherwise, and
 among bypass and other buffered requests, the output's pointer picks the first requesting
-input at or after it, in port index order, and then moves to the input after the winner.
-The pointers, the aged pointers included, reset to VC 0 and to input 0.
+input at or after it, in port index order. The pointer moves to the input after the winner
+at every grant of the output, a grant to the first waiting input included. The pointers,
+the aged pointers included, reset to VC 0 and to input 0.
 
 At ``xp``, ``xm`` and ``lc`` no bypass competes, so the pointer alone picks among all
 requests and an aged request has no priority. The pointer already bounds the wait there
@@ -644,7 +645,7 @@ CONTROL.configured, and the input returns its first credit in the cycle after
    * - cycle
      - at the pins
    * - *a*
-     - ``rst_n`` is 0
+     - ``rst_n`` is sampled 0 at edge *a*
    * - *a* + 2
      - first cycle after the reset. Every valid output is 0 and every restart output 1.
        Flits arriving now are discarded and credits ignored.
@@ -772,8 +773,9 @@ with status 1.
 
 *p* is the port index 0 to 6. The error counters saturate at 0xFFFF, and a write sets
 their value. A register written at edge *w* reads its new value from cycle *w*. Software
-writes COORD and SIZE only while CONTROL.configured is 0. Written at any other time,
-they take effect within 4 cycles, and routes computed meanwhile may use either value.
+writes COORD and SIZE only while CONTROL.configured is 0. A write of COORD or SIZE takes
+effect within 4 cycles, and each route and VC computed meanwhile is that of the old or of
+the new value.
 
 Resets
 ------
@@ -812,6 +814,8 @@ Ring reset
   ``ring_out_valid`` is 0. A handshake in progress runs to its end, so a write whose
   request was up may take effect. The master sees no word come back and may retry.
 * Flits, credits, configuration and counters are not affected.
+* The node's view of the core reset flag is not reset, so a word taken after a ring reset
+  is handled by the table of Ring words around a reset.
 
 When ``ring_rst_n`` is sampled low at ring edges *p* to *q*, the node is reset at edges
 *p* + 2 to *q* + 2. A word that it has sent by edge *p* + 1 comes back normally. A word on

@@ -575,7 +575,7 @@ Errors
    * - route 7, U-turn, unused VC code
      - DROP_BAD of the input
      - returned
-   * - credit that would exceed 63, or for an unused VC code
+   * - credit that would exceed 63
      - CREDIT_OVER of the output
      - ignored
 
