@@ -30,7 +30,7 @@ sby_refuted = test -f $(FORMAL)/$(1)_$(2)/FAIL && ls $(FORMAL)/$(1)_$(2)/engine_
 # 1.3 back from the RTL (a raise without the done and flag_previous terms), where the
 # base case finds fault L9 at step 5: a word is taken, aborted by the core reset flag,
 # then sent back in the cycle that raises its request.
-FORMAL_RING_RAISE := s/ \& ~done \(.*\) \& ~flag_previous;/\1;/
+FORMAL_RING_RAISE := s/ \& ~done\(.*\) \& ~flag_previous;/\1;/
 
 $(FORMAL)/ring/rtr_ring_node_frozen.sv: rtl/rtr_ring_node.sv mk/proof.mk
 	@mkdir -p $(@D)
