@@ -220,7 +220,9 @@ setup and 8 ps for hold on both clocks in both modes.
      - 4,000 ps
      - 4,000 ps
 
-In ``func`` ``scan_en`` is held at 0. The paths between the two clocks are bounded to
+In ``func`` ``scan_en`` is held at 0. In ``shift`` it is free and timed with its 4,000 ps
+budget to every scan flip-flop and clock gate test enable, as it switches between shift
+and capture. The paths between the two clocks are bounded to
 one ``clk`` period in ``func`` and one shift period in ``shift``, without a hold
 relation.
 

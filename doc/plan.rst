@@ -45,8 +45,8 @@ Clocks, modes and corners
      - functional mode
      - ``scan_en`` = 0
    * - ``shift``
-     - scan shift mode
-     - ``scan_en`` = 1, both clocks at 100 MHz
+     - scan test mode, shift and capture
+     - ``scan_en`` switching, both clocks at 100 MHz
    * - SS, TT, FF
      - corners
      - setup at SS (0.63 V, 100 C), hold at SS and FF, power and IR drop at TT

@@ -64,7 +64,10 @@ some 860 small inverters, 1.3 ns deep, with slews up to 340 ps. The clock tree s
 takes that network out, joins all 16,052 scan enable pins to the port's net and has
 the repair build a new tree (448 buffers, about 400 ps). From the tree on the flow
 leaves ``scan_en`` free, so that the scan shift paths get hold repair, and false-paths
-its setup, which the shift mode times against 10 ns.
+its setup at the core clock. The shift mode of this layout held ``scan_en`` at 1 by case
+analysis, so sign-off timed no path from it in either mode. Release 1.5 leaves it free
+in the shift mode and times it against 10 ns (Release 1.5 of trunkfish_rtr, section Scan
+enable).
 
 Ports
 -----
