@@ -3,8 +3,9 @@ trunkfish_rtr design review
 
 The plan was reviewed twice by working concrete cases through it. Rows R1 to R14 come
 from the first review and S1 to S6 from the second, and the plan was changed for each of
-them. Rows L1 to L9 are faults that the protocol models, the testbench, the mutant runs and
-the layout runs found later, each of which changed the plan or the specification or stays listed as a
+them. Rows L1 to L11 are faults that the protocol models, the testbench, the mutant runs,
+the layout runs and later readings of the RTL and constraints found, each of which changed
+the plan or the specification or stays listed as a
 weakness. The age guard of release 1.3, which closes L5, was reviewed in the same way:
 rows T1 to T6 come from the review of its first version, which was then revised, and rows
 U1 onwards from the review of the revised rule.
@@ -256,10 +257,10 @@ configuration's draw, which proved 3 more equivalent.
        weakness.
      - a head whose credit is present one cycle in four, with another VC of its input
        streaming to its output and a competitor aged (``intermittent_credit``, in
-       ``test=latency`` of the patched testbench), held to the bound of 15 *N* - 5 = 55
+       ``test=latency``), held to the bound of 15 *N* - 5 = 55
        cycles with *N* = 4 and expected at 12
-     - ``make eco1-bench``, yes: 12 cycles. On the frozen RTL the head is not granted in
-       400 cycles (``make eco1-bench-frozen``, runs/eco1.rst). ``make model``
+     - ``make bench``, yes: 12 cycles. On the RTL of 1.0 to 1.2 the head is not granted
+       in 400 cycles (Functional ECO of release 1.3). ``make model``
        (``input_pipeline_credit_pattern`` fails on the 1.2 rule, the
        ``input_pipeline_revised_*`` targets pass on the 1.3 rule), yes.
    * - L6
@@ -309,17 +310,48 @@ configuration's draw, which proved 3 more equivalent.
        the pins, each status 2 write read back with no effect and the next word checked
        to get its own status and data, and a bounded proof that ``done`` with ``owned``
        implies ``holding`` (``make ring-node-proof``)
-     - ``make eco2-bench``, yes: ``test=ring_abort`` passes on the 1.4 RTL (14 words of
-       each kind first held in *f* - 1) and fails on the 1.3 RTL (``make
-       eco2-bench-eco1``) with 13 status 2 writes in effect, 14 reads after such a write
+     - ``make bench``, yes: ``test=ring_abort`` passes on the RTL (14 words of
+       each kind first held in *f* - 1) and failed on the 1.3 RTL (ECO of release 1.4) with 13 status 2 writes in effect, 14 reads after such a write
        given its stale data and 14 writes after an aborted read not carried out, before it
        stops at 41 errors. ``make ring-node-proof`` proves by k-induction that
        ``owned``, and so ``done`` with ``owned``, implies ``holding`` on the 1.4 node, and
        ``make ring-node-proof-selftest`` finds the counterexample on the frozen node at
-       step 5 (Formal proofs of trunkfish_rtr). The probe that preceded the run (``make ring-abort-probe``,
-       tests/ring_abort_probe.patch) stops on the frozen node at a write sent 2 ring
+       step 5 (Formal proofs of trunkfish_rtr). The probe that preceded the run (tests/ring_abort_probe.patch,
+       run at commit 6f38da3) stops on the frozen node at a write sent 2 ring
        cycles after the end of a 5-cycle reset that came back with status 2 and took
        effect.
+   * - L10
+     - Route constants after a COORD or SIZE write: at (29,23) of a 31 x 32 torus with
+       flits held at ``em`` and COORD written to (6,14) at edge *w*, the own coordinate
+       and the x size's odd bit were new from *w*, the neighbour coordinates from *w* + 1
+       and the wrap bits and thresholds from *w* + 2. A flit for (18,4) granted in *w* + 1
+       left on VC 1, where both positions give VC 0, and a flit for x = 22 granted in *w*
+       left with route ``ep``, where both give ``xm``, so the neighbour dropped it as a
+       U-turn. Releases 1.0 to 1.4.
+     - high
+     - Release 1.5 registers every route constant once from COORD and SIZE, so all of
+       them change at the edge after the write. The interface document, section Register
+       map, says that each route and VC computed within the 4 cycles is that of the old
+       or of the new value.
+     - ``test=coord_write``: flits held at all six network outputs, 7 COORD and 4 SIZE
+       writes with CONTROL.configured at 0 and at 1, grants in every cycle from *w* - 2
+       to *w* + 4, each departing flit's VC and route judged against both positions
+     - ``make bench``, yes: passes on the RTL. ``make coord-write-probe`` puts the route
+       constants of 1.0 to 1.4 back on a copy, where the run fails with 12 VCs and 18
+       routes of neither position.
+   * - L11
+     - ``scan_en`` timed in no mode: the functional constraints hold it at 0 and the
+       shift constraints held it at 1 by case analysis, so sign-off saw no path from the
+       port, and its 40% input delay constrained nothing. The arrival of the scan enable
+       tree at every scan flip-flop and clock gate test enable, and the clock gating checks
+       there, went unchecked in releases 1.0 to 1.4.
+     - medium
+     - The shift mode leaves ``scan_en`` free with its input delay of 40% of 10 ns, so
+       setup and hold from it are timed at SS, TT and FF as it switches between shift
+       and capture.
+     - slack and corners checks of sign-off in the ``shift`` mode
+     - Whole sign-off of the 1.5 layout (Release 1.5 of trunkfish_rtr, section Scan
+       enable).
    * - T1
      - First 1.3 rule, at ``lc``: input ``yp`` holds an aged VC 0 head and streams VC 1,
        ``ym`` streams VC 0, and the endpoint frees VC 0 one cycle in three. When ``yp``
@@ -331,7 +363,7 @@ configuration's draw, which proved 3 more equivalent.
        the plain outputs, as in 1.2 (W2).
      - the case at ``lc`` (``plain_output_wait`` in ``test=latency`` of the patched
        testbench), recorded as a figure with no bound
-     - ``make eco1-bench``, yes: ``plain_output_wait_cycles`` 400, the cap, on both rules.
+     - ``make bench``, yes: ``plain_output_wait_cycles`` 400, the cap, on both rules.
    * - T2
      - First 1.3 rule, at input ``xp``: its aged VC 0 is paused by LIMIT, VC 1 streams,
        and a lone flit on VC 3 is never granted (19,697 cycles), because the round
@@ -341,7 +373,7 @@ configuration's draw, which proved 3 more equivalent.
        come before young ones.
      - a lone flit on a third VC beside a paused aged VC and a streaming VC, at the pins
        in cycle 5 (``paused_aged_sibling``)
-     - ``make eco1-bench``, yes.
+     - ``make bench``, yes.
    * - T3
      - First 1.3 rule: while one VC of an input was aged, the input counted no refusals,
        so a head with a steady credit on another VC, behind a straight stream at its
@@ -350,7 +382,7 @@ configuration's draw, which proved 3 more equivalent.
      - Each head counts its own refusals.
      - a steady head beside a paused aged VC, against a straight stream, granted after
        four refusals (``paused_aged_sibling``, latency 9)
-     - ``make eco1-bench``, yes.
+     - ``make bench``, yes.
    * - T4
      - First 1.3 rule, at ``lc``: with one ejection VC paused, the pointer was held in
        front of the waiting input, and the inputs behind it were served in a fixed order
@@ -360,14 +392,14 @@ configuration's draw, which proved 3 more equivalent.
      - two inputs streaming to ``lc`` beside a paused ejection VC, served in turn
        (``paused_eject``), and the pointer moving past an aged head without credit
        (``round_robin_kept``)
-     - ``make eco1-bench``, yes.
+     - ``make bench``, yes.
    * - T5
      - First 1.3 rule: the table of requests that meet and the Input stage text gave
        different VCs for one state of an input.
      - medium
      - One statement: the VC pointer picks, among aged heads first.
      - aged heads of one input taken in the order of its VC pointer (``aged_heads_first``)
-     - ``make eco1-bench``, yes.
+     - ``make bench``, yes.
    * - T6
      - First 1.3 rule: the change lengthens the allocator loop. Before layout the worst
        path into a loop register went from -44.7 to -67.1 ps on ideal clocks, with the
@@ -387,7 +419,7 @@ configuration's draw, which proved 3 more equivalent.
      - The derivation counts those takeovers: 15 *N* - 5 cycles.
      - the intermittent-credit test held to 55 cycles; the search's trace replayed on the
        allocator
-     - ``make eco1-bench``, yes (12 cycles). The search and its replay ran in the review
+     - ``make bench``, yes (12 cycles). The search and its replay ran in the review
        and are not kept in the repository.
    * - U2
      - Revised rule, at ``yp``: an aged head of ``ym`` paused by LIMIT held the aged
@@ -399,7 +431,7 @@ configuration's draw, which proved 3 more equivalent.
        requests go by the output's pointer.
      - a paused aged head beside steady streams, with a victim head and lone flits of
        another input held to 14 cycles and to 5 (``paused_first_waiting``)
-     - ``make eco1-bench``, yes: up to 6 cycles; on the rule before, up to 157. The
+     - ``make bench``, yes: up to 6 cycles; on the rule before, up to 157. The
        review's case on the final RTL: granted after 4 cycles.
    * - U3
      - The aged check adds about two levels, not one, ahead of the VC choice: before
@@ -408,8 +440,8 @@ configuration's draw, which proved 3 more equivalent.
      - The RTL of 1.3 writes the input stage as a matrix arbiter whose order comes from
        registered state (aged flags, VC pointer), as deep as 1.2's round robin; the plain
        form stays as eco/rtl_plain.patch, which the reviews and the model read.
-     - proof that the two forms are equal (``make eco1-rule-equiv``), with a self test on
-       a wrong order (``make eco1-rule-equiv-selftest``); loop paths of the ECO layout at SS
+     - proof that the two forms are equal, with a self test on a wrong order (made on the
+       ECO of 1.3 at commit 6f38da3); loop paths of the ECO layout at SS
      - runs/eco1.rst, yes: EQUIVALENT by the equivalence checker, which ends undecided
        on a wrong order (inconclusive, exit 2); SymbiYosys refutes a wrong order on the
        allocator and proves the two forms equal there.
@@ -436,7 +468,7 @@ configuration's draw, which proved 3 more equivalent.
      - None in 1.3. An aged class there changes the specified order that the locked
        testbench checks (an aged request has no priority at these outputs).
      - ``plain_output_wait`` in ``test=latency``
-     - ``make eco1-bench``, yes: 400 cycles, the cap.
+     - ``make bench``, yes: 400 cycles, the cap.
    * - W3
      - The ECO layout of 1.3 missed SS setup in the allocator loop: -15.5 ps against the
        margin of +31.8 ps, with the placement of 1.2 held, because the patch reused
@@ -462,8 +494,8 @@ configuration's draw, which proved 3 more equivalent.
        register before the repairs put power 0.05 mW over its aim (eco1_port_try); the
        nearest leaf of any kind lay behind a clock gate and the ECO proof rejected it
        (eco1_port_gated).
-     - clocks check of the ECO configuration; ``make eco1-checks`` (proof of every state
-       point, clock pins included)
+     - clocks check of the ECO configuration and the proof of every state point of its
+       netlist, clock pins included (made at commit 6f38da3)
      - Proof passes (37,769 of 37,769). The whole run signoff_record13c on
        eco1_port_final passed every clocks item (port register skew 40.8 ps, limit
        45.45) and failed clocks only on its stale pending row, since removed. The run
@@ -677,7 +709,7 @@ come from that review.
        gives the ring chain as 160 and no chain figures for release 1.4.
      - low
      - The plan (Test and clock gating) gives the ring chain of 1.4 as 161 flip-flops.
-     - chain list of the 1.4 layout and the scan shift simulation of its netlist
-       (``make eco2-checks``)
+     - chain list of the 1.4 layout and the scan shift simulation of its netlist (made at
+       commit 6f38da3)
      - Yes. The chain list of the 1.4 layout holds 161 ring flip-flops, and the scan shift
        simulation passes through all 16 chains (16,048 flip-flops).

@@ -392,7 +392,7 @@ head waits without credit.
   arbiter over the requests with that order worked out ahead, as deep as the round robin
   of 1.2. Written plainly, as an aged check ahead of the VC choice, it took about two
   more levels in the allocator loop; the RTL of 1.3 is the matrix form, proved equal to
-  the plain one by the equivalence checker (``make eco1-rule-equiv``).
+  the plain one by the equivalence checker (Functional ECO of release 1.3).
 * An input waits at an output while one of its aged heads routes there. At ``yp``,
   ``ym``, ``ep`` and ``em`` the first waiting input at or after a separate aged pointer
   goes first among aged requests, and the aged pointer moves only when that input is
