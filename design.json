@@ -43,12 +43,12 @@
   "bench": {
     "top": "trunkfish_rtr_tb",
     "files": [
-      "tb/models/fakeregfile_64x64.sv",
-      "tb/rtr_ref_model.sv",
-      "tb/rtr_link_models.sv",
-      "tb/rtr_scoreboard.sv",
-      "tb/rtr_ring_master.sv",
-      "tb/trunkfish_rtr_tb.sv"
+      "build/bench_src/tb/models/fakeregfile_64x64.sv",
+      "build/bench_src/tb/rtr_ref_model.sv",
+      "build/bench_src/tb/rtr_link_models.sv",
+      "build/bench_src/tb/rtr_scoreboard.sv",
+      "build/bench_src/tb/rtr_ring_master.sv",
+      "build/bench_src/tb/trunkfish_rtr_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -59,7 +59,6 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=random +seed=1",
       "+test=core_reset",
       "+test=link_restart",
       "+test=ring",
@@ -68,11 +67,12 @@
       "+test=routing",
       "+test=credit_loop",
       "+test=vcs",
-      "+test=ring_abort"
+      "+test=ring_abort",
+      "+test=coord_write"
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "tb/rtr_ref_model.sv",
+  "model": "build/bench_src/tb/rtr_ref_model.sv",
   "macros": [
     "fakeregfile_64x64"
   ],

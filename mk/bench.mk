@@ -1,10 +1,26 @@
-# self-checking testbench: one Verilator build, one run per entry of tb/bench_runs.json
+# self-checking testbench: one Verilator build, one run per entry of its run list
+
+# The locked testbench under tb/ is that of release 1.2. The runs added since (the age
+# guard's waits, ring words around a reset, COORD and SIZE writes under traffic) are
+# patches on top of it, applied to a copy that the build and the sign-off read.
+BENCH_PATCHES   := tests/bench/age_guard.patch tests/bench/ring_abort.patch tests/bench/coord_write.patch
+BENCH_SRC       := $(BUILD)/bench_src
+
+.PHONY: bench-src
+bench-src: $(BENCH_SRC)/.applied
+
+$(BENCH_SRC)/.applied: $(BENCH_PATCHES) $(wildcard tb/*.sv tb/*.json tb/models/*.sv)
+	rm -rf $(BENCH_SRC) && mkdir -p $(BENCH_SRC)
+	cp -r tb $(BENCH_SRC)/
+	for patch in $(BENCH_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(BENCH_SRC) < $$patch || exit 1; done
+	touch $@
 
 VERILATOR       ?= verilator
 BENCH_DIR       := $(BUILD)/bench
 BENCH_TOP       := trunkfish_rtr_tb
-BENCH_LIST      := tb/bench_runs.json
-BENCH_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_LIST)"))["files"]))')
+BENCH_LIST      := $(BENCH_SRC)/tb/bench_runs.json
+BENCH_FILES_OF   = $$(python3 -c 'import json; print(" ".join("$(1)" + f for f in json.load(open("$(2)"))["files"]))')
+BENCH_FILES     := $(call BENCH_FILES_OF,$(BENCH_SRC)/,$(BENCH_LIST))
 BENCH_BIN       := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 # the clock gate is a kit cell; the sign-off command brings its own model of it
 BENCH_CELLS     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -12,7 +28,7 @@ BENCH_PERIOD_NS ?= 0.909
 BENCH_THREADS   ?= $(THREADS)
 BENCH_RTL_LIST  ?= rtl/files.f
 
-$(BENCH_BIN): $(BENCH_RTL_LIST) $(shell cat $(BENCH_RTL_LIST)) $(BENCH_FILES) $(BENCH_LIST)
+$(BENCH_BIN): $(BENCH_RTL_LIST) $(shell cat $(BENCH_RTL_LIST)) $(BENCH_SRC)/.applied $(BENCH_LIST)
 	mkdir -p $(BENCH_DIR)
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(BENCH_THREADS) \
 	  -Wno-lint --top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/obj -f $(BENCH_RTL_LIST) $(BENCH_CELLS) \

@@ -11,7 +11,7 @@ ci:
 	$(MAKE) -j2 ci-function ci-flow
 	$(MAKE) ring-node-proof ring-node-proof-selftest
 
-ci-function: lib
+ci-function: lib bench-src
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_ci
 
 ci-flow: lib audit-selftest
@@ -35,7 +35,7 @@ views:
 # the whole sign-off from a clean checkout: the proofs, every stage to GDS, the project's
 # own checks, the generated views, then the sign-off command (SIGNOFF_FLAGS=--release for
 # the release)
-signoff: lib audit-selftest
+signoff: lib audit-selftest bench-src
 	$(MAKE) ring-node-proof ring-node-proof-selftest
 	$(MAKE) alloc-mutant-proof alloc-mutant-proof-selftest
 	$(MAKE) gds

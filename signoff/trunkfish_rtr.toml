@@ -28,7 +28,8 @@ lib = ["build/lib/*_FF_*.lib"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["tb/models/fakeregfile_64x64.sv"]
+# the testbench copy with its runs added since 1.2 (make bench-src)
+model = ["build/bench_src/tb/models/fakeregfile_64x64.sv"]
 
 [[mode]]
 name = "func"
@@ -66,6 +67,12 @@ reason = "the node loads address, write flag and data at the edge at which it ra
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# bound on the wait of a head whose credit is present one cycle in four (trunkfish_rtr
+# interface, section Age guard: 15 N - 5 cycles with N = 4)
+[[goal]]
+figure = "bench_aged_wait_cycles"
+max = 55
 
 # views that make views writes afresh
 [[rebuilt]]

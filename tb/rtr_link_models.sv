@@ -224,11 +224,6 @@ package rtr_link_pkg;
     int occupied[8];
     int pending[8];
     int next_vc;
-
-    // a VC's credits may be held back, or returned only in cycles where cycle % period == phase
-    bit return_held[8];
-    int return_period[8];
-    int return_phase[8];
     bit router_restart_seen;
     bit router_restart_reg;
     bit credit_returned;
@@ -256,9 +251,6 @@ package rtr_link_pkg;
         shadow_avail[v] = 0;
         shadow_in_use[v] = 0;
         limit_high[v] = CREDIT_MAX;
-        return_held[v] = 0;
-        return_period[v] = 0;
-        return_phase[v] = 0;
       end
       forward_delay = 0;
       backward_delay = 0;
@@ -319,28 +311,6 @@ package rtr_link_pkg;
 
     function void limit_settled(int vc, int new_limit);
       limit_high[vc] = new_limit;
-    endfunction
-
-    function void hold_credits(int vc);
-      return_held[vc] = 1;
-    endfunction
-
-    // A VC on a pattern returns at most one credit in each of its slots, and takes the
-    // slot ahead of the other VCs, so that its credits reach the router on time.
-    function void credit_pattern(int vc, int period, int phase);
-      return_held[vc] = 0;
-      return_period[vc] = period;
-      return_phase[vc] = phase;
-    endfunction
-
-    function void release_credits(int vc);
-      credit_pattern(vc, 0, 0);
-    endfunction
-
-    function bit may_return(longint cycle, int vc);
-      if (return_held[vc])
-        return 0;
-      return return_period[vc] == 0 || cycle % return_period[vc] == return_phase[vc];
     endfunction
 
     // a misbehaving neighbour that returns credits it does not owe
@@ -474,22 +444,16 @@ package rtr_link_pkg;
         for (int v = 0; v < num_vcs; v++)
           pending[v] = depth[v] - occupied[v];
       end else if (!own_restart() && !stalled) begin
-        int chosen;
-        chosen = -1;
-        for (int v = 0; v < num_vcs; v++)
-          if (pending[v] > 0 && return_period[v] > 0 && may_return(cycle, v))
-            chosen = v;
-        for (int i = 0; i < num_vcs && chosen < 0; i++) begin
+        for (int i = 0; i < num_vcs; i++) begin
           int v;
           v = (next_vc + i) % num_vcs;
-          if (pending[v] > 0 && may_return(cycle, v))
-            chosen = v;
-        end
-        if (chosen >= 0) begin
-          pending[chosen]--;
-          beat.valid = 1;
-          beat.vc = chosen;
-          next_vc = (chosen + 1) % num_vcs;
+          if (pending[v] > 0) begin
+            pending[v]--;
+            beat.valid = 1;
+            beat.vc = v;
+            next_vc = (v + 1) % num_vcs;
+            break;
+          end
         end
       end
 

@@ -27,7 +27,6 @@ module rtr_ring_master (
   bit done = 0;
   bit timed_out = 0;
   bit abandoned = 0;
-  bit request_lost = 0;
   longint sent_cycle = 0;
   longint abandon_at = 0;
   ring_word_t reply_word;
@@ -100,13 +99,6 @@ module rtr_ring_master (
       busy = 1;
       sent_cycle = ring_cycle;
       abandon_at = 0;
-
-      // a word that must be lost is not waited for, so anything that comes back is unexpected
-      if (request_lost) begin
-        busy = 0;
-        abandoned = 1;
-        done = 1;
-      end
     end
   end
 
@@ -122,25 +114,11 @@ module rtr_ring_master (
     done = 0;
     timed_out = 0;
     abandoned = 0;
-    request_lost = 0;
     request = 1;
     wait (done);
     reply = reply_word;
     latency = int'(reply_cycle - sent_cycle);
     lost = timed_out || abandoned;
-  endtask
-
-  // one word that the node must lose; returns once it is sent
-  task automatic send_lost(input ring_word_t word, input longint not_before);
-    request_word = word;
-    request_not_before = not_before;
-    done = 0;
-    timed_out = 0;
-    abandoned = 0;
-    request_lost = 1;
-    request = 1;
-    wait (done);
-    request_lost = 0;
   endtask
 
 endmodule

@@ -1,40 +1,3 @@
-// clock edges at each macro port, by the port's enable
-package rtr_sram_activity_pkg;
-
-  string names[$];
-  int unsigned read_edges[$];
-  int unsigned write_edges[$];
-  int unsigned idle_read_edges[$];
-  int unsigned idle_write_edges[$];
-
-  function automatic int add(string name);
-    names.push_back(name);
-    read_edges.push_back(0);
-    write_edges.push_back(0);
-    idle_read_edges.push_back(0);
-    idle_write_edges.push_back(0);
-    return names.size() - 1;
-  endfunction
-
-  function automatic void clear();
-    foreach (names[i]) begin
-      read_edges[i] = 0;
-      write_edges[i] = 0;
-      idle_read_edges[i] = 0;
-      idle_write_edges[i] = 0;
-    end
-  endfunction
-
-  function automatic int unsigned idle_total();
-    int unsigned total;
-    total = 0;
-    foreach (names[i])
-      total += idle_read_edges[i] + idle_write_edges[i];
-    return total;
-  endfunction
-
-endpackage
-
 module fakeregfile_64x64 (
   input  logic        rclk,
   input  logic        wclk,
@@ -48,24 +11,6 @@ module fakeregfile_64x64 (
 );
 
   logic [63:0] memory [64];
-  int activity;
-
-  initial activity = rtr_sram_activity_pkg::add($sformatf("%m"));
-
-  // edges for the testbench
-  always @(posedge wclk) begin
-    if (wen_in === 1'b1)
-      rtr_sram_activity_pkg::write_edges[activity]++;
-    else
-      rtr_sram_activity_pkg::idle_write_edges[activity]++;
-  end
-
-  always @(posedge rclk) begin
-    if (ren_in === 1'b1)
-      rtr_sram_activity_pkg::read_edges[activity]++;
-    else
-      rtr_sram_activity_pkg::idle_read_edges[activity]++;
-  end
 
   // write port
   always @(posedge wclk) begin
