@@ -595,8 +595,7 @@ the plan and the fix, and rows N1 to N6 come from that review.
        the access is carried out when its request went up at edge *p* + 2 or earlier, and
        that the request goes up at edge *f* + 2 at the earliest after a core reset.
      - a write at each ring cycle from *p* - 1 to *p* + 8, with the register read in
-       cycle *q* + 2
-     - ``test=ring_abort``: ring resets of 8 ring cycles (*q* = *p* + 7), each with one
+       cycle *q* + 2. ``test=ring_abort``: ring resets of 8 ring cycles (*q* = *p* + 7), each with one
        write of COORD in a ring cycle from *p* - 1 to *p* + 8 and COORD read in *q* + 2.
        The idle node takes a word in ring cycle *r* at edge *r* + 1 and raises its
        request at edge *r* + 2, so the text decides every offset. The writes in *p* - 1
@@ -713,3 +712,71 @@ come from that review.
        commit 6f38da3)
      - Yes. The chain list of the 1.4 layout holds 161 ring flip-flops, and the scan shift
        simulation passes through all 16 chains (16,048 flip-flops).
+
+The change that registers every route constant once from COORD and SIZE, so that the own
+coordinate, the odd X size bit, the neighbour coordinates, the wrap bits and the thresholds
+all change at the edge after a write, was reviewed in the same way, given the requirements,
+the plan and the change, and rows V1 and V2 come from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 22 18 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - exists
+   * - V1
+     - The interface document (Register map) gives the bound of 4 cycles and allows either
+       value only for a COORD or SIZE write made while CONTROL.configured is 1, and only for
+       routes. Software writes them while it is 0, when the flits that the router holds
+       still leave, so the document gives no VC and no next route for those flits. The RTL
+       takes the VC from the position in force in the grant cycle and the next route from
+       the cycle after, so a flit granted in the cycle of the write edge *w* leaves with the
+       old VC and the new route. From (0, 0) to (7, 7) of an 8 by 8 torus, a flit from
+       ``xm`` on VC 1 for (1, 5), granted at ``xp`` in cycle *w*, left on VC 0 (the new
+       position gives 1) with route ``xp`` (the old position gives ``ym``).
+     - low
+     - None in the RTL, because each of the two belongs to one position, as the
+       requirement asks. The interface document (Register map) gives the rule for every
+       write of COORD or SIZE, whatever CONTROL.configured holds, for the VC as well as
+       the route, and says that a flit granted in the cycle of the write edge can pair the
+       old VC with the new route.
+     - flits held on every input for want of credit, CONTROL.configured cleared, then
+       COORD or SIZE written, with one credit per VC at every output so that each output
+       grants in every cycle from *w* - 2 to *w* + 4, and every VC and next route checked
+       against both positions
+     - Scratch run of the router, not kept in the repository. 2,691 runs over 23 pairs of
+       positions (sizes 1 to 9, 63 and 64, coordinates at 0 and at size - 1, SIZE writes
+       that change the parity, a wrap bit and the thresholds) gave 69,561 flits, each with
+       the VC and the next route of the old or the new position. The 2,008 flits that
+       paired the old VC with the new route were all granted in cycle *w*. On the RTL
+       before the change the same runs gave 1,731 flits outside both positions, granted in
+       cycles *w* - 1 to *w* + 1. ``test=coord_write`` of ``make bench``, yes, judges the
+       VC and the route of every held flit against both positions.
+   * - V2
+     - A router that moves changes both COORD and SIZE, by two ring accesses (77 core
+       cycles apart in the scratch run, with the master next to the node). Between the two
+       write edges every route and VC comes from the new COORD with the old SIZE, which is
+       neither position, and neither document says so. From *x* = 1 of *SX* = 8 to *x* = 2
+       of *SX* = 5 (*SY* = 1), with COORD written first, three held flits from ``xm`` for
+       *x* = 0, granted at ``xp`` 26 to 30 cycles after the COORD write, left with route
+       ``xm`` where the old position gives ``em`` and the new one ``ep``. The neighbour
+       drops each of them as a U-turn and counts it in DROP_BAD. When *x* grows and *y*
+       shrinks (*x* from 1 of 2 to 5 of 8, *y* from 5 of 8 to 1 of 2), either order of the
+       writes leaves one coordinate outside the torus until the second write, where routes
+       are not specified.
+     - medium
+     - None in the RTL. Each write must take effect within 4 cycles and COORD and SIZE are
+       two registers, so the position in between cannot be avoided without a change of the
+       register map. The interface document (Register map) states the mixed position
+       between the two writes, that a held flit can then be dropped at its neighbour as a
+       U-turn, and that software which changes both lets the held flits leave first. The
+       comment on the route constants in the RTL speaks of one cycle's COORD and SIZE.
+     - COORD and then SIZE written after CONTROL.configured is cleared, with the credits
+       given between the two write edges
+     - No run in the repository. The scratch run that found the case was not kept (write
+       edges in cycles 559 and 636, the three flits above left with route ``xm``), and
+       ``test=coord_write`` writes COORD or SIZE, never both in one move.

@@ -775,7 +775,12 @@ with status 1.
 their value. A register written at edge *w* reads its new value from cycle *w*. Software
 writes COORD and SIZE only while CONTROL.configured is 0. A write of COORD or SIZE takes
 effect within 4 cycles, and each route and VC computed meanwhile is that of the old or of
-the new value.
+the new value. The VC is taken in the grant cycle and the route in the cycle after, so a
+flit granted in the cycle of the write edge can leave with the old VC and the new route.
+Between a write of COORD and a write of SIZE, routes and VCs use the new value of the
+first and the old value of the second, which can be neither position, so a flit that
+leaves then can reach its neighbour as a U-turn and be dropped there (DROP_BAD). Software
+that changes both therefore lets the held flits leave before the writes.
 
 Resets
 ------

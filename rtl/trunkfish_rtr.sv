@@ -301,7 +301,7 @@ module trunkfish_rtr #(
   // route constants
   // Every constant is registered once from the configuration registers, so that all of them
   // change at the same edge after a COORD or SIZE write. A route or VC computed in any cycle
-  // then uses either the old or the new position, never parts of both.
+  // then uses COORD and SIZE as they stood in one cycle, never parts of two.
   assign next_x_plus1 = coord_plus1(own_x, size_x_m1);
   assign next_x_minus1 = coord_minus1(own_x, size_x_m1);
   assign next_x_plus2 = coord_plus1(next_x_plus1, size_x_m1);
