@@ -81,8 +81,10 @@ layout-picture: $(LAYOUT)/2_place.odb
 
 ALL_TARGETS += layout-check
 
-# routed layout picture, without the supply mesh
+# routed layout picture, without the supply mesh (runs/layout_route.png is that of 1.0)
+ROUTE_PICTURE ?= runs/layout_1_5.png
+
 .PHONY: layout-picture-route
 layout-picture-route: $(LAYOUT)/final.odb
 	python3 scripts/layout_picture.py --viewer "$(PICTURE)" --def $(LAYOUT)/final.def --routing \
-	  --resolution 0.4 --output runs/layout_route.png
+	  --resolution 0.4 --output $(ROUTE_PICTURE)
