@@ -134,12 +134,12 @@ difference.
 
 From release 1.2 on, the input flit registers are clocked one buffer level ahead of the
 tree, to give their hold from the ports what the derates on their clock path take. The
-input registers (those that an input port reaches) then arrive 25.7 ps before the mean of
-all register clock pins at SS, 17.5 ps before it at TT and 13.5 ps before it at FF, and
-the earliest of them 42.0 ps before it at SS, within the port register limit of
+input registers (those that an input port reaches) then arrive 15.8 ps before the mean of
+all register clock pins at SS, 10.1 ps before it at TT and 7.4 ps before it at FF, and
+the earliest of them 28.6 ps before it at SS, within the port register limit of
 45.45 ps. The port budgets still count from that mean, since the constraints are those
 of release 1.0, so the die times the router's inputs as before. The SRAM write clocks
-arrive ahead of the input registers that feed them (the earliest at 124.1 ps at SS).
+arrive ahead of the input registers that feed them (the earliest at 142.7 ps at SS).
 
 .. list-table::
    :header-rows: 1
@@ -345,29 +345,36 @@ hop count of a word is the number of routers it passes before the one it address
 the first router on the ring is hop 0. A word that comes back with status 0 found no
 router. A word lost to a ring reset does not come back, so the master needs a time-out.
 Each router holds an addressed word for at most 12 ``ring_clk`` cycles and passes any
-other word in one. From release 1.4 on, a word first held in the ring cycle in which the
+other word in one. From release 1.5 on, a word first held in the ring cycle in which the
 node stops seeing a core reset flag is held one ring cycle longer, because the node
 raises no request in that cycle.
 
-Release 1.4 changes what the ring returns around a core reset, and nothing at the pins.
+Release 1.5 changes what the ring returns around a core reset, and nothing at the pins.
 In releases 1.0 to 1.3 a word taken in the last ring cycle in which the node sees the
 core's reset flag came back with status 2 although the core carried out the access, and
 the next word could come back with that access's status and read data. A second core
 reset that started while the core still saw the flag acknowledge of the first could also
-abort a word that the core then carried out. In 1.4 a word returned with status 2
+abort a word that the core then carried out. In 1.5, as in 1.4, which was not released,
+a word returned with status 2
 never takes effect, and every word returns its own status and data (interface document,
 section Ring words around a reset). Software that retried on status 2 keeps working
 unchanged; software that read a register back after a status 2 write to learn whether
 it took effect no longer needs to.
+
+Release 1.5 also changes when a COORD or SIZE write reaches the routes. In 1.0 to 1.4 a
+flit granted in the two cycles after the write could leave with a VC or a route of
+neither position, and a U-turn route was dropped at the neighbour. In 1.5 each VC and
+route is that of the old or of the new position (interface document, section Register
+map). Software that changes both COORD and SIZE lets the held flits leave first.
 
 Scan
 ----
 
 ``scan_en`` at 1 selects shift, with both clocks at 100 MHz. ``scan_in[i]`` feeds chain
 *i* on the west edge and ``scan_out[i]`` ends it on the east edge. Chains 0 to 14 hold
-1,053 or 1,054 core flip-flops each (1,053 to 1,075 from release 1.3 on) and shift on ``clk``. Chain 15 holds the ring
-flip-flops, 160 up to release 1.3 and 161 from release 1.4 on, and shifts on
-``ring_clk``. Every port has 40% of the period each way in
+1,060 core flip-flops each (1,053 or 1,054 up to release 1.2, 1,053 to 1,075 in 1.3
+and 1.4) and shift on ``clk``. Chain 15 holds the 161 ring flip-flops (160 up to release
+1.3) and shifts on ``ring_clk``. Every port has 40% of the period each way in
 shift. The SRAMs are not scanned, and their contents are undefined after a shift.
 
 Timing at the die
@@ -390,7 +397,7 @@ mean clock arrival with a minimum delay of 0. The die's drivers and wires must g
 least that delay, because timed without it the inputs miss hold (table Layout
 figures). The port registers' hold against the die's own drivers is the die's to check.
 
-About one in eighteen of the router's placed cells is a hold buffer (BUFx2 or BUFx4,
+About one in fourteen of the router's placed cells is a hold buffer (BUFx2 or BUFx4,
 RVT). The counts by class are in the table Layout figures, in the hold cell record
 (Hold buffers of the signed-off layout) and, for releases 1.1 and 1.2, in the clock tree
 and power records. Four in five stand behind the inputs. An input's minimum delay of 0 counts from
@@ -399,7 +406,7 @@ capture register is timed with its late arrival, so the 5% derates on the whole 
 tree fall on every input bit. From release 1.2 on the input flit registers are clocked
 one buffer level early (section Clocks), and each bit takes one or two cells instead of
 two or three; the rest is the cost of the port budgets and stays. The SRAMs' write data
-pins, whose timing view asks for 50 ps of hold, take 246 cells, since their write clocks
+pins, whose timing view asks for 50 ps of hold, take 362 cells, since their write clocks
 arrive ahead of the input registers. The
 scan chains are ordered after the clock tree, with the flip-flops of one leaf of the
 tree kept together, so shift needs few hold cells. The chain list delivered with the
@@ -467,13 +474,12 @@ README states the sign-off status.
 Layout figures
 --------------
 
-The figures below change with the layout. They are those of release 1.2, the layout of
-commit c774f6c (row layout_1_2 of runs/runs.csv). The rows of the hand-off come from
-``make handoff`` on that layout (handoff_1_2), and the sign-off rows from the runs
-signoff_record12 (every check but the constraint audit) and signoff_audit12 (the
-constraint audit) of the same layout. Release 1.1's and 1.0's figures are in the power
-record (Power of trunkfish_rtr, section Release 1.2 against 1.1 and 1.0), in the clock
-tree record (Clock tree of trunkfish_rtr) and in the release records.
+The figures below change with the layout. They are those of release 1.5, the layout
+built from commit 8bfd0dc (row layout_1_5 of runs/runs.csv). The rows of the hand-off
+come from ``make handoff`` on that layout (handoff_1_5), and the sign-off rows from the
+run signoff_record15 of the same layout. The figures of earlier releases are in their
+release records, the power record (Power of trunkfish_rtr) and the clock tree record
+(Clock tree of trunkfish_rtr).
 
 .. list-table:: Layout figures
    :header-rows: 1
@@ -483,49 +489,52 @@ tree record (Clock tree of trunkfish_rtr) and in the release records.
      - value
      - run
    * - ``clk`` insertion delay, views' clock tree delay, SS / TT / FF
-     - 173 to 267 / 131 to 201 / 109 to 167 ps
-     - hand-off, layout_1_2
+     - 192 to 281 / 149 to 215 / 125 to 179 ps
+     - hand-off, layout_1_5
    * - ``clk`` arrival at the port registers, midpoint of early and late, SS / TT / FF
-     - 177.8 to 249.2 / 135.0 to 189.5 / 111.5 to 157.1 ps
-     - hand-off, layout_1_2
+     - 199.3 to 251.3 / 156.7 to 192.6 / 134.1 to 162.1 ps
+     - hand-off, layout_1_5
    * - input registers against the mean of all register clock pins, SS / TT / FF
-     - -25.7 / -17.5 / -13.5 ps (earliest -42.0 ps at SS)
-     - clock_report_12
+     - -15.8 / -10.1 / -7.4 ps (earliest -28.6 ps at SS)
+     - clock_report_15
    * - ``ring_clk`` arrival at the port registers, midpoint, SS
-     - 104.2 to 105.9 ps
-     - hand-off, layout_1_2
+     - 114.9 to 115.8 ps
+     - hand-off, layout_1_5
    * - skew at the port registers, sign-off's measure (limit 45.45 ps)
-     - 39.5 ps (32.0 at TT, 28.6 at FF)
-     - signoff_audit12
+     - 28.7 ps (19.5 at TT, 14.7 at FF)
+     - signoff_record15
    * - hold from the block's registers, flat with the hand-off SPEF, SS / TT / FF
-     - +32.4 / +20.1 / +9.1 ps
-     - hand-off, layout_1_2
-   * - hold at SS / TT / FF, sign-off (FF at ``u_input_xp.u_vc_buffer.g_slice[2]``
-       write data from ``u_input_xp.in_flit[178]``)
-     - +31.3 / +18.8 / +8.7 ps
-     - signoff_record12
+     - +33.3 / +19.8 / +9.1 ps
+     - hand-off, layout_1_5
+   * - hold at SS / TT / FF, sign-off (FF at ``u_input_ep.in_flit[81]`` from
+       ``rx_ep_flit[81]``)
+     - +33.3 / +19.4 / +8.5 ps
+     - signoff_record15
    * - setup at SS
-     - +37.0 ps
-     - signoff_record12
-   * - hold at the inputs timed without the driving cell, SS / TT / FF (``crd_in_ep_vc[1]``)
-     - +10.0 / +1.9 / -2.9 ps
-     - hand-off, layout_1_2
+     - +36.8 ps
+     - signoff_record15
+   * - setup from ``scan_en`` in ``shift`` at SS
+     - +4.00 ns
+     - signoff_record15
+   * - hold at the inputs timed without the driving cell, SS / TT / FF (``crd_in_ym_restart``)
+     - +30.1 / +8.5 / +3.3 ps
+     - hand-off, layout_1_5
    * - static IR drop, VDD / VSS (limit 3%)
-     - 1.95 / 2.04%
-     - signoff_record12
+     - 1.96 / 2.05%
+     - signoff_record15
    * - power on the workload
-     - 151.9 mW
-     - signoff_record12
-   * - cells placed / hold buffers (420 at scan inputs, 2,906 behind the inputs, 246
-       at SRAM pins, 9 between registers)
-     - 65,116 / 3,581
-     - layout_1_2
+     - 153.0 mW
+     - signoff_record15
+   * - cells placed / hold buffers (434 at scan inputs, 4,069 behind the inputs, 362
+       at SRAM pins, 14 between registers, 4 at the ring and core reset inputs)
+     - 67,513 / 4,883
+     - layout_1_5
    * - removed cells / SLVT share of the routed netlist
-     - 0 / 0.76%
-     - hand-off, layout_1_2
+     - 0 / 0.91%
+     - hand-off, layout_1_5
    * - abstract check
      - 4 of 4 pass, faulty copy 3 of 4 fail
-     - hand-off, layout_1_2
+     - hand-off, layout_1_5
 
 .. list-table:: Timing views against flat timing, largest difference (view minus flat, ps)
    :header-rows: 1
@@ -536,27 +545,27 @@ tree record (Clock tree of trunkfish_rtr) and in the release records.
      - TT
      - FF
    * - setup at the inputs
-     - +0.4
-     - +0.4
-     - +0.2
+     - +0.1
+     - 0.0
+     - 0.0
    * - hold at the inputs
      - 0.0
      - 0.0
      - 0.0
    * - clock to output, late, no derate
-     - -32.6
-     - -22.7
-     - -17.2
+     - -31.9
+     - -23.5
+     - -18.7
    * - clock to output, early, no derate
-     - +31.1
-     - +21.7
-     - +16.4
+     - +31.0
+     - +22.7
+     - +18.0
    * - clock to output, late, view x 1.05
      - +0.8
-     - +0.5
+     - +0.6
      - +0.4
    * - clock to output, early, view x 0.95
-     - -0.7
+     - -0.6
      - -0.4
      - -0.3
 
@@ -564,4 +573,4 @@ The hand-off rows come from ``timing_model_compare.txt``, ``trunkfish_rtr.audit.
 and ``abstract_check.txt`` of that run. The comparison times each port at ideal slews
 and the constraints' 4 fF load, with a budget of 0 and no uncertainty, as the views are
 written. Its largest differences fall on the east outputs of the ``ym`` band
-(``tx_ym_flit[122]`` at SS and TT, ``tx_ym_flit[120]`` at FF).
+(``tx_ym_flit[183]`` at every corner).

@@ -589,15 +589,9 @@ Full scan with 16 chains. Chains 0 to 14 hold the core flip-flops and chain 15 t
 flip-flops, so no chain crosses a clock domain. Chains are stitched by location after the
 first global placement, the core chains in stripes from south to north, and reordered
 within each chain once the clock tree is built, with the flip-flops of one leaf of the
-tree kept together and each chain's last flip-flop left in place. The placed
-netlist has 15 core chains of 1,053 or 1,054 flip-flops and a ring chain of 160 (First
-placement of the synthesized router, section Checks of the stages), so a load takes
-10.5 us at 100 MHz. The ECO of release 1.3 puts its 91 new registers into the core chains
-in pairs beside the nearest chain flip-flop, which gives chains of 1,053 to 1,075
-flip-flops and a load of 10.75 us (Functional ECO of release 1.3). The ECO of release 1.4
-puts its one new register (``flag_previous``) into chain 15 right after the register whose
-clock leaf it shares, the second stage of the flag synchronizer, which gives a ring chain
-of 161 flip-flops (ECO of release 1.4). Resets are synchronous, so scan needs no reset
+tree kept together and each chain's last flip-flop left in place. The layout of release
+1.5 has 15 core chains of 1,060 flip-flops and a ring chain of 161 (Release 1.5, section
+Layout), so a load takes 10.6 us at 100 MHz. Resets are synchronous, so scan needs no reset
 bypass.
 
 The wide registers (input, bypass, crossbar input, output and the local buffer) are
@@ -693,7 +687,10 @@ with the placed netlist (First placement of the synthesized router).
      - 15,956
 
 The data registers came out as counted. The control groups hold about 670 more, and the
-precomputed neighbour thresholds (112 flip-flops) were left out of the estimate.
+precomputed neighbour thresholds (112 flip-flops) were left out of the estimate. The RTL of release 1.5 holds 105 flip-flops more than this
+count (16,061): the age guard's refusal counts and aged flags, the ring node's
+``flag_previous`` and the registered own coordinate and x size parity of the route
+constants.
 
 Bands
 ~~~~~

@@ -130,3 +130,10 @@ lock_14,1593657,sign-off,,,,,,,,signoff lock LOCK PASS (0 of 12 locked files cha
 patch_recheck_14,a92bdf9,ECO patch,,,,,,,,the 1.3 and 1.4 patch scripts run again with the SAT solver's command line taken from the make include: build/eco1/patch/edits.tcl and build/eco2/patch/edits.tcl equal byte for byte to the earlier ones (22 min at four threads)
 signoff_clone14,97dd358,sign-off,33.9,0,8.75,,0,10828,68887,make signoff-eco2 in a clean clone beside the locked folder with an empty build folder (1 h 30 min; exit 0; not release mode): ring node and allocator proofs with their self tests; 1.2 1.3 and 1.4 layouts built (1.4 final DEF equal to the working build's); eco2-checks pass; whole run of the 1.4 configuration SIGNOFF PASS with 32 passed (lock judged; frozen 17 of 17; goals 16 of 16; record 22 of 22; N/A antenna levels)
 ci_clean_clone_23,e0b4ddc,CI,,,,,,,,.ci/run from a clean clone with HOME empty after the SAT solver's command line moved into the make include: exit 0 in 8 min 27 s; ci-function ci-flow ci-eco1 and ci-eco2 pass; every FAIL line in the log is a self test's expected failure; lock N/A in the clone
+layout_1_5,8bfd0dc,eco,36.6,0,9.0,0,0,16535,67513,make gds from the 1.5 RTL (age guard of 1.3 ring node fix of 1.4 and route constants registered once) with the flow of 1.2 at four threads (7 min 40 s with synthesis): 49585 synthesized cells; 4883 hold cells (inputs 4069 scan 434 SRAM pins 362 between registers 14); 16 chains of 1060 and 161 flops; flow's end SS setup +36.6 ps FF hold +9.0 ps; final DEF netlist and synthesis netlist equal byte for byte to the first build at f167aaf (whose RTL differed only in a comment)
+signoff_try15,4c63037,sign-off,36.8,0,8.46,,0,10707,67513,make signoff on the first 1.5 build (1 h 3 min): SIGNOFF FAIL with 29 passed; failed lock (the 1.4 testbench folded into the locked tb/; since put back with the added runs as patches) and record (figures moved: timed endpoints 71954 to 88690 with scan_en timed in shift; exceptions 10 to 9; cell area; synthesized cells; wire length; two bench figures not yet recorded); every other check passed; shift setup +4.00 ns at SS from scan_en; power 153.01 mW; IR 1.96 and 2.05%
+bench_list_15,438ab87,sign-off,,,,,,,,signoff run --only bench coverage mutants (-j 3) on two sign-off lists of 12 with test=coord_write: without random seed=1 100% lines and branches and mutants 30 of 30 and 19 of 20 (91 survives); without link_restart the same mutants but 2 lines uncovered; the first was taken
+coord_write_probe_15,438ab87,bench,,,,,,,,make coord-write-probe: test=coord_write on a copy of the RTL with the route constants of 1.0 to 1.4 (tests/route_constants_1_4.patch) fails with 12 VC and 18 route errors of neither position; on the 1.5 RTL it passes in 0.24 s; make bench 14 of 14 pass (figures as 1.4)
+handoff_1_5,f167aaf,hand-off,,,,,,,,make handoff on layout_1_5 (3 min): views written one corner a session; abstract check 4 of 4 and faulty copy 3 of 4 fail; timing views within 0.8 ps of flat timing with the derates; audit 0 removed SLVT 0.91%; hold at the inputs without the driving cell +30.1 +8.5 +3.3 ps (crd_in_ym_restart)
+clock_report_15,8bfd0dc,sign-off,,,,,,,,make clock-report on layout_1_5 (placement estimate of the wires): clk register pins SS 235.9 to 296.5 ps (mean 264.5; input registers -15.8) TT 177.5 to 224.8 (-10.1) FF 146.2 to 186.8 (-7.4); SRAM clock pins from 142.7 ps at SS; largest clock pin slew 58.2 ps at SS
+signoff_record15,8bfd0dc,sign-off,36.8,0,8.46,,0,10707,67513,make signoff SIGNOFF_FLAGS=--record on layout_1_5 rebuilt by make in the working build (1 h 5 min for the sign-off run): SIGNOFF PASS with 30 passed; lock 3 of 3; N/A frozen antenna levels record (20 figures written); hold SS TT FF +33.3 +19.4 +8.46 ps; shift setup +4.00 ns at SS from scan_en to u_input_em.in_route_onehot[2]/SE; port register skew 28.7 ps; clock pin slew 41.1 ps at TT; power 153.01 mW; IR 1.96 and 2.05%; mutants 30 of 30 (3 equivalent) and 19 of 20 (91 survives); coverage 100%; 88690 timed endpoints; proofs of the ring node and mutant 91 with their self tests passed first

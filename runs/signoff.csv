@@ -1,22 +1,24 @@
 name,figure,value
+trunkfish_rtr,bench_aged_wait_cycles,12
+trunkfish_rtr,bench_plain_output_wait_cycles,400
 trunkfish_rtr,bench_port_gbps_min,281.63
 trunkfish_rtr,bench_straight_latency_cycles,4
 trunkfish_rtr,bench_turn_latency_cycles,5
 trunkfish_rtr,bench_workload_end_ns,1678.5
 trunkfish_rtr,bench_workload_start_ns,324.1
-trunkfish_rtr,cell_area_um2,10446.9
+trunkfish_rtr,cell_area_um2,10707.4
 trunkfish_rtr,core_area_um2,31785.6
 trunkfish_rtr,die_area_um2,33448.9
-trunkfish_rtr,excepted_endpoints,2344
-trunkfish_rtr,exceptions,10
-trunkfish_rtr,hold_slack_ns,0.008669
+trunkfish_rtr,excepted_endpoints,2666
+trunkfish_rtr,exceptions,9
+trunkfish_rtr,hold_slack_ns,0.008463
 trunkfish_rtr,max_delays_ns,10.909
 trunkfish_rtr,period_ns,0.909
-trunkfish_rtr,power_mw,151.878
-trunkfish_rtr,setup_slack_ns,0.03697
-trunkfish_rtr,synth_cells,48367
-trunkfish_rtr,timed_endpoints,71954
-trunkfish_rtr,wire_length_um,822934
+trunkfish_rtr,power_mw,153.006
+trunkfish_rtr,setup_slack_ns,0.036766
+trunkfish_rtr,synth_cells,49585
+trunkfish_rtr,timed_endpoints,88690
+trunkfish_rtr,wire_length_um,846852
 trunkfish_rtr_eco1,bench_aged_wait_cycles,12
 trunkfish_rtr_eco1,bench_plain_output_wait_cycles,400
 trunkfish_rtr_eco1,bench_port_gbps_min,281.63
