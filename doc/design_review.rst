@@ -11,12 +11,12 @@ rows T1 to T6 come from the review of its first version, which was then revised,
 U1 onwards from the review of the revised rule.
 
 The last column names what exists for the row: a testbench run by its plusargs (``make
-bench`` runs all twelve), a target of ``make model``, or a run record by title and
-section. It says yes where that run exists in the repository and passes. All twelve
-testbench runs pass, with 100% of lines and branches covered, and the mutant runs of
-sign-off caught 28 of 30 mutants (20 of 20 in the control logic) on 1.2, 28 of 30
-(19 of 20) of the ECO configuration's draw on 1.3, and 30 of 30 (19 of 20) of the 1.4
-configuration's draw, which proved 3 more equivalent.
+bench`` runs all fourteen, the sign-off twelve of them), a target of ``make model``, or a
+run record by title and section. It says yes where that run exists in the repository and
+passes. All fourteen testbench runs pass on the RTL of 1.5, with 100% of lines and
+branches covered, and the mutant runs of sign-off caught 28 of 30 mutants (20 of 20 in
+the control logic) on 1.2, 28 of 30 (19 of 20) of the ECO configuration's draw on 1.3,
+and 30 of 30 (19 of 20) of the draws of 1.4 and 1.5, which proved 3 more equivalent.
 
 .. list-table::
    :header-rows: 1
@@ -350,8 +350,8 @@ configuration's draw, which proved 3 more equivalent.
        setup and hold from it are timed at SS, TT and FF as it switches between shift
        and capture.
      - slack and corners checks of sign-off in the ``shift`` mode
-     - Whole sign-off of the 1.5 layout (Release 1.5 of trunkfish_rtr, section Scan
-       enable).
+     - Whole sign-off of the 1.5 layout, yes (signoff_record15: setup from ``scan_en``
+       +4.00 ns at SS, hold met at every corner; Release 1.5, section Scan enable).
    * - T1
      - First 1.3 rule, at ``lc``: input ``yp`` holds an aged VC 0 head and streams VC 1,
        ``ym`` streams VC 0, and the endpoint frees VC 0 one cycle in three. When ``yp``

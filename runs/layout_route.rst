@@ -66,7 +66,7 @@ the repair build a new tree (448 buffers, about 400 ps). From the tree on the fl
 leaves ``scan_en`` free, so that the scan shift paths get hold repair, and false-paths
 its setup at the core clock. The shift mode of this layout held ``scan_en`` at 1 by case
 analysis, so sign-off timed no path from it in either mode. Release 1.5 leaves it free
-in the shift mode and times it against 10 ns (Release 1.5 of trunkfish_rtr, section Scan
+in the shift mode and times it against 10 ns (Release 1.5, section Scan
 enable).
 
 Ports
