@@ -137,3 +137,4 @@ coord_write_probe_15,438ab87,bench,,,,,,,,make coord-write-probe: test=coord_wri
 handoff_1_5,f167aaf,hand-off,,,,,,,,make handoff on layout_1_5 (3 min): views written one corner a session; abstract check 4 of 4 and faulty copy 3 of 4 fail; timing views within 0.8 ps of flat timing with the derates; audit 0 removed SLVT 0.91%; hold at the inputs without the driving cell +30.1 +8.5 +3.3 ps (crd_in_ym_restart)
 clock_report_15,8bfd0dc,sign-off,,,,,,,,make clock-report on layout_1_5 (placement estimate of the wires): clk register pins SS 235.9 to 296.5 ps (mean 264.5; input registers -15.8) TT 177.5 to 224.8 (-10.1) FF 146.2 to 186.8 (-7.4); SRAM clock pins from 142.7 ps at SS; largest clock pin slew 58.2 ps at SS
 signoff_record15,8bfd0dc,sign-off,36.8,0,8.46,,0,10707,67513,make signoff SIGNOFF_FLAGS=--record on layout_1_5 rebuilt by make in the working build (1 h 5 min for the sign-off run): SIGNOFF PASS with 30 passed; lock 3 of 3; N/A frozen antenna levels record (20 figures written); hold SS TT FF +33.3 +19.4 +8.46 ps; shift setup +4.00 ns at SS from scan_en to u_input_em.in_route_onehot[2]/SE; port register skew 28.7 ps; clock pin slew 41.1 ps at TT; power 153.01 mW; IR 1.96 and 2.05%; mutants 30 of 30 (3 equivalent) and 19 of 20 (91 survives); coverage 100%; 88690 timed endpoints; proofs of the ring node and mutant 91 with their self tests passed first
+ci_clean_clone_15,774d3d1,CI,,,,,,,,.ci/run from a clean clone with HOME empty: exit 0 in 7 min 16 s; ci-function (lock N/A in the clone; design bench coverage mutants pass) and ci-flow pass; make bench 14 of 14 pass; ring node proof and its self test pass; every FAIL line in the log is a self test's expected failure
