@@ -7,7 +7,9 @@ register stage for the route constants (design review L10). Its shift mode also 
 ``scan_en``, which no mode of 1.0 to 1.4 timed (L11). The base configuration,
 ``signoff/trunkfish_rtr.toml``, signs it off with the locked limits unchanged and one goal
 added, the aged wait of at most 55 cycles of the interface document (section Age guard).
-The ECO stages of 1.3 and 1.4 are no longer built. Their make files, configurations and
+It was signed off in release mode by ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+clone of commit 774d3d1 (section The release run). The ECO stages of 1.3 and 1.4 are no
+longer built. Their make files, configurations and
 frozen tables stand under eco/ and run at commit 6f38da3.
 
 Route constants
@@ -166,6 +168,42 @@ gave::
     PASS  goals        5 of 5 items passed, 0 s
     N/A   record       20 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS trunkfish_rtr: 30 passed; not applicable: frozen, antenna, levels, record
+
+The release run
+---------------
+
+::
+
+    git clone <repository> && cd <clone> && ln -s <empty folder> build
+    make signoff SIGNOFF_FLAGS=--release
+
+The release run was made from a clean clone of commit 774d3d1 with an empty build folder,
+placed beside the locked folder so that the lock was judged (release_1_5). ``make
+signoff`` ran the ring node proof and the mutant 91 proof with their self tests, built
+the layout from the sources, ran the project's own checks (layout check, audit, scan shift
+and four-state simulations, views) and then ``signoff run signoff/trunkfish_rtr.toml -j 8
+--release``. The whole command took 1 h 15 min and exited 0::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 628 s
+    PASS  slack        36 of 36 items passed, 639 s
+    PASS  coverage     3 of 3 items passed, 671 s
+    PASS  power        4 of 4 items passed, 1039 s
+    PASS  ir           2 of 2 items passed, 1370 s
+    PASS  mutants      2 of 2 items passed, 1463 s
+    PASS  exceptions   3 of 3 items passed, 3829 s
+    PASS  clocks       16 of 16 items passed, 3829 s
+    PASS  constrained  19 of 19 items passed, 3830 s
+    PASS  sdc          21 of 21 items passed, 3835 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 28 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS trunkfish_rtr: 31 passed; not applicable: frozen, antenna, levels
+
+The clone's final DEF, final netlist, synthesis netlist and scan chain list equal those of
+the working build byte for byte, and so does its GDS once the time stamps of its library
+and cell records are set aside (268 records). ``make handoff`` in the clone wrote views
+equal to those of the working build, the SPEF but for its date line.
 
 What failed or was not checked
 ------------------------------

@@ -138,3 +138,5 @@ handoff_1_5,f167aaf,hand-off,,,,,,,,make handoff on layout_1_5 (3 min): views wr
 clock_report_15,8bfd0dc,sign-off,,,,,,,,make clock-report on layout_1_5 (placement estimate of the wires): clk register pins SS 235.9 to 296.5 ps (mean 264.5; input registers -15.8) TT 177.5 to 224.8 (-10.1) FF 146.2 to 186.8 (-7.4); SRAM clock pins from 142.7 ps at SS; largest clock pin slew 58.2 ps at SS
 signoff_record15,8bfd0dc,sign-off,36.8,0,8.46,,0,10707,67513,make signoff SIGNOFF_FLAGS=--record on layout_1_5 rebuilt by make in the working build (1 h 5 min for the sign-off run): SIGNOFF PASS with 30 passed; lock 3 of 3; N/A frozen antenna levels record (20 figures written); hold SS TT FF +33.3 +19.4 +8.46 ps; shift setup +4.00 ns at SS from scan_en to u_input_em.in_route_onehot[2]/SE; port register skew 28.7 ps; clock pin slew 41.1 ps at TT; power 153.01 mW; IR 1.96 and 2.05%; mutants 30 of 30 (3 equivalent) and 19 of 20 (91 survives); coverage 100%; 88690 timed endpoints; proofs of the ring node and mutant 91 with their self tests passed first
 ci_clean_clone_15,774d3d1,CI,,,,,,,,.ci/run from a clean clone with HOME empty: exit 0 in 7 min 16 s; ci-function (lock N/A in the clone; design bench coverage mutants pass) and ci-flow pass; make bench 14 of 14 pass; ring node proof and its self test pass; every FAIL line in the log is a self test's expected failure
+release_1_5,774d3d1,sign-off,36.8,0,8.46,0,0,10707,67513,make signoff SIGNOFF_FLAGS=--release in a clean clone of 774d3d1 with an empty build folder beside the locked folder (1 h 15 min; exit 0): ring node and mutant 91 proofs with their self tests; layout built; own checks pass; SIGNOFF PASS with 31 passed (lock 3 of 3; record 22 of 22; N/A frozen antenna levels); final DEF netlist synthesis netlist and scan chains equal to the working build; GDS equal but for the time stamps of its 268 library and cell records
+handoff_rel_1_5,774d3d1,hand-off,,,,,,,,make handoff in the release clone (2 min): every view equal to the working build's (handoff_1_5) byte for byte but the SPEF's date line; abstract check 4 of 4; timing comparison equal

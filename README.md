@@ -19,7 +19,11 @@ The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers i
 [doc/design_review.rst](doc/design_review.rst), the protocol models in
 [doc/models.rst](doc/models.rst), and the run records in [runs/](runs/).
 
-**Status: release 1.5 is signed off in the working build (signoff_record15, SIGNOFF PASS); its release run is the next step, and until it passes 1.3 is the released version.** Release 1.5 is a new layout of the whole design. Its RTL holds the
+**Status: released as 1.5 and signed off.** Version 1.5 is the layout built from commit
+774d3d1, signed off by the release run `release_1_5` (runs/release_1_5.rst): `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder beside the locked
+folder gave SIGNOFF PASS with 31 checks passed, the lock judged and the record 22 of 22,
+with no pending row. Release 1.5 is a new layout of the whole design. Its RTL holds the
 allocator's age guard of 1.3, the ring node fix of 1.4 and the route constants'
 register stage, which closes fault L10 of the design review (a VC or route of neither
 position in the two cycles after a COORD or SIZE write, a fault of 1.0 to 1.4). Its shift
@@ -94,13 +98,18 @@ The whole sign-off run with `--record` on the layout of 8bfd0dc, built by make i
 working build, gave SIGNOFF PASS with 30 checks passed and `frozen`, `antenna`, `levels`
 and `record` N/A (the last because it wrote the record), in 65 minutes (signoff_record15).
 A second build from the same sources gave the same final DEF, netlist and synthesis netlist
-byte for byte. The release run is still to be made.
+byte for byte. The release run `release_1_5` from a clean clone of 774d3d1 beside the
+locked folder built the layout again (final DEF, netlist, synthesis netlist and scan
+chains equal to the working build's, the GDS equal but for its time stamps) and gave
+SIGNOFF PASS in release mode with 31 checks passed, the lock 3 of 3 and the record 22 of
+22, in 1 h 15 min. Later commits change only documents and run records.
 
 For the die, 1.5 changes what the ring returns around a core reset, when a COORD or SIZE
 write reaches the routes, the clock arrival at the port registers (midpoints 199.3 to
 251.3 ps at SS) and the views and figures of doc/integration.rst. The ports, their
 budgets and the outline are those of 1.2. The hand-off views come from `make handoff` on
-the 1.5 layout (handoff_1_5):
+the 1.5 layout (handoff_1_5), and the release clone wrote the same views (handoff_rel_1_5,
+the SPEF equal but for its date line):
 
 | view | file in build/handoff |
 |---|---|
@@ -155,8 +164,6 @@ Closed:
 
 Open:
 
-- The release run of 1.5 (`make signoff SIGNOFF_FLAGS=--release` from a clean clone with
-  an empty build folder beside the locked folder) has not been made yet.
 - V2 (design review): between a COORD write and a SIZE write the routes use the new value
   of one and the old of the other, so a held flit can leave as a U-turn and be dropped.
   The interface states it and asks software to let the held flits leave before it moves a
