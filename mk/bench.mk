@@ -55,4 +55,10 @@ bench: $(BENCH_BIN)
 	done < <(python3 -c 'import json; [print(a) for a in json.load(open("$(BENCH_LIST)"))["plusargs"]]'); \
 	test $$failed -eq 0
 
+# the locked runs alone on the RTL, outside CI: test=latency and test=link_restart fail
+# there since the age guard of 1.3, as tb/pending lists
+.PHONY: bench-locked
+bench-locked:
+	$(MAKE) bench BENCH_DIR=$(BUILD)/bench_locked BENCH_LIST=tb/bench_runs.json BENCH_FILES="$(call BENCH_FILES_OF,,tb/bench_runs.json)"
+
 TEST_TARGETS += bench
