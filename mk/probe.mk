@@ -1,6 +1,7 @@
 # the route constants of 1.0 to 1.4, which change at three edges after a COORD or SIZE
 # write, put back on a copy of the RTL; test=coord_write must fail there with flits of
-# both kinds, a VC and a route that neither position gives (outside the bench and CI)
+# both kinds, a VC and a route that neither position gives (outside the bench and CI).
+# The copy loses its whole-line comments first, as the patch was written without them.
 PROBE         := $(BUILD)/probe
 PROBE_RTL     := $(PROBE)/rtl_1_4
 PROBE_PATCH   := tests/route_constants_1_4.patch
@@ -9,6 +10,7 @@ PROBE_LIST    := $(PROBE)/coord_write.json
 $(PROBE_RTL)/.applied: $(PROBE_PATCH) rtl/files.f $(wildcard rtl/*.sv)
 	rm -rf $(PROBE_RTL) && mkdir -p $(PROBE_RTL)
 	cp -r rtl $(PROBE_RTL)/
+	sed -i '/^[[:space:]]*\/\//d' $(PROBE_RTL)/rtl/trunkfish_rtr.sv
 	patch -p1 --quiet --no-backup-if-mismatch -d $(PROBE_RTL) < $(PROBE_PATCH)
 	sed 's|^rtl/|$(PROBE_RTL)/rtl/|' rtl/files.f > $(PROBE_RTL)/files.f
 	touch $@
