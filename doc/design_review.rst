@@ -336,9 +336,9 @@ and 30 of 30 (19 of 20) of the draws of 1.4 and 1.5, which proved 3 more equival
      - ``test=coord_write``: flits held at all six network outputs, 7 COORD and 4 SIZE
        writes with CONTROL.configured at 0 and at 1, grants in every cycle from *w* - 2
        to *w* + 4, each departing flit's VC and route judged against both positions
-     - ``make bench``, yes: passes on the RTL. ``make coord-write-probe`` puts the route
-       constants of 1.0 to 1.4 back on a copy, where the run fails with 12 VCs and 18
-       routes of neither position.
+     - ``make bench``, yes: passes on the RTL. ``make coord-write-probe``, which CI runs,
+       puts the route constants of 1.0 to 1.4 back on a copy, where the run fails with 12
+       VCs and 18 routes of neither position.
    * - L11
      - ``scan_en`` timed in no mode: the functional constraints hold it at 0 and the
        shift constraints held it at 1 by case analysis, so sign-off saw no path from the

@@ -10,6 +10,7 @@ SIGNOFF_FLAGS  ?=
 ci:
 	$(MAKE) -j2 ci-function ci-flow
 	$(MAKE) bench
+	$(MAKE) coord-write-probe
 	$(MAKE) ring-node-proof ring-node-proof-selftest
 
 ci-function: lib bench-src

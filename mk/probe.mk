@@ -1,6 +1,6 @@
 # the route constants of 1.0 to 1.4, which change at three edges after a COORD or SIZE
 # write, put back on a copy of the RTL; test=coord_write must fail there with flits of
-# both kinds, a VC and a route that neither position gives (outside the bench and CI).
+# both kinds, a VC and a route that neither position gives (CI runs it after the bench).
 # The copy loses its whole-line comments first, as the patch was written without them.
 PROBE         := $(BUILD)/probe
 PROBE_RTL     := $(PROBE)/rtl_1_4

@@ -44,6 +44,13 @@ the run fails::
     coord-write-probe: test=coord_write fails on the route constants of 1.0 to 1.4 with
       12 VC and 18 route errors
 
+That run was made at 438ab87 (coord_write_probe_15). Commit 8bfd0dc reworded the comment
+above the route constants, which the probe's patch removed by its old text, so from 8bfd0dc to
+d068807 the patch failed to apply and the probe stopped before its run; it was outside CI.
+From 7e0ef6c the patch is written without whole-line comments, the probe takes them out of
+its copy first, and it gave the same 12 VC and 18 route errors (coord_write_probe_15b).
+CI runs it from the commit that follows 7e0ef6c.
+
 A review of the change (rows V1 and V2 of the design review) found no fault in the RTL.
 It worked 2,691 write rounds through a scratch model with 69,561 departing flits, none
 outside both positions (1,731 on the RTL before the change). It found that a flit granted

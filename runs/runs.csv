@@ -144,3 +144,4 @@ ci_clean_clone_15b,2cda0ab,CI,,,,,,,,.ci/run from a clean clone of the release r
 bench_locked_15,54d91f8,bench,,,,,,,,make bench-locked: the locked runs of tb/ alone on the 1.5 RTL: 10 of 12 pass; test=latency fails with 7 errors (a waiting head leaves 6 cycles after its credit under the age guard against the 9 of 1.2) and test=link_restart with 1 (no flit in flight when CONTROL.configured is cleared); both listed in tb/pending; the revised runs of tests/bench/age_guard.patch pass in make bench and the sign-off
 pending_check_15,54d91f8,sign-off,,,,,,,,a clean clone beside the locked folder with tb/pending listing the two locked runs: signoff lock LOCK PASS (0 pending rows off the locked list); signoff run --only lock design and --only bench pass (16 of 16); a release run with the file was not made
 ci_clean_clone_15c,a1989eb,CI,,,,,,,,.ci/run from a clean clone with HOME empty after patch joined the installed packages: exit 0 in 6 min 22 s; ci-function ci-flow make bench (14 of 14) and the ring node proof with its self test pass; lock N/A in the clone
+coord_write_probe_15b,7e0ef6c,bench,,,,,,,,make coord-write-probe after its patch was written without whole-line comments (from 8bfd0dc to d068807 it stopped at the patch): test=coord_write on a copy of the RTL with the route constants of 1.0 to 1.4 fails with 12 VC and 18 route errors of neither position; the patch also applies to a copy whose comments were reworded

@@ -90,9 +90,9 @@ tests/bench (the age guard's waits of 1.3, the ring words around a reset of 1.4 
 `test=coord_write`), which `make bench-src` applies to a copy under build/bench_src that
 `make bench`, design.json and the sign-off's SRAM model read. `make bench` runs 14 runs.
 The sign-off list in design.json holds 12, its limit, and leaves out `random seed=1` and
-`seed=2`, which CI runs through `make bench`. `make coord-write-probe` puts the route
-constants of 1.0 to 1.4 back on a copy of the RTL, where `test=coord_write` fails with 12
-VCs and 18 routes of neither position.
+`seed=2`, which CI runs through `make bench`. `make coord-write-probe`, which CI runs too,
+puts the route constants of 1.0 to 1.4 back on a copy of the RTL, where `test=coord_write`
+fails with 12 VCs and 18 routes of neither position (coord_write_probe_15b, at 7e0ef6c).
 
 The whole sign-off run with `--record` on the layout of 8bfd0dc, built by make in the
 working build, gave SIGNOFF PASS with 30 checks passed and `frozen`, `antenna`, `levels`
@@ -102,7 +102,8 @@ byte for byte. The release run `release_1_5` from a clean clone of 774d3d1 besid
 locked folder built the layout again (final DEF, netlist, synthesis netlist and scan
 chains equal to the working build's, the GDS equal but for its time stamps) and gave
 SIGNOFF PASS in release mode with 31 checks passed, the lock 3 of 3 and the record 22 of
-22, in 1 h 15 min. Later commits change only documents and run records.
+22, in 1 h 15 min. Later commits change only documents, run records and the route
+constant probe and CI, which neither the layout nor the sign-off reads.
 
 For the die, 1.5 changes what the ring returns around a core reset, when a COORD or SIZE
 write reaches the routes, the clock arrival at the port registers (midpoints 199.3 to
@@ -211,7 +212,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks b
 flow through global placement (restricted libraries, synthesis, floorplan, placement with
 scan chains), the floorplan and scan check, the scan shift and four-state reset
 simulations, the equivalence proof of the placed netlist and the early sign-off of the
-placed DEF, then all 14 runs of `make bench` and the ring node proof with its self test.
+placed DEF, then all 14 runs of `make bench`, the route constant probe (`make
+coord-write-probe`) and the ring node proof with its self test.
 CI (`.ci/run`) passed from a clean clone of commit 774d3d1 with HOME empty in 7 min 16 s
 (exit 0, ci_clean_clone_15 in runs/runs.csv), from 2cda0ab in 6 min 29 s
 (ci_clean_clone_15b), and from a1989eb, which installs `patch` as well, in 6 min 22 s
@@ -225,7 +227,7 @@ CI (`.ci/run`) passed from a clean clone of commit 774d3d1 with HOME empty in 7 
 | `make handoff` | GDS, LEF abstract, Liberty per corner, netlist, SPEF of the one extraction corner, SDC of both modes, pin order and cell-list audit in build/handoff, with the views-against-flat comparison and the abstract check |
 | `make bench-src bench` | the testbench copy with the runs added since 1.2, and its 14 runs |
 | `make bench-locked` | the locked runs of tb/ alone on the RTL, where `test=latency` and `test=link_restart` fail as tb/pending lists (outside CI) |
-| `make coord-write-probe` | `test=coord_write` on a copy of the RTL with the route constants of 1.0 to 1.4, where it must fail (outside CI) |
+| `make coord-write-probe` | `test=coord_write` on a copy of the RTL with the route constants of 1.0 to 1.4, where it must fail |
 | `make gatesim` | scan shift through every chain and the four-state reset run on a netlist |
 | `make audit` | removed cells and SLVT share of a netlist |
 | `make model` | the Murphi protocol models (outside CI; needs the rumur package) |
