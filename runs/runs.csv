@@ -145,3 +145,4 @@ bench_locked_15,54d91f8,bench,,,,,,,,make bench-locked: the locked runs of tb/ a
 pending_check_15,54d91f8,sign-off,,,,,,,,a clean clone beside the locked folder with tb/pending listing the two locked runs: signoff lock LOCK PASS (0 pending rows off the locked list); signoff run --only lock design and --only bench pass (16 of 16); a release run with the file was not made
 ci_clean_clone_15c,a1989eb,CI,,,,,,,,.ci/run from a clean clone with HOME empty after patch joined the installed packages: exit 0 in 6 min 22 s; ci-function ci-flow make bench (14 of 14) and the ring node proof with its self test pass; lock N/A in the clone
 coord_write_probe_15b,7e0ef6c,bench,,,,,,,,make coord-write-probe after its patch was written without whole-line comments (from 8bfd0dc to d068807 it stopped at the patch): test=coord_write on a copy of the RTL with the route constants of 1.0 to 1.4 fails with 12 VC and 18 route errors of neither position; the patch also applies to a copy whose comments were reworded
+ci_clean_clone_15d,b60caac,CI,,,,,,,,.ci/run from a clean clone with HOME empty: exit 0 in 7 min 52 s; ci-function ci-flow make bench (14 of 14) make coord-write-probe (test=coord_write fails on the 1.0 to 1.4 route constants with 12 VC and 18 route errors) and the ring node proof with its self test pass

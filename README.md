@@ -214,10 +214,9 @@ scan chains), the floorplan and scan check, the scan shift and four-state reset
 simulations, the equivalence proof of the placed netlist and the early sign-off of the
 placed DEF, then all 14 runs of `make bench`, the route constant probe (`make
 coord-write-probe`) and the ring node proof with its self test.
-CI (`.ci/run`) passed from a clean clone of commit 774d3d1 with HOME empty in 7 min 16 s
-(exit 0, ci_clean_clone_15 in runs/runs.csv), from 2cda0ab in 6 min 29 s
-(ci_clean_clone_15b), and from a1989eb, which installs `patch` as well, in 6 min 22 s
-(ci_clean_clone_15c).
+CI (`.ci/run`) passed from a clean clone of commit b60caac with HOME empty in 7 min 52 s
+(exit 0, ci_clean_clone_15d in runs/runs.csv); the earlier clean clones are rows there
+too.
 
 | target | what it does |
 |---|---|
